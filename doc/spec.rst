@@ -1,0 +1,421 @@
+Brickfielder-LAE specification
+==============================
+
+Brickfielder-LAE is the lookahead preanalysis engine of a broadcast video
+encoder. For every 8x8 block of a half-resolution luma frame it estimates an
+inter cost against one reference frame and an intra cost, it propagates
+dependency cost backward across an eight-frame window, and it returns a QP
+offset map and per-frame sums and bit budgets to rate control. The block is
+one level, ``lae``, implemented on ASAP7 at 800 MHz. The ports, descriptor
+words, result words and registers are specified in :doc:`interface`. This
+document is the plan: arithmetic, search, memories, clocks, resets, floorplan
+and throughput. The reference model in ``model/`` implements the arithmetic
+of this document exactly, and where the two differ this document is right.
+
+Frames and arrays
+-----------------
+
+A frame is 8-bit luma, one byte a pixel, in raster order with a row stride in
+bytes. Its size is ``bw`` by ``bh`` blocks of 8x8 pixels (``W = 8 bw`` by
+``H = 8 bh`` pixels), with ``bw`` from 1 to 240 and ``bh`` from 1 to 135.
+Base addresses and strides are multiples of 32 bytes.
+
+A frame is read as if it were extended without limit by repeating its edge
+pixels. ``P(x, y)`` is the pixel at column ``clamp(x, 0, W-1)`` and row
+``clamp(y, 0, H-1)``. Every pixel fetched outside the frame takes this value,
+and so does every pixel of the stride padding beyond column ``W-1``.
+
+Two per-block arrays are kept in memory, both in raster order of blocks:
+
+==================  ========  ===========================  =====================================
+Array               Entry     Row pitch (bytes)            Entry address
+==================  ========  ===========================  =====================================
+Record array        64 bits   ``32 * ceil(bw / 4)``        ``base + by * pitch + 8 * bx``
+Propagate-in array  16 bits   ``32 * ceil(bw / 16)``       ``base + by * pitch + 2 * bx``
+==================  ========  ===========================  =====================================
+
+Entries are little-endian. A record holds the block's costs and vector:
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+15:0       ``intra``, unsigned
+31:16      ``inter``, unsigned
+39:32      ``mvx``, two's complement, full-resolution pixels
+47:40      ``mvy``, two's complement
+63:48      zero
+=========  ==============================================
+
+Configuration
+-------------
+
+Three values come from the APB registers (:doc:`interface`) and are applied
+by the core only between passes:
+
+===================  =====  =======  ==============================================
+Name                 Bits   Reset    Use
+===================  =====  =======  ==============================================
+``lambda``           8      16       rate weight of a vector and of intra
+``strength``         8      32       QP strength, unsigned Q4 (32 is 2.0)
+``bits_per_cost``    16     256      bit budget per unit of cost, unsigned Q8
+===================  =====  =======  ==============================================
+
+Estimate pass
+-------------
+
+Blocks are processed in raster order. The engine count ``N`` is the RTL
+parameter ``ENGINES`` (15 to 24). For block ``(bx, by)``:
+
+Current block and its neighbours
+  ``cur[j][i] = Pc(8bx+i, 8by+j)`` for ``i, j`` in 0..7, where ``Pc`` is
+  ``P`` of the current frame and ``Pr`` that of the reference.
+  The top row is ``T[i] = Pc(8bx+i, 8by-1)`` and the left column
+  ``L[j] = Pc(8bx-1, 8by+j)``, each for 0..8 (``T[8]`` lies above and to
+  the right, ``L[8]`` below and to the left). The corner pixel is not used
+  by the four predictions below.
+
+Coarse level
+  The coarse level of a frame is its 2:1 decimation,
+  ``CR(u, v) = (Pr(2u, 2v) + Pr(2u+1, 2v) + Pr(2u, 2v+1) + Pr(2u+1, 2v+1) + 2) >> 2``
+  for any integers ``u, v``. The coarse block of the current block is the
+  decimation of its 16x16 surround, ``cc[j][i] = (Pc(8bx-4+2i, 8by-4+2j) +
+  Pc(8bx-3+2i, 8by-4+2j) + Pc(8bx-4+2i, 8by-3+2j) + Pc(8bx-3+2i, 8by-3+2j) + 2) >> 2``.
+
+Rate term
+  ``rate(vx, vy) = 1 + ((lambda * (|vx - px| + |vy - py|)) >> 4)``, where
+  ``(px, py)`` is the predicted vector below. It is at least 1.
+
+Prediction
+  ``(px, py)`` is the final vector of block ``(bx-2, by)``, or ``(0, 0)``
+  when ``bx < 2``. That vector is final before the coarse ring of block
+  ``bx`` starts to load. The coarse centre is ``pcx = px >>> 1``,
+  ``pcy = py >>> 1`` (arithmetic shift, rounding toward minus infinity).
+
+Search size
+  ``B = floor(1920 / N)`` and ``C = floor(B / 8) - 4`` coarse row sets.
+  A block takes ``T = 8 C + 32`` cycles: C coarse row sets of 8 cycles, a
+  turnaround of 8 cycles and three refinement row sets of 8 cycles.
+
+  ====  ====  ====  ====  ============  ==========
+  N     B     C     T     T * N         candidates
+  ====  ====  ====  ====  ============  ==========
+  15    128   12    128   1920          225
+  16    120   11    120   1920          224
+  17    112   10    112   1904          221
+  18    106   9     104   1872          216
+  20    96    8     96    1920          220
+  24    80    6     80    1920          216
+  ====  ====  ====  ====  ============  ==========
+
+Coarse search
+  The coarse rows are ``cdy = cy0 .. cy0 + C - 1`` with
+  ``cy0 = clamp(pcy - floor((C-1)/2), -12, 13 - C)``.
+  The coarse columns are ``cdx = cs .. cs + N - 1``, where ``cs`` is the
+  value of the set ``{ s : -16 <= s <= 16 - N, (4bx - 2 + s) mod 8 = 0 }``
+  nearest to ``pcx - floor(N/2)``; on a tie the smaller value is taken. The
+  set is never empty, and the sweep then starts on a coarse memory word.
+  Here and below ``a mod b`` is the remainder from 0 to ``b - 1``, also for
+  negative ``a``.
+  The coarse cost of ``(cdx, cdy)`` is
+  ``sum |cc[j][i] - CR(4bx-2+cdx+i, 4by-2+cdy+j)| + rate(2 cdx, 2 cdy)``
+  over ``i, j`` in 0..7. The best coarse vector ``(cbx, cby)`` has the
+  lowest coarse cost. On a tie the first in scan order wins, with ``cdy``
+  ascending and then ``cdx`` ascending.
+
+Refinement
+  Three full-resolution row sets follow, at ``dy = 2cby - 1, 2cby, 2cby + 1``.
+  Each covers ``dx = x0 .. x0 + N - 1``, where ``x0`` is the value of the set
+  ``{ x : -48 <= x <= 48 - N, x <= 2cbx - 1, x + N - 1 >= 2cbx + 1,
+  (8bx + x) mod 16 <= 25 - N }`` nearest to ``2cbx - floor(N/2)``, the smaller
+  on a tie. The set is never empty for N from 15 to 24. Its last condition
+  keeps each row segment of ``N + 7`` pixels inside one read of both window
+  memories. The cost of ``(dx, dy)`` is
+  ``sum |cur[j][i] - Pr(8bx+dx+i, 8by+dy+j)| + rate(dx, dy)``.
+  The block's vector is the candidate of lowest cost, the first in scan order
+  (``dy`` ascending, then ``dx`` ascending) on a tie, and
+  ``inter = min(65535, cost)``.
+
+  Vectors therefore lie in ``-48 <= mvx <= 47`` and ``-25 <= mvy <= 25``.
+
+Intra estimate
+  Four predictions of the 8x8 block are scored:
+
+  * DC: ``pred = (T[0] + .. + T[7] + L[0] + .. + L[7] + 8) >> 4``
+  * horizontal: ``pred[j][i] = L[j]``
+  * vertical: ``pred[j][i] = T[i]``
+  * planar: ``pred[j][i] = ((7-i) L[j] + (i+1) T[8] + (7-j) T[i] + (j+1) L[8] + 8) >> 4``
+
+  For each prediction the residual ``r = cur - pred`` is split into four 4x4
+  blocks. Each is transformed as ``t = H r H`` with the 4x4 Hadamard matrix
+  ``H`` (rows ``1 1 1 1``, ``1 1 -1 -1``, ``1 -1 -1 1``, ``1 -1 1 -1``), and
+  ``satd = (sum of |t| over the four blocks + 2) >> 2``. Then
+  ``intra = min(satd) + 1 + (lambda >> 2)`` over the four predictions. The
+  largest possible ``intra`` is 16,384, so it never saturates.
+
+Outputs
+  One record is written for each block. The pass then returns a sums word
+  (``sum intra`` and ``sum min(inter, intra)``, each saturating at 2^32 - 1)
+  and its status word (:doc:`interface`).
+
+Every cost includes a rate term of at least 1. A flat black frame, whose
+SATDs and SADs are all 0, therefore gives ``intra = 1 + (lambda >> 2)`` and
+``inter = 1`` at the predicted vector.
+
+Propagate pass
+--------------
+
+The pass reads the records of a source frame (address A) and its
+propagate-in array (address B), and accumulates into the propagate-in array
+of its reference frame (address C). For each source block in raster order,
+with record fields ``intra, inter, mvx, mvy`` and propagate-in value ``q``:
+
+Amount
+  1. ``intra' = max(intra, 1)`` and ``inter' = min(inter, intra')``.
+  2. ``diff = intra' - inter'``.
+  3. ``n`` is the bit length of ``intra'`` (1 to 16) and
+     ``m = (intra' << (16 - n)) >> 8``, so that ``128 <= m <= 255``.
+  4. ``frac = min(16384, (diff * RECIP[m]) >> n)``, a fraction in Q14,
+     with the reciprocal table ``RECIP[m] = floor((2^22 + floor(m/2)) / m)``
+     (32,768 at 128 and 16,448 at 255).
+  5. ``amount = min(65535, ((intra' + q) * frac) >> 14)``.
+
+Split
+  The vector is first clamped to ``-48 <= mvx <= 47`` and
+  ``-25 <= mvy <= 25``. With ``tx = 8bx + mvx`` and ``ty = 8by + mvy``,
+  ``rbx = tx >> 3``, ``fx = tx & 7``, ``rby = ty >> 3`` and ``fy = ty & 7``
+  (arithmetic shift). The four targets and weights are
+
+  ====================  =======================
+  Target                Weight
+  ====================  =======================
+  ``(rbx, rby)``        ``(8 - fx) (8 - fy)``
+  ``(rbx + 1, rby)``    ``fx (8 - fy)``
+  ``(rbx, rby + 1)``    ``(8 - fx) fy``
+  ``(rbx + 1, rby + 1)``  ``fx fy``
+  ====================  =======================
+
+  A target is updated when its weight is not 0 and it lies inside the frame
+  (``0 <= x < bw``, ``0 <= y < bh``). Other targets are dropped. An update
+  adds ``share = (amount * weight) >> 6`` to the target's accumulator,
+  saturating at 65535.
+
+Result
+  The reference's propagate-in value of every block of the frame becomes
+  ``min(65535, start + sum of its shares)``, where ``start`` is 0, or the
+  array's existing value when the descriptor's accumulate flag is set. Every
+  entry of the array is written, including blocks that received nothing.
+  Because every term is non-negative, the order of the saturating additions
+  does not change the result. The pass returns its status word only.
+
+Target rows of source row ``by`` lie from ``by - 4`` to ``by + 4``.
+
+QP pass
+-------
+
+For each block in raster order, with record fields ``intra, inter`` and
+final propagate-in value ``q``:
+
+1. ``intra' = max(intra, 1)`` and ``s = intra' + q`` (17 bits).
+2. ``LOG2(x) = ((n - 1) << 8) + LOGT[f]`` for ``x >= 1``, where ``n`` is the
+   bit length of ``x`` and ``f = ((x << (17 - n)) >> 10) & 63`` is the six
+   bits below the leading one. ``LOGT[f] = floor(256 log2(1 + f/64) + 0.5)``,
+   from 0 at 0 to 253 at 63.
+3. ``delta = LOG2(s) - LOG2(intra')``, which is never negative.
+4. ``qp_offset = -min(127, (strength * delta) >> 10)``, a signed byte in
+   quarter-QP units.
+
+The offsets are returned in raster order, eight to a result word (block
+``k`` in byte ``k mod 8`` of word ``floor(k / 8)``; unused bytes of the last
+word are 0). A sums word follows (``sum intra'`` and
+``sum min(inter, intra')``, each saturating at 2^32 - 1). The status word
+carries the bit budget
+``min(2^32 - 1, (bits_per_cost * sum min(inter, intra')) >> 8)``.
+
+Memories
+--------
+
+All ten memories are kit macros: single-port, synchronous read, whole-word
+writes. Each is instantiated through a wrapper (``lae_sram_256x128``,
+``lae_sram_256x64``, ``lae_sram_128x64``). Their behaviour when a write and
+a read meet is not used: the design never reads an address in the cycle it
+writes it.
+
+Reference window
+  Two ``fakeram_256x128`` hold 64 reference rows by 128 columns. Column group
+  ``g`` is the 16 pixels from column ``16g`` (``g = x >> 4``, which may be
+  negative). It lives in memory ``g & 1`` at word ``(y & 63) * 4 + ((g >> 1) & 3)``,
+  pixel ``x & 15`` in bits ``8(x & 15) + 7 .. 8(x & 15)``. Reading the same
+  word in both memories gives 32 contiguous pixels from a multiple of 32, and
+  reading memory 1 at slot ``k`` with memory 0 at slot ``k + 1`` gives 32
+  pixels from an odd group. For block ``(bx, by)`` the window holds rows
+  ``8by - 28`` to ``8by + 35`` and columns ``8bx - 48`` to ``8bx + 54`` (seven
+  groups at most). The eighth group slot takes the next group while the
+  current blocks run, and a new group is needed every second block.
+
+Coarse level
+  One ``fakeram_256x64`` holds 32 coarse rows by 64 coarse columns, eight
+  coarse pixels a word: coarse pixel ``(u, v)`` at word ``(v & 31) * 8 + ((u >> 3) & 7)``,
+  bits ``8(u & 7) + 7 .. 8(u & 7)``. A coarse word is the decimation of one
+  window group over two rows, so it is written when both rows of a group
+  have arrived. For block ``(bx, by)`` the coarse rows ``4by - 14`` to
+  ``4by + 17`` are held, all that the coarse search can read.
+
+Current blocks
+  One ``fakeram_256x64`` is a ring of six block slots of 40 words. Slot
+  ``s`` (the block's sequence number in the pass, modulo 6) starts at word
+  ``40 s``. Word ``2r + h`` holds surround row ``r`` (0 to 15, frame row
+  ``8by - 4 + r``), half ``h`` (columns ``8bx - 4 + 8h`` to ``8bx + 3 + 8h``),
+  eight pixels with the leftmost in bits 7..0. Word ``32 + j`` holds row
+  ``j`` of the coarse block ``cc``. The SAD array reads rows 3 to 12 and
+  the coarse rows once a block into registers: 28 reads.
+
+Propagate-in band
+  Four ``fakeram_256x64``. Band memory ``2 (y & 1) + (x & 1)`` holds block
+  ``(x, y)``, so the four targets of one block always fall in four
+  different memories. A word holds four 16-bit accumulators of one block row
+  and parity: block ``(x, y)`` is lane ``(x >> 1) & 3`` of word
+  ``((y >> 1) & 7) * 30 + (x >> 3)``. A memory holds eight rows of its
+  parity, so the band spans 16 block rows. Each word has a valid flag in a
+  register. Rows start empty, and the first update of a word writes it
+  without a read.
+
+Cost and vector staging
+  Two ``fakeram7_128x64``. In the estimate pass they are ping-pong buffers of
+  64 records between the estimator and the AXI writer. In the propagate and
+  QP passes they buffer the incoming records and propagate-in words.
+
+Band update and drain
+---------------------
+
+Each band memory takes at most one read and one write a block, in two
+cycles. The update is a single-cycle path: the band memory's registered read
+data, a forwarding select, a 16-bit saturating add, and the lane insert back
+to the memory's write data. The forwarding register holds the last word
+written to each memory. When the next update of that memory falls on the
+same word, the forwarded value replaces the read, which frees that read slot.
+Every update writes its word in its own write slot, so each block's four
+updates are written within 13 cycles of its record entering the propagation
+pipeline, whatever the vectors.
+
+Row ``r`` can receive updates only from source rows ``r - 4`` to ``r + 4``.
+Once source row ``r + 5`` starts, row ``r`` is final and is drained: its
+words are read in read slots that no update uses (a first update, a
+forwarded update, or a memory that the block does not touch), in row order.
+A drained word's valid flag is cleared, and a word that is not valid drains
+as zeros without a read. The drained row goes to the AXI writer in beats of
+16 values. When the accumulate flag is set, the writer reads the row's
+existing values first and adds them, saturating, as the row is written.
+
+Row ``r + 16`` shares its words with row ``r`` and is first targeted by
+source row ``r + 12``. The propagation engine therefore accepts the first
+block of source row ``s`` only when row ``s - 12`` has been drained
+completely. The stall is at the engine's input, so a block that has entered
+is never delayed, and the drain never overwrites or mixes rows. On a normal
+frame the drain finds free read slots long before this point, and the stall
+is not seen. After the last source block the remaining rows are drained.
+
+Clocks and modes
+----------------
+
+=========  =================  ==================  ==================
+Clock      Mode ``func``      Mode ``shift``      Domain
+=========  =================  ==================  ==================
+``clk``    1.25 ns            10 ns               core, AXI, ports
+``pclk``   10 ns              10 ns               APB registers
+=========  =================  ==================  ==================
+
+The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0, and mode ``shift`` holds both at 1. Timing is signed off
+at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with TT for
+power and clock slew, and 5% OCV on cells and nets. Setup uncertainty is
+37 ps on ``clk`` and 300 ps on ``pclk``, and hold uncertainty 8 ps on both.
+
+Clock gates are instances of ``lae_clock_gate`` (the kit's integrated clock
+gate, test enable from ``scan_en``). Every gate is open while its domain's
+logic reset is asserted, so that registers behind it see the reset.
+
+Crossings
+---------
+
+Only these signals cross between ``clk`` and ``pclk``:
+
+* configuration, from the APB registers to the core: a four-phase request
+  and acknowledge with the data held stable from before the request rises
+  until the acknowledge falls;
+* status, from the core to the APB registers: the same handshake the other
+  way, carrying the pass count and an AXI error event;
+* a configuration request level from the core, asserted from a core reset
+  until a configuration has been applied;
+* each domain's reset state as a level, through a synchronizer, for the
+  status register and for descriptor acceptance.
+
+Each request, acknowledge and level passes a two-flop synchronizer
+(``lae_sync``). The held data is captured in the receiving domain only by an
+enable that follows from a synchronized request. The paths are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.25 ns with hold cut.
+
+Resets
+------
+
+``rst_n`` resets the core, ``presetn`` the APB registers. Each is
+synchronized in its own domain by ``lae_reset_sync``, three flops deep: the
+second stage is the port reset, which closes the handshake outputs through
+their port registers, and the third is the logic reset, one cycle later. No
+path runs from a raw reset pin to an output, so every output changes only on
+its clock. In ``test_mode`` the synchronizer is bypassed and the reset comes
+from the pin. ASAP7 scan flops have no asynchronous reset, so every register
+resets synchronously.
+
+Minimum lengths: ``rst_n`` must stay low for at least 8 ``clk`` cycles and
+``presetn`` for at least 4 ``pclk`` cycles, with both clocks running. After
+the pin rises the logic leaves reset three cycles later.
+
+Core reset alone
+  All passes are abandoned and nothing is written after the logic reset.
+  ``desc_ready``, ``res_valid`` and the AXI valids and readies fall within
+  two ``clk`` cycles of ``rst_n`` falling. The interconnect port is reset
+  with ``rst_n``, so outstanding AXI transactions are dropped by both sides.
+  A descriptor word accepted before the port reset is lost with its pass, and
+  no result is returned for it. After the reset the core requests the whole
+  configuration and accepts no descriptor until it has been applied. The APB
+  side keeps running, its registers keep their values, and STATUS shows the
+  core in reset.
+
+APB reset alone
+  The registers return to their reset values, ``apb_pready`` is held low, and
+  after the reset the whole configuration is sent to the core again. The
+  core finishes a running pass with its old configuration, applies the new
+  one between passes, and accepts no descriptor from the moment it sees the
+  APB reset until the new configuration has been applied. The core's pass
+  count and outputs are not disturbed.
+
+Throughput
+----------
+
+Within a block row the estimate pass takes ``T`` cycles a block (120 at
+N = 16), so ``T * N`` is at most 1,920. Row start-up, from the last block of
+one row to the first of the next, adds a fixed number of cycles that the
+workload run reports. The propagate pass sustains one block every two
+cycles. The QP pass takes one block a cycle on average, limited by the
+result port (one word per eight blocks) and the input reads.
+
+At 2160p60 with three frame pairs a frame, 240 blocks a row and 135 rows,
+the estimate passes need ``24,300 * (240 T + S)`` cycles a second for a
+row start-up of ``S`` cycles. At T = 120 that is 87.5% of 800 MHz plus
+``S`` times 30 ppm, so the 88% load holds for ``S`` up to 171 cycles.
+
+Unit structure
+--------------
+
+=================  =============  ===================================================
+Unit               Module         Holds
+=================  =============  ===================================================
+Window fetch       ``lae_fetch``  AXI port, every read and write, decimation, staging
+SAD array          ``lae_sad``    window, coarse and current memories, N engines
+Intra estimator    ``lae_intra``  four predictions and SATD, within 80 cycles a block
+Propagation        ``lae_prop``   reciprocal table, amount, split, band memories
+QP and budget      ``lae_qp``     log2 table, strength, sums, budget
+Sequencer          ``lae_seq``    descriptors, results, APB registers, crossings
+=================  =============  ===================================================
+
+The internal interfaces between the units are described in :doc:`units`.
