@@ -92,7 +92,14 @@ Word    Bits     Field
 ======  =======  ================================================================
 
 Bits 4:0 of every address and of the stride are taken as zero, and bits
-63:40 of words 1 to 3 are ignored.
+63:40 of words 1 to 3 are ignored. The accumulate bit is ignored by the
+estimate and QP passes, and bits 63:48 of a record are ignored when a record
+is read.
+
+Software must give a stride of at least ``8 bw``, arrays that end below
+2^40, and a written array that overlaps none of the arrays that the same
+pass reads. The block does not check these rules, and its results are
+undefined when they are broken.
 
 ========  =========================  ==================================  ================================
 Kind      A (read)                   B (read)                            C
@@ -131,8 +138,8 @@ Rejected    status word
 Word          Bits     Field
 ============  =======  ================================================================
 Offsets       63:0     eight signed bytes, block ``8w + i`` in byte ``i``
-Sums          31:0     sum of intra, saturating
-Sums          63:32    sum of ``min(inter, intra)``, saturating
+Sums          31:0     sum of ``max(intra, 1)``, saturating
+Sums          63:32    sum of ``min(inter, max(intra, 1))``, saturating
 Status        7:0      tag of the descriptor
 Status        11:8     kind of the descriptor (word 0, bits 3:0)
 Status        12       AXI error: a response of this pass was not OKAY

@@ -159,7 +159,17 @@ Outputs
 
 Every cost includes a rate term of at least 1. A flat black frame, whose
 SATDs and SADs are all 0, therefore gives ``intra = 1 + (lambda >> 2)`` and
-``inter = 1`` at the predicted vector.
+``inter = 1``. With ``lambda`` of at least 16 the vector is the predicted
+one. Below 16, neighbouring candidates also cost 1 and the scan order picks
+the vector.
+
+The coarse sweep follows the prediction only coarsely. Because its start is
+held to a coarse word and to the columns that the window holds, ``cs`` has
+two or three possible values at N = 16 and one at N = 24 for some block
+parities. Reachable vectors are therefore narrower than the stated range
+and differ between even and odd blocks (at N = 16, ``mvx`` from -39 to 24
+for even ``bx`` and from -31 to 32 for odd ``bx``). A pan beyond about 24
+pixels is not found on every block.
 
 Propagate pass
 --------------
