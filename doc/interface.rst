@@ -138,8 +138,8 @@ Rejected    status word
 Word          Bits     Field
 ============  =======  ================================================================
 Offsets       63:0     eight signed bytes, block ``8w + i`` in byte ``i``
-Sums          31:0     sum of ``max(intra, 1)``, saturating
-Sums          63:32    sum of ``min(inter, max(intra, 1))``, saturating
+Sums          31:0     sum of ``max(intra, 1)``
+Sums          63:32    sum of ``min(inter, max(intra, 1))``
 Status        7:0      tag of the descriptor
 Status        11:8     kind of the descriptor (word 0, bits 3:0)
 Status        12       AXI error: a response of this pass was not OKAY

@@ -154,7 +154,7 @@ Intra estimate
 
 Outputs
   One record is written for each block. The pass then returns a sums word
-  (``sum intra`` and ``sum min(inter, intra)``, each saturating at 2^32 - 1)
+  (``sum intra`` and ``sum min(inter, intra)``, which cannot exceed 2^32 - 1 for a legal frame)
   and its status word (:doc:`interface`).
 
 Every cost includes a rate term of at least 1. A flat black frame, whose
@@ -237,7 +237,7 @@ final propagate-in value ``q``:
 The offsets are returned in raster order, eight to a result word (block
 ``k`` in byte ``k mod 8`` of word ``floor(k / 8)``; unused bytes of the last
 word are 0). A sums word follows (``sum intra'`` and
-``sum min(inter, intra')``, each saturating at 2^32 - 1). The status word
+``sum min(inter, intra')``, which cannot exceed 2^32 - 1). The status word
 carries the bit budget
 ``min(2^32 - 1, (bits_per_cost * sum min(inter, intra')) >> 8)``.
 
@@ -297,8 +297,13 @@ Cost and vector staging
 Band update and drain
 ---------------------
 
-Each band memory takes at most one read and one write a block, in two
-cycles. The update is a single-cycle path: the band memory's registered read
+Each band memory takes at most one read and one write a block. Every
+memory schedules its own updates: an update takes two port cycles (read,
+then write), or one (write only) when it needs no read. A block enters the
+pipeline only when every memory can still write its update within 13
+cycles of the block's transfer, counting the worst case for the blocks
+ahead of it. A block that needs no read therefore takes no read slot, which
+leaves the drain the port time it needs. The update is a single-cycle path: the band memory's registered read
 data, a forwarding select, a 16-bit saturating add, and the lane insert back
 to the memory's write data. The forwarding register holds the last word
 written to each memory. When the next update of that memory falls on the
@@ -309,10 +314,11 @@ pipeline, whatever the vectors.
 
 Row ``r`` can receive updates only from source rows ``r - 4`` to ``r + 4``.
 Once source row ``r + 5`` starts, row ``r`` is final and is drained: its
-words are read in read slots that no update uses (a first update, a
-forwarded update, or a memory that the block does not touch), in row order.
-A drained word's valid flag is cleared, and a word that is not valid drains
-as zeros without a read. The drained row goes to the AXI writer in beats of
+words are read in port cycles that no update uses, in row order, and a
+word that is not valid drains as zeros without a read. The valid flags of
+a row are cleared when its drain completes. A drain beat can leave at most
+every four cycles, and the fetch unit must take drain beats without waiting
+for the input to progress, or the stall below could never end. The drained row goes to the AXI writer in beats of
 16 values. When the accumulate flag is set, the writer reads the row's
 existing values first and adds them, saturating, as the row is written.
 

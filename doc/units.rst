@@ -132,9 +132,13 @@ Signal              Width   From    Meaning
 ``qres_ready``      1       seq
 ``qres_data``       64      qp
 ``qp_budget``       32      qp      bit budget, valid once the sums word has left
+``qp_done``         1       qp      one-cycle pulse after its last word of the pass
 ==================  ======  ======  ================================================
 
 In the QP pass ``lae_qp`` sends the offset words and then the sums word. In
 the estimate pass it sends the sums word once it has seen ``bw * bh``
-records. In the propagate pass it sends nothing. ``lae_seq`` sends the
-status word after the last word of ``lae_qp`` and after ``fetch_done``.
+records. In the propagate pass it sends nothing and raises ``qp_done`` in
+the cycle after ``pass_start``. In the other passes ``qp_done`` follows the
+cycle in which the sums word is taken. The bit budget takes 17 cycles after
+the last offset word, so the sums word waits for it. ``lae_seq`` sends the
+status word after ``qp_done`` and ``fetch_done``.
