@@ -214,13 +214,23 @@ a handshake is sent in the next one.
 
 STATUS bit 1 follows the core's logic reset through a synchronizer, so a
 core reset shorter than two ``pclk`` cycles may not show. While it is 1,
-PASS_COUNT reads 0 and STATUS bit 2 reads 0. PASS_COUNT is updated through
-the status handshake, so it can lag the result port by a few ``pclk``
-cycles.
+PASS_COUNT reads 0 and STATUS bit 2 reads 0. PASS_COUNT counts every status
+word taken at the result port, rejected descriptors included. It is
+updated through the status handshake, so it can lag the result port by a
+few ``pclk`` cycles, and after an APB reset it reads 0 until the core has
+sent its count again. Writes to STATUS bits 1 and 2 are ignored without an
+error.
+
+A configuration applied while descriptor words 0 to 2 arrive is the one
+used: the configuration in force when the pass starts holds for the whole
+pass. A configuration request that is still up when the core leaves reset
+is acknowledged but not applied, and a fresh one follows.
 
 An AXI error of a pass sets STATUS bit 0 through the status handshake. A
 write of 1 to bit 0 in the same ``pclk`` cycle as a new error event leaves
-the bit set.
+the bit set. An error event that is still in the status handshake when a
+core reset arrives can be lost. The status word of a rejected descriptor
+never has its AXI error bit set.
 
 Reset at the ports
 ------------------
