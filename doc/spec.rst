@@ -260,7 +260,11 @@ Reference window
   pixels from an odd group. For block ``(bx, by)`` the window holds rows
   ``8by - 28`` to ``8by + 35`` and columns ``8bx - 48`` to ``8bx + 54`` (seven
   groups at most). The eighth group slot takes the next group while the
-  current blocks run, and a new group is needed every second block.
+  current blocks run. A new group of 64 words is needed every second block,
+  alternately in each memory, so each memory takes 16 writes a block on
+  average. With the two memories written in different cycles, the window
+  port is busy for 24 reads and 32 writes a block, 56 of the 80 cycles at
+  N = 24.
 
 Coarse level
   One ``fakeram_256x64`` holds 32 coarse rows by 64 coarse columns, eight
@@ -277,7 +281,8 @@ Current blocks
   ``8by - 4 + r``), half ``h`` (columns ``8bx - 4 + 8h`` to ``8bx + 3 + 8h``),
   eight pixels with the leftmost in bits 7..0. Word ``32 + j`` holds row
   ``j`` of the coarse block ``cc``. The SAD array reads rows 3 to 12 and
-  the coarse rows once a block into registers: 28 reads.
+  the coarse rows once a block into registers: 27 reads, since the right
+  half of row 12 is not needed.
 
 Propagate-in band
   Four ``fakeram_256x64``. Band memory ``2 (y & 1) + (x & 1)`` holds block

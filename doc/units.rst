@@ -80,7 +80,8 @@ Signal              Width   From    Meaning
 ==================  ======  ======  ================================================
 
 Blocks are counted in pass order from 0, and both counts return to 0 at
-``pass_start``. The SAD array starts its first read for block ``k`` only
+``pass_start``. A ``pass_start`` that arrives while a pass is still running
+abandons it; the sequencer never does this. The SAD array starts its first read for block ``k`` only
 when ``fill_blocks > k``. The fetch unit overwrites a word only when every
 block that can read it is below ``free_blocks``. For block ``(bx, by)``
 those are the window rows ``8by - 28`` to ``8by + 35`` and groups
