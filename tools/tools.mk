@@ -1,0 +1,12 @@
+SYNTH := gatesyn
+PNR := laypnr
+VIEWER := openroad
+EQUIV := eqcheck
+
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN = $(PNR) -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equivalence/run.py
+
+.PHONY: eqcheck
+eqcheck: equivalence
