@@ -1,0 +1,127 @@
+DESIGN := lae
+RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
+SDC ?= constraints/func.sdc
+
+FLOW_DIR := build/flow
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+HASH := $(FLOW_DIR)/hash
+
+NETLIST := $(FLOW_DIR)/1_synth/$(DESIGN).v
+FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
+SCAN_DB := $(FLOW_DIR)/2_2_scan.odb
+GRID_DB := $(FLOW_DIR)/2_3_grid.odb
+GLOBAL_DB := $(FLOW_DIR)/3_1_global.odb
+STITCHED_DB := $(FLOW_DIR)/3_2_stitched.odb
+PLACED_DB := $(FLOW_DIR)/3_3_placed.odb
+PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
+PLACED_VERILOG := $(FLOW_DIR)/$(DESIGN)_placed.v
+PLACED_TIMING := $(REPORTS)/placed_timing.txt
+CI_REPORT := $(REPORTS)/ci_checks.txt
+PICTURE := doc/images/$(DESIGN)_placed.png
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+
+SETTINGS := flow/settings.tcl flow/load.tcl
+CONSTRAINTS := $(SETTINGS) flow/constraints.tcl $(SDC)
+
+.PHONY: synth floorplan place picture flow-ci equivalence early flow-clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(GRID_DB)
+place: $(PLACED_DB) $(PLACED_TIMING)
+picture: $(PICTURE)
+flow-ci: $(CI_REPORT)
+equivalence: $(EQUIV_DIR)/pass
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff-early
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+# A stage reruns when the content of an input changes: each input has a
+# checksum file that is rewritten only when the sum differs, and the stages
+# depend on those files instead of the inputs.
+hashes = $(foreach file,$(1),$(HASH)/$(file).md5)
+
+$(HASH)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HASH)/rtl_files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(RTL_FILES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# $(call stage,NAME,COMMAND): runs a step into its log and notes its time
+define stage
+@mkdir -p $(LOGS) $(REPORTS)
+@echo "$(1)"
+@start=$$(date +%s); \
+if $(2) > $(LOGS)/$(1).log 2>&1; then \
+  echo "$(1) $$(($$(date +%s) - start)) s" >> $(REPORTS)/runtimes.txt; \
+else \
+  tail -25 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+fi
+endef
+
+# Synthesis and the equivalence check read one copy of the RTL, taken when
+# synthesis starts, so that edits made during a run cannot part them.
+RTL_COPY := $(FLOW_DIR)/1_synth/rtl
+RTL_COPIES = $(addprefix $(RTL_COPY)/,$(notdir $(RTL_FILES)))
+
+$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt
+	@test -n "$(RTL_FILES)" || (echo "no RTL in rtl/"; exit 1)
+	@rm -rf $(RTL_COPY) && mkdir -p $(RTL_COPY) && cp $(RTL_FILES) $(RTL_COPY)/
+	$(call stage,1_synth,REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))
+
+$(FLOORPLAN_DB): $(call hashes,$(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC))
+	$(call stage,2_1_floorplan,NETLIST=$(NETLIST) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/floorplan.tcl)
+
+$(SCAN_DB): $(call hashes,$(FLOORPLAN_DB) flow/scan_insert.tcl $(SETTINGS))
+	$(call stage,2_2_scan_insert,IN_DB=$(FLOORPLAN_DB) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/scan_insert.tcl)
+
+$(GRID_DB): $(call hashes,$(SCAN_DB) flow/power_grid.tcl $(SETTINGS))
+	$(call stage,2_3_power_grid,IN_DB=$(SCAN_DB) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/power_grid.tcl)
+
+$(GLOBAL_DB): $(call hashes,$(GRID_DB) flow/place_global.tcl $(CONSTRAINTS))
+	$(call stage,3_1_place_global,IN_DB=$(GRID_DB) SDC_FILE=$(SDC) OUT_DB=$@ \
+	  $(PNR_RUN) flow/place_global.tcl)
+
+$(STITCHED_DB): $(call hashes,$(GLOBAL_DB) flow/scan_stitch.tcl $(CONSTRAINTS))
+	$(call stage,3_2_scan_stitch,IN_DB=$(GLOBAL_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/scan_stitch.tcl)
+
+$(PLACED_DB): $(call hashes,$(STITCHED_DB) flow/place_detail.tcl $(CONSTRAINTS))
+	$(call stage,3_3_place_detail,IN_DB=$(STITCHED_DB) SDC_FILE=$(SDC) OUT_DB=$@ \
+	  OUT_DEF=$(PLACED_DEF) OUT_VERILOG=$(PLACED_VERILOG) $(PNR_RUN) flow/place_detail.tcl)
+
+$(PLACED_DEF) $(PLACED_VERILOG): $(PLACED_DB)
+
+$(PLACED_TIMING): $(call hashes,$(PLACED_DB) flow/report_placed.tcl $(CONSTRAINTS))
+	$(call stage,3_4_report_placed,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) \
+	  $(PNR_RUN) flow/report_placed.tcl)
+
+$(CI_REPORT): $(call hashes,$(PLACED_DB) flow/check.tcl $(CONSTRAINTS))
+	$(call stage,3_5_check,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) \
+	  $(PNR_RUN) flow/check.tcl)
+
+# The viewer leaves out cells under about a pixel, so the layout is drawn
+# large and then scaled down to a small file.
+$(PICTURE): $(call hashes,$(PLACED_DEF) flow/picture.tcl flow/settings.tcl)
+	@mkdir -p $(@D)
+	$(call stage,picture,IN_DEF=$(PLACED_DEF) OUT_IMAGE=$(FLOW_DIR)/$(DESIGN)_placed_full.png IMAGE_WIDTH=1100 \
+	  $(PICTURE_RUN) flow/picture.tcl)
+	convert $(FLOW_DIR)/$(DESIGN)_placed_full.png -resize 720x -colors 64 $@
+
+$(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
+	$(call stage,4_equivalence,$(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
+
+# tool command lines, and the tool's own name for the equivalence target
+include tools/tools.mk

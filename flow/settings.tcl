@@ -1,0 +1,129 @@
+set design_top lae
+set thread_count 8
+
+# kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set vt_list {L R SL}
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $kit_dir/lef/$master.lef
+  lappend macro_libs $kit_dir/lib/NLDM/$master.lib
+}
+
+# the first threshold named gives the flops
+set slow_libs {}
+foreach vt $vt_list {
+  set lib_dir $kit_dir/lib/NLDM
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[format $group ${vt}VT].lib.gz
+  }
+}
+set slow_libs [concat $slow_libs $macro_libs]
+
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set port_buffer BUFx4_ASAP7_75t_L
+set rc_script $kit_dir/setRC.tcl
+set tracks_script $kit_dir/openRoad/make_tracks.tcl
+
+# synthesis; the first two bars are the kit's own, against crowded pins.
+# Flops keep to the first threshold, so the later ban of SLVT flops finds none,
+# and every flop kept has a scan twin of the same drive (DFFHQNxN to SDFHxN).
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF*
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+}
+set synth_leak_price 0.1
+set synth_slvt_share_max 0.35
+
+# floorplan
+set fp_utilization 0.52
+set fp_aspect 1.5
+set fp_south_band_min 40.0
+set fp_rows_min 14.0
+set fp_macro_halo 2.0
+set fp_channel_west 22.0
+set fp_channel_prop 18.0
+set fp_channel_accumulate 20.0
+set fp_channel_stage 18.0
+set fp_tap_distance 25.0
+set fp_macro_orients {R0 MY}
+
+# pins, in order from west to east and from south to north
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_margin 2.0
+set pin_group_gap 1.0
+set pins_south {
+  {m_axi_arid m_axi_araddr m_axi_arlen m_axi_arsize m_axi_arburst m_axi_arvalid m_axi_arready}
+  {m_axi_rid m_axi_rdata m_axi_rresp m_axi_rlast m_axi_rvalid m_axi_rready}
+  {m_axi_awid m_axi_awaddr m_axi_awlen m_axi_awsize m_axi_awburst m_axi_awvalid m_axi_awready}
+  {m_axi_wdata m_axi_wstrb m_axi_wlast m_axi_wvalid m_axi_wready}
+  {m_axi_bid m_axi_bresp m_axi_bvalid m_axi_bready}
+}
+set pins_west {
+  {desc_valid desc_ready desc_data}
+  {res_valid res_ready res_data}
+  {pclk presetn}
+  {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+}
+set pins_north {
+  {scan_in[15] scan_out[15] scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+   scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+  {scan_en test_mode}
+  {clk rst_n}
+  {scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11]
+   scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14]}
+}
+
+# reserved frame-store tracks
+set reserved_layer M7
+set reserved_every 3
+set reserved_first 0
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
+set grid_m7_pitch_tracks 168
+set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_cut_pitch_m6_m7 0.078
+set grid_cut_pitch_m8_m9 0.114
+
+# scan
+set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}
+set scan_twin_format SDFHx%s_ASAP7_75t_%s
+set scan_core_clock clk
+set scan_core_chains 15
+set scan_apb_clock pclk
+set scan_apb_chain 15
+set scan_balance 0.10
+set scan_sync_patterns {*u_sync* *u_rst_sync*}
+
+# placement and repair keep the flops on the first threshold
+set layout_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFF* SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+}
+set place_density 0.60
+set place_seed 1
+set place_free_ports {scan_en test_mode}
+
+# reports
+set report_path_count 20

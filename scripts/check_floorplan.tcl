@@ -1,0 +1,559 @@
+# PLACED_DEF=... NETLIST=... SCAN_ORDER=... openroad -exit -no_init scripts/check_floorplan.tcl
+# NETLIST is the synthesized netlist that set the outline, SCAN_ORDER the
+# chain order that the scan stitch writes.
+
+source flow/settings.tcl
+
+# targets
+set utilization_target 0.52
+set utilization_tolerance 0.005
+set aspect_target 1.5
+set aspect_tolerance 0.01
+set macro_count 10
+set macro_orients {R0 MY}
+set rows_beside_min 14.0
+set pin_sides {
+  south {m_axi_*}
+  west {desc_* res_* apb_* pclk presetn}
+  north {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set top_signal_layer 7
+set reserved_target_layer M7
+set reserved_target_every 3
+set core_chain_count 15
+set core_chain_clock clk
+set apb_chain 15
+set apb_chain_clock pclk
+set chain_balance 0.10
+
+set failures 0
+proc result {name ok detail} {
+  if {$ok} {
+    puts "pass $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+foreach name {PLACED_DEF NETLIST SCAN_ORDER} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL inputs: $name is not set or not readable"
+    exit 1
+  }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+
+# outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] \
+  "die [um [$die dx]] x [um [$die dy]] um, aspect [format %.4f $aspect] (target $aspect_target within [expr {100 * $aspect_tolerance}]%)"
+
+# utilization at the floorplan: the synthesized netlist's cells and the
+# macros over the core of the placed layout
+array set cell_area {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set cell_area([$master getName]) [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set netlist [open $::env(NETLIST)]
+set module ""
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*module\s+([^\s(]+)} $line -> module]} {
+    set contents($module) {}
+  } elseif {[regexp {^\s*endmodule} $line]} {
+    set module ""
+  } elseif {$module ne "" && [regexp {^\s*(\S+)\s+\S+\s*\(} $line -> master_name]
+            && $master_name ni {input output inout wire assign}} {
+    lappend contents($module) $master_name
+  }
+}
+close $netlist
+
+# {cell area, macro area} of a module and the modules that it holds
+proc module_area {module} {
+  if {[info exists ::area_of($module)]} {
+    return $::area_of($module)
+  }
+  set cells 0.0
+  set macros 0.0
+  foreach master_name $::contents($module) {
+    if {[info exists ::contents($master_name)]} {
+      lassign [module_area $master_name] inner_cells inner_macros
+      set cells [expr {$cells + $inner_cells}]
+      set macros [expr {$macros + $inner_macros}]
+    } elseif {![info exists ::cell_area($master_name)]} {
+      error "the netlist holds $master_name, which is neither a module nor a LEF master"
+    } elseif {$master_name in $::macro_masters} {
+      set macros [expr {$macros + $::cell_area($master_name)}]
+    } else {
+      set cells [expr {$cells + $::cell_area($master_name)}]
+    }
+  }
+  set ::area_of($module) [list $cells $macros]
+  return $::area_of($module)
+}
+
+lassign [module_area $design_top] std_area macro_area
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($std_area + $macro_area) / $core_area}]
+result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  "[format %.2f [expr {100 * $utilization}]]% ([format %.0f $std_area] um2 cells and [format %.0f $macro_area] um2 macros over [format %.0f $core_area] um2)"
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+result macro_count [expr {[llength $macros] == $macro_count}] "[llength $macros] macros (target $macro_count)"
+
+set turned {}
+foreach inst $macros {
+  if {[lsearch -exact $macro_orients [$inst getOrient]] < 0} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+result macro_orientation [expr {[llength $turned] == 0}] \
+  [expr {[llength $turned] ? [join $turned ", "] : "all [join $macro_orients " or "]"}]
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# keep-out: no row within the flow's halo of a macro
+set halo [expr {round($fp_macro_halo * $dbu)}]
+set crowded {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  foreach row $rows {
+    lassign $row rx1 ry1 rx2 ry2
+    if {$rx1 < $x2 && $rx2 > $x1 && $ry1 < $y2 && $ry2 > $y1} {
+      lappend crowded [$inst getName]
+      break
+    }
+  }
+}
+result macro_keepout [expr {$fp_macro_halo > 0 && [llength $crowded] == 0}] \
+  [expr {[llength $crowded] ? "rows within $fp_macro_halo um of [join $crowded ", "]" : "no row within $fp_macro_halo um of a macro"}]
+
+# Beside each macro side lies either nothing (it abuts the core edge or
+# another macro, closer than a site or a row) or at least 14 um of rows.
+proc rows_beside {side box gap_low gap_high} {
+  lassign $box x1 y1 x2 y2
+  set depth 0
+  if {$side in {west east}} {
+    set depth -1
+    foreach row $::rows {
+      lassign $row rx1 ry1 rx2 ry2
+      if {$ry1 >= $y1 && $ry2 <= $y2 && $rx1 < $gap_high && $rx2 > $gap_low} {
+        set length [expr {min($rx2, $gap_high) - max($rx1, $gap_low)}]
+        if {$depth < 0 || $length < $depth} {
+          set depth $length
+        }
+      }
+    }
+    return [expr {max($depth, 0)}]
+  }
+  set levels {}
+  foreach row $::rows {
+    lassign $row rx1 ry1 rx2 ry2
+    if {$rx1 < $x2 && $rx2 > $x1 && $ry1 >= $gap_low && $ry2 <= $gap_high} {
+      lappend levels $ry1
+    }
+  }
+  return [expr {[llength [lsort -unique $levels]] * $::row_height}]
+}
+
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set narrow {}
+foreach entry $boxes {
+  lassign $entry name x1 y1 x2 y2
+  set limit(west) [$core xMin]
+  set limit(east) [$core xMax]
+  set limit(south) [$core yMin]
+  set limit(north) [$core yMax]
+  foreach other $boxes {
+    lassign $other other_name ox1 oy1 ox2 oy2
+    if {$other_name eq $name} {
+      continue
+    }
+    if {$oy1 < $y2 && $oy2 > $y1} {
+      if {$ox2 <= $x1} { set limit(west) [expr {max($limit(west), $ox2)}] }
+      if {$ox1 >= $x2} { set limit(east) [expr {min($limit(east), $ox1)}] }
+    }
+    if {$ox1 < $x2 && $ox2 > $x1} {
+      if {$oy2 <= $y1} { set limit(south) [expr {max($limit(south), $oy2)}] }
+      if {$oy1 >= $y2} { set limit(north) [expr {min($limit(north), $oy1)}] }
+    }
+  }
+  foreach {side low high step} [list \
+      west $limit(west) $x1 $site_width \
+      east $x2 $limit(east) $site_width \
+      south $limit(south) $y1 $row_height \
+      north $y2 $limit(north) $row_height] {
+    if {$high - $low < $step} {
+      continue
+    }
+    set depth [rows_beside $side [list $x1 $y1 $x2 $y2] $low $high]
+    if {[um $depth] < $rows_beside_min} {
+      lappend narrow "$name $side [format %.2f [um $depth]] um of rows in a gap of [format %.2f [um [expr {$high - $low}]]] um"
+    }
+  }
+}
+result macro_rows_beside [expr {[llength $narrow] == 0}] \
+  [expr {[llength $narrow] ? [join $narrow "; "] : "every macro side abuts or has $rows_beside_min um of rows or more"}]
+
+# pin sides
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted ""
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  set found ""
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$bpin getBBox]
+    if {[$box xMin] == [$die xMin]} {
+      set found west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set found east
+    } elseif {[$box yMin] == [$die yMin]} {
+      set found south
+    } elseif {[$box yMax] == [$die yMax]} {
+      set found north
+    } else {
+      set found inside
+    }
+  }
+  incr pin_count
+  if {$wanted eq "" || $found ne $wanted} {
+    lappend misplaced "$name on [expr {$found eq "" ? "no edge" : $found}], wanted [expr {$wanted eq "" ? "none" : $wanted}]"
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] of $pin_count: [join [lrange $misplaced 0 9] "; "]" : "$pin_count pins on their edges"}]
+
+# routing layers of the flow
+set outside {}
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+  if {![regexp {^M(\d+)-M(\d+)$} $range -> low high] || $low < 1 || $high > $top_signal_layer || $low > $high} {
+    lappend outside "$kind $range"
+  }
+}
+result routing_layers [expr {[llength $outside] == 0}] \
+  [expr {[llength $outside] ? "outside M1-M$top_signal_layer: [join $outside ", "]" : "signal $signal_layers, clock $clock_layers"}]
+
+# One in three tracks of the reserved layer is blocked over the whole die.
+set tech [ord::get_db_tech]
+set layer [$tech findLayer $reserved_target_layer]
+set grid [$block findTrackGrid $layer]
+if {[$layer getDirection] eq "VERTICAL"} {
+  set tracks [$grid getGridX]
+} else {
+  set tracks [$grid getGridY]
+}
+set half_width [expr {[$layer getWidth] / 2}]
+set spans {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $layer} {
+    continue
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  } elseif {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+}
+set spans [lsort -integer -index 0 $spans]
+for {set residue 0} {$residue < $reserved_target_every} {incr residue} {
+  set by_residue($residue) 0
+}
+set at 0
+set index 0
+set blocked_count 0
+foreach track $tracks {
+  while {$at < [llength $spans] && [lindex $spans $at 1] < $track + $half_width} {
+    incr at
+  }
+  if {$at < [llength $spans] && [lindex $spans $at 0] <= $track - $half_width} {
+    incr by_residue([expr {$index % $reserved_target_every}])
+    incr blocked_count
+  }
+  incr index
+}
+set reserved_ok 0
+for {set residue 0} {$residue < $reserved_target_every} {incr residue} {
+  set wanted [expr {($index - $residue + $reserved_target_every - 1) / $reserved_target_every}]
+  if {$by_residue($residue) == $wanted && $blocked_count == $wanted} {
+    set reserved_ok 1
+  }
+}
+result reserved_tracks [expr {$reserved_ok && $reserved_layer eq $reserved_target_layer && $reserved_every == $reserved_target_every}] \
+  "$blocked_count of $index $reserved_target_layer tracks blocked over the die (settings: $reserved_layer, one in $reserved_every)"
+
+# scan chains, traced in the layout and compared with the flow's order
+proc single_stage {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    return [list [lindex $inputs 0] [lindex $outputs 0]]
+  }
+  return {}
+}
+
+# the scan inputs and scan_out ports that a net reaches through buffers and inverters
+proc chain_loads {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 8} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[llength [set stage [single_stage $inst]]] > 0} {
+      lappend found {*}[chain_loads [[lindex $stage 1] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+# the port at the root of a net, back through buffers, inverters and clock gates
+proc root_port {net} {
+  if {$net eq "NULL"} {
+    return none
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [root_port [[$inst findITerm CLK] getNet]]
+    }
+    if {[llength [set stage [single_stage $inst]]] > 0} {
+      return [root_port [[lindex $stage 0] getNet]]
+    }
+    return "[$inst getName] ([[$inst getMaster] getName])"
+  }
+  return none
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {![info exists ::root_of($net)]} {
+    set ::root_of($net) [root_port $net]
+  }
+  return $::root_of($net)
+}
+
+# the flop that drives a pin, back through buffers and inverters
+proc driving_flop {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {[llength [set stage [single_stage $inst]]] > 0} {
+      return [driving_flop [[lindex $stage 0] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return NULL
+}
+
+# A synchronizer's first stage is a flop of a lae_sync or lae_reset_sync
+# instance whose data does not come from another flop of that instance.
+proc first_stage {inst} {
+  if {![regexp {^(.*u_(?:rst_)?sync_[^./]*[./])} [$inst getName] -> owner]} {
+    return 0
+  }
+  set source [driving_flop [[$inst findITerm D] getNet] 0]
+  return [expr {$source eq "NULL" || [string first $owner [$source getName]] != 0}]
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[$master findMTerm SI] ne "NULL"} {
+    lappend scan_flops $inst
+  } else {
+    lappend plain_flops "[$inst getName] ([$master getName])"
+  }
+}
+result full_scan [expr {[llength $plain_flops] == 0}] \
+  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] ", "]" : "[llength $scan_flops] scan flops"}]
+
+set chain_total [expr {$core_chain_count + 1}]
+array set reported {}
+set order [open $::env(SCAN_ORDER)]
+while {[gets $order line] >= 0} {
+  if {[regexp {^\s*(\d+)\s+\d+\s+(\S+)\s*$} $line -> chain name]} {
+    lappend reported($chain) $name
+  }
+}
+close $order
+
+array set chain_of {}
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set end [$block findBTerm "scan_out\[$chain\]"]
+  if {$start eq "NULL" || $end eq "NULL"} {
+    lappend chain_faults "chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set members {}
+  set net [$start getNet]
+  set reached ""
+  while 1 {
+    set loads [chain_loads $net 0]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $chain forks or stops after [llength $members] flops ([llength $loads] scan loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      set reached $object
+      break
+    }
+    if {[info exists chain_of($object)]} {
+      lappend chain_faults "chain $chain meets [$object getName] a second time"
+      break
+    }
+    set chain_of($object) $chain
+    lappend members $object
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$reached ne "" && $reached ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends on $reached"
+  }
+  set names [lmap inst $members {$inst getName}]
+  if {![info exists reported($chain)] || $reported($chain) ne $names} {
+    lappend chain_faults "chain $chain in the layout ([llength $names] flops) differs from the flow's order"
+  }
+
+  set clock [expr {$chain == $apb_chain ? $apb_chain_clock : $core_chain_clock}]
+  set foreign {}
+  foreach inst $members {
+    if {[clock_root $inst] ne $clock} {
+      lappend foreign "[$inst getName] on [clock_root $inst]"
+    }
+  }
+  if {[llength $foreign]} {
+    lappend chain_faults "chain $chain holds [llength $foreign] flops not on $clock: [join [lrange $foreign 0 2] ", "]"
+  }
+  if {[llength $members] && [first_stage [lindex $members end]]} {
+    lappend chain_faults "chain $chain ends on the synchronizer first stage [[lindex $members end] getName]"
+  }
+  if {$chain != $apb_chain} {
+    lappend lengths [llength $members]
+  }
+  set length($chain) [llength $members]
+}
+set unchained 0
+foreach inst $scan_flops {
+  if {![info exists chain_of($inst)]} {
+    incr unchained
+  }
+}
+if {$unchained} {
+  lappend chain_faults "$unchained scan flops are on no chain"
+}
+result scan_chains [expr {[llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "$chain_total chains from scan_in to scan_out, chain $apb_chain on $apb_chain_clock, the rest on $core_chain_clock"}]
+
+if {[llength $lengths] == $core_chain_count} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  result scan_balance [expr {$shortest > 0 && $longest <= (1.0 + $chain_balance) * $shortest}] \
+    "chains 0 to [expr {$core_chain_count - 1}] hold $shortest to $longest flops (within [expr {round(100 * $chain_balance)}]%), chain $apb_chain holds [expr {[info exists length($apb_chain)] ? $length($apb_chain) : 0}]"
+} else {
+  result scan_balance 0 "only [llength $lengths] of $core_chain_count $core_chain_clock chains could be traced"
+}
+
+puts "floorplan check: $failures failed"
+if {$failures} {
+  exit 1
+}
