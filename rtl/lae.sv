@@ -1,5 +1,5 @@
 module lae #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,
