@@ -333,30 +333,37 @@ module lae_qp (
   assign pack_close = pack_write && (pack_index == 3'd7 || s6_last);
   assign pack_move = pack_full && (!qres_valid || qres_ready);
 
+  // the byte index shares the word's gated clock, so that both see the same edge
   lae_clock_gate u_gate_pack (
     .clk         (clk),
-    .enable      (pack_write | rst),
+    .enable      (pack_write | pass_start | rst),
     .test_enable (scan_en),
     .gated_clk   (pack_clk)
   );
 
   always_ff @(posedge pack_clk) begin
-    if (pack_index == 3'd0) begin
-      pack_data <= {56'd0, offset_byte};
-    end else begin
-      pack_data[8*pack_index +: 8] <= offset_byte;
+    if (pack_write) begin
+      if (pack_index == 3'd0) begin
+        pack_data <= {56'd0, offset_byte};
+      end else begin
+        pack_data[8*pack_index +: 8] <= offset_byte;
+      end
+    end
+  end
+
+  always_ff @(posedge pack_clk) begin
+    if (rst || pass_start) begin
+      pack_index <= 3'd0;
+    end else if (pack_write) begin
+      pack_index <= pack_close ? 3'd0 : pack_index + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
-      pack_index <= 3'd0;
       pack_full <= 1'b0;
       pack_last <= 1'b0;
     end else begin
-      if (pack_write) begin
-        pack_index <= pack_close ? 3'd0 : pack_index + 3'd1;
-      end
       if (pack_close) begin
         pack_full <= 1'b1;
         pack_last <= s6_last;
