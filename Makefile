@@ -123,5 +123,39 @@ $(PICTURE): $(call hashes,$(PLACED_DEF) flow/picture.tcl flow/settings.tcl)
 $(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
 	$(call stage,4_equivalence,$(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
 
+# model, cases and testbench
+.PHONY: model-check cases-check check-floorplan check-floorplan-test signoff-ci ci signoff
+
+model-check:
+	python3 model/lae_model.py --selftest
+	@if python3 model/lae_model.py --selftest --inject recip > /dev/null 2>&1; then \
+	  echo "the model self-test did not fail on an injected table fault"; exit 1; \
+	else echo "model self-test fails on an injected fault, as it must"; fi
+
+# the committed cases must be exactly what the generator writes
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases/generate.log
+	diff -r -q -x generate.log build/cases tests/cases
+
+include tb/bench.mk
+
+# floorplan, pin, chain and track rules on the placed layout
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/scan_chain_order.txt \
+	  $(VIEWER) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|floorplan check)' $(REPORTS)/check_floorplan.txt; exit $$status
+
+check-floorplan-test: $(PLACED_DEF)
+	tests/floorplan_check/run.sh
+
+SIGNOFF_JOBS ?= 8
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+
+# the test command of the README
+ci: model-check cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
+
 # tool command lines, and the tool's own name for the equivalence target
 include tools/tools.mk

@@ -248,8 +248,10 @@ A transfer accepted in the two cycles before the port closes is lost with
 the pass. Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``pclk`` cycles for ``presetn``. After the reset pin rises, the port reopens
 after three cycles of its clock, and ``desc_ready`` waits for the
-configuration. An access in the first cycle after a reset ends is answered
-normally on APB. On the descriptor port it waits for ``desc_ready``.
+configuration. An APB access begun in the first cycles after ``presetn``
+rises waits until the port reopens, so it takes up to three wait states;
+every later transfer takes exactly one. On the descriptor port an access
+waits for ``desc_ready``.
 
 Scan
 ----

@@ -54,9 +54,9 @@ set fp_south_band_min 40.0
 set fp_rows_min 14.0
 set fp_macro_halo 2.0
 set fp_channel_west 22.0
-set fp_channel_prop 18.0
+set fp_channel_prop 18.5
 set fp_channel_accumulate 20.0
-set fp_channel_stage 18.0
+set fp_channel_stage 18.5
 set fp_tap_distance 25.0
 set fp_macro_orients {R0 MY}
 
