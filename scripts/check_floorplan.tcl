@@ -469,7 +469,7 @@ array set reported {}
 set order [open $::env(SCAN_ORDER)]
 while {[gets $order line] >= 0} {
   if {[regexp {^\s*(\d+)\s+\d+\s+(\S+)\s*$} $line -> chain name]} {
-    lappend reported($chain) $name
+    lappend reported($chain) [string map {\\ {}} $name]
   }
 }
 close $order
@@ -509,7 +509,8 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
   if {$reached ne "" && $reached ne "scan_out\[$chain\]"} {
     lappend chain_faults "chain $chain ends on $reached"
   }
-  set names [lmap inst $members {$inst getName}]
+  # the layout escapes brackets in names, the order file does not
+  set names [lmap inst $members {string map {\\ {}} [$inst getName]}]
   if {![info exists reported($chain)] || $reported($chain) ne $names} {
     lappend chain_faults "chain $chain in the layout ([llength $names] flops) differs from the flow's order"
   }
