@@ -375,9 +375,12 @@ module lae_prop_bank #(
   assign new_sum = {1'b0, old_value} + {1'b0, current.share};
   assign new_value = new_sum[16] ? 16'hffff : new_sum[15:0];
 
+  // lane insert, decoded because Verilator simulates the Yosys netlist of an
+  // indexed part-select write wrongly
   always_comb begin
-    sram_wdata = base_word;
-    sram_wdata[16*current.lane +: 16] = new_value;
+    for (int lane = 0; lane < 4; lane++) begin
+      sram_wdata[16*lane +: 16] = (current.lane == 2'(lane)) ? new_value : base_word[16*lane +: 16];
+    end
   end
 
   lae_clock_gate u_gate_forward (
@@ -391,35 +394,39 @@ module lae_prop_bank #(
     forward_word <= sram_wdata;
   end
 
+  // checks start once the reset has been low for three cycles. $past(!rst, 3)
+  // is not true in the first three cycles either, so the reset synchronizer's
+  // unknown power-up cycles are never checked.
+
   // updates enter stage 8 eight cycles after their block's input transfer,
   // leave the queue within four cycles and write in the cycle after, so each
   // is written within 13 cycles of the transfer.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     queue_count <= 3'($past(push, 1)) + 3'($past(push, 2)) + 3'($past(push, 3)) + 3'($past(push, 4)));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !record_active[8] || $past(stage_valid[1], 7));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !s3_active || backlog_next <= 3'd5);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     queue_count == 3'd0 || 3'(head.write_slot - cycle) inside {3'd1, 3'd2, 3'd3, 3'd4});
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(push && queue_count == 3'd4 && !head_next));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(head_next && arriving_next));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(write_now && update_read));
 
   // updates only to rows not yet final, in slots free of undrained rows
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !s3_active || (s3_row >= final_rows && {1'b0, s3_row} < {1'b0, drained_rows} + 9'd16));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(s3_active && drain_slot_clear && drain_slot == s3_slot));
 
   // a drained word has no update pending
@@ -442,7 +449,7 @@ module lae_prop_bank #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(drain_read && pending_match));
 
 endmodule

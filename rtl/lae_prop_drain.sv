@@ -174,18 +174,22 @@ module lae_prop_drain (
     end
   end
 
+  // checks start once the reset has been low for three cycles. $past(!rst, 3)
+  // is not true in the first three cycles either, so the reset synchronizer's
+  // unknown power-up cycles are never checked.
+
   // final rows only, strictly in order
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !drain_valid || (drain_row < final_rows && drain_row <= read_row));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !$past(taken) ||
     (drain_row == $past(drain_row) && drain_beat == $past(drain_beat) + 4'd1) ||
     (drain_row == $past(drain_row) + 8'd1 && drain_beat == 4'd0 && $past(drain_beat) == beats - 4'd1));
 
   // each word read belongs to the beat on the port
   for (genvar j = 0; j < 2; j++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
       !go[j] || (drain_row == read_row && drain_beat == pointer[j][4:1]));
   end
 

@@ -346,7 +346,13 @@ module lae_qp (
       if (pack_index == 3'd0) begin
         pack_data <= {56'd0, offset_byte};
       end else begin
-        pack_data[8*pack_index +: 8] <= offset_byte;
+        // decoded bytes, because Verilator simulates the Yosys netlist of an
+        // indexed part-select write wrongly
+        for (int k = 1; k < 8; k++) begin
+          if (pack_index == 3'(k)) begin
+            pack_data[8*k +: 8] <= offset_byte;
+          end
+        end
       end
     end
   end

@@ -1109,29 +1109,32 @@ module lae_sad #(
     end
   end
 
-  intra_inputs_held: assert property (@(posedge clk) disable iff (rst)
+  // checks start once the reset has been low for three cycles. $past(!rst, 3)
+  // is not true in the first three cycles either, so the reset synchronizer's
+  // unknown power-up cycles are never checked.
+  intra_inputs_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !intra_running || !current_read_q || current_tag_q < 6'(SURROUND_FIRST));
 
-  ring_row_loaded: assert property (@(posedge clk) disable iff (rst)
+  ring_row_loaded: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !row_coarse_load || (5'(row_set) + 5'(row_index) < rows_loaded));
 
-  coarse_result_on_time: assert property (@(posedge clk) disable iff (rst)
+  coarse_result_on_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(back_active && back_count == 6'(REFINE_SETUP)) || coarse_done);
 
-  block_filled: assert property (@(posedge clk) disable iff (rst)
+  block_filled: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !front_start || fill_blocks > next_block);
 
-  fine_result_on_time: assert property (@(posedge clk) disable iff (rst)
+  fine_result_on_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !result_now || fine_done);
 
-  one_window_read_a_row: assert property (@(posedge clk) disable iff (rst)
+  one_window_read_a_row: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(window_read_q && back_count == 6'(WINDOW_FIRST + 1))
     || (align_select != '0 && (align_select & (align_select - 1'b1)) == '0));
 
-  inter_hold_free: assert property (@(posedge clk) disable iff (rst)
+  inter_hold_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !result_now || !inter_valid || record_load);
 
-  intra_hold_free: assert property (@(posedge clk) disable iff (rst)
+  intra_hold_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !intra_done || !intra_valid || record_load);
 
 endmodule
