@@ -145,7 +145,10 @@ module lae_axi_memory (
     failures = 0;
     if (expected_data.first(line) != 0) begin
       do begin
-        actual = storage.exists(line) ? storage[line] : '0;
+        // written out as if/else: a conditional on a missing key of a wide
+        // associative array returns its randomized default in the simulator
+        if (storage.exists(line)) actual = storage[line];
+        else actual = '0;
         for (int i = 0; i < 32; i++) begin
           if (expected_mask[line][i] && actual[8*i +: 8] !== expected_data[line][8*i +: 8]) begin
             failures++;
@@ -198,7 +201,10 @@ module lae_axi_memory (
       report($sformatf("line %h written twice in pass %0d", 40'(line << 5), pass_serial));
     end
     written_pass[line] = pass_serial;
-    value = storage.exists(line) ? storage[line] : '0;
+    // written out as if/else: a conditional on a missing key of a wide
+    // associative array returns its randomized default in the simulator
+    if (storage.exists(line)) value = storage[line];
+    else value = '0;
     for (int i = 0; i < 32; i++) begin
       if (strobe[i]) value[8*i +: 8] = data[8*i +: 8];
     end
@@ -395,7 +401,10 @@ module lae_axi_memory (
           r_id = 4'(read_id[index]);
           r_resp = read_resp[index];
           r_last = (read_beat[index] + 1 == read_beats[index]);
-          r_data = storage.exists(line) ? storage[line] : '0;
+          // written out as if/else: a conditional on a missing key of a wide
+          // associative array returns its randomized default in the simulator
+          if (storage.exists(line)) r_data = storage[line];
+          else r_data = '0;
         end
       end
 

@@ -1335,7 +1335,11 @@ module lae_bench (
     closed = (!rst_n && core_low_edges > 2) || (rst_n && core_was_reset && core_high_edges <= 2);
     desc_taken = 0;
 
-    if (closed) begin
+    // the first edges come before the reset has reached the port registers,
+    // whose power-up values are not judged
+    if (cycle <= 2) begin
+      res_held = 0;
+    end else if (closed) begin
       if (desc_ready) fail("desc_ready high while the core port is closed by its reset");
       if (res_valid) fail("res_valid high while the core port is closed by its reset");
       res_held = 0;
