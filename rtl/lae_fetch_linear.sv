@@ -1,0 +1,88 @@
+module lae_fetch_linear (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         start,
+  input  logic         enable,
+  input  logic [39:0]  base,
+  input  logic [5:0]   row_beats,
+  input  logic [7:0]   rows,
+  input  logic [5:0]   capacity,
+  input  logic [13:0]  retired,
+
+  output logic         ar_valid,
+  output logic [39:0]  ar_addr,
+  output logic [3:0]   ar_len,
+  input  logic         ar_grant
+);
+
+  // bursts of up to 8 beats that stay inside a row and a 4 KB page, issued while the ring has room
+  logic        running;
+  logic [39:0] addr;
+  logic [7:0]  row;
+  logic [5:0]  beat;
+  logic [13:0] issued;
+  logic        length_valid;
+  logic [3:0]  length;
+  logic        candidate_valid;
+  logic [5:0]  row_left;
+  logic [7:0]  page_left;
+  logic [3:0]  length_next;
+  logic [13:0] in_flight;
+
+  assign row_left = row_beats - beat;
+  assign page_left = 8'd128 - {1'b0, addr[11:5]};
+  assign in_flight = issued - retired;
+
+  always_comb begin
+    length_next = 4'd8;
+    if (row_left < 6'd8) begin
+      length_next = row_left[3:0];
+    end
+    if (page_left < {4'd0, length_next}) begin
+      length_next = page_left[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      running <= start && enable;
+      row <= 8'd0;
+      beat <= 6'd0;
+      issued <= 14'd0;
+      length_valid <= 1'b0;
+      candidate_valid <= 1'b0;
+    end else if (ar_grant) begin
+      issued <= issued + {10'd0, length};
+      length_valid <= 1'b0;
+      candidate_valid <= 1'b0;
+      if (beat + {2'd0, length} == row_beats) begin
+        beat <= 6'd0;
+        row <= row + 8'd1;
+        if (row == rows - 8'd1) begin
+          running <= 1'b0;
+        end
+      end else begin
+        beat <= beat + {2'd0, length};
+      end
+    end else if (running && !length_valid) begin
+      length <= length_next;
+      length_valid <= 1'b1;
+    end else if (length_valid && !candidate_valid) begin
+      candidate_valid <= ({8'd0, capacity} >= in_flight + {10'd0, length});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      addr <= base;
+    end else if (ar_grant) begin
+      addr <= addr + {31'd0, length, 5'd0};
+    end
+  end
+
+  assign ar_valid = candidate_valid;
+  assign ar_addr = addr;
+  assign ar_len = length - 4'd1;
+
+endmodule

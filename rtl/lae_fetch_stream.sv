@@ -1,0 +1,392 @@
+module lae_fetch_stream (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         pass_start,
+  input  logic [1:0]   pass_kind,
+  input  logic         pass_accumulate,
+  input  logic         active,
+  input  logic [7:0]   pass_bw,
+  input  logic [7:0]   pass_bh,
+  input  logic [39:0]  pass_addr_a,
+  input  logic [39:0]  pass_addr_b,
+  input  logic [39:0]  pass_addr_c,
+
+  output logic         record_ar_valid,
+  output logic [39:0]  record_ar_addr,
+  output logic [3:0]   record_ar_len,
+  input  logic         record_ar_grant,
+  output logic         value_ar_valid,
+  output logic [39:0]  value_ar_addr,
+  output logic [3:0]   value_ar_len,
+  input  logic         value_ar_grant,
+  output logic         existing_ar_valid,
+  output logic [39:0]  existing_ar_addr,
+  output logic [3:0]   existing_ar_len,
+  input  logic         existing_ar_grant,
+
+  input  logic         r_valid,
+  input  logic [2:0]   r_id,
+  input  logic [255:0] r_data,
+  output logic         r_pop,
+
+  output logic [1:0]   stage_ce,
+  output logic [1:0]   stage_we,
+  output logic [6:0]   stage_addr0,
+  output logic [6:0]   stage_addr1,
+  output logic [63:0]  stage_wdata0,
+  output logic [63:0]  stage_wdata1,
+  input  logic [63:0]  stage_rdata0,
+  input  logic [63:0]  stage_rdata1,
+
+  input  logic         existing_read,
+  input  logic [5:0]   existing_read_word,
+  output logic         existing_granted,
+  output logic [13:0]  existing_written,
+  input  logic [13:0]  existing_retired,
+
+  output logic         pin_valid,
+  input  logic         pin_ready,
+  output logic [63:0]  pin_record,
+  output logic [15:0]  pin_q,
+  output logic         qin_valid,
+  input  logic         qin_ready,
+  output logic [63:0]  qin_record,
+  output logic [15:0]  qin_q,
+
+  output logic         done
+);
+
+  // staging map: records in words 0 to 63 of both memories, lane parity picking the memory,
+  // propagate-in words in 64 to 127 of memory 1 and existing values in 64 to 127 of memory 0
+  logic [5:0]  record_row_beats;
+  logic [5:0]  value_row_beats;
+  logic [13:0] record_written;
+  logic [13:0] value_written;
+  logic [13:0] record_retired;
+  logic [13:0] value_retired;
+
+  assign record_row_beats = 6'((pass_bw + 8'd3) >> 2);
+  assign value_row_beats = {2'd0, 4'((pass_bw + 8'd15) >> 4)};
+
+  lae_fetch_linear u_record_reader (
+    .clk       (clk),
+    .rst       (rst),
+    .start     (pass_start),
+    .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
+    .base      (pass_addr_a),
+    .row_beats (record_row_beats),
+    .rows      (pass_bh),
+    .capacity  (6'd32),
+    .retired   (record_retired),
+    .ar_valid  (record_ar_valid),
+    .ar_addr   (record_ar_addr),
+    .ar_len    (record_ar_len),
+    .ar_grant  (record_ar_grant)
+  );
+
+  lae_fetch_linear u_value_reader (
+    .clk       (clk),
+    .rst       (rst),
+    .start     (pass_start),
+    .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
+    .base      (pass_addr_b),
+    .row_beats (value_row_beats),
+    .rows      (pass_bh),
+    .capacity  (6'd16),
+    .retired   (value_retired),
+    .ar_valid  (value_ar_valid),
+    .ar_addr   (value_ar_addr),
+    .ar_len    (value_ar_len),
+    .ar_grant  (value_ar_grant)
+  );
+
+  lae_fetch_linear u_existing_reader (
+    .clk       (clk),
+    .rst       (rst),
+    .start     (pass_start),
+    .enable    (pass_kind == 2'd2 && pass_accumulate),
+    .base      (pass_addr_c),
+    .row_beats (value_row_beats),
+    .rows      (pass_bh),
+    .capacity  (6'd16),
+    .retired   (existing_retired),
+    .ar_valid  (existing_ar_valid),
+    .ar_addr   (existing_ar_addr),
+    .ar_len    (existing_ar_len),
+    .ar_grant  (existing_ar_grant)
+  );
+
+  // feeder: one block a read, in raster order
+  logic [7:0]  feed_bx;
+  logic [7:0]  feed_by;
+  logic [13:0] feed_record_beat;
+  logic [13:0] feed_value_beat;
+  logic        feed_finished;
+  logic        feed_issue;
+  logic        feed_new_word;
+  logic        feed_available;
+  logic [1:0]  queue_count;
+  logic        queue_pop;
+  logic        read_valid;
+  logic        read_memory;
+  logic        read_new_word;
+  logic [1:0]  read_lane;
+  logic        feed_row_end;
+
+  assign feed_new_word = (feed_bx[1:0] == 2'd0);
+  assign feed_row_end = (feed_bx == pass_bw - 8'd1);
+  assign feed_available = (record_written > feed_record_beat) && (!feed_new_word || value_written > feed_value_beat);
+  assign feed_issue = active && !feed_finished && feed_available
+                      && ({1'b0, queue_count} + {2'd0, read_valid} - {2'd0, queue_pop} < 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      feed_bx <= 8'd0;
+      feed_by <= 8'd0;
+      feed_record_beat <= 14'd0;
+      feed_value_beat <= 14'd0;
+      feed_finished <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= feed_issue;
+      read_memory <= feed_bx[0];
+      read_new_word <= feed_new_word;
+      read_lane <= feed_bx[1:0];
+      if (feed_issue) begin
+        feed_bx <= feed_row_end ? 8'd0 : feed_bx + 8'd1;
+        if (feed_row_end) begin
+          feed_by <= feed_by + 8'd1;
+          if (feed_by == pass_bh - 8'd1) begin
+            feed_finished <= 1'b1;
+          end
+        end
+        if (feed_bx[1:0] == 2'd3 || feed_row_end) begin
+          feed_record_beat <= feed_record_beat + 14'd1;
+        end
+        if (feed_bx[3:0] == 4'd15 || feed_row_end) begin
+          feed_value_beat <= feed_value_beat + 14'd1;
+        end
+      end
+    end
+  end
+
+  assign record_retired = feed_record_beat;
+  assign value_retired = feed_value_beat;
+
+  logic [63:0] value_word;
+  logic        value_word_clk;
+  logic [63:0] read_record;
+  logic [15:0] read_value;
+
+  lae_clock_gate u_value_word_gate (
+    .clk         (clk),
+    .enable      (rst || (read_valid && read_new_word)),
+    .test_enable (scan_en),
+    .gated_clk   (value_word_clk)
+  );
+
+  always_ff @(posedge value_word_clk) begin
+    value_word <= stage_rdata1;
+  end
+
+  assign read_record = read_memory ? stage_rdata1 : stage_rdata0;
+  assign read_value = read_new_word ? stage_rdata1[15:0] : value_word[16*read_lane +: 16];
+
+  // two-entry output queue
+  logic [79:0] queue_entry0;
+  logic [79:0] queue_entry1;
+  logic        queue_write_index;
+  logic        queue_read_index;
+  logic        queue_entry0_clk;
+  logic        queue_entry1_clk;
+  logic [79:0] queue_head;
+  logic        queue_valid;
+
+  lae_clock_gate u_queue_entry0_gate (
+    .clk         (clk),
+    .enable      (rst || (read_valid && !queue_write_index)),
+    .test_enable (scan_en),
+    .gated_clk   (queue_entry0_clk)
+  );
+
+  lae_clock_gate u_queue_entry1_gate (
+    .clk         (clk),
+    .enable      (rst || (read_valid && queue_write_index)),
+    .test_enable (scan_en),
+    .gated_clk   (queue_entry1_clk)
+  );
+
+  always_ff @(posedge queue_entry0_clk) begin
+    queue_entry0 <= {read_value, read_record};
+  end
+
+  always_ff @(posedge queue_entry1_clk) begin
+    queue_entry1 <= {read_value, read_record};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      queue_write_index <= 1'b0;
+      queue_read_index <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (read_valid) begin
+        queue_write_index <= !queue_write_index;
+      end
+      if (queue_pop) begin
+        queue_read_index <= !queue_read_index;
+      end
+      queue_count <= queue_count + {1'b0, read_valid} - {1'b0, queue_pop};
+    end
+  end
+
+  assign queue_head = queue_read_index ? queue_entry1 : queue_entry0;
+  assign queue_valid = (queue_count != 2'd0);
+  assign pin_valid = queue_valid && (pass_kind == 2'd2);
+  assign qin_valid = queue_valid && (pass_kind == 2'd3);
+  assign pin_record = queue_head[63:0];
+  assign pin_q = queue_head[79:64];
+  assign qin_record = queue_head[63:0];
+  assign qin_q = queue_head[79:64];
+  assign queue_pop = (pin_valid && pin_ready) || (qin_valid && qin_ready);
+
+  assign done = feed_finished && !read_valid && !queue_valid;
+
+  // incoming beats: records as four lanes, values and existing words as four words
+  logic        use0_feed;
+  logic        use1_feed;
+  logic        use0_existing;
+  logic [3:0]  lanes_done;
+  logic [3:0]  lanes_now;
+  logic [1:0]  even_lane;
+  logic [1:0]  odd_lane;
+  logic        write0;
+  logic        write1;
+  logic        beat_complete;
+  logic        is_record;
+  logic        is_value;
+  logic        is_existing;
+  logic [13:0] existing_count;
+
+  // word index of the next value or existing word
+  logic [1:0] word_next;
+
+  always_comb begin
+    if (!lanes_done[0]) begin
+      word_next = 2'd0;
+    end else if (!lanes_done[1]) begin
+      word_next = 2'd1;
+    end else if (!lanes_done[2]) begin
+      word_next = 2'd2;
+    end else begin
+      word_next = 2'd3;
+    end
+  end
+
+  assign use0_feed = feed_issue && !feed_bx[0];
+  assign use1_feed = feed_issue && (feed_bx[0] || feed_new_word);
+  assign existing_granted = existing_read && !use0_feed;
+  assign use0_existing = existing_granted;
+
+  assign is_record = r_valid && active && r_id == 3'd2;
+  assign is_value = r_valid && active && r_id == 3'd3;
+  assign is_existing = r_valid && active && r_id == 3'd4;
+
+  always_comb begin
+    even_lane = lanes_done[0] ? 2'd2 : 2'd0;
+    odd_lane = lanes_done[1] ? 2'd3 : 2'd1;
+    write0 = 1'b0;
+    write1 = 1'b0;
+    lanes_now = 4'd0;
+    if (is_record) begin
+      write0 = !use0_feed && !use0_existing && !(lanes_done[0] && lanes_done[2]);
+      write1 = !use1_feed && !(lanes_done[1] && lanes_done[3]);
+      if (write0) begin
+        lanes_now[even_lane] = 1'b1;
+      end
+      if (write1) begin
+        lanes_now[odd_lane] = 1'b1;
+      end
+    end else if (is_existing) begin
+      write0 = !use0_feed && !use0_existing;
+      lanes_now[word_next] = write0;
+    end else if (is_value) begin
+      write1 = !use1_feed;
+      lanes_now[word_next] = write1;
+    end
+  end
+
+  assign beat_complete = ((lanes_done | lanes_now) == 4'hf);
+  assign r_pop = (is_record || is_value || is_existing) && beat_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      lanes_done <= 4'd0;
+      record_written <= 14'd0;
+      value_written <= 14'd0;
+      existing_count <= 14'd0;
+    end else begin
+      lanes_done <= r_pop ? 4'd0 : (lanes_done | lanes_now);
+      if (r_pop && is_record) begin
+        record_written <= record_written + 14'd1;
+      end
+      if (r_pop && is_value) begin
+        value_written <= value_written + 14'd1;
+      end
+      if (r_pop && is_existing) begin
+        existing_count <= existing_count + 14'd1;
+      end
+    end
+  end
+
+  assign existing_written = existing_count;
+
+  always_comb begin
+    stage_ce = 2'b00;
+    stage_we = 2'b00;
+    stage_addr0 = {1'b0, feed_record_beat[4:0], feed_bx[1]};
+    stage_addr1 = {1'b0, feed_record_beat[4:0], feed_bx[1]};
+    stage_wdata0 = r_data[64*even_lane +: 64];
+    stage_wdata1 = r_data[64*odd_lane +: 64];
+
+    if (use0_feed) begin
+      stage_ce[0] = 1'b1;
+    end else if (use0_existing) begin
+      stage_ce[0] = 1'b1;
+      stage_addr0 = {1'b1, existing_read_word};
+    end else if (write0) begin
+      stage_ce[0] = 1'b1;
+      stage_we[0] = 1'b1;
+      if (is_record) begin
+        stage_addr0 = {1'b0, record_written[4:0], even_lane[1]};
+      end else begin
+        stage_addr0 = {1'b1, existing_count[3:0], word_next};
+        stage_wdata0 = r_data[64*word_next +: 64];
+      end
+    end
+
+    if (use1_feed) begin
+      stage_ce[1] = 1'b1;
+      if (feed_new_word) begin
+        stage_addr1 = {1'b1, feed_value_beat[3:0], feed_bx[3:2]};
+      end
+    end else if (write1) begin
+      stage_ce[1] = 1'b1;
+      stage_we[1] = 1'b1;
+      if (is_record) begin
+        stage_addr1 = {1'b0, record_written[4:0], odd_lane[1]};
+      end else begin
+        stage_addr1 = {1'b1, value_written[3:0], word_next};
+        stage_wdata1 = r_data[64*word_next +: 64];
+      end
+    end
+  end
+
+  // checks start once the reset has been low for three cycles. $past(!rst, 3)
+  // is not true in the first three cycles either, so the reset synchronizer's
+  // unknown power-up cycles are never checked.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(existing_read && existing_granted && use0_feed));
+
+endmodule
