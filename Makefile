@@ -155,7 +155,8 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
 # the test command of the README
-ci: model-check cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
+ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
 
 # tool command lines, and the tool's own name for the equivalence target
 include tools/tools.mk
+include tools/sim.mk

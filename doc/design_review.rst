@@ -26,38 +26,40 @@ First round
        block takes 122 to 126 cycles. The same holds at N = 15, 17, 20, 24.
      - ``C = floor(B/8) - 4`` coarse row sets, a turnaround of at most 8
        cycles, three refinement row sets (specification, Search size).
-     - Workload figure ``block_cycles`` at the planned N; parameter runs at
-       N = 15 and 24.
+     - ``test=workload`` figure ``block_cycles`` (128 at N = 15); the
+       parameter runs at N = 15 and 24 (``make bench-param``).
    * - R2
      - high
      - The coarse ring needs 32 reads for 8 rows at arbitrary offsets in 24
        cycles, and at N = 24 the coarse port is over-full.
      - The coarse sweep starts on a word boundary (3 or 4 reads a row) and
        the ring loads during turnaround and refinement.
-     - Parameter runs at N = 15 and 24; ring-load assertion in the SAD array.
+     - The parameter runs at N = 15 and 24; the ring-load assertion of
+       ``lae_sad``, live in every run.
    * - R3
      - high
      - A refinement start 10 to 15 pixels into a group needs three groups,
        two from one memory.
      - Each refinement row starts at most ``25 - N`` pixels into a group,
        nearest to the centred start (specification, Refinement).
-     - ``align`` case against the model; one-read-per-row assertion in the
-       SAD array.
+     - ``test=functional`` and ``test=stress`` (``align`` case against the
+       model); the one-read-a-row assertion of ``lae_sad``.
    * - R4
      - high
      - Retiring and filling band rows adds 60 port cycles per 480 blocks, so
        propagation takes 2.125 cycles a block.
      - Valid flag per band word, rows start empty, first update writes
        without a read, drain in freed read slots, forwarding saves reads.
-     - Workload figure ``propagate_cycles_per_block`` on a pan and on random
-       vectors; 13-cycle commit assertion in the propagation engine.
+     - ``test=workload`` figure ``propagate_cycles_per_block`` (1.71) on a
+       pan and on random vectors; the 13-cycle commit assertion of
+       ``lae_prop_bank``.
    * - R5
      - medium
      - A black block has all SATDs 0, so intra is 0 and both tables are read
        at 0.
      - Every cost has a rate term of at least 1; the propagate and QP passes
        also take ``max(intra, 1)``.
-     - ``flat`` case against the model.
+     - ``test=functional`` (``flat`` case against the model).
    * - R6
      - high
      - With synchronous resets behind a synchronizer, handshake outputs keep
@@ -66,14 +68,15 @@ First round
        the synchronized reset, and the logic resets one cycle later. A
        descriptor word accepted before that is lost with its pass, as the
        interface states.
-     - Reset runs with descriptor accounting and the AXI protocol checker.
+     - ``test=core_reset``, ``test=reset_core`` and ``test=reset_both``, with
+       descriptor accounting and the AXI protocol checker.
    * - R7
      - high
      - A clock gate closed by a reset enable stops the registers behind it
        before they see the reset.
      - Every clock gate is open while its domain is in reset.
-     - Four-state reset run; gate-level runs of sign-off from random and
-       all-ones starts.
+     - ``make fourstate`` (no control output unknown after reset); every
+       bench run from random starts (``make bench-random``).
    * - R8
      - medium
      - A 210 by 140 um core is 48% utilization; at 52% the window columns
@@ -92,26 +95,29 @@ First round
        the 88% load leaves (171 cycles at 240 blocks a row).
      - The next row's groups and current blocks are prefetched where the
        window has free slots.
-     - Workload figure ``row_startup_cycles``.
+     - ``test=workload`` figure ``row_startup_cycles``: 436 to 458 cycles,
+       over the 171 allowed. Still open.
    * - R11
      - low
      - A core reset alone clears the core's configuration while the APB
        registers keep the old values.
      - The core requests the whole configuration after its reset.
-     - Core reset run, then a pass with non-default configuration.
+     - ``test=core_reset`` (the case is run again after the reset without
+       writing the registers).
    * - R12
      - low
      - Block row 0's surround reaches above the frame, and edge vectors point
        outside it.
      - Fetch addresses clamp to the frame; band targets outside it are
        dropped.
-     - ``edges`` case against the model.
+     - ``test=functional`` and ``test=backpressure`` (``edges`` case against
+       the model).
    * - R13
      - low
      - A pass can read an array that the previous pass is still writing.
      - A pass ends only when its writes are answered, and the next
        descriptor is accepted only after its status word.
-     - ``chain`` case with delayed write responses.
+     - ``test=chain`` (``chain`` case with slow write responses).
 
 Second round
 ------------
@@ -133,27 +139,30 @@ Second round
      - The engine accepts source row ``s`` only when band row ``s - 12`` has
        been drained. Vectors are clamped to 25 rows, so rows from ``s - 4``
        to ``s + 4`` can be targeted.
-     - ``band`` case (the stress pattern) against the model; the undrained
-       overwrite assertion in the propagation engine.
+     - ``test=chain`` and ``test=stress`` (``band`` case with the stress
+       pattern) against the model; the undrained-overwrite assertion of
+       ``lae_prop_bank``.
    * - S2
      - high
      - An output gated by the raw reset pin can fall inside the neighbour's
        setup window, so it sees half a handshake.
      - No path runs from a raw reset pin to an output. The ports close
        through their port registers from the second synchronizer stage.
-     - Reset runs; the crossings check of sign-off (reset scheme).
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both`` (ports
+       closed within two cycles); the sign-off crossings check, reset
+       scheme (run at the first full sign-off).
    * - S3
      - high
      - When the forwarding register merges updates, a still picture or
        slowly falling vectors delay a block's write past 13 cycles.
      - The forwarding register saves only the read; every update writes in
        its own slot.
-     - ``band`` case (still picture and falling vectors); 13-cycle commit
-       assertion.
+     - ``test=chain`` and ``test=stress`` (``band`` case: still picture and
+       falling vectors); the 13-cycle commit assertion.
    * - S4
      - medium
      - After an APB reset alone the core keeps the old configuration while
        the registers show the defaults.
      - The whole configuration is sent again after every APB reset; the
        core applies it between passes and accepts no descriptor until then.
-     - APB reset run.
+     - ``test=apb_reset`` and ``test=reset_apb``.
