@@ -513,6 +513,22 @@ def build_align(engines):
     raise SystemExit(f"align at N = {engines}: no scene reached full coverage, last {summary}")
 
 
+def build_window(engines):
+    case = Case("window", engines, 0x06_0000_0000, [
+        "window rows at block row changes: frames 8, 6 and 4 blocks wide (the first window group",
+        "of a block row -1, -2 and -3) panning 22 pixels down, so that the last blocks of a row",
+        "refine over window rows that the first group of the next row rewrites",
+    ], 0x3D17)
+    for bw, seed in ((8, 91), (6, 92), (4, 93)):
+        bh = 6
+        current, reference = pan_pair(seed, 8 * bw, 8 * bh, 0, -352)
+        reference_address, stride = case.frame(reference)
+        current_address, _ = case.frame(current)
+        case.add(lae.KIND_ESTIMATE, bw, bh, current_address, reference_address, case.records(bw, bh), stride,
+                 note=f"{bw}x{bh} blocks panning 22 pixels down")
+    return case
+
+
 def smooth_vectors(generator, base_x, base_y, spread):
     return lambda bx, by: (lae.clamp(base_x + generator.randint(-spread, spread), -48, 47),
                            lae.clamp(base_y + generator.randint(-spread, spread), -25, 25))
@@ -692,6 +708,7 @@ BUILDERS = {
     "edges": build_edges,
     "flat": build_flat,
     "align": build_align,
+    "window": build_window,
     "chain": build_chain,
     "band": build_band,
     "qp": build_qp,

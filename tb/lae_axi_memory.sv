@@ -8,6 +8,10 @@ module lae_axi_memory (
   input  bit           reorder,
   input  int           b_delay_min,
   input  int           b_delay_max,
+  input  int           slow_id,
+  input  int           slow_min,
+  input  int           slow_max,
+  input  int           hold_wait,
   input  int unsigned  seed,
   input  int           read_errors_wanted,
   input  int           write_errors_wanted,
@@ -68,6 +72,7 @@ module lae_axi_memory (
   int           read_beats [$];
   int           read_beat [$];
   longint       read_due [$];
+  longint       read_arrival [$];
   logic [1:0]   read_resp [$];
 
   // write bursts in address order, then their responses
@@ -240,9 +245,18 @@ module lae_axi_memory (
     end
   endfunction
 
-  // oldest entry of its ID whose time has come
+  // oldest entry of its ID whose time has come; with hold_wait, also held until a later burst of
+  // its ID is due (or hold_wait cycles), so that bursts on both sides of a request pause meet
   function automatic bit read_ready_head(int index);
     if (read_due[index] > cycle) return 0;
+    if (hold_wait > 0 && cycle - read_arrival[index] < longint'(hold_wait)) begin
+      bit later;
+      later = 0;
+      for (int j = index + 1; j < read_tag.size(); j++) begin
+        if (read_id[j] == read_id[index] && read_due[j] <= cycle) later = 1;
+      end
+      if (!later) return 0;
+    end
     for (int j = 0; j < index; j++) begin
       if (read_id[j] == read_id[index]) return 0;
     end
@@ -260,7 +274,14 @@ module lae_axi_memory (
   function automatic int pick_read();
     int candidates [$];
     if (read_tag.size() == 0) return -1;
-    if (!reorder) return read_ready_head(0) ? 0 : -1;
+    if (!reorder && hold_wait == 0) return read_ready_head(0) ? 0 : -1;
+    if (!reorder) begin
+      // a held burst lets the other IDs pass
+      foreach (read_tag[i]) begin
+        if (read_ready_head(i)) return i;
+      end
+      return -1;
+    end
     foreach (read_tag[i]) begin
       if (read_ready_head(i)) begin
         if (r_tag == read_tag[i] && chance(50)) return i;
@@ -289,6 +310,7 @@ module lae_axi_memory (
     read_beats.delete();
     read_beat.delete();
     read_due.delete();
+    read_arrival.delete();
     read_resp.delete();
     write_id.delete();
     write_line.delete();
@@ -366,7 +388,9 @@ module lae_axi_memory (
         read_line.push_back(first);
         read_beats.push_back(int'(m_axi_arlen) + 1);
         read_beat.push_back(0);
-        read_due.push_back(cycle + longint'(between(latency_min, latency_max)) - 1);
+        if (int'(m_axi_arid) == slow_id) read_due.push_back(cycle + longint'(between(slow_min, slow_max)) - 1);
+        else read_due.push_back(cycle + longint'(between(latency_min, latency_max)) - 1);
+        read_arrival.push_back(cycle);
         read_resp.push_back(resp);
         next_tag++;
       end
@@ -384,6 +408,7 @@ module lae_axi_memory (
               read_beats.delete(i);
               read_beat.delete(i);
               read_due.delete(i);
+              read_arrival.delete(i);
               read_resp.delete(i);
               r_tag = -1;
             end

@@ -91,6 +91,10 @@ module lae_bench (
   bit           reorder;
   int           b_delay_min;
   int           b_delay_max;
+  int           slow_id;
+  int           slow_min;
+  int           slow_max;
+  int           hold_wait;
   int           desc_stall;
   int           res_stall;
   real          clk_period_ns;
@@ -193,6 +197,10 @@ module lae_bench (
     .reorder,
     .b_delay_min,
     .b_delay_max,
+    .slow_id,
+    .slow_min,
+    .slow_max,
+    .hold_wait,
     .seed,
     .read_errors_wanted,
     .write_errors_wanted,
@@ -1196,6 +1204,10 @@ module lae_bench (
     reorder = 0;
     b_delay_min = 2;
     b_delay_max = 2;
+    slow_id = -1;
+    slow_min = 0;
+    slow_max = 0;
+    hold_wait = 0;
     desc_stall = 0;
     res_stall = 0;
     timeout_cycles = 400000;
@@ -1204,8 +1216,11 @@ module lae_bench (
     case (test_name)
       // R1, R4, R10: throughput figures at full rate
       "workload": case_list = "workload";
-      // R3, R5, R12
-      "functional": case_list = "edges,flat,align";
+      // R3, R5, R12; read data held over request pauses, so block rows' window rows meet
+      "functional": begin
+        case_list = "edges,flat,align,window";
+        hold_wait = 400;
+      end
       "stress": begin
         case_list = "chain,band,align,flat";
         axi_stall = 25;
@@ -1219,11 +1234,15 @@ module lae_bench (
         seed = 8;
         pclk_phase_ns = 8.9;
       end
-      // R13: back-to-back propagate passes with slow write responses, S1 and S3 in the band case
+      // R13: back-to-back propagate passes with slow write responses and slow existing-array
+      // reads (ID 4), S1 and S3 in the band case
       "chain": begin
         case_list = "chain,band";
         latency_min = 1;
         latency_max = 40;
+        slow_id = 4;
+        slow_min = 200;
+        slow_max = 400;
         b_delay_min = 20;
         b_delay_max = 300;
         seed = 2;
@@ -1276,6 +1295,9 @@ module lae_bench (
     void'($value$plusargs("axi_stall=%d", axi_stall));
     read_range("latency", latency_min, latency_max);
     read_range("b_delay", b_delay_min, b_delay_max);
+    void'($value$plusargs("hold_wait=%d", hold_wait));
+    void'($value$plusargs("slow_id=%d", slow_id));
+    read_range("slow_latency", slow_min, slow_max);
     if ($value$plusargs("reorder=%d", value)) reorder = value != 0;
     void'($value$plusargs("desc_stall=%d", desc_stall));
     void'($value$plusargs("res_stall=%d", res_stall));
@@ -1286,9 +1308,9 @@ module lae_bench (
     if (case_list == "") stop_failed("no case given (+cases=NAME[,NAME])");
     random_state = seed * 32'h9E3779B9 + 32'h2545F491;
     if (random_state == 0) random_state = 1;
-    $display("run: test %s, cases %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, axi stall %0d%%, latency %0d:%0d, reorder %0d, b delay %0d:%0d, descriptor stall %0d%%, result stall %0d%%",
+    $display("run: test %s, cases %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, axi stall %0d%%, latency %0d:%0d, reorder %0d, b delay %0d:%0d, read hold %0d, slow ID %0d latency %0d:%0d, descriptor stall %0d%%, result stall %0d%%",
              test_name, case_list, seed, clk_period_ns, pclk_phase_ns, axi_stall, latency_min, latency_max, reorder,
-             b_delay_min, b_delay_max, desc_stall, res_stall);
+             b_delay_min, b_delay_max, hold_wait, slow_id, slow_min, slow_max, desc_stall, res_stall);
   endtask
 
   function automatic void split_list(string text, ref string names [$]);
