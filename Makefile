@@ -18,19 +18,28 @@ PLACED_DEF := $(FLOW_DIR)/$(DESIGN)_placed.def
 PLACED_VERILOG := $(FLOW_DIR)/$(DESIGN)_placed.v
 PLACED_TIMING := $(REPORTS)/placed_timing.txt
 CI_REPORT := $(REPORTS)/ci_checks.txt
+CTS_DB := $(FLOW_DIR)/4_cts.odb
+GROUTED_DB := $(FLOW_DIR)/5_1_grouted.odb
+ROUTED_DB := $(FLOW_DIR)/5_2_routed.odb
+FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
 PICTURE := doc/images/$(DESIGN)_placed.png
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 
 SETTINGS := flow/settings.tcl flow/load.tcl
 CONSTRAINTS := $(SETTINGS) flow/constraints.tcl $(SDC)
+LATE_CONSTRAINTS := $(CONSTRAINTS) flow/load_corners.tcl flow/report_stage.tcl
 
 .PHONY: synth floorplan place picture flow-ci equivalence early flow-clean FORCE
+.PHONY: cts route-global route
 
 synth: $(NETLIST)
 floorplan: $(GRID_DB)
 place: $(PLACED_DB) $(PLACED_TIMING)
 picture: $(PICTURE)
 flow-ci: $(CI_REPORT)
+cts: $(CTS_DB)
+route-global: $(GROUTED_DB)
+route: $(FINAL_DEF)
 equivalence: $(EQUIV_DIR)/pass
 
 early: $(PLACED_DEF)
@@ -103,6 +112,20 @@ $(PLACED_DB): $(call hashes,$(STITCHED_DB) flow/place_detail.tcl $(CONSTRAINTS))
 	  OUT_DEF=$(PLACED_DEF) OUT_VERILOG=$(PLACED_VERILOG) $(PNR_RUN) flow/place_detail.tcl)
 
 $(PLACED_DEF) $(PLACED_VERILOG): $(PLACED_DB)
+
+# after placement; none of these is part of ci
+$(CTS_DB): $(call hashes,$(PLACED_DB) flow/cts.tcl $(LATE_CONSTRAINTS))
+	$(call stage,4_cts,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/cts.tcl)
+
+$(GROUTED_DB): $(call hashes,$(CTS_DB) flow/route_global.tcl $(LATE_CONSTRAINTS))
+	$(call stage,5_1_route_global,IN_DB=$(CTS_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/route_global.tcl)
+
+$(FINAL_DEF): $(call hashes,$(GROUTED_DB) flow/route_detail.tcl $(LATE_CONSTRAINTS))
+	@mkdir -p $(@D)
+	$(call stage,5_2_route_detail,IN_DB=$(GROUTED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$(ROUTED_DB) \
+	  OUT_DEF=$@ $(PNR_RUN) flow/route_detail.tcl)
 
 $(PLACED_TIMING): $(call hashes,$(PLACED_DB) flow/report_placed.tcl $(CONSTRAINTS))
 	$(call stage,3_4_report_placed,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) \

@@ -127,3 +127,32 @@ set place_free_ports {scan_en test_mode}
 
 # reports
 set report_path_count 20
+
+# timing corners after placement; the memories have one view for all
+set corner_names {slow fast typical}
+set corner_tags {slow SS fast FF typical TT}
+
+# clock tree; times in ps, lengths in um
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_slew 60
+set cts_ndr half
+set macro_clock_pin clk
+set port_register_window 30
+
+# repair after the tree; the hold margin covers the later extraction and
+# flat timing, each seen 4 to 6 ps worse than the estimates
+set repair_effort high
+set cts_setup_margin 15
+set cts_hold_margin 10
+
+# global route
+set route_layer_adjustment 0.25
+set route_setup_margin 10
+set route_hold_margin 10
+
+# detailed route and finish
+set routed_setup_margin 0
+set routed_hold_margin 10
+set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

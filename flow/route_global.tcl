@@ -1,0 +1,62 @@
+source flow/load_corners.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+source flow/constraints.tcl
+unset_case_analysis [get_ports $place_free_ports]
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# the reserved M7 tracks are obstructions from the power grid step
+set reserved_count 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} {
+    incr reserved_count
+  }
+}
+if {$reserved_count == 0} {
+  error "no reserved $reserved_layer tracks in the database"
+}
+
+# every round is run, because the early end stops with a few edges still
+# over their adjusted capacity, which this stage has to judge
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_global_congestion.rpt -verbose
+
+# repair on the routes, then route what the repair moved
+estimate_parasitics -global_routing
+set_effort $repair_effort
+global_route -start_incremental
+repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/route_global_congestion.rpt]
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+
+# overflow of the last route
+set overflow ""
+foreach line [split $route_log "\n"] {
+  if {[regexp {Overflow: (\d+) tracks on (\d+) gcell edges} $line -> tracks edges]} {
+    set overflow "$tracks $edges"
+  }
+  if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $line -> edges tracks]} {
+    set overflow "$tracks $edges"
+  }
+}
+if {$overflow eq ""} {
+  set overflow "0 0"
+}
+
+# reports hold the scan ports as the constraints do
+source flow/constraints.tcl
+estimate_parasitics -global_routing
+set report_stage route_global
+source flow/report_stage.tcl
+
+set summary [open $report_dir/route_global_timing.txt a]
+puts $summary "reserved_obstructions_$reserved_layer $reserved_count"
+puts $summary "overflow_tracks [lindex $overflow 0]"
+puts $summary "overflow_edges [lindex $overflow 1]"
+close $summary
