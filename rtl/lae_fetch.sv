@@ -92,24 +92,29 @@ module lae_fetch (
   logic [15:0] free_count;
   logic        finish;
 
-  assign estimate = running && (pass_kind == 2'd1);
-  assign propagate = running && (pass_kind == 2'd2);
-  assign stream = running && (pass_kind == 2'd2 || pass_kind == 2'd3);
-
   // free_blocks of the previous pass is ignored until the SAD array has cleared it
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
+      estimate <= 1'b0;
+      propagate <= 1'b0;
+      stream <= 1'b0;
       free_hold <= 2'd0;
       fetch_done <= 1'b0;
     end else begin
       fetch_done <= finish;
       if (pass_start) begin
         running <= (pass_kind != 2'd0);
+        estimate <= (pass_kind == 2'd1);
+        propagate <= (pass_kind == 2'd2);
+        stream <= (pass_kind == 2'd2 || pass_kind == 2'd3);
         free_hold <= 2'd3;
       end else begin
         if (finish) begin
           running <= 1'b0;
+          estimate <= 1'b0;
+          propagate <= 1'b0;
+          stream <= 1'b0;
         end
         if (free_hold != 2'd0) begin
           free_hold <= free_hold - 2'd1;
@@ -391,8 +396,8 @@ module lae_fetch (
   logic         existing_read;
   logic [5:0]   existing_read_word;
   logic         existing_granted;
-  logic [13:0]  existing_written;
-  logic [13:0]  existing_retired;
+  logic [5:0]   existing_written;
+  logic [5:0]   existing_retired;
   logic         stream_done;
   logic         drain_aw_valid;
   logic [39:0]  drain_aw_addr;
@@ -604,11 +609,13 @@ module lae_fetch (
   always_comb begin
     finish = 1'b0;
     if (running && quiet) begin
-      case (pass_kind)
-        2'd1: finish = window_done && current_done && record_done;
-        2'd2: finish = stream_done && drain_done;
-        default: finish = stream_done;
-      endcase
+      if (estimate) begin
+        finish = window_done && current_done && record_done;
+      end else if (propagate) begin
+        finish = stream_done && drain_done;
+      end else begin
+        finish = stream_done;
+      end
     end
   end
 

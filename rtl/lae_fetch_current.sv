@@ -70,37 +70,43 @@ module lae_fetch_current (
   logic        next_row_end;
   logic [10:0] first_column;
   logic [10:0] last_column;
+  logic [1:0]  pre_age;
   logic        pre_valid;
+  logic [15:0] pre_last;
+  logic [15:0] pre_free_need;
   logic [10:0] pre_coloff;
   logic        pre_two;
   logic        pre_row_start;
-  logic        pre_release_ok;
+
   logic        pre_pass_end;
   logic [15:0] pre_need;
   logic signed [11:0] pre_y0;
-  logic [16:0] release_limit;
 
   assign next_first = (next_pair == 7'd0) ? 8'd0 : {next_pair, 1'b0} - 8'd1;
   assign next_last = ({next_pair, 1'b0} > bw - 8'd1) ? bw - 8'd1 : {next_pair, 1'b0};
   assign next_row_end = ({next_pair, 1'b1} >= bw);
   assign first_column = (next_pair == 7'd0) ? 11'd0 : {next_first, 3'd0} - 11'd4;
   assign last_column = ({next_last, 3'd0} + 11'd11 > frame_last) ? frame_last : {next_last, 3'd0} + 11'd11;
-  assign release_limit = {1'b0, free_count} + 17'd6;
 
+  // the prefetched values take two cycles to follow a new pair
   always_ff @(posedge clk) begin
     if (rst || pass_start || pair_load) begin
-      pre_valid <= 1'b0;
-    end else begin
-      pre_valid <= 1'b1;
+      pre_age <= 2'd0;
+    end else if (pre_age != 2'd2) begin
+      pre_age <= pre_age + 2'd1;
     end
   end
 
-  // a pair may be written once the blocks six before it, which held its slots, have finished reading
+  assign pre_valid = (pre_age == 2'd2);
+
+  // a pair may be written once the blocks six before it, which held its slots, have finished
+  // reading, so free_blocks must reach its last block less five
   always_ff @(posedge clk) begin
+    pre_last <= next_row_base + {8'd0, next_last};
+    pre_free_need <= (pre_last > 16'd5) ? pre_last - 16'd5 : 16'd0;
     pre_coloff <= {first_column[10:5], 5'd0};
     pre_two <= (last_column[10:5] != first_column[10:5]);
     pre_row_start <= (next_pair == 7'd0);
-    pre_release_ok <= ({1'b0, next_row_base} + {9'd0, next_last} < release_limit);
     pre_pass_end <= next_row_end && (next_by == bh - 8'd1);
     pre_need <= next_row_base + {8'd0, next_first};
     pre_y0 <= $signed({1'b0, next_by, 3'd0}) - 12'sd4;
@@ -139,7 +145,7 @@ module lae_fetch_current (
   logic              split;
   logic [39:0]       row_delta;
 
-  assign pair_load = active && !read_finished && !pair_active && pre_valid && pre_release_ok;
+  assign pair_load = active && !read_finished && !pair_active && pre_valid && (free_count >= pre_free_need);
   assign pair_top = pre_row_start ? next_top_addr : top_addr;
   assign row_step = (pair_y >= 12'sd0) && (pair_y <= $signed({1'b0, row_limit}));
 

@@ -19,8 +19,8 @@ module lae_fetch_drain (
   output logic [5:0]   existing_read_word,
   input  logic         existing_granted,
   input  logic [63:0]  existing_data,
-  input  logic [13:0]  existing_written,
-  output logic [13:0]  existing_retired,
+  input  logic [5:0]   existing_written,
+  output logic [5:0]   existing_retired,
 
   output logic         aw_valid,
   output logic [39:0]  aw_addr,
@@ -43,8 +43,10 @@ module lae_fetch_drain (
 
   // beats arrive row by row and are written back to back from C, rows being contiguous
   logic [2:0]  state;
-  logic [13:0] beat_count;
-  logic [39:0] addr;
+  logic [5:0]  beat_count;
+  logic [27:0] addr_page;
+  logic [6:0]  addr_beat;
+  logic        page_carry;
   logic [2:0]  read_word;
   logic        data_valid;
   logic [1:0]  data_word;
@@ -52,15 +54,22 @@ module lae_fetch_drain (
   logic        last_beat;
   logic        finished;
   logic [3:0]  row_beats;
+  logic [7:0]  bh_last;
   logic [8:0]  lanes_left;
 
-  assign row_beats = 4'((pass_bw + 8'd15) >> 4);
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      row_beats <= 4'((pass_bw + 8'd15) >> 4);
+      bh_last <= pass_bh - 8'd1;
+    end
+  end
+
   assign lanes_left = {1'b0, pass_bw} - {1'b0, drain_beat, 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       state <= STATE_IDLE;
-      beat_count <= 14'd0;
+      beat_count <= 6'd0;
       read_word <= 3'd0;
       data_valid <= 1'b0;
       finished <= 1'b0;
@@ -70,7 +79,7 @@ module lae_fetch_drain (
       case (state)
         STATE_IDLE: begin
           if (active && !finished && drain_valid && aw_free && w_free
-              && (!pass_accumulate || existing_written > beat_count)) begin
+              && (!pass_accumulate || existing_written != beat_count)) begin
             read_word <= 3'd0;
             state <= pass_accumulate ? STATE_READ : STATE_TAKE;
           end
@@ -84,7 +93,7 @@ module lae_fetch_drain (
           end
         end
         STATE_TAKE: begin
-          beat_count <= beat_count + 14'd1;
+          beat_count <= beat_count + 6'd1;
           state <= STATE_ADDRESS;
           if (last_beat) begin
             finished <= 1'b1;
@@ -104,11 +113,20 @@ module lae_fetch_drain (
     end
   end
 
+  // the page part of the address steps a cycle after the beat part wraps, long before the next beat
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      addr <= pass_addr_c;
-    end else if (state == STATE_TAKE) begin
-      addr <= addr + 40'd32;
+      addr_page <= pass_addr_c[39:12];
+      addr_beat <= pass_addr_c[11:5];
+      page_carry <= 1'b0;
+    end else begin
+      page_carry <= (state == STATE_TAKE) && (addr_beat == 7'h7f);
+      if (state == STATE_TAKE) begin
+        addr_beat <= addr_beat + 7'd1;
+      end
+      if (page_carry) begin
+        addr_page <= addr_page + 28'd1;
+      end
     end
   end
 
@@ -121,7 +139,7 @@ module lae_fetch_drain (
     end
   end
 
-  assign last_beat = (drain_row == pass_bh - 8'd1) && (drain_beat == row_beats - 4'd1);
+  assign last_beat = (drain_row == bh_last) && (drain_beat == row_beats - 4'd1);
 
   assign existing_read = (state == STATE_READ) && (read_word != 3'd4);
   assign existing_read_word = {beat_count[3:0], read_word[1:0]};
@@ -129,13 +147,18 @@ module lae_fetch_drain (
 
   assign drain_ready = (state == STATE_TAKE);
   assign aw_valid = (state == STATE_TAKE);
-  assign aw_addr = addr;
+  assign aw_addr = {addr_page, addr_beat, 5'd0};
 
   // saturating add of the existing values, four lanes a word
   logic [63:0] sum_word;
   logic [63:0] drain_word;
 
-  assign drain_word = drain_data[64*data_word +: 64];
+  // the drain word is picked as its existing word is read, a cycle before the add
+  always_ff @(posedge clk) begin
+    if (existing_read && existing_granted) begin
+      drain_word <= drain_data[64*read_word[1:0] +: 64];
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

@@ -6,9 +6,9 @@ module lae_fetch_linear (
   input  logic         enable,
   input  logic [39:0]  base,
   input  logic [5:0]   row_beats,
-  input  logic [7:0]   rows,
+  input  logic [7:0]   rows_last,
   input  logic [5:0]   capacity,
-  input  logic [13:0]  retired,
+  input  logic [5:0]   retired,
 
   output logic         ar_valid,
   output logic [39:0]  ar_addr,
@@ -16,22 +16,25 @@ module lae_fetch_linear (
   input  logic         ar_grant
 );
 
-  // bursts of up to 8 beats that stay inside a row and a 4 KB page, issued while the ring has room
+  // Bursts of up to 8 beats that stay inside a row and a 4 KB page, issued while the ring
+  // has room. Counts are modulo 64, which is enough for rings of up to 32 beats.
   logic        running;
-  logic [39:0] addr;
+  logic [27:0] addr_page;
+  logic [6:0]  addr_beat;
+  logic        page_carry;
   logic [7:0]  row;
   logic [5:0]  beat;
-  logic [13:0] issued;
+  logic [5:0]  issued;
   logic        length_valid;
   logic [3:0]  length;
   logic        candidate_valid;
   logic [5:0]  row_left;
   logic [7:0]  page_left;
   logic [3:0]  length_next;
-  logic [13:0] in_flight;
+  logic [5:0]  in_flight;
 
   assign row_left = row_beats - beat;
-  assign page_left = 8'd128 - {1'b0, addr[11:5]};
+  assign page_left = 8'd128 - {1'b0, addr_beat};
   assign in_flight = issued - retired;
 
   always_comb begin
@@ -49,17 +52,17 @@ module lae_fetch_linear (
       running <= start && enable;
       row <= 8'd0;
       beat <= 6'd0;
-      issued <= 14'd0;
+      issued <= 6'd0;
       length_valid <= 1'b0;
       candidate_valid <= 1'b0;
     end else if (ar_grant) begin
-      issued <= issued + {10'd0, length};
+      issued <= issued + {2'd0, length};
       length_valid <= 1'b0;
       candidate_valid <= 1'b0;
       if (beat + {2'd0, length} == row_beats) begin
         beat <= 6'd0;
         row <= row + 8'd1;
-        if (row == rows - 8'd1) begin
+        if (row == rows_last) begin
           running <= 1'b0;
         end
       end else begin
@@ -69,20 +72,30 @@ module lae_fetch_linear (
       length <= length_next;
       length_valid <= 1'b1;
     end else if (length_valid && !candidate_valid) begin
-      candidate_valid <= ({8'd0, capacity} >= in_flight + {10'd0, length});
+      candidate_valid <= ({1'b0, capacity} >= {1'b0, in_flight} + {3'd0, length});
     end
   end
 
+  // a burst never crosses 4 KB, so the page part steps a cycle after the beat part wraps,
+  // before the next candidate is ready
   always_ff @(posedge clk) begin
     if (start) begin
-      addr <= base;
-    end else if (ar_grant) begin
-      addr <= addr + {31'd0, length, 5'd0};
+      addr_page <= base[39:12];
+      addr_beat <= base[11:5];
+      page_carry <= 1'b0;
+    end else begin
+      page_carry <= ar_grant && ({1'b0, addr_beat} + {4'd0, length} == 8'd128);
+      if (ar_grant) begin
+        addr_beat <= addr_beat + {3'd0, length};
+      end
+      if (page_carry) begin
+        addr_page <= addr_page + 28'd1;
+      end
     end
   end
 
   assign ar_valid = candidate_valid;
-  assign ar_addr = addr;
+  assign ar_addr = {addr_page, addr_beat, 5'd0};
   assign ar_len = length - 4'd1;
 
 endmodule

@@ -42,19 +42,20 @@ module lae_fetch_record (
 
   // Staging memory 0 is a ring of 32 beats of four records. Record (bx, by) goes to beat
   // q = by * ceil(bw / 4) + bx / 4, word 4 (q mod 32) + bx mod 4. Beats are written out as
-  // soon as they are complete, so that the end of a pass waits for one beat at most.
+  // soon as they are complete, so that the end of a pass waits for one beat at most. Beat
+  // counts are kept modulo 64.
   logic [7:0]  fill_bx;
   logic [7:0]  fill_by;
-  logic [13:0] fill_beat;
+  logic [5:0]  fill_beat;
   logic        fill_finished;
-  logic [13:0] sent_beat;
+  logic [5:0]  sent_beat;
   logic        rec_take;
   logic        beat_end;
   logic        pass_end;
-  logic [13:0] ring_used;
+  logic [5:0]  ring_used;
 
   assign ring_used = fill_beat - sent_beat;
-  assign rec_ready = active && !fill_finished && (ring_used != 14'd32) && (drain_state != DRAIN_READ);
+  assign rec_ready = active && !fill_finished && (ring_used != 6'd32) && (drain_state != DRAIN_READ);
   assign rec_take = rec_valid && rec_ready;
   assign beat_end = (fill_bx[1:0] == 2'd3) || (fill_bx == pass_bw - 8'd1);
   assign pass_end = (fill_bx == pass_bw - 8'd1) && (fill_by == pass_bh - 8'd1);
@@ -63,7 +64,7 @@ module lae_fetch_record (
     if (rst || pass_start) begin
       fill_bx <= 8'd0;
       fill_by <= 8'd0;
-      fill_beat <= 14'd0;
+      fill_beat <= 6'd0;
       fill_finished <= 1'b0;
     end else if (rec_take) begin
       if (fill_bx == pass_bw - 8'd1) begin
@@ -73,7 +74,7 @@ module lae_fetch_record (
         fill_bx <= fill_bx + 8'd1;
       end
       if (beat_end) begin
-        fill_beat <= fill_beat + 14'd1;
+        fill_beat <= fill_beat + 6'd1;
       end
       if (pass_end) begin
         fill_finished <= 1'b1;
@@ -82,7 +83,10 @@ module lae_fetch_record (
   end
 
   // drain: bursts of the complete beats, at most 16, stopping at 4 KB
-  logic [39:0] drain_addr;
+  logic [27:0] drain_page;
+  logic [6:0]  drain_beat;
+  logic        page_carry;
+  logic [4:0]  burst_next;
   logic [4:0]  burst_left;
   logic [2:0]  drain_lane;
   logic        read_valid;
@@ -91,35 +95,50 @@ module lae_fetch_record (
   logic [5:0]  row_beats;
   logic [2:0]  last_lanes;
   logic [7:0]  page_left;
-  logic [13:0] ready_beats;
+  logic [5:0]  ready_beats;
   logic [4:0]  burst_beats;
 
   assign row_beats = 6'((pass_bw + 8'd3) >> 2);
   assign last_lanes = {1'b0, pass_bw[1:0] - 2'd1} + 3'd1;
-  assign page_left = 8'd128 - {1'b0, drain_addr[11:5]};
+  assign page_left = 8'd128 - {1'b0, drain_beat};
   assign ready_beats = fill_beat - sent_beat;
 
+  // the burst length is a cycle old, which only shortens a burst, because beats only complete
   always_comb begin
-    burst_beats = (ready_beats > 14'd16) ? 5'd16 : ready_beats[4:0];
-    if (page_left < {3'd0, burst_beats}) begin
-      burst_beats = page_left[4:0];
+    burst_next = (ready_beats > 6'd16) ? 5'd16 : ready_beats[4:0];
+    if (page_left < {3'd0, burst_next}) begin
+      burst_next = page_left[4:0];
     end
   end
 
-  assign aw_valid = (drain_state == DRAIN_IDLE) && active && (ready_beats != 14'd0) && w_free;
-  assign aw_addr = drain_addr;
+  always_ff @(posedge clk) begin
+    if (rst || pass_start || drain_state != DRAIN_IDLE) begin
+      burst_beats <= 5'd0;
+    end else begin
+      burst_beats <= burst_next;
+    end
+  end
+
+  assign aw_valid = (drain_state == DRAIN_IDLE) && active && (burst_beats != 5'd0) && w_free;
+  assign aw_addr = {drain_page, drain_beat, 5'd0};
   assign aw_len = 4'(burst_beats - 5'd1);
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       drain_state <= DRAIN_IDLE;
-      drain_addr <= pass_addr_c;
-      sent_beat <= 14'd0;
+      drain_page <= pass_addr_c[39:12];
+      drain_beat <= pass_addr_c[11:5];
+      page_carry <= 1'b0;
+      sent_beat <= 6'd0;
       row_beat <= 6'd0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= (drain_state == DRAIN_READ);
       read_lane <= drain_lane[1:0];
+      page_carry <= (drain_state == DRAIN_READ) && (drain_lane == 3'd3) && (drain_beat == 7'h7f);
+      if (page_carry) begin
+        drain_page <= drain_page + 28'd1;
+      end
       case (drain_state)
         DRAIN_IDLE: begin
           if (aw_valid && aw_free) begin
@@ -149,8 +168,8 @@ module lae_fetch_record (
       endcase
       if (drain_state == DRAIN_READ && drain_lane == 3'd3) begin
         burst_left <= burst_left - 5'd1;
-        drain_addr <= drain_addr + 40'd32;
-        sent_beat <= sent_beat + 14'd1;
+        drain_beat <= drain_beat + 7'd1;
+        sent_beat <= sent_beat + 6'd1;
         row_beat <= (row_beat == row_beats - 6'd1) ? 6'd0 : row_beat + 6'd1;
       end
     end

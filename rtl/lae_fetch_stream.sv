@@ -43,8 +43,8 @@ module lae_fetch_stream (
   input  logic         existing_read,
   input  logic [5:0]   existing_read_word,
   output logic         existing_granted,
-  output logic [13:0]  existing_written,
-  input  logic [13:0]  existing_retired,
+  output logic [5:0]   existing_written,
+  input  logic [5:0]   existing_retired,
 
   output logic         pin_valid,
   input  logic         pin_ready,
@@ -60,15 +60,34 @@ module lae_fetch_stream (
 
   // staging map: records in words 0 to 63 of both memories, lane parity picking the memory,
   // propagate-in words in 64 to 127 of memory 1 and existing values in 64 to 127 of memory 0
+  // pass constants; ring counts are kept modulo 64, twice the largest ring
+  logic        constant_clk;
+  logic [7:0]  bw_last;
+  logic [7:0]  bh_last;
   logic [5:0]  record_row_beats;
   logic [5:0]  value_row_beats;
-  logic [13:0] record_written;
-  logic [13:0] value_written;
-  logic [13:0] record_retired;
-  logic [13:0] value_retired;
+  logic        feed_propagate;
+  logic        feed_qp;
+  logic [5:0]  record_written;
+  logic [5:0]  value_written;
+  logic [5:0]  record_retired;
+  logic [5:0]  value_retired;
 
-  assign record_row_beats = 6'((pass_bw + 8'd3) >> 2);
-  assign value_row_beats = {2'd0, 4'((pass_bw + 8'd15) >> 4)};
+  lae_clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start),
+    .test_enable (scan_en),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
+    bw_last <= pass_bw - 8'd1;
+    bh_last <= pass_bh - 8'd1;
+    record_row_beats <= 6'((pass_bw + 8'd3) >> 2);
+    value_row_beats <= {2'd0, 4'((pass_bw + 8'd15) >> 4)};
+    feed_propagate <= (pass_kind == 2'd2);
+    feed_qp <= (pass_kind == 2'd3);
+  end
 
   lae_fetch_linear u_record_reader (
     .clk       (clk),
@@ -77,7 +96,7 @@ module lae_fetch_stream (
     .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
     .base      (pass_addr_a),
     .row_beats (record_row_beats),
-    .rows      (pass_bh),
+    .rows_last (bh_last),
     .capacity  (6'd32),
     .retired   (record_retired),
     .ar_valid  (record_ar_valid),
@@ -93,7 +112,7 @@ module lae_fetch_stream (
     .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
     .base      (pass_addr_b),
     .row_beats (value_row_beats),
-    .rows      (pass_bh),
+    .rows_last (bh_last),
     .capacity  (6'd16),
     .retired   (value_retired),
     .ar_valid  (value_ar_valid),
@@ -109,7 +128,7 @@ module lae_fetch_stream (
     .enable    (pass_kind == 2'd2 && pass_accumulate),
     .base      (pass_addr_c),
     .row_beats (value_row_beats),
-    .rows      (pass_bh),
+    .rows_last (bh_last),
     .capacity  (6'd16),
     .retired   (existing_retired),
     .ar_valid  (existing_ar_valid),
@@ -121,8 +140,8 @@ module lae_fetch_stream (
   // feeder: one block a read, in raster order
   logic [7:0]  feed_bx;
   logic [7:0]  feed_by;
-  logic [13:0] feed_record_beat;
-  logic [13:0] feed_value_beat;
+  logic [5:0]  feed_record_beat;
+  logic [5:0]  feed_value_beat;
   logic        feed_finished;
   logic        feed_issue;
   logic        feed_new_word;
@@ -136,8 +155,8 @@ module lae_fetch_stream (
   logic        feed_row_end;
 
   assign feed_new_word = (feed_bx[1:0] == 2'd0);
-  assign feed_row_end = (feed_bx == pass_bw - 8'd1);
-  assign feed_available = (record_written > feed_record_beat) && (!feed_new_word || value_written > feed_value_beat);
+  assign feed_row_end = (feed_bx == bw_last);
+  assign feed_available = (record_written != feed_record_beat) && (!feed_new_word || value_written != feed_value_beat);
   assign feed_issue = active && !feed_finished && feed_available
                       && ({1'b0, queue_count} + {2'd0, read_valid} - {2'd0, queue_pop} < 3'd2);
 
@@ -145,8 +164,8 @@ module lae_fetch_stream (
     if (rst || pass_start) begin
       feed_bx <= 8'd0;
       feed_by <= 8'd0;
-      feed_record_beat <= 14'd0;
-      feed_value_beat <= 14'd0;
+      feed_record_beat <= 6'd0;
+      feed_value_beat <= 6'd0;
       feed_finished <= 1'b0;
       read_valid <= 1'b0;
     end else begin
@@ -158,15 +177,15 @@ module lae_fetch_stream (
         feed_bx <= feed_row_end ? 8'd0 : feed_bx + 8'd1;
         if (feed_row_end) begin
           feed_by <= feed_by + 8'd1;
-          if (feed_by == pass_bh - 8'd1) begin
+          if (feed_by == bh_last) begin
             feed_finished <= 1'b1;
           end
         end
         if (feed_bx[1:0] == 2'd3 || feed_row_end) begin
-          feed_record_beat <= feed_record_beat + 14'd1;
+          feed_record_beat <= feed_record_beat + 6'd1;
         end
         if (feed_bx[3:0] == 4'd15 || feed_row_end) begin
-          feed_value_beat <= feed_value_beat + 14'd1;
+          feed_value_beat <= feed_value_beat + 6'd1;
         end
       end
     end
@@ -244,8 +263,8 @@ module lae_fetch_stream (
 
   assign queue_head = queue_read_index ? queue_entry1 : queue_entry0;
   assign queue_valid = (queue_count != 2'd0);
-  assign pin_valid = queue_valid && (pass_kind == 2'd2);
-  assign qin_valid = queue_valid && (pass_kind == 2'd3);
+  assign pin_valid = queue_valid && feed_propagate;
+  assign qin_valid = queue_valid && feed_qp;
   assign pin_record = queue_head[63:0];
   assign pin_q = queue_head[79:64];
   assign qin_record = queue_head[63:0];
@@ -268,7 +287,7 @@ module lae_fetch_stream (
   logic        is_record;
   logic        is_value;
   logic        is_existing;
-  logic [13:0] existing_count;
+  logic [5:0]  existing_count;
 
   // word index of the next value or existing word
   logic [1:0] word_next;
@@ -324,19 +343,19 @@ module lae_fetch_stream (
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       lanes_done <= 4'd0;
-      record_written <= 14'd0;
-      value_written <= 14'd0;
-      existing_count <= 14'd0;
+      record_written <= 6'd0;
+      value_written <= 6'd0;
+      existing_count <= 6'd0;
     end else begin
       lanes_done <= r_pop ? 4'd0 : (lanes_done | lanes_now);
       if (r_pop && is_record) begin
-        record_written <= record_written + 14'd1;
+        record_written <= record_written + 6'd1;
       end
       if (r_pop && is_value) begin
-        value_written <= value_written + 14'd1;
+        value_written <= value_written + 6'd1;
       end
       if (r_pop && is_existing) begin
-        existing_count <= existing_count + 14'd1;
+        existing_count <= existing_count + 6'd1;
       end
     end
   end
