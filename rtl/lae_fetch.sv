@@ -463,6 +463,7 @@ module lae_fetch (
   lae_fetch_drain u_drain (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .pass_start         (pass_start),
     .active             (propagate),
     .pass_accumulate    (pass_accumulate),

@@ -1,6 +1,7 @@
 module lae_fetch_drain (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         pass_start,
   input  logic         active,
@@ -153,11 +154,19 @@ module lae_fetch_drain (
   logic [63:0] sum_word;
   logic [63:0] drain_word;
 
-  // the drain word is picked as its existing word is read, a cycle before the add
-  always_ff @(posedge clk) begin
-    if (existing_read && existing_granted) begin
-      drain_word <= drain_data[64*read_word[1:0] +: 64];
-    end
+  // the drain word is picked as its existing word is read, a cycle before the add;
+  // a clock gate takes the load enable off its 64 data inputs
+  logic drain_word_clk;
+
+  lae_clock_gate u_gate_drain_word (
+    .clk         (clk),
+    .enable      (existing_read && existing_granted || rst),
+    .test_enable (scan_en),
+    .gated_clk   (drain_word_clk)
+  );
+
+  always_ff @(posedge drain_word_clk) begin
+    drain_word <= drain_data[64*read_word[1:0] +: 64];
   end
 
   always_comb begin

@@ -379,9 +379,12 @@ module lae_qp (
     end
   end
 
-  // budget, bits_per_cost * sum min one bit a cycle
+  // budget, bits_per_cost * sum min one bit a cycle, low bit first so that
+  // the adder is 33 bits wide rather than 48
   logic        budget_clk;
-  logic [47:0] budget_product;
+  logic [31:0] budget_high;
+  logic [15:0] budget_low;
+  logic [32:0] budget_sum;
   logic [15:0] budget_bits;
   logic [4:0]  budget_count;
   logic        budget_begin;
@@ -395,13 +398,17 @@ module lae_qp (
     .gated_clk   (budget_clk)
   );
 
+  assign budget_sum = {1'b0, budget_high} + (budget_bits[0] ? {1'b0, sum_min} : 33'd0);
+
   always_ff @(posedge budget_clk) begin
     if (budget_begin) begin
-      budget_product <= 48'd0;
+      budget_high <= 32'd0;
+      budget_low <= 16'd0;
       budget_bits <= cfg_bits_per_cost;
     end else begin
-      budget_product <= {budget_product[46:0], 1'b0} + (budget_bits[15] ? {16'd0, sum_min} : 48'd0);
-      budget_bits <= {budget_bits[14:0], 1'b0};
+      budget_high <= budget_sum[32:1];
+      budget_low <= {budget_sum[0], budget_low[15:1]};
+      budget_bits <= {1'b0, budget_bits[15:1]};
     end
   end
 
@@ -415,7 +422,7 @@ module lae_qp (
     end else begin
       budget_count <= budget_count + 5'd1;
       if (budget_count == 5'd16) begin
-        qp_budget <= (|budget_product[47:40]) ? 32'hffffffff : budget_product[39:8];
+        qp_budget <= (|budget_high[31:24]) ? 32'hffffffff : {budget_high[23:0], budget_low[15:8]};
       end
     end
   end
