@@ -110,23 +110,18 @@ foreach role [array names macro] {
 }
 
 # The window, band and coarse/current columns hang from the north edge, and
-# the south band is what remains below them. Every macro stands on a row
-# boundary, so a stacked pair is a little apart and the columns end less than
-# a row below the edge.
-# macro rows on a common multiple of the row height and the M4 track pitch,
-# so that the memories' M4 pins lie on tracks
+# the south band is what remains below them. The memories' pins are on M4,
+# so every macro stands on the M4 track grid. Abutting memories put their
+# edge pins too close to each other, so a stacked pair is five M4 pitches
+# apart (0.24 um, less than a row), and each column ends less than one
+# pitch below the edge.
 set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
-set divisor_a $row_height
-set divisor_b $m4_pitch
-while {$divisor_b != 0} {
-  set remainder [expr {$divisor_a % $divisor_b}]
-  set divisor_a $divisor_b
-  set divisor_b $remainder
+if {$size_y(band0) % $m4_pitch != 0} {
+  error "memory height $size_y(band0) is not a multiple of the M4 pitch $m4_pitch"
 }
-set macro_grid [expr {$row_height * $m4_pitch / $divisor_a}]
-set stack_pitch [snap_up $size_y(band0) $macro_grid]
-set band_top [snap_down [expr {$height - $stack_pitch - $size_y(band0)}] $macro_grid]
+set stack_pitch [expr {$size_y(band0) + 5 * $m4_pitch}]
+set band_top [snap_down [expr {$height - $stack_pitch - $size_y(band0)}] $m4_pitch]
 set south_band [um $band_top]
 if {$south_band < $fp_south_band_min} {
   error "south band of $south_band um is under $fp_south_band_min um"
