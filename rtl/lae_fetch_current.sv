@@ -143,7 +143,11 @@ module lae_fetch_current (
   logic [39:0]       pair_top;
   logic              row_step;
   logic              split;
-  logic [39:0]       row_delta;
+  logic [39:0]       addr_split;
+  logic [39:0]       addr_down;
+  logic [39:0]       addr_down_back;
+  logic [39:0]       addr_back;
+  logic [39:0]       row_addr_down;
 
   assign pair_load = active && !read_finished && !pair_active && pre_valid && (free_count >= pre_free_need);
   assign pair_top = pre_row_start ? next_top_addr : top_addr;
@@ -152,13 +156,13 @@ module lae_fetch_current (
   // a two-beat row that would cross 4 KB goes out as two single beats
   assign split = pair_two && !pair_part && (pair_addr[11:5] == 7'h7f);
 
-  always_comb begin
-    if (row_step) begin
-      row_delta = pair_part ? stride_back : stride;
-    end else begin
-      row_delta = pair_part ? -40'd32 : 40'd0;
-    end
-  end
+  // every candidate address is summed in parallel and the walk only selects,
+  // so the split and row tests no longer lie in front of a 40-bit adder
+  assign addr_split = pair_addr + 40'd32;
+  assign addr_down = pair_addr + stride;
+  assign addr_down_back = pair_addr + stride_back;
+  assign addr_back = pair_addr - 40'd32;
+  assign row_addr_down = pair_row_addr + stride;
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
@@ -197,13 +201,17 @@ module lae_fetch_current (
     end else if (ar_grant) begin
       if (split) begin
         pair_part <= 1'b1;
-        pair_addr <= pair_addr + 40'd32;
+        pair_addr <= addr_split;
       end else begin
         pair_part <= 1'b0;
         pair_row <= pair_row + 4'd1;
         pair_y <= pair_y + 12'sd1;
-        pair_addr <= pair_addr + row_delta;
-        pair_row_addr <= pair_row_addr + (row_step ? stride : 40'd0);
+        if (row_step) begin
+          pair_addr <= pair_part ? addr_down_back : addr_down;
+          pair_row_addr <= row_addr_down;
+        end else if (pair_part) begin
+          pair_addr <= addr_back;
+        end
       end
     end
   end
