@@ -30,3 +30,7 @@ The synthesized netlist has 54,036 standard cells at N = 15, on a die of
 
 The full sign-off has not been run on this layout. The GDS merge, the
 hand-off views and the project's own sign-off scripts do not exist yet.
+
+The floorplan check failed this layout: the 2.16 um macro grid left gaps
+of 1.2 um between stacked memories and at the north edge, which are
+neither abutting nor 14 um of rows. Run route-2 has the fix.
