@@ -440,3 +440,30 @@ Sequencer          ``lae_seq``    descriptors, results, APB registers, crossings
 =================  =============  ===================================================
 
 The internal interfaces between the units are described in :doc:`units`.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, at 52% utilization
+(standard cells and macros over the core). It is derived from the
+synthesized netlist by the floorplan script. At commit a04c664 the netlist
+has 8,364 um2 of standard cells and the macros 7,745 um2, so the die is
+216.5 by 143.1 um (run route-2). It will be fixed at RTL freeze.
+
+The memories stand on the M4 track grid, because their pins are on M4.
+Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang
+from the north edge:
+
+* the coarse and current memories on the west edge, orientation MY;
+* window memory 0 (MY) and window memory 1 (R0) on either side of the SAD
+  array, both standing on the south band (58.8 um high);
+* the band memories as two facing pairs on the east side, with a 20 um
+  accumulator channel between them;
+* the staging memories as a facing pair inside the east end of the south
+  band.
+
+Every other macro side leaves at least 14 um of rows. Pins are placed by
+script: AXI on the south edge grouped by channel, the descriptor, result
+and APB ports with ``pclk`` and ``presetn`` on the west, and ``clk``,
+``rst_n`` and scan on the north. One in three M7 tracks is blocked over the
+whole block. The power mesh is on M8 and M9 above rails on M1 and M2.
