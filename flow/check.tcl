@@ -2,6 +2,8 @@ source flow/load.tcl
 read_db $::env(IN_DB)
 
 set block [ord::get_db_block]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
 set failures {}
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -63,8 +65,10 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro: $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
-    lappend failures "macro: $name is off the placement grid"
+  # macros stand on the site grid across and on the M4 track grid up,
+  # since their pins are on M4
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || [$box yMin] % $m4_pitch != 0} {
+    lappend failures "macro: $name is off the site or M4 track grid"
   }
 }
 foreach first $macros {
