@@ -282,7 +282,9 @@ Current blocks
   eight pixels with the leftmost in bits 7..0. Word ``32 + j`` holds row
   ``j`` of the coarse block ``cc``. The SAD array reads rows 3 to 12 and
   the coarse rows once a block into registers: 27 reads, since the right
-  half of row 12 is not needed.
+  half of row 12 is not needed. The fetch unit therefore writes only words
+  6 to 24 and 32 to 39 of a slot. The other surround rows are fetched for
+  the coarse block and not stored.
 
 Propagate-in band
   Four ``fakeram_256x64``. Band memory ``2 (y & 1) + (x & 1)`` holds block
@@ -295,9 +297,12 @@ Propagate-in band
   without a read.
 
 Cost and vector staging
-  Two ``fakeram7_128x64``. In the estimate pass they are ping-pong buffers of
-  64 records between the estimator and the AXI writer. In the propagate and
-  QP passes they buffer the incoming records and propagate-in words.
+  Two ``fakeram7_128x64``. In the estimate pass memory 0 holds a ring of 32
+  beats of records between the estimator and the AXI writer, written out as
+  each beat completes, and memory 1 queues coarse words on their way to the
+  coarse memory. In the propagate and QP passes they buffer the incoming
+  records, the propagate-in words and the existing values of an
+  accumulating pass.
 
 Band update and drain
 ---------------------
@@ -413,12 +418,20 @@ APB reset alone
 Throughput
 ----------
 
-Within a block row the estimate pass takes ``T`` cycles a block (120 at
-N = 16), so ``T * N`` is at most 1,920. Row start-up, from the last block of
+Within a block row the estimate pass takes ``T`` cycles a block (128 at
+N = 15), so ``T * N`` is at most 1,920. Up to N = 16 the fetch unit keeps
+the SAD array fed at an AXI latency of 30 cycles. Above that the window and
+current reads share one read channel with single-beat window bursts, and
+at N = 24 a block takes about 85 cycles instead of 80. Row start-up, from the last block of
 one row to the first of the next, adds a fixed number of cycles that the
 workload run reports. The propagate pass sustains one block every two
 cycles. The QP pass takes one block a cycle on average, limited by the
 result port (one word per eight blocks) and the input reads.
+
+A row start-up must rewrite six window groups of 64 rows through one write
+port, because only one group can be prefetched while the last blocks of a
+row still use the window. It measures 436 cycles at an AXI latency of 10
+cycles and about 900 at 30.
 
 At 2160p60 with three frame pairs a frame, 240 blocks a row and 135 rows,
 the estimate passes need ``24,300 * (240 T + S)`` cycles a second for a
