@@ -27,7 +27,8 @@ First round
      - ``C = floor(B/8) - 4`` coarse row sets, a turnaround of at most 8
        cycles, three refinement row sets (specification, Search size).
      - ``test=workload`` figure ``block_cycles`` (128 at N = 15); the
-       parameter runs at N = 15 and 24 (``make bench-param``).
+       parameter runs at N = 15 and 24 (``make bench-param``). N = 15 gives
+       128; N = 24 gives 85.6 against 80 and is still open.
    * - R2
      - high
      - The coarse ring needs 32 reads for 8 rows at arbitrary offsets in 24
