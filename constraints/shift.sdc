@@ -66,19 +66,25 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 
 # resets
-# rst_n and presetn are asynchronous. With the synchronizers bypassed each
-# also drives the logic reset of its own clock directly, and the tester
-# holds both inactive while shifting. Setup is bounded by one functional core
-# cycle, as in mode func, and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# With the synchronizers bypassed, rst_n and presetn drive the logic and port
+# resets of their own clock directly, and the tester holds them inactive
+# while shifting. Each is timed as a tester input of its clock, like every
+# other port in this mode, because the bypass reaches the port outputs
+# combinationally through the port reset.
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
+set_input_delay {*}$apb -max 4000 [get_ports presetn]
 
 # crossings
 # clk and pclk are asynchronous. Only lae_sync first stages and the
 # configuration and status words, held stable over their handshake, are
-# reached across them, so setup is bounded by one functional core cycle, as
-# in mode func, and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# reached across them, so setup from the registers is bounded by one
+# functional core cycle, as in mode func, and hold is not checked. The bound
+# starts at the registers, because rst_n and presetn are tester inputs here
+# and their own budget already leaves the other domain's synchronizer
+# 6 ns of the shift cycle.
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
