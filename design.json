@@ -85,7 +85,8 @@
       "+test=apb_reset",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=pauses"
     ],
     "timescale": "1ns/1ps"
   },

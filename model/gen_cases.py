@@ -686,6 +686,44 @@ def build_random(engines):
     return case
 
 
+def build_pauses(engines):
+    case = Case("pauses", engines, 0x08_0000_0000, [
+        "long channel pauses: a 40x4 estimate whose write addresses are held off until the record",
+        "ring is full, with its record array starting eight beats before a 4 KB boundary, then QP",
+        "passes of 16x8 blocks whose last result words are held at the port, with records of intra",
+        "0, 1 and 2 against q = 65535, where the log2 difference reaches 4096",
+    ], 0x9A05)
+    bw, bh = 40, 4
+    current, reference = pan_pair(101, 8 * bw, 8 * bh, 40, 24)
+    reference_address, stride = case.frame(reference)
+    current_address, _ = case.frame(current)
+    case.cursor = align_up(case.cursor, 4096) + 4096 - 9 * lae.LINE_BYTES
+    records = case.records(bw, bh)
+    assert records % 4096 == 4096 - 8 * lae.LINE_BYTES
+    case.add(lae.KIND_ESTIMATE, bw, bh, current_address, reference_address, records, stride,
+             note="40x4 blocks, records from eight beats before a 4 KB boundary")
+
+    generator = random.Random(111)
+    bw, bh = 16, 8
+    qp_records = []
+    values = []
+    for index in range(bw * bh):
+        if index % 5 < 3:
+            intra = index % 5
+            q = 65535
+        else:
+            intra = generator.randint(1, 20000)
+            q = generator.choice((0, generator.randint(0, 3000), generator.randint(0, 65535)))
+        qp_records.append((intra, generator.randint(0, 20000), generator.randint(-48, 47), generator.randint(-25, 25)))
+        values.append(q)
+    source = case.records(bw, bh, qp_records)
+    target = case.values(bw, bh, values)
+    case.add(lae.KIND_QP, bw, bh, source, target, config=lae.Config(16, 21, 0x0300),
+             note="log2 difference of 4096, strength 21")
+    case.add(lae.KIND_QP, bw, bh, source, target, note="log2 difference of 4096, strength 32")
+    return case
+
+
 def build_parameter_workload(engines):
     case = Case("workload", engines, 0x00_6000_0000, [
         f"workload estimate at N = {engines}: 6x2 and 24x2 blocks of a frame pair with a pan",
@@ -713,6 +751,7 @@ BUILDERS = {
     "band": build_band,
     "qp": build_qp,
     "random": build_random,
+    "pauses": build_pauses,
 }
 
 PARAMETER_BUILDERS = {

@@ -3,7 +3,7 @@ BENCH_RTL ?= $(sort $(wildcard rtl/lae*.sv))
 BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_SOURCES := tb/lae_axi_memory.sv tb/lae_axi_checker.sv tb/lae_bench.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/lae_tb.sv
-BENCH_RUNS := workload functional chain backpressure stress axi_error core_reset apb_reset reset_core reset_apb reset_both
+BENCH_RUNS := workload functional chain backpressure stress axi_error core_reset apb_reset reset_core reset_apb reset_both pauses
 BENCH_PERIOD_NS := 1.25
 VERILATOR_FLAGS := --cc --exe --main --timing --assert --timescale 1ns/1ps -Wno-fatal \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups 4

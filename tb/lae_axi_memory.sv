@@ -12,6 +12,7 @@ module lae_axi_memory (
   input  int           slow_min,
   input  int           slow_max,
   input  int           hold_wait,
+  input  int           write_pause,
   input  int unsigned  seed,
   input  int           read_errors_wanted,
   input  int           write_errors_wanted,
@@ -64,6 +65,8 @@ module lae_axi_memory (
   longint       cycle;
   int unsigned  random_state;
   int           next_tag;
+  int           pause_serial;
+  longint       pause_end;
 
   // read bursts in arrival order
   int           read_tag [$];
@@ -330,6 +333,8 @@ module lae_axi_memory (
   initial begin
     cycle = 0;
     next_tag = 0;
+    pause_serial = 0;
+    pause_end = 0;
     r_valid = 0;
     r_tag = -1;
     b_valid = 0;
@@ -470,8 +475,14 @@ module lae_axi_memory (
         end
       end
 
+      // write addresses held off for the first write_pause cycles of every pass
+      if (write_pause > 0 && pass_serial != pause_serial) begin
+        pause_serial = pass_serial;
+        pause_end = cycle + longint'(write_pause);
+      end
+
       m_axi_arready <= !chance(stall_percent);
-      m_axi_awready <= !chance(stall_percent);
+      m_axi_awready <= !chance(stall_percent) && cycle >= pause_end;
       m_axi_wready <= !chance(stall_percent);
       m_axi_rvalid <= r_valid;
       m_axi_rid <= r_id;

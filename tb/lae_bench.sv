@@ -95,8 +95,10 @@ module lae_bench (
   int           slow_min;
   int           slow_max;
   int           hold_wait;
+  int           write_pause;
   int           desc_stall;
   int           res_stall;
+  int           res_hold;
   real          clk_period_ns;
   real          pclk_phase_ns;
   longint       timeout_cycles;
@@ -201,6 +203,7 @@ module lae_bench (
     .slow_min,
     .slow_max,
     .hold_wait,
+    .write_pause,
     .seed,
     .read_errors_wanted,
     .write_errors_wanted,
@@ -1208,8 +1211,10 @@ module lae_bench (
     slow_min = 0;
     slow_max = 0;
     hold_wait = 0;
+    write_pause = 0;
     desc_stall = 0;
     res_stall = 0;
+    res_hold = 0;
     timeout_cycles = 400000;
     sweep_cycles = 120;
     sweep_step = 1;
@@ -1286,6 +1291,14 @@ module lae_bench (
         seed = 7;
         pclk_phase_ns = test_name == "reset_core" ? 0.9 : test_name == "reset_apb" ? 5.5 : 9.6;
       end
+      // record bursts queued behind a write address pause, and passes ending with the result port held
+      "pauses": begin
+        case_list = "pauses";
+        write_pause = 24000;
+        res_hold = 120;
+        seed = 9;
+        pclk_phase_ns = 7.3;
+      end
       "param": case_list = "";
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
@@ -1296,6 +1309,8 @@ module lae_bench (
     read_range("latency", latency_min, latency_max);
     read_range("b_delay", b_delay_min, b_delay_max);
     void'($value$plusargs("hold_wait=%d", hold_wait));
+    void'($value$plusargs("write_pause=%d", write_pause));
+    void'($value$plusargs("res_hold=%d", res_hold));
     void'($value$plusargs("slow_id=%d", slow_id));
     read_range("slow_latency", slow_min, slow_max);
     if ($value$plusargs("reorder=%d", value)) reorder = value != 0;
@@ -1308,9 +1323,9 @@ module lae_bench (
     if (case_list == "") stop_failed("no case given (+cases=NAME[,NAME])");
     random_state = seed * 32'h9E3779B9 + 32'h2545F491;
     if (random_state == 0) random_state = 1;
-    $display("run: test %s, cases %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, axi stall %0d%%, latency %0d:%0d, reorder %0d, b delay %0d:%0d, read hold %0d, slow ID %0d latency %0d:%0d, descriptor stall %0d%%, result stall %0d%%",
+    $display("run: test %s, cases %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, axi stall %0d%%, latency %0d:%0d, reorder %0d, b delay %0d:%0d, read hold %0d, write pause %0d, slow ID %0d latency %0d:%0d, descriptor stall %0d%%, result stall %0d%%, result hold %0d",
              test_name, case_list, seed, clk_period_ns, pclk_phase_ns, axi_stall, latency_min, latency_max, reorder,
-             b_delay_min, b_delay_max, hold_wait, slow_id, slow_min, slow_max, desc_stall, res_stall);
+             b_delay_min, b_delay_max, hold_wait, write_pause, slow_id, slow_min, slow_max, desc_stall, res_stall, res_hold);
   endtask
 
   function automatic void split_list(string text, ref string names [$]);
@@ -1476,10 +1491,51 @@ module lae_bench (
     if (closed && apb_pready) fail("apb_pready high while the APB port is closed by its reset");
   end
 
-  // result port readiness
+  // result port readiness, held low for res_hold cycles at each of the last eight words of a pass, so
+  // that the words behind it fill the port, the skid register and the QP unit's output and pack registers
+  int           hold_left = 0;
+  longint       held_word = -1;
+  int           result_holds = 0;
+
   always @(negedge clk) begin
-    res_ready <= res_stall == 0 || !chance(res_stall);
+    longint word;
+    word = longint'(descriptors_started) * 65536 + longint'(running_received);
+    if (res_hold > 0 && pass_running && res_valid && word != held_word && running_received >= case_count[running_index] - 8) begin
+      held_word = word;
+      hold_left = res_hold;
+      result_holds++;
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      res_ready <= 0;
+    end else begin
+      res_ready <= res_stall == 0 || !chance(res_stall);
+    end
   end
+
+  // record bursts, to show that a write pause made the writer queue long bursts
+  int           longest_record_burst = 0;
+  int           page_end_bursts = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_awvalid && m_axi_awready && m_axi_awid == 0) begin
+      if (int'(m_axi_awlen) + 1 > longest_record_burst) longest_record_burst = int'(m_axi_awlen) + 1;
+      if (m_axi_awlen != 0 && int'(m_axi_awaddr[11:0]) + 32 * (int'(m_axi_awlen) + 1) == 4096) page_end_bursts++;
+    end
+  end
+
+  // the pauses must have made the writer queue full bursts and the port hold the end of every pass
+  task automatic check_pauses();
+    int holds_expected;
+    if (test_name != "pauses") return;
+    holds_expected = 0;
+    foreach (case_count[i]) holds_expected += case_count[i] < 8 ? case_count[i] : 8;
+    if (longest_record_burst != 16) fail($sformatf("longest record burst %0d beats, not 16, after the write pause", longest_record_burst));
+    if (page_end_bursts == 0) fail("no record burst of several beats was cut at a 4 KB boundary");
+    if (result_holds != holds_expected) fail($sformatf("the result port was held %0d times, not %0d", result_holds, holds_expected));
+    note($sformatf("record bursts up to %0d beats, %0d of several beats ending at a 4 KB boundary, result port held %0d times",
+                   longest_record_burst, page_end_bursts, result_holds));
+  endtask
 
   // watchdog and error limit
   longint       idle_cycles = 0;
@@ -1602,6 +1658,7 @@ module lae_bench (
     end
 
     wait_clk(20);
+    check_pauses();
     if (pass_running || desc_word_count != 0 || descriptors_finished + descriptors_lost != descriptors_started) begin
       fail($sformatf("%0d descriptors accepted, %0d finished, %0d lost to core resets, %0d words of another pending",
                      descriptors_started, descriptors_finished, descriptors_lost, desc_word_count));
