@@ -22,6 +22,9 @@ CTS_DB := $(FLOW_DIR)/4_cts.odb
 GROUTED_DB := $(FLOW_DIR)/5_1_grouted.odb
 ROUTED_DB := $(FLOW_DIR)/5_2_routed.odb
 FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
+FINAL_VERILOG := $(FLOW_DIR)/final/$(DESIGN).v
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+MACRO_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 PICTURE := doc/images/$(DESIGN)_placed.png
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 
@@ -30,7 +33,7 @@ CONSTRAINTS := $(SETTINGS) flow/constraints.tcl $(SDC)
 LATE_CONSTRAINTS := $(CONSTRAINTS) flow/load_corners.tcl flow/report_stage.tcl
 
 .PHONY: synth floorplan place picture flow-ci equivalence early flow-clean FORCE
-.PHONY: cts route-global route
+.PHONY: cts route-global route final
 
 synth: $(NETLIST)
 floorplan: $(GRID_DB)
@@ -40,6 +43,7 @@ flow-ci: $(CI_REPORT)
 cts: $(CTS_DB)
 route-global: $(GROUTED_DB)
 route: $(FINAL_DEF)
+final: $(FINAL_VERILOG) $(FINAL_GDS)
 equivalence: $(EQUIV_DIR)/pass
 
 early: $(PLACED_DEF)
@@ -126,6 +130,14 @@ $(FINAL_DEF): $(call hashes,$(GROUTED_DB) flow/route_detail.tcl $(LATE_CONSTRAIN
 	@mkdir -p $(@D)
 	$(call stage,5_2_route_detail,IN_DB=$(GROUTED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$(ROUTED_DB) \
 	  OUT_DEF=$@ $(PNR_RUN) flow/route_detail.tcl)
+
+$(FINAL_VERILOG): $(call hashes,$(FINAL_DEF) flow/final.tcl $(SETTINGS))
+	$(call stage,5_3_final,IN_DB=$(ROUTED_DB) OUT_VERILOG=$@ OUT_VERILOG_PG=$(FLOW_DIR)/final/$(DESIGN)_pg.v \
+	  $(PNR_RUN) flow/final.tcl)
+
+# the GDS merge runs in KLayout's Python module
+$(FINAL_GDS): $(call hashes,$(FINAL_DEF) flow/stream_gds.py)
+	$(call stage,5_4_stream_gds,IN_DEF=$(FINAL_DEF) OUT_GDS=$@ MACROS="$(MACRO_MASTERS)" python3 flow/stream_gds.py)
 
 $(PLACED_TIMING): $(call hashes,$(PLACED_DB) flow/report_placed.tcl $(CONSTRAINTS))
 	$(call stage,3_4_report_placed,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) \
