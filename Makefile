@@ -187,11 +187,18 @@ check-floorplan-test: $(PLACED_DEF)
 SIGNOFF_JOBS ?= 8
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
 # the test command of the README
-ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
+ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
+  scan-ci equivalence early
+
+# scan shift through every chain of the placed netlist, and its fault cases
+.PHONY: scan-ci
+scan-ci: $(PLACED_VERILOG)
+	$(MAKE) scan-shift scan-shift-fault SCAN_NETLIST=$(PLACED_VERILOG)
 
 # tool command lines, and the tool's own name for the equivalence target
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
