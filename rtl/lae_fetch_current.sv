@@ -39,8 +39,7 @@ module lae_fetch_current (
   logic [7:0]  bw;
   logic [7:0]  bh;
   logic [10:0] frame_last;
-  logic [39:0] stride;
-  logic [39:0] stride_back;
+  logic [10:0] stride_beats;
   logic [10:0] row_limit;
 
   lae_clock_gate u_constant_gate (
@@ -54,8 +53,7 @@ module lae_fetch_current (
     bw <= pass_bw;
     bh <= pass_bh;
     frame_last <= {pass_bw, 3'd0} - 11'd1;
-    stride <= {24'd0, pass_stride[15:5], 5'd0};
-    stride_back <= {24'd0, pass_stride[15:5], 5'd0} - 40'd32;
+    stride_beats <= pass_stride[15:5];
     row_limit <= {pass_bh, 3'd0} - 11'd2;
   end
 
@@ -143,6 +141,16 @@ module lae_fetch_current (
   logic [39:0]       pair_top;
   logic              row_step;
   logic              split;
+  logic [23:0]       high;
+  logic [23:0]       high_up;
+  logic [23:0]       high_down;
+  logic [23:0]       row_high;
+  logic [23:0]       row_high_up;
+  logic [11:0]       low_split;
+  logic [11:0]       low_down;
+  logic [12:0]       low_down_back;
+  logic [11:0]       low_back;
+  logic [11:0]       row_low_down;
   logic [39:0]       addr_split;
   logic [39:0]       addr_down;
   logic [39:0]       addr_down_back;
@@ -156,13 +164,28 @@ module lae_fetch_current (
   // a two-beat row that would cross 4 KB goes out as two single beats
   assign split = pair_two && !pair_part && (pair_addr[11:5] == 7'h7f);
 
-  // every candidate address is summed in parallel and the walk only selects,
-  // so the split and row tests no longer lie in front of a 40-bit adder
-  assign addr_split = pair_addr + 40'd32;
-  assign addr_down = pair_addr + stride;
-  assign addr_down_back = pair_addr + stride_back;
-  assign addr_back = pair_addr - 40'd32;
-  assign row_addr_down = pair_row_addr + stride;
+  // Every candidate address is summed in parallel and the walk only selects.
+  // The steps are whole beats below 64 KB, so each sum covers bits 15:5 and
+  // its carry picks bits 39:16 from the address, its increment or its
+  // decrement, which keeps the 24-bit carry out of the walk's cycle.
+  assign high = pair_addr[39:16];
+  assign high_up = high + 24'd1;
+  assign high_down = high - 24'd1;
+  assign row_high = pair_row_addr[39:16];
+  assign row_high_up = row_high + 24'd1;
+
+  assign low_split = {1'b0, pair_addr[15:5]} + 12'd1;
+  assign low_down = {1'b0, pair_addr[15:5]} + {1'b0, stride_beats};
+  assign low_down_back = {2'b00, pair_addr[15:5]} + {2'b00, stride_beats} - 13'd1;
+  assign low_back = {1'b0, pair_addr[15:5]} - 12'd1;
+  assign row_low_down = {1'b0, pair_row_addr[15:5]} + {1'b0, stride_beats};
+
+  assign addr_split = {low_split[11] ? high_up : high, low_split[10:0], pair_addr[4:0]};
+  assign addr_down = {low_down[11] ? high_up : high, low_down[10:0], pair_addr[4:0]};
+  assign addr_down_back = {low_down_back[12] ? high_down : (low_down_back[11] ? high_up : high),
+                           low_down_back[10:0], pair_addr[4:0]};
+  assign addr_back = {low_back[11] ? high_down : high, low_back[10:0], pair_addr[4:0]};
+  assign row_addr_down = {row_low_down[11] ? row_high_up : row_high, row_low_down[10:0], pair_row_addr[4:0]};
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
