@@ -168,10 +168,55 @@ foreach role [array names place] {
   $macro($role) setPlacementStatus FIRM
 }
 
+set edge_margin [dbu $pin_edge_margin]
+set halo [dbu $fp_macro_halo]
+set pin_span(south) [list $edge_margin [expr {$x_stage1 - $halo - $edge_margin}]]
+set pin_span(north) [list [expr {$sad_left + $halo + $edge_margin}] [expr {$x_win1 - $halo - $edge_margin}]]
+
 # rows cut around the macro halos; the endcaps are tap cells too, so every
 # row piece beside a macro ends in a tap
 tapcell -distance $fp_tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
+
+# The pins on M5 leave no room for the supply vias of the edge rail under
+# them, so the row along a pinned edge is filled with decap cells there
+# before placement, and no logic hangs on that rail alone.
+set edge_fill_count 0
+foreach edge {south north} {
+  set y [expr {$edge eq "south" ? 0 : $height - $row_height}]
+  lassign $pin_span($edge) low high
+  set low [expr {$low - $halo}]
+  set high [expr {$high + $halo}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == $y && [$box xMax] > $low && [$box xMin] < $high} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  lappend taken [list $high $high]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      set orient [$row getOrient]
+    }
+  }
+  set x [expr {int(ceil(double($low) / $site_width)) * $site_width}]
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval taken_low taken_high
+    foreach name $edge_fill_masters {
+      set master [[ord::get_db] findMaster $name]
+      set master_width [$master getWidth]
+      while {$x + $master_width <= $taken_low} {
+        set inst [odb::dbInst_create $block $master edge_fill_[incr edge_fill_count]]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x $master_width
+      }
+    }
+    set x [expr {max($x, $taken_high)}]
+  }
+}
 
 set tap_count 0
 foreach inst [$block getInsts] {
@@ -252,15 +297,11 @@ proc place_edge {edge groups layer_name low high} {
   return $order
 }
 
-set edge_margin [dbu $pin_edge_margin]
-set halo [dbu $fp_macro_halo]
 set pin_order {}
-lappend pin_order {*}[place_edge south $pins_south $pin_layer_vertical \
-  $edge_margin [expr {$x_stage1 - $halo - $edge_margin}]]
+lappend pin_order {*}[place_edge south $pins_south $pin_layer_vertical {*}$pin_span(south)]
 lappend pin_order {*}[place_edge west $pins_west $pin_layer_horizontal \
   $edge_margin [expr {$band_top - $halo - $edge_margin}]]
-lappend pin_order {*}[place_edge north $pins_north $pin_layer_vertical \
-  [expr {$sad_left + $halo + $edge_margin}] [expr {$x_win1 - $halo - $edge_margin}]]
+lappend pin_order {*}[place_edge north $pins_north $pin_layer_vertical {*}$pin_span(north)]
 
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
@@ -302,6 +343,7 @@ foreach role [lsort [array names macro]] {
   puts $file "macro $role [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]"
 }
 puts $file "taps $tap_count"
+puts $file "edge_fill_cells $edge_fill_count"
 close $file
 puts "floorplan [um $width] x [um $height] um, utilization [format %.2f [expr {100 * $utilization}]]%, south band $south_band um"
 

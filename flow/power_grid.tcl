@@ -39,10 +39,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $grid_cut_pitch_m6_m
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $grid_cut_pitch_m8_m9 $grid_cut_pitch_m8_m9]
 
-# macros take the M5 straps over their M4 pins
+# macros take denser M5 and M6 straps over their M4 pins
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $fp_macro_halo $fp_macro_halo $fp_macro_halo $fp_macro_halo]
+foreach {layer setting} [list M5 $grid_macro_m5 M6 $grid_macro_m6] {
+  add_pdn_stripe -grid macros -layer $layer -width [dict get $setting width] \
+    -spacing [dict get $setting spacing] -pitch [dict get $setting pitch] \
+    -offset [dict get $setting offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch [list $grid_cut_pitch_m6_m7 $grid_cut_pitch_m6_m7]
 
 pdngen
 

@@ -59,6 +59,7 @@ set fp_channel_accumulate 20.0
 set fp_channel_stage 18.5
 set fp_tap_distance 25.0
 set fp_macro_orients {R0 MY}
+set edge_fill_masters {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # pins, in order from west to east and from south to north
 set pin_layer_horizontal M4
@@ -99,10 +100,17 @@ set clock_layers M4-M7
 # power grid
 set grid_rail_width 0.018
 set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set grid_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
-set grid_m7_pitch_tracks 168
-set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# M7 straps can only be single tracks between the reserved ones, so M6 lies
+# right under M8 and the M7 straps are short via stacks between the two
+set grid_m6 {width 0.288 spacing 2.912 pitch 10.8 offset 1.656}
+set grid_m7_pitch_tracks 42
+set grid_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 1.0}
 set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# the memories draw four fifths of the current
+set grid_macro_m5 {width 0.408 spacing 0.072 pitch 2.7 offset 1.0}
+set grid_macro_m6 {width 0.544 spacing 0.096 pitch 5.4 offset 1.0}
 set grid_cut_pitch_m6_m7 0.078
 set grid_cut_pitch_m8_m9 0.114
 
