@@ -189,6 +189,39 @@ SIGNOFF_JOBS ?= 8
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
+# The full sign-off: the layout to GDS, the hand-off views, the sign-off
+# command in both modes at every corner, and the project's own scripts. An
+# own script that fails counts as open only while signoff/pending lists it.
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan
+
+.PHONY: signoff-run signoff-own
+signoff:
+	$(MAKE) final views
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+
+signoff-run:
+	@mkdir -p $(SIGNOFF_DIR)
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) \
+	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1; echo $$? > $(SIGNOFF_DIR)/status
+	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN).log
+	@test "$$(cat $(SIGNOFF_DIR)/status)" = 0
+
+signoff-own:
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "OPEN  $$check (signoff/pending), see $(SIGNOFF_DIR)/$$check.log"; \
+	  else \
+	    echo "FAIL  $$check, see $(SIGNOFF_DIR)/$$check.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early
@@ -202,3 +235,5 @@ scan-ci: $(PLACED_VERILOG)
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include flow/views.mk
+include flow/targets.mk
