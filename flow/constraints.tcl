@@ -2,3 +2,12 @@ read_sdc $::env(SDC_FILE)
 source $rc_script
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Mode shift drives the reset pins as tester inputs that keep their hold
+# check, which mode func cuts, so the layout steps time both to repair both.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source /opt/signoff/sdc.tcl
+  unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+}

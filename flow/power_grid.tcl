@@ -21,7 +21,9 @@ foreach {layer setting} [list M5 $grid_m5 M6 $grid_m6 M8 $grid_m8 M9 $grid_m9] {
 }
 
 # M7 straps are single tracks on the two free tracks between reserved ones;
-# the offset places the centre of the first strap
+# the offset places the centre of the first strap. They run from edge to
+# edge, because a strap that ends at the lowest M8 strap leaves its last
+# V7 cut without the M7 end enclosure.
 set layer [$tech findLayer $reserved_layer]
 set tracks [[$block findTrackGrid $layer] getGridX]
 set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
@@ -30,7 +32,7 @@ set first_free [expr {($reserved_first + 1) % $reserved_every + 10 * $reserved_e
 add_pdn_stripe -grid core -layer $reserved_layer -width [ord::dbu_to_microns $strap_width] \
   -spacing [ord::dbu_to_microns [expr {$track_pitch - $strap_width}]] \
   -pitch [ord::dbu_to_microns [expr {$grid_m7_pitch_tracks * $track_pitch}]] \
-  -offset [ord::dbu_to_microns [lindex $tracks $first_free]]
+  -offset [ord::dbu_to_microns [lindex $tracks $first_free]] -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
