@@ -193,6 +193,7 @@ signoff-ci:
 # command in both modes at every corner, and the project's own scripts. An
 # own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan
 
 .PHONY: signoff-run signoff-own
@@ -203,7 +204,7 @@ signoff:
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_DIR)
-	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) \
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) \
 	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1; echo $$? > $(SIGNOFF_DIR)/status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN).log
 	@test "$$(cat $(SIGNOFF_DIR)/status)" = 0
