@@ -130,7 +130,10 @@ if {$south_band < $fp_south_band_min} {
 set place(coarse) [list 0 $band_top MY]
 set place(cur) [list 0 [expr {$band_top + $stack_pitch}] MY]
 set x_win0 [snap_down [expr {$size_x(coarse) + [dbu $fp_channel_west]}] $site_width]
-set place(win0) [list $x_win0 $band_top MY]
+# the window memories are shorter than a stacked pair, so they hang from
+# the edge too, which leaves less than a row above them
+set win_bottom [snap_down [expr {$height - $size_y(win0)}] $m4_pitch]
+set place(win0) [list $x_win0 $win_bottom MY]
 
 set x_east [snap_down [expr {$width - $size_x(band1)}] $site_width]
 set place(band1) [list $x_east $band_top R0]
@@ -139,7 +142,7 @@ set x_band_pair [snap_down [expr {$x_east - [dbu $fp_channel_accumulate] - $size
 set place(band0) [list $x_band_pair $band_top MY]
 set place(band2) [list $x_band_pair [expr {$band_top + $stack_pitch}] MY]
 set x_win1 [snap_down [expr {$x_band_pair - [dbu $fp_channel_prop] - $size_x(win1)}] $site_width]
-set place(win1) [list $x_win1 $band_top R0]
+set place(win1) [list $x_win1 $win_bottom R0]
 
 set x_stage0 [snap_down [expr {$width - $size_x(stage0)}] $site_width]
 set place(stage0) [list $x_stage0 0 R0]
