@@ -151,7 +151,8 @@ Second round
        through their port registers from the second synchronizer stage.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both`` (ports
        closed within two cycles); the sign-off crossings check, reset
-       scheme (run at the first full sign-off).
+       scheme in mode ``func``, which passed in runs signoff-1 and
+       signoff-2.
    * - S3
      - high
      - When the forwarding register merges updates, a still picture or

@@ -33,11 +33,31 @@ Routing and power
 -----------------
 
 Signals use M1 to M7. One in three M7 tracks over the whole block is kept
-free for the encoder's frame-store buses, and the block's LEF leaves those
-tracks open. M8 and M9 carry the power mesh, which the chip grid joins on
-M9 at the block's power pins (VDD and VSS). The static IR drop inside the
-block is within its share of the specification's 3% per rail; the chip
-level must keep its own drop within the rest.
+free for the encoder's frame-store buses. The block's LEF closes every
+layer except those tracks, each left open by the M7 spacing on both sides,
+and gives the closed M7 strips a ``DESIGNRULEWIDTH`` of one wire, so that
+a chip router keeps only the plain spacing from them.
+
+M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
+straps, every 21.6 um, and the chip grid must feed each of them along its
+length. Fed that way, the drop inside the block is 1.27% at the workload's
+power (run signoff-2), and the chip level must keep its own drop within
+the rest of the specification's 3% per rail.
+
+Views
+-----
+
+``make views`` builds the hand-off views into ``build/views/``: the GDS
+(the memories as black boxes with their LEF pins), the LEF abstract,
+Liberty models at SS, TT and FF, SPEF at each corner, the final netlist and
+the SDC of modes ``func`` and ``shift``. Each Liberty model is written in a
+session of its own corner, from the ``func`` constraints without the
+driving cell and the derates, so the chip applies its own derates to the
+arcs. The memories have one view for all corners, so arcs through them are
+estimates. The kit's extraction rules hold one RC model, so the three SPEF
+files hold the same parasitics. The SDC sources the sign-off helper
+``/opt/signoff/sdc.tcl`` for its port budgets, and names register pins of
+this layout as their reference.
 
 Clocks and resets
 -----------------
@@ -63,7 +83,9 @@ Test
 In scan mode (``scan_en`` and ``test_mode`` at 1) sixteen chains shift at
 100 MHz on both clocks, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
 The chain order and lengths are written by the flow
-(``build/flow/reports/scan_chains.txt``). ``test_mode`` bypasses the reset
+(``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
+every chain of the final netlist in simulation. Chains 0 to 14 hold 892
+flops each in run route-4, and chain 15 holds the 120 ``pclk`` flops. ``test_mode`` bypasses the reset
 synchronizers so that the tester controls reset from the pins.
 
 Software

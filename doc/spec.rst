@@ -459,9 +459,10 @@ Floorplan
 
 The outline is a 3:2 rectangle, long side east-west, at 52% utilization
 (standard cells and macros over the core). It is derived from the
-synthesized netlist by the floorplan script. At commit a04c664 the netlist
-has 8,364 um2 of standard cells and the macros 7,745 um2, so the die is
-216.5 by 143.1 um (run route-2). It will be fixed at RTL freeze.
+synthesized netlist by the floorplan script. The RTL was frozen at commit
+9042622 with ``ENGINES`` = 15. Its netlist has 53,847 standard cells of
+8,294 um2 and the macros take 7,745 um2, so the outline is fixed at
+215.136 by 143.37 um (30,844 um2, run route-4). The core is the whole die.
 
 The memories stand on the M4 track grid, because their pins are on M4.
 Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang
@@ -479,4 +480,33 @@ Every other macro side leaves at least 14 um of rows. Pins are placed by
 script: AXI on the south edge grouped by channel, the descriptor, result
 and APB ports with ``pclk`` and ``presetn`` on the west, and ``clk``,
 ``rst_n`` and scan on the north. One in three M7 tracks is blocked over the
-whole block. The power mesh is on M8 and M9 above rails on M1 and M2.
+whole block. The row along the south and north edges holds decap cells
+under the pin span, because the M5 pins leave no room for the supply vias
+of the edge rail there.
+
+Power grid
+----------
+
+The memories draw about 49 of the 58 mW of the workload (run signoff-2),
+so the grid is sized for them. Every strap carries VDD and VSS side by
+side:
+
+=====  ==========  =========  ==========================================
+Layer  Width (um)  Pitch      Use
+=====  ==========  =========  ==========================================
+M1-M2  0.018       row        rails
+M5     0.12        5.4 um     straps over the rows
+M5     0.408       2.7 um     straps over the memories, joining their M4 pins
+M6     0.288       10.8 um    straps, each under an M8 strap of its net
+M6     0.544       5.4 um     straps over the memories
+M7     0.032       42 tracks  single tracks between the reserved ones
+M8     1.6         10.8 um    mesh
+M9     1.6         21.6 um    mesh and block pins
+=====  ==========  =========  ==========================================
+
+An M7 strap can only take one track between two reserved ones, and such a
+track has 12.5 ohm/um, so the M7 straps serve as via stacks where an M8
+strap lies right over an M6 strap. The block's pins are its M9 straps,
+which the chip grid feeds along their length. At the workload's power the
+static drop is 1.27% (8.9 mV) in run signoff-2, within the specification's
+3% per rail.
