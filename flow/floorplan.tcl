@@ -182,9 +182,9 @@ tapcell -distance $fp_tap_distance -tapcell_master $tap_master -endcap_master $t
   -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 
 # The pins on M5 leave no room for the supply vias of the edge rail under
-# them, so the row along a pinned edge is filled with decap cells there
-# before placement, and no logic hangs on that rail alone.
-set edge_fill_count 0
+# them, so the row along a pinned edge is blocked there, between its taps,
+# and no logic hangs on that rail alone.
+set edge_blockage_count 0
 foreach edge {south north} {
   set y [expr {$edge eq "south" ? 0 : $height - $row_height}]
   lassign $pin_span($edge) low high
@@ -198,24 +198,12 @@ foreach edge {south north} {
     }
   }
   lappend taken [list $high $high]
-  foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} {
-      set orient [$row getOrient]
-    }
-  }
-  set x [expr {int(ceil(double($low) / $site_width)) * $site_width}]
+  set x $low
   foreach interval [lsort -integer -index 0 $taken] {
     lassign $interval taken_low taken_high
-    foreach name $edge_fill_masters {
-      set master [[ord::get_db] findMaster $name]
-      set master_width [$master getWidth]
-      while {$x + $master_width <= $taken_low} {
-        set inst [odb::dbInst_create $block $master edge_fill_[incr edge_fill_count]]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr x $master_width
-      }
+    if {$taken_low > $x} {
+      odb::dbBlockage_create $block $x $y $taken_low [expr {$y + $row_height}]
+      incr edge_blockage_count
     }
     set x [expr {max($x, $taken_high)}]
   }
@@ -346,7 +334,7 @@ foreach role [lsort [array names macro]] {
   puts $file "macro $role [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]"
 }
 puts $file "taps $tap_count"
-puts $file "edge_fill_cells $edge_fill_count"
+puts $file "edge_blockages $edge_blockage_count"
 close $file
 puts "floorplan [um $width] x [um $height] um, utilization [format %.2f [expr {100 * $utilization}]]%, south band $south_band um"
 

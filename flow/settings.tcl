@@ -59,7 +59,6 @@ set fp_channel_accumulate 20.0
 set fp_channel_stage 18.5
 set fp_tap_distance 25.0
 set fp_macro_orients {R0 MY}
-set edge_fill_masters {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # pins, in order from west to east and from south to north
 set pin_layer_horizontal M4
