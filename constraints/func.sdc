@@ -68,19 +68,17 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 
-# scan, chains 0 to 14 on clk and chain 15 on pclk, at 40% of the period
+# scan at 40% of the period, chain 15 entering on pclk and leaving on clk
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$core -max 500 $core_scan_inputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and presetn are asynchronous. Each reaches only the first stage of

@@ -52,10 +52,10 @@ set core_outputs [get_ports {
     m_axi_bready
     desc_ready res_valid res_data
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
 }]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata scan_in[15]}]
-set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[15]}]
+set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_input_delay {*}$core -min 0 $core_inputs
 set_input_delay {*}$core -max 4000 $core_inputs
 set_output_delay {*}$core -min 0 $core_outputs
@@ -77,13 +77,16 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 set_input_delay {*}$apb -max 4000 [get_ports presetn]
 
 # crossings
-# clk and pclk are asynchronous. Only lae_sync first stages and the
-# configuration and status words, held stable over their handshake, are
-# reached across them, so setup from the registers is bounded by one
-# functional core cycle, as in mode func, and hold is not checked. The bound
-# starts at the registers, because rst_n and presetn are tester inputs here
-# and their own budget already leaves the other domain's synchronizer
-# 6 ns of the shift cycle.
+# clk and pclk are asynchronous. Only lae_sync first stages, the
+# configuration and status words, held stable over their handshake, and the
+# first clk flop of chain 15, behind its lockup latch, are reached across
+# them, so setup from the registers is bounded by one functional core cycle,
+# as in mode func, and hold is not checked. The bound starts at the
+# registers, because rst_n and presetn are tester inputs here and their own
+# budget already leaves the other domain's synchronizer 6 ns of the shift
+# cycle. The lockup latch holds each bit for half a pclk period after the
+# rising edge that launched it, which covers hold into chain 15's clk flops
+# while the rising edges of the two clocks stay within 4 ns of each other.
 set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -81,11 +81,14 @@ Test
 ----
 
 In scan mode (``scan_en`` and ``test_mode`` at 1) sixteen chains shift at
-100 MHz on both clocks, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``.
-The chain order and lengths are written by the flow
+100 MHz on both clocks. Chains 0 to 14 run on ``clk``. Chain 15 enters on
+``pclk`` and passes to ``clk`` through a lockup latch, so the tester must
+drive both clocks at the same frequency with their rising edges within 4 ns
+of each other. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
+on ``clk``. The chain order and lengths are written by the flow
 (``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
-every chain of the final netlist in simulation. Chains 0 to 14 hold 892
-flops each in run route-4, and chain 15 holds the 120 ``pclk`` flops. ``test_mode`` bypasses the reset
+every chain of the final netlist in simulation. Every chain holds 844 or
+845 flops. ``test_mode`` bypasses the reset
 synchronizers so that the tester controls reset from the pins.
 
 Software

@@ -60,8 +60,8 @@ Port                 Dir    Bits  Clock   Function
 ``apb_pslverr``      out    1     pclk
 ``scan_en``          in     1             scan shift enable, 0 in functional use
 ``test_mode``        in     1             scan test mode, 0 in functional use
-``scan_in``          in     16            scan chain inputs (chains 0 to 14 on clk, 15 on pclk)
-``scan_out``         out    16            scan chain outputs
+``scan_in``          in     16            scan chain inputs (bit 15 on pclk, the rest on clk)
+``scan_out``         out    16            scan chain outputs (all on clk)
 ===================  =====  ====  ======  =====================================================
 
 Every input and output of the AXI, descriptor and result ports is a register
@@ -257,7 +257,10 @@ Scan
 ----
 
 Scan is inserted after placement. In mode ``shift`` (``scan_en`` and
-``test_mode`` at 1) sixteen chains shift from ``scan_in[i]`` to
-``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. The
-chains, their lengths and their order are listed by the flow. In
-``test_mode`` the reset synchronizers are bypassed.
+``test_mode`` at 1) sixteen chains, balanced within 10%, shift from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 run on ``clk``. Chain 15
+holds every ``pclk`` flop, then a lockup latch clocked by ``pclk``, then
+``clk`` flops. The latch is open while ``pclk`` is low, so it adds no shift
+stage as long as the rising edges of the two clocks stay within 4 ns of
+each other. The chains, their lengths and their order are listed by the
+flow. In ``test_mode`` the reset synchronizers are bypassed.

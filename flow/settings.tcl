@@ -116,17 +116,21 @@ set grid_cut_pitch_m8_m9 0.114
 # scan
 set scan_flop_pattern {^DFFHQNx(\d)_ASAP7_75t_(\w+)$}
 set scan_twin_format SDFHx%s_ASAP7_75t_%s
+set scan_chain_count 16
 set scan_core_clock clk
-set scan_core_chains 15
 set scan_apb_clock pclk
-set scan_apb_chain 15
 set scan_balance 0.10
 set scan_sync_patterns {*u_sync* *u_rst_sync*}
 
-# placement and repair keep the flops on the first threshold
+# the pclk flops start this chain, and a lockup latch hands over to clk flops
+set scan_apb_chain 15
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_lockup_name scan_lockup_15
+
+# placement and repair keep the flops and the lockup latch on the first threshold
 set layout_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFF* SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  DFF* SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 }
 set place_density 0.60
 set place_seed 1

@@ -20,11 +20,13 @@ set pin_sides {
 set top_signal_layer 7
 set reserved_target_layer M7
 set reserved_target_every 3
-set core_chain_count 15
+set chain_total 16
 set core_chain_clock clk
 set apb_chain 15
 set apb_chain_clock pclk
 set chain_balance 0.10
+set latch_masters {DLL* DHL*}
+set lockup_masters {DLL*}
 
 set failures 0
 proc result {name ok detail} {
@@ -359,7 +361,16 @@ proc single_stage {inst} {
   return {}
 }
 
-# the scan inputs and scan_out ports that a net reaches through buffers and inverters
+proc is_latch {inst} {
+  foreach pattern $::latch_masters {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the scan inputs, latch inputs and scan_out ports that a net reaches through buffers and inverters
 proc chain_loads {net depth} {
   set found {}
   if {$net eq "NULL" || $depth > 8} {
@@ -377,6 +388,8 @@ proc chain_loads {net depth} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {[is_latch $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [list latch $inst]
     } elseif {[llength [set stage [single_stage $inst]]] > 0} {
       lappend found {*}[chain_loads [[lindex $stage 1] getNet] [expr {$depth + 1}]]
     }
@@ -450,12 +463,15 @@ proc first_stage {inst} {
 
 set scan_flops {}
 set plain_flops {}
+set latches {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  if {[$master findMTerm SI] ne "NULL"} {
+  if {[is_latch $inst]} {
+    lappend latches $inst
+  } elseif {[$master findMTerm SI] ne "NULL"} {
     lappend scan_flops $inst
   } else {
     lappend plain_flops "[$inst getName] ([$master getName])"
@@ -464,7 +480,6 @@ foreach inst [$block getInsts] {
 result full_scan [expr {[llength $plain_flops] == 0}] \
   [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] ", "]" : "[llength $scan_flops] scan flops"}]
 
-set chain_total [expr {$core_chain_count + 1}]
 array set reported {}
 set order [open $::env(SCAN_ORDER)]
 while {[gets $order line] >= 0} {
@@ -475,7 +490,9 @@ while {[gets $order line] >= 0} {
 close $order
 
 array set chain_of {}
+array set lockup_of {}
 set chain_faults {}
+set clock_faults {}
 set lengths {}
 for {set chain 0} {$chain < $chain_total} {incr chain} {
   set start [$block findBTerm "scan_in\[$chain\]"]
@@ -485,6 +502,7 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
     continue
   }
   set members {}
+  set passed {}
   set net [$start getNet]
   set reached ""
   while 1 {
@@ -497,6 +515,16 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
     if {$kind eq "port"} {
       set reached $object
       break
+    }
+    if {$kind eq "latch"} {
+      if {[info exists lockup_of($object)]} {
+        lappend chain_faults "chain $chain meets [$object getName] a second time"
+        break
+      }
+      set lockup_of($object) $chain
+      lappend passed [list [llength $members] $object]
+      set net [[$object findITerm Q] getNet]
+      continue
     }
     if {[info exists chain_of($object)]} {
       lappend chain_faults "chain $chain meets [$object getName] a second time"
@@ -515,23 +543,60 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
     lappend chain_faults "chain $chain in the layout ([llength $names] flops) differs from the flow's order"
   }
 
-  set clock [expr {$chain == $apb_chain ? $apb_chain_clock : $core_chain_clock}]
-  set foreign {}
+  # The clock may change only through a lockup latch open while the clock
+  # before it is low, and only on the mixed chain, once, from pclk to clk.
+  set clocks {}
+  set change_at {}
+  set index 0
   foreach inst $members {
-    if {[clock_root $inst] ne $clock} {
-      lappend foreign "[$inst getName] on [clock_root $inst]"
+    set clock [clock_root $inst]
+    if {$index == 0 || $clock ne [lindex $clocks end]} {
+      if {$index > 0} {
+        lappend change_at $index
+      }
+      lappend clocks $clock
+    }
+    incr index
+  }
+  set wanted [expr {$chain == $apb_chain ? [list $apb_chain_clock $core_chain_clock] : [list $core_chain_clock]}]
+  if {[llength $members] && $clocks ne $wanted} {
+    lappend clock_faults "chain $chain runs on [join $clocks " then "], not [join $wanted " then "]"
+  }
+  foreach entry $passed {
+    lassign $entry position latch
+    set name [$latch getName]
+    if {$position ni $change_at} {
+      lappend clock_faults "chain $chain passes latch $name at flop $position, where its clock does not change"
+      continue
+    }
+    set before [clock_root [lindex $members [expr {$position - 1}]]]
+    if {[clock_root $latch] ne $before} {
+      lappend clock_faults "lockup latch $name of chain $chain is clocked from [clock_root $latch], not from $before"
+    }
+    set open_low 0
+    foreach pattern $lockup_masters {
+      if {[string match $pattern [[$latch getMaster] getName]]} {
+        set open_low 1
+      }
+    }
+    if {!$open_low} {
+      lappend clock_faults "lockup latch $name of chain $chain ([[$latch getMaster] getName]) is not open while its clock is low"
     }
   }
-  if {[llength $foreign]} {
-    lappend chain_faults "chain $chain holds [llength $foreign] flops not on $clock: [join [lrange $foreign 0 2] ", "]"
+  set latched [lmap entry $passed {lindex $entry 0}]
+  foreach position $change_at {
+    if {$position ni $latched} {
+      lappend clock_faults "chain $chain changes clock at flop $position without a lockup latch"
+    }
+  }
+  if {$chain == $apb_chain} {
+    set handover [expr {[llength $change_at] == 1 && [llength $passed] == 1 ? [lindex $passed 0 1] : "NULL"}]
+    set handover_at [lindex $change_at 0]
   }
   if {[llength $members] && [first_stage [lindex $members end]]} {
     lappend chain_faults "chain $chain ends on the synchronizer first stage [[lindex $members end] getName]"
   }
-  if {$chain != $apb_chain} {
-    lappend lengths [llength $members]
-  }
-  set length($chain) [llength $members]
+  lappend lengths [llength $members]
 }
 set unchained 0
 foreach inst $scan_flops {
@@ -543,15 +608,26 @@ if {$unchained} {
   lappend chain_faults "$unchained scan flops are on no chain"
 }
 result scan_chains [expr {[llength $chain_faults] == 0}] \
-  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "$chain_total chains from scan_in to scan_out, chain $apb_chain on $apb_chain_clock, the rest on $core_chain_clock"}]
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "$chain_total chains from scan_in to scan_out, as the flow's order lists them"}]
 
-if {[llength $lengths] == $core_chain_count} {
+foreach latch $latches {
+  if {![info exists lockup_of($latch)]} {
+    lappend clock_faults "latch [$latch getName] is on no chain"
+  }
+}
+if {[llength $clock_faults] == 0 && (![info exists handover] || $handover eq "NULL")} {
+  lappend clock_faults "chain $apb_chain could not be traced to one clock change through one lockup latch"
+}
+result scan_clocks [expr {[llength $clock_faults] == 0}] \
+  [expr {[llength $clock_faults] ? [join $clock_faults "; "] : "chain $apb_chain runs on $apb_chain_clock for $handover_at flops, then on $core_chain_clock through lockup latch [$handover getName] on $apb_chain_clock ([[$handover getMaster] getName]), the other chains on $core_chain_clock"}]
+
+if {[llength $lengths] == $chain_total} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   result scan_balance [expr {$shortest > 0 && $longest <= (1.0 + $chain_balance) * $shortest}] \
-    "chains 0 to [expr {$core_chain_count - 1}] hold $shortest to $longest flops (within [expr {round(100 * $chain_balance)}]%), chain $apb_chain holds [expr {[info exists length($apb_chain)] ? $length($apb_chain) : 0}]"
+    "chains 0 to [expr {$chain_total - 1}] hold $shortest to $longest flops (limit [expr {round(100 * $chain_balance)}]%)"
 } else {
-  result scan_balance 0 "only [llength $lengths] of $core_chain_count $core_chain_clock chains could be traced"
+  result scan_balance 0 "only [llength $lengths] of $chain_total chains could be traced"
 }
 
 puts "floorplan check: $failures failed"

@@ -62,6 +62,11 @@ names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]",
 reason = "no register has these bits, so they read as zero"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15, clocked by pclk and open while it is low, between the last pclk flop and the first clk flop. The clk flop then takes each bit one shift cycle after its launch whether clk leads or trails pclk by up to half a period. In functional use the latch feeds only a scan input."
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, and byte address bits 1:0 are ignored"

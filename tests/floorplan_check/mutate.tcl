@@ -18,6 +18,31 @@ proc flop_on_net {net} {
   return NULL
 }
 
+# the next flop of a chain, across a lockup latch
+proc next_flop {flop} {
+  set net [[$flop findITerm QN] getNet]
+  set next [flop_on_net $net]
+  if {$next eq "NULL"} {
+    set lockup [$::block findInst $::scan_lockup_name]
+    if {$lockup ne "NULL" && [[$lockup findITerm D] getNet] eq $net} {
+      set next [flop_on_net [[$lockup findITerm Q] getNet]]
+    }
+  }
+  return $next
+}
+
+proc lockup_ends {} {
+  set lockup [$::block findInst $::scan_lockup_name]
+  if {$lockup eq "NULL"} {
+    error "no lockup latch $::scan_lockup_name"
+  }
+  set after [flop_on_net [[$lockup findITerm Q] getNet]]
+  if {$after eq "NULL"} {
+    error "$::scan_lockup_name drives no scan flop directly"
+  }
+  return [list $lockup $after]
+}
+
 switch $::env(MUTATION) {
   macro_r180 {
     # the first macro by name turned upside down
@@ -61,9 +86,9 @@ switch $::env(MUTATION) {
       }
     }
     set before [[$first findITerm SI] getNet]
-    set after [flop_on_net [[$first findITerm QN] getNet]]
+    set after [next_flop $first]
     set last $first
-    while {[set next [flop_on_net [[$last findITerm QN] getNet]]] ne "NULL"} {
+    while {[set next [next_flop $last]] ne "NULL"} {
       set last $next
     }
     if {$last eq $first} {
@@ -81,6 +106,46 @@ switch $::env(MUTATION) {
     [$first findITerm SI] connect [[$last findITerm QN] getNet]
     $out_buffer disconnect
     $out_buffer connect [[$first findITerm QN] getNet]
+  }
+  lockup_removed {
+    # the lockup latch taken out, its first clk flop fed by the last pclk flop
+    lassign [lockup_ends] lockup after
+    set before [[$lockup findITerm D] getNet]
+    odb::dbInst_destroy $lockup
+    [$after findITerm SI] disconnect
+    [$after findITerm SI] connect $before
+  }
+  lockup_on_clk {
+    # the lockup latch clocked like the clk flop that it feeds
+    lassign [lockup_ends] lockup after
+    [$lockup findITerm CLK] disconnect
+    [$lockup findITerm CLK] connect [[$after findITerm CLK] getNet]
+  }
+  chain_cut {
+    # 100 flops of chain 3 cut out from position 200, the rest joined up
+    set order [open $::env(SCAN_ORDER)]
+    set first NULL
+    while {[gets $order line] >= 0} {
+      if {[regexp {^3 200 (\S+)$} $line -> name]} {
+        set first [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+    }
+    close $order
+    if {$first eq "NULL"} {
+      error "no flop at position 200 of chain 3"
+    }
+    set last $first
+    for {set count 1} {$count < 100} {incr count} {
+      set last [next_flop $last]
+      if {$last eq "NULL"} {
+        error "chain 3 is not joined directly flop to flop after position 200"
+      }
+    }
+    set after [next_flop $last]
+    set before [[$first findITerm SI] getNet]
+    [$first findITerm SI] disconnect
+    [$after findITerm SI] disconnect
+    [$after findITerm SI] connect $before
   }
   default {
     error "unknown mutation $::env(MUTATION)"

@@ -21,7 +21,8 @@ if ! grep -q '^floorplan check:' "$work/unchanged.log"; then
 fi
 
 missed=0
-for case in "macro_r180 macro_orientation" "pin_north pin_sides" "track_freed reserved_tracks" "sync_tail scan_chains"; do
+for case in "macro_r180 macro_orientation" "pin_north pin_sides" "track_freed reserved_tracks" "sync_tail scan_chains" \
+    "lockup_removed scan_clocks" "lockup_on_clk scan_clocks" "chain_cut scan_balance"; do
   set -- $case
   mutation=$1
   item=$2

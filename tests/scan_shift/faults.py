@@ -7,9 +7,10 @@ import sys
 BROKEN_CHAIN = 4
 SWAPPED_CHAINS = (2, 9)
 SHORTENED_CHAIN = 11
+UNLOCKED_CHAIN = 15
 
-# a flop past the swap may by chance hold the same bit in both chains
-SWAP_SLACK = 32
+# flops past a fault may by chance still hold the bit expected of them
+MATCH_SLACK = 32
 
 
 def fail(message):
@@ -24,10 +25,21 @@ def read_order(path):
             if not words or words[0].startswith("#"):
                 continue
             chains.setdefault(int(words[0]), []).append(words[2])
-    for chain in (BROKEN_CHAIN, SHORTENED_CHAIN) + SWAPPED_CHAINS:
+    for chain in (BROKEN_CHAIN, SHORTENED_CHAIN, UNLOCKED_CHAIN) + SWAPPED_CHAINS:
         if len(chains.get(chain, [])) < 8:
             fail(f"chain {chain} is missing or too short in {path}")
     return chains
+
+
+def read_lockup(path):
+    """lockup latch of UNLOCKED_CHAIN and the number of flops ahead of it"""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 6 and words[0] == str(UNLOCKED_CHAIN) and words[5] != "-":
+                first = words[1].split(",")[0]
+                return words[5], int(first.partition(":")[2])
+    fail(f"chain {UNLOCKED_CHAIN} has no lockup latch in {path}")
 
 
 def positions(chains):
@@ -39,16 +51,16 @@ def positions(chains):
     }
 
 
-def si_pin(text, instance):
+def pin_span(text, instance, pin_name="SI"):
     name = re.escape(instance)
     pattern = re.compile(rf"^\s*\w+\s+(?:\\{name} |{name}\b)\s*\((.*?)\);", re.M | re.S)
     matches = list(pattern.finditer(text))
     if len(matches) != 1:
         fail(f"{len(matches)} instances named {instance} in the netlist")
     block = matches[0]
-    pin = re.search(r"\.SI\(([^()]*)\)", block.group(1))
+    pin = re.search(rf"\.{pin_name}\(([^()]*)\)", block.group(1))
     if pin is None:
-        fail(f"{instance} has no SI pin")
+        fail(f"{instance} has no {pin_name} pin")
     start = block.start(1) + pin.start(1)
     return start, start + len(pin.group(1))
 
@@ -74,14 +86,14 @@ def make(args):
 
     # open SI in the middle of a chain
     flop = chains[BROKEN_CHAIN][place["broken"]]
-    start, end = si_pin(text, flop)
+    start, end = pin_span(text, flop)
     write(os.path.join(args.out, "broken", "netlist.v"), replace(text, [(start, end, "")]))
     print(f"broken: SI of chain {BROKEN_CHAIN} position {place['broken']} ({flop}) left open, was {text[start:end]}")
 
     # two chains exchange their tails
     first, second = SWAPPED_CHAINS
-    start_a, end_a = si_pin(text, chains[first][place["swapped"]])
-    start_b, end_b = si_pin(text, chains[second][place["swapped"]])
+    start_a, end_a = pin_span(text, chains[first][place["swapped"]])
+    start_b, end_b = pin_span(text, chains[second][place["swapped"]])
     net_a = text[start_a:end_a]
     net_b = text[start_b:end_b]
     write(os.path.join(args.out, "swapped", "netlist.v"),
@@ -90,10 +102,17 @@ def make(args):
 
     # one flop bypassed, the next one taking its SI net
     bypassed = chains[SHORTENED_CHAIN][place["shortened"]]
-    start, end = si_pin(text, bypassed)
-    start_next, end_next = si_pin(text, chains[SHORTENED_CHAIN][place["shortened"] + 1])
+    start, end = pin_span(text, bypassed)
+    start_next, end_next = pin_span(text, chains[SHORTENED_CHAIN][place["shortened"] + 1])
     write(os.path.join(args.out, "shortened", "netlist.v"), replace(text, [(start_next, end_next, text[start:end])]))
     print(f"shortened: chain {SHORTENED_CHAIN} position {place['shortened']} ({bypassed}) bypassed")
+
+    # the lockup latch bypassed, its clk flop taking the last pclk flop's output
+    lockup, after = read_lockup(args.chains)
+    start, end = pin_span(text, chains[UNLOCKED_CHAIN][after])
+    start_d, end_d = pin_span(text, lockup, "D")
+    write(os.path.join(args.out, "unlocked", "netlist.v"), replace(text, [(start, end, text[start_d:end_d])]))
+    print(f"unlocked: chain {UNLOCKED_CHAIN} lockup latch {lockup} bypassed at position {after}")
 
 
 def read_run(folder):
@@ -155,6 +174,8 @@ def judge(args):
     broken = place["broken"]
     swap = place["swapped"]
     short_length = len(chains[SHORTENED_CHAIN]) - 1
+    _, after = read_lockup(args.chains)
+    unlocked_length = len(chains[UNLOCKED_CHAIN]) - 1
 
     caught = [
         judge_case("broken", os.path.join(args.out, "broken"), [BROKEN_CHAIN],
@@ -163,11 +184,15 @@ def judge(args):
         judge_case("swapped", os.path.join(args.out, "swapped"), [first, second],
                    [f"scan_out[{first}] returns scan_in[{second}] after {len(chains[first])} cycles",
                     f"scan_out[{second}] returns scan_in[{first}] after {len(chains[second])} cycles"],
-                   {first: range(swap, swap + SWAP_SLACK), second: range(swap, swap + SWAP_SLACK)}),
+                   {first: range(swap, swap + MATCH_SLACK), second: range(swap, swap + MATCH_SLACK)}),
         judge_case("shortened", os.path.join(args.out, "shortened"), [SHORTENED_CHAIN],
                    [f"scan_out[{SHORTENED_CHAIN}] known after {short_length} cycles, before the chain length",
                     f"scan_out[{SHORTENED_CHAIN}] returns scan_in[{SHORTENED_CHAIN}] after {short_length} cycles"],
                    {}),
+        judge_case("unlocked", os.path.join(args.out, "unlocked"), [UNLOCKED_CHAIN],
+                   [f"scan_out[{UNLOCKED_CHAIN}] known after {unlocked_length} cycles, before the chain length",
+                    f"scan_out[{UNLOCKED_CHAIN}] returns scan_in[{UNLOCKED_CHAIN}] after {unlocked_length} cycles"],
+                   {UNLOCKED_CHAIN: range(after, after + MATCH_SLACK)}),
     ]
     if not all(caught):
         sys.exit(1)
@@ -179,6 +204,7 @@ def main():
     parser.add_argument("action", choices=("make", "judge"))
     parser.add_argument("--netlist")
     parser.add_argument("--order", required=True)
+    parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.action == "make":

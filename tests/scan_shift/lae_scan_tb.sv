@@ -5,8 +5,10 @@ module lae_scan_tb;
 
   `include "lae_scan_chains.svh"
 
+  // pclk rises first, so that a clk flop right behind a pclk flop would take
+  // its new bit a cycle early without the lockup latch between them
   localparam realtime PERIOD = 10.0;
-  localparam realtime PCLK_OFFSET = 2.3;
+  localparam realtime CLK_OFFSET = 2.3;
   localparam int PASSES = 3;
   localparam int RECORD = PASSES * LONGEST;
   localparam int MIN_OVERLAP = 64;
@@ -69,8 +71,9 @@ module lae_scan_tb;
 
   lae dut (.*);
 
-  // Index k of shifted_out is scan_out after k rising edges of the chain's
-  // clock, and index k of shifted_in is the bit taken at edge k.
+  // Both clocks give the same number of rising edges. Index k of shifted_out
+  // is scan_out after k edges, and index k of shifted_in is the bit taken at
+  // edge k.
   logic               shifted_in  [CHAINS][RECORD];
   logic               shifted_out [CHAINS][RECORD + 1];
   logic [LONGEST-1:0] loaded      [CHAINS];
@@ -87,22 +90,21 @@ module lae_scan_tb;
     return state[31];
   endfunction
 
-  // shift every chain of one clock for PASSES times its longest chain
+  // one clock for PASSES times the longest chain, driving the chains that
+  // start on it and recording those that end on it
   task automatic shift(input bit apb);
-    int cycles = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (ON_PCLK[chain] == apb && PASSES * LENGTH[chain] > cycles) cycles = PASSES * LENGTH[chain];
-    end
+    int cycles = PASSES * LONGEST;
 
-    if (apb) #(PCLK_OFFSET);
+    if (!apb) #(CLK_OFFSET);
     for (int edge_count = 0; edge_count <= cycles; edge_count++) begin
       #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (ON_PCLK[chain] != apb) continue;
-        shifted_out[chain][edge_count] = scan_out[chain];
-        recorded[chain] = edge_count;
-        if (edge_count == 2 * LENGTH[chain]) read_chain(chain, loaded[chain]);
-        if (edge_count < cycles) begin
+        if (OUT_PCLK[chain] == apb) begin
+          shifted_out[chain][edge_count] = scan_out[chain];
+          recorded[chain] = edge_count;
+          if (edge_count == 2 * LENGTH[chain]) read_chain(chain, loaded[chain]);
+        end
+        if (IN_PCLK[chain] == apb && edge_count < cycles) begin
           shifted_in[chain][edge_count] = next_bit(chain);
           scan_in[chain] = shifted_in[chain][edge_count];
         end
@@ -131,7 +133,6 @@ module lae_scan_tb;
   // another chain's input, or its own at another delay, that explains the output
   function automatic string traced_source(int chain);
     for (int source = 0; source < CHAINS; source++) begin
-      if (ON_PCLK[source] != ON_PCLK[chain]) continue;
       for (int delay = 1; delay + MIN_OVERLAP <= recorded[chain]; delay++) begin
         for (int invert = 0; invert < 2; invert++) begin
           bit alike = 1;
@@ -160,7 +161,9 @@ module lae_scan_tb;
     int unknown = 0;
     int off = 0;
     int first_off = -1;
-    string name = $sformatf("chain %0d (%s, %0d flops)", chain, ON_PCLK[chain] ? "pclk" : "clk", length);
+    string clocks = IN_PCLK[chain] == OUT_PCLK[chain] ? (IN_PCLK[chain] ? "pclk" : "clk")
+                                                      : (IN_PCLK[chain] ? "pclk then clk" : "clk then pclk");
+    string name = $sformatf("chain %0d (%s, %0d flops)", chain, clocks, length);
 
     // unknown until the first bit has passed every flop
     for (int k = 0; k < length; k++) begin
