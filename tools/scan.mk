@@ -41,14 +41,16 @@ scan-shift:
 	  echo "scan shift: FAIL, see $$log"; exit 1; \
 	fi
 
-# netlists with an open chain, two chains crossed and a flop bypassed; each must fail on its own chains
-SCAN_FAULTS := broken swapped shortened
+# netlists with an open chain, two chains crossed, a flop bypassed and the
+# lockup latch bypassed; each must fail on its own chains
+SCAN_FAULTS := broken swapped shortened unlocked
 
 scan-shift-fault:
 	@$(call scan_copy,$(SCAN_DIR)/source,$(SCAN_NETLIST))
 	@rm -rf $(addprefix $(SCAN_DIR)/,$(SCAN_FAULTS))
 	@python3 tests/scan_shift/faults.py make --netlist $(SCAN_DIR)/source/netlist.v \
-	  --order $(SCAN_DIR)/source/scan_chain_order.txt --out $(SCAN_DIR)
+	  --order $(SCAN_DIR)/source/scan_chain_order.txt --chains $(SCAN_DIR)/source/scan_chains.txt --out $(SCAN_DIR)
 	@$(foreach fault,$(SCAN_FAULTS),cp $(SCAN_DIR)/source/scan_chain*.txt $(SCAN_DIR)/$(fault)/ && \
 	  $(call scan_run,$(SCAN_DIR)/$(fault)) ;) true
-	@python3 tests/scan_shift/faults.py judge --order $(SCAN_DIR)/source/scan_chain_order.txt --out $(SCAN_DIR)
+	@python3 tests/scan_shift/faults.py judge --order $(SCAN_DIR)/source/scan_chain_order.txt \
+	  --chains $(SCAN_DIR)/source/scan_chains.txt --out $(SCAN_DIR)
