@@ -28,7 +28,7 @@ First round
        cycles, three refinement row sets (specification, Search size).
      - ``test=workload`` figure ``block_cycles`` (128 at N = 15); the
        parameter runs at N = 15 and 24 (``make bench-param``). N = 15 gives
-       128; N = 24 gives 85.6 against 80 and is still open.
+       128; N = 24 gives 85.1 against 80 and is still open.
    * - R2
      - high
      - The coarse ring needs 32 reads for 8 rows at arbitrary offsets in 24
@@ -94,10 +94,16 @@ First round
      - low
      - A full window refetch at a row start exceeds the start-up time that
        the 88% load leaves (171 cycles at 240 blocks a row).
-     - The next row's groups and current blocks are prefetched where the
-       window has free slots.
-     - ``test=workload`` figure ``row_startup_cycles``: 436 to 458 cycles,
-       over the 171 allowed. Still open.
+     - A row starts with groups -2 to 1 as two pairs, each written to both
+       window memories in one cycle, the second from window row 14. Blocks
+       0 and 1 start once rows 14 to 51 are written, and every block waits
+       only for the groups that its search can reach (specification,
+       Reference window and Throughput).
+     - ``test=workload`` figure ``row_startup_cycles``: 168 cycles, within
+       the 171 allowed. It compares rows of 16 and 8 blocks, whose start-ups
+       are 152 and 88 cycles; 240 blocks behave as 16. The assertion
+       ``window_read_in_reach`` of ``lae_sad`` checks every refinement read
+       against the groups that the fetch unit waits for.
    * - R11
      - low
      - A core reset alone clears the core's configuration while the APB

@@ -258,13 +258,38 @@ Reference window
   word in both memories gives 32 contiguous pixels from a multiple of 32, and
   reading memory 1 at slot ``k`` with memory 0 at slot ``k + 1`` gives 32
   pixels from an odd group. For block ``(bx, by)`` the window holds rows
-  ``8by - 28`` to ``8by + 35`` and columns ``8bx - 48`` to ``8bx + 54`` (seven
-  groups at most). The eighth group slot takes the next group while the
-  current blocks run. A new group of 64 words is needed every second block,
+  ``8by - 28`` to ``8by + 35`` and the column groups that the block's search
+  can reach. With ``h = bx >> 1``, the coarse and refinement starts above
+  give these groups:
+
+  ========  ==============  ==============  ==================
+  N         even ``bx``     odd ``bx``      ``bx`` of 0 and 1
+  ========  ==============  ==============  ==================
+  15 to 17  h - 3 to h + 1  h - 2 to h + 2  -2 to 1
+  18        h - 3 to h + 2  h - 2 to h + 3  -2 to 2
+  19        h - 3 to h + 2  h - 2 to h + 2  -2 to 2
+  20 to 22  h - 3 to h + 2  h - 2 to h + 2  -3 to 2
+  23, 24    h - 3 to h + 1  h - 2 to h + 2  -3 to 2
+  ========  ==============  ==============  ==================
+
+  Blocks 0 and 1 of a row predict the zero vector, so they reach fewer
+  groups, and they read only window rows 14 to 51 (``8by - 14`` to
+  ``8by + 23``), which hold their coarse rows and their refinement rows.
+
+  Each block row writes its groups in a fixed order: the pair of groups -2
+  and -1, the pair 0 and 1, group -3 from N = 20 on, then groups 2, 3 and so
+  on up to the last group that a block of the row can reach. The two groups
+  of a pair come from the same beats and are written to both memories in
+  one cycle, at the same word. The pair 0 and 1 writes window rows 14 to 63
+  first and then rows 0 to 13. Group ``g`` goes to the slot ``g & 7`` once
+  every block that reads the slot's previous group has finished its reads.
+  Group ``g`` of a row is last read by block ``2g + 6``. When the slot after
+  the row's last group holds a group of the next row that is not in a pair,
+  that group is written first, while the last blocks of the row still run.
+  Within a row one new group of 64 words is needed every second block,
   alternately in each memory, so each memory takes 16 writes a block on
-  average. With the two memories written in different cycles, the window
-  port is busy for 24 reads and 32 writes a block, 56 of the 80 cycles at
-  N = 24.
+  average. The window port is then busy for 24 reads and 32 writes a block,
+  56 of the 80 cycles at N = 24.
 
 Coarse level
   One ``fakeram_256x64`` holds 32 coarse rows by 64 coarse columns, eight
@@ -423,20 +448,46 @@ N = 15), so ``T * N`` is at most 1,920. Up to N = 16 the fetch unit keeps
 the SAD array fed at an AXI latency of 30 cycles. Above that the window and
 current reads share one read channel with single-beat window bursts, and
 at N = 24 a block takes about 85 cycles instead of 80. Row start-up, from the last block of
-one row to the first of the next, adds a fixed number of cycles that the
-workload run reports. The propagate pass sustains one block every two
-cycles. The QP pass takes one block a cycle on average, limited by the
-result port (one word per eight blocks) and the input reads.
+one row to the first of the next, adds a number of cycles that depends on
+the row width and that the workload run reports. The propagate pass
+sustains one block every two cycles. The QP pass takes one block a cycle
+on average, limited by the result port (one word per eight blocks) and the
+input reads.
 
-A row start-up must rewrite six window groups of 64 rows through one write
-port, because only one group can be prefetched while the last blocks of a
-row still use the window. It measures 436 cycles at an AXI latency of 10
-cycles and about 900 at 30.
+A block's window counts as written once every group that it can reach is
+written (see Reference window), and blocks 0 and 1 of a row wait only for
+the two pairs, the second up to its window row 51. When the row is a
+multiple of 16 blocks wide, as at 240 blocks, the last block of a row
+reaches the slots of groups -2 to 1 of the next row, so both pairs wait
+until its refinement reads end. At an AXI latency of 10 cycles the start-up
+is then made up as follows (N = 15, ``test=workload``). No step depends on
+``T``, so the same holds up to N = 17.
+
+===============================================  ======
+Step                                             Cycles
+===============================================  ======
+last block's refinement reads, after ``T``       30
+pair -2 and -1, one beat a row                   64
+pair 0 and 1, window rows 14 to 51               38
+read latency, coarse words and fill counts       20
+total                                            152
+===============================================  ======
+
+At 8 or 40 blocks a row the pair -2 and -1 is written before the row ends,
+and the start-up is 88 cycles. The workload run's figure
+``row_startup_cycles`` (168 at N = 15, ``test=workload``) compares a pass
+of 16 blocks a row with one of 8 and counts both start-ups as equal, so it
+lies between the two. At an AXI latency of 30 cycles (``test=workload``
+with ``+latency=30``) the start-up of a row of 16 blocks is 274 cycles,
+because 16 outstanding reads then carry about half a beat a cycle. From N = 18 on, blocks 0 and 1 also wait for group 2,
+and from N = 20 on for group -3. At N = 24 the start-up is 201 cycles at 24
+blocks a row and 159 at 6 (``make bench-param``, AXI latency 10).
 
 At 2160p60 with three frame pairs a frame, 240 blocks a row and 135 rows,
 the estimate passes need ``24,300 * (240 T + S)`` cycles a second for a
 row start-up of ``S`` cycles. At T = 120 that is 87.5% of 800 MHz plus
-``S`` times 30 ppm, so the 88% load holds for ``S`` up to 171 cycles.
+``S`` times 30 ppm, so the 88% load holds for ``S`` up to 171 cycles, and
+the start-up of 152 cycles at 240 blocks a row is within it.
 
 Unit structure
 --------------

@@ -59,11 +59,11 @@ memory.
 ==================  ======  ======  ================================================
 Signal              Width   From    Meaning
 ==================  ======  ======  ================================================
-``win_wr_valid``    1       fetch   write one window word
+``win_wr_valid``    1       fetch   write one window word to each memory of the mask
 ``win_wr_ready``    1       sad
-``win_wr_mem``      1       fetch   memory 0 or 1 (group parity)
-``win_wr_addr``     8       fetch   word address (spec, Memories)
-``win_wr_data``     128     fetch   16 pixels, leftmost in bits 7:0
+``win_wr_mask``     2       fetch   bit 0 for memory 0 (even group), bit 1 for memory 1
+``win_wr_addr``     8       fetch   word address in both memories (spec, Memories)
+``win_wr_data``     256     fetch   bits 127:0 for memory 0, 255:128 for memory 1, leftmost pixel low
 ``crs_wr_valid``    1       fetch   write one coarse word
 ``crs_wr_ready``    1       sad
 ``crs_wr_addr``     8       fetch
@@ -84,9 +84,13 @@ Blocks are counted in pass order from 0, and both counts return to 0 at
 abandons it; the sequencer never does this. The SAD array starts its first read for block ``k`` only
 when ``fill_blocks > k``. The fetch unit overwrites a word only when every
 block that can read it is below ``free_blocks``. For block ``(bx, by)``
-those are the window rows ``8by - 28`` to ``8by + 35`` and groups
-``(8bx - 48) >> 4`` to ``(8bx + 54) >> 4``, the coarse rows ``4by - 14`` to
-``4by + 17`` with the coarse words of those groups, and its current slot.
+those are the window rows ``8by - 28`` to ``8by + 35`` and the groups that
+the block can reach (spec, Memories, Reference window), the coarse rows
+``4by - 14`` to ``4by + 17`` with the coarse words of those groups, and its
+current slot. A window word is written to one memory, or to both at the
+same address when the fetch unit writes a pair of groups. Blocks 0 and 1
+of a row count as filled once window rows 14 to 51 of their groups and the
+coarse words of those rows are written, because they read no others.
 
 ``lae_intra`` is driven by ``lae_sad``, which gives it the current block and
 its top row and left column once a block and takes back the intra cost. The

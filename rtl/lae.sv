@@ -100,9 +100,9 @@ module lae #(
   // estimate pass
   logic         win_wr_valid;
   logic         win_wr_ready;
-  logic         win_wr_mem;
+  logic [1:0]   win_wr_mask;
   logic [7:0]   win_wr_addr;
-  logic [127:0] win_wr_data;
+  logic [255:0] win_wr_data;
   logic         crs_wr_valid;
   logic         crs_wr_ready;
   logic [7:0]   crs_wr_addr;
@@ -186,7 +186,9 @@ module lae #(
     .qp_done           (qp_done)
   );
 
-  lae_fetch u_fetch (
+  lae_fetch #(
+    .ENGINES (ENGINES)
+  ) u_fetch (
     .clk             (clk),
     .rst             (rst),
     .port_rst        (port_rst),
@@ -233,7 +235,7 @@ module lae #(
     .axi_error       (axi_error),
     .win_wr_valid    (win_wr_valid),
     .win_wr_ready    (win_wr_ready),
-    .win_wr_mem      (win_wr_mem),
+    .win_wr_mask     (win_wr_mask),
     .win_wr_addr     (win_wr_addr),
     .win_wr_data     (win_wr_data),
     .crs_wr_valid    (crs_wr_valid),
@@ -277,7 +279,7 @@ module lae #(
     .cfg_lambda   (cfg_lambda),
     .win_wr_valid (win_wr_valid),
     .win_wr_ready (win_wr_ready),
-    .win_wr_mem   (win_wr_mem),
+    .win_wr_mask  (win_wr_mask),
     .win_wr_addr  (win_wr_addr),
     .win_wr_data  (win_wr_data),
     .crs_wr_valid (crs_wr_valid),

@@ -1,4 +1,6 @@
-module lae_fetch (
+module lae_fetch #(
+  parameter int ENGINES = 16
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,
@@ -48,9 +50,9 @@ module lae_fetch (
 
   output logic         win_wr_valid,
   input  logic         win_wr_ready,
-  output logic         win_wr_mem,
+  output logic [1:0]   win_wr_mask,
   output logic [7:0]   win_wr_addr,
-  output logic [127:0] win_wr_data,
+  output logic [255:0] win_wr_data,
   output logic         crs_wr_valid,
   input  logic         crs_wr_ready,
   output logic [7:0]   crs_wr_addr,
@@ -258,7 +260,9 @@ module lae_fetch (
   assign current_valid = (r_valid && r_id == 3'd1) || (r2_valid && r2_id == 3'd1);
   assign current_data = current_from_second ? r2_data : r_data;
 
-  lae_fetch_window u_window (
+  lae_fetch_window #(
+    .ENGINES (ENGINES)
+  ) u_window (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -278,7 +282,7 @@ module lae_fetch (
     .r_pop        (window_pop),
     .win_wr_valid (win_wr_valid),
     .win_wr_ready (win_wr_ready),
-    .win_wr_mem   (win_wr_mem),
+    .win_wr_mask  (win_wr_mask),
     .win_wr_addr  (win_wr_addr),
     .win_wr_data  (win_wr_data),
     .crs_wr_valid (crs_wr_valid),

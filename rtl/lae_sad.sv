@@ -11,9 +11,9 @@ module lae_sad #(
   input  logic [7:0]   cfg_lambda,
   input  logic         win_wr_valid,
   output logic         win_wr_ready,
-  input  logic         win_wr_mem,
+  input  logic [1:0]   win_wr_mask,
   input  logic [7:0]   win_wr_addr,
-  input  logic [127:0] win_wr_data,
+  input  logic [255:0] win_wr_data,
   input  logic         crs_wr_valid,
   output logic         crs_wr_ready,
   input  logic [7:0]   crs_wr_addr,
@@ -351,6 +351,10 @@ module lae_sad #(
   // for assertions only
   logic [4:0]                rows_loaded;
   logic                      intra_running;
+  logic                      front_head;
+  logic                      back_head;
+  logic signed [2:0]         refine_offset;
+  logic                      window_reach;
 
   // pass control
   assign blocks_left = pass_active & (next_by != pass_bh);
@@ -496,6 +500,7 @@ module lae_sad #(
 
   always_ff @(posedge front_clk) begin
     front_parity <= next_bx[0];
+    front_head <= (next_bx < 8'd2);
     front_bx_half <= next_bx[3:1];
     front_by_low <= next_by[2:0];
     front_block_parity <= next_block[0];
@@ -538,6 +543,7 @@ module lae_sad #(
   always_ff @(posedge back_clk) begin
     back_parity <= front_parity;
     back_bx_half <= front_bx_half;
+    back_head <= front_head;
     back_by_low <= front_by_low;
     back_block_parity <= front_block_parity;
     back_px <= front_px;
@@ -602,10 +608,10 @@ module lae_sad #(
   end
 
   assign win_wr_ready = !window_read;
-  assign window_ce0 = window_read | (win_wr_valid & !win_wr_mem);
-  assign window_ce1 = window_read | (win_wr_valid & win_wr_mem);
-  assign window_we0 = !window_read & win_wr_valid & !win_wr_mem;
-  assign window_we1 = !window_read & win_wr_valid & win_wr_mem;
+  assign window_ce0 = window_read | (win_wr_valid & win_wr_mask[0]);
+  assign window_ce1 = window_read | (win_wr_valid & win_wr_mask[1]);
+  assign window_we0 = !window_read & win_wr_valid & win_wr_mask[0];
+  assign window_we1 = !window_read & win_wr_valid & win_wr_mask[1];
   assign window_addr0 = window_read ? {window_row, window_slot0} : win_wr_addr;
   assign window_addr1 = window_read ? {window_row, window_slot1} : win_wr_addr;
 
@@ -614,7 +620,7 @@ module lae_sad #(
     .ce    (window_ce0),
     .we    (window_we0),
     .addr  (window_addr0),
-    .wdata (win_wr_data),
+    .wdata (win_wr_data[127:0]),
     .rdata (window_rdata0)
   );
 
@@ -623,7 +629,7 @@ module lae_sad #(
     .ce    (window_ce1),
     .we    (window_we1),
     .addr  (window_addr1),
-    .wdata (win_wr_data),
+    .wdata (win_wr_data[255:128]),
     .rdata (window_rdata1)
   );
 
@@ -1091,6 +1097,28 @@ module lae_sad #(
   end
 
   // assertions
+
+  // The fetch unit counts a block's window as written once the groups that the block can read
+  // are, so every refinement read must stay inside them: from -3 to 1 or 2 about bx >> 1 for an
+  // even block, from -2 to 2 or 3 for an odd one, and for blocks 0 and 1 from -2, or -3 from 20
+  // engines on, to 1 or 2.
+  localparam int EVEN_HIGH = (ENGINES >= 18 && ENGINES <= 22) ? 2 : 1;
+  localparam int ODD_HIGH = (ENGINES == 18) ? 3 : 2;
+  localparam int HEAD_HIGH = (ENGINES >= 18) ? 2 : 1;
+  localparam int HEAD_LOW = (ENGINES >= 20) ? -3 : -2;
+
+  assign refine_offset = $signed(refine_entry[6:4]);
+
+  always_comb begin
+    if (back_head) begin
+      window_reach = (refine_offset >= 3'(HEAD_LOW)) && (refine_offset <= 3'(HEAD_HIGH - 1));
+    end else if (back_parity) begin
+      window_reach = (refine_offset >= -3'sd2) && (refine_offset <= 3'(ODD_HIGH - 1));
+    end else begin
+      window_reach = (refine_offset >= -3'sd3) && (refine_offset <= 3'(EVEN_HIGH - 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || front_start) begin
       rows_loaded <= '0;
@@ -1126,6 +1154,9 @@ module lae_sad #(
 
   fine_result_on_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !result_now || fine_done);
+
+  window_read_in_reach: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
+    !(back_active && back_count == 6'(REFINE_SETUP)) || window_reach);
 
   one_window_read_a_row: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !(window_read_q && back_count == 6'(WINDOW_FIRST + 1))

@@ -120,9 +120,3 @@ reason = "configuration and status words are held stable from before the request
 [power]
 workload = "+test=workload"
 
-# coverage
-[[coverage.exclude]]
-module = "lae_fetch_window"
-text = ["ready_span >= $signed({2'd0, bw})"]
-reason = "order_d_index runs from 0 to last_index, ((bw - 1) >> 1) + 6, so ready_span is at most 2 ((bw - 1) >> 1), which is below bw for every bw from 1 to 255, and the clamp to bw is never taken"
-
