@@ -15,14 +15,14 @@ The block is a 3:2 rectangle, long side east-west, fixed at RTL freeze
 (the outline in um is given in :doc:`spec`, Floorplan). Pins are on M4 and
 M5 at the edges:
 
-==========================================  ========
-Ports                                       Edge
-==========================================  ========
-``m_axi_*``                                 south
-``desc_*``, ``res_*``, ``apb_*``            west
-``pclk``, ``presetn``                       west
+=============================================  ========
+Ports                                          Edge
+=============================================  ========
+``m_axi_*``                                    south
+``desc_*``, ``res_*``, ``apb_*``               west
+``pclk``, ``presetn``                          west
 ``clk``, ``rst_n``, ``scan_*``, ``test_mode``  north
-==========================================  ========
+=============================================  ========
 
 The pin order is written by the floorplan script into
 ``build/flow/reports/pin_order.txt`` and handed over with the views. The AXI

@@ -192,18 +192,18 @@ second cycle of the access phase. Unused register bits read 0. A write to a
 read-only register, or any access to an address that is not listed, ends
 with ``apb_pslverr`` high, has no effect and reads 0.
 
-=======  ================  ======  =========  =======================================================
-Offset   Name              Access  Reset      Fields
-=======  ================  ======  =========  =======================================================
-0x000    ID                RO      0x4C414531 constant
-0x004    LAMBDA            RW      0x10       7:0 ``lambda``
-0x008    STRENGTH          RW      0x20       7:0 ``strength``, Q4
-0x00C    BITS_PER_COST     RW      0x100      15:0 ``bits_per_cost``, Q8
-0x010    STATUS            RW1C    0x0        0 AXI error (sticky, write 1 to clear); 1 core in reset (RO);
-                                              2 configuration applied (RO)
-0x014    PASS_COUNT        RO      0x0        15:0 passes completed since the core's reset
-0x018    ENGINES           RO      N          4:0 engine count ``N``
-=======  ================  ======  =========  =======================================================
+=======  ================  ======  ==========  =======================================================
+Offset   Name              Access  Reset       Fields
+=======  ================  ======  ==========  =======================================================
+0x000    ID                RO      0x4C414531  constant
+0x004    LAMBDA            RW      0x10        7:0 ``lambda``
+0x008    STRENGTH          RW      0x20        7:0 ``strength``, Q4
+0x00C    BITS_PER_COST     RW      0x100       15:0 ``bits_per_cost``, Q8
+0x010    STATUS            RW1C    0x0         0 AXI error (sticky, write 1 to clear); 1 core in reset (RO);
+                                               2 configuration applied (RO)
+0x014    PASS_COUNT        RO      0x0         15:0 passes completed since the core's reset
+0x018    ENGINES           RO      N           4:0 engine count ``N``
+=======  ================  ======  ==========  =======================================================
 
 A write to LAMBDA, STRENGTH or BITS_PER_COST takes effect in the register at
 once and reaches the core through the configuration handshake. The core
@@ -235,14 +235,14 @@ never has its AXI error bit set.
 Reset at the ports
 ------------------
 
-==================  =================================  ======================================
-Port                Core reset (``rst_n``)              APB reset (``presetn``)
-==================  =================================  ======================================
-AXI valids, readies low within 2 ``clk`` cycles         unchanged
-``desc_ready``      low within 2 ``clk`` cycles         low from when the core sees the reset until the new configuration is applied
-``res_valid``       low within 2 ``clk`` cycles         unchanged
-``apb_pready``      unchanged                           low within 2 ``pclk`` cycles
-==================  =================================  ======================================
+===================  =================================  ======================================
+Port                 Core reset (``rst_n``)             APB reset (``presetn``)
+===================  =================================  ======================================
+AXI valids, readies  low within 2 ``clk`` cycles        unchanged
+``desc_ready``       low within 2 ``clk`` cycles        low from when the core sees the reset until the new configuration is applied
+``res_valid``        low within 2 ``clk`` cycles        unchanged
+``apb_pready``       unchanged                          low within 2 ``pclk`` cycles
+===================  =================================  ======================================
 
 A transfer accepted in the two cycles before the port closes is lost with
 the pass. Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4

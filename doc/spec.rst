@@ -195,14 +195,14 @@ Split
   ``rbx = tx >> 3``, ``fx = tx & 7``, ``rby = ty >> 3`` and ``fy = ty & 7``
   (arithmetic shift). The four targets and weights are
 
-  ====================  =======================
-  Target                Weight
-  ====================  =======================
-  ``(rbx, rby)``        ``(8 - fx) (8 - fy)``
-  ``(rbx + 1, rby)``    ``fx (8 - fy)``
-  ``(rbx, rby + 1)``    ``(8 - fx) fy``
+  ======================  =======================
+  Target                  Weight
+  ======================  =======================
+  ``(rbx, rby)``          ``(8 - fx) (8 - fy)``
+  ``(rbx + 1, rby)``      ``fx (8 - fy)``
+  ``(rbx, rby + 1)``      ``(8 - fx) fy``
   ``(rbx + 1, rby + 1)``  ``fx fy``
-  ====================  =======================
+  ======================  =======================
 
   A target is updated when its weight is not 0 and it lies inside the frame
   (``0 <= x < bw``, ``0 <= y < bh``). Other targets are dropped. An update

@@ -13,7 +13,7 @@ Placement on the new floorplan moved two paths to the top of the list
 =========================================================  ==========
 Path                                                       Slack
 =========================================================  ==========
-``u_qp.sum_min[1]`` to ``u_qp.budget_product[47]``        -116.9 ps
+``u_qp.sum_min[1]`` to ``u_qp.budget_product[47]``         -116.9 ps
 ``u_prop.g_bank[3].u_bank.backlog[0]`` to
 ``u_fetch.u_drain.drain_word[49]``                         -109.8 ps
 =========================================================  ==========

@@ -5,9 +5,9 @@ The RTL after the budget and drain-word changes, taken from a clean clone
 through ``make place route`` on 8 threads (about 2.5 minutes of tool time:
 63 s clock tree, 20 s global route, 21 s detailed route).
 
-========================================  ==============  ==============
+========================================  ===============  ==============
 Figure                                    After placement  After routing
-========================================  ==============  ==============
+========================================  ===============  ==============
 setup WNS at SS                           -9.1 ps          +43.6 ps
 setup TNS at SS                           -14.1 ps         0
 hold at FF                                                 +6.6 ps
@@ -18,7 +18,7 @@ port registers beyond 30 ps of the mean                    0
 global route overflow                                      2 tracks on 2 edges, none short of tracks
 router violations                                          0
 antenna violations                                         0
-========================================  ==============  ==============
+========================================  ===============  ==============
 
 Placement figures use ideal clocks and no repair. Routed figures come from
 the layout tool's own timer with propagated clocks after repair. They are

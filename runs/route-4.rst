@@ -17,18 +17,18 @@ decrement (commit 9042622). A SAT miter in Yosys proved the five new sums
 equal to the 40-bit ones for every address and stride, and a miter with a
 wrong decrement failed. All bench runs passed with unchanged figures.
 
-==============================  ============  ============
-Figure                          route-3       route-4
-==============================  ============  ============
-standard cells (synthesis)      54,341        53,847
-die                             216.5 x 143.1 215.136 x 143.37 um
-placed setup WNS at SS          -105.4 ps     not reported
-routed setup WNS at SS          -32.0 ps      +7.1 ps
-routed setup TNS                -68.8 ps      0
-routed hold at FF               -5.6 ps       +5.1 ps
-global route overflow           8 tracks      8 tracks
-router violations               0             0
-==============================  ============  ============
+==============================  =============  ============
+Figure                          route-3        route-4
+==============================  =============  ============
+standard cells (synthesis)      54,341         53,847
+die                             216.5 x 143.1  215.136 x 143.37 um
+placed setup WNS at SS          -105.4 ps      not reported
+routed setup WNS at SS          -32.0 ps       +7.1 ps
+routed setup TNS                -68.8 ps       0
+routed hold at FF               -5.6 ps        +5.1 ps
+global route overflow           8 tracks       8 tracks
+router violations               0              0
+==============================  =============  ============
 
 The placed report was not rebuilt for route-4. Routed figures are the
 layout tool's. After routing the worst
