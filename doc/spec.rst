@@ -511,9 +511,9 @@ Floorplan
 The outline is a 3:2 rectangle, long side east-west, at 52% utilization
 (standard cells and macros over the core). It is derived from the
 synthesized netlist by the floorplan script. The RTL was frozen at commit
-9042622 with ``ENGINES`` = 15. Its netlist has 53,847 standard cells of
-8,294 um2 and the macros take 7,745 um2, so the outline is fixed at
-215.136 by 143.37 um (30,844 um2, run route-4). The core is the whole die.
+6e8b1d1 with ``ENGINES`` = 15. Its netlist has 55,572 standard cells of
+8,552 um2 and the macros take 7,745 um2, so the outline is fixed at
+217.782 by 143.91 um (31,341 um2, run route-7). The core is the whole die.
 
 The memories stand on the M4 track grid, because their pins are on M4.
 Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang

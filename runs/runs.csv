@@ -6,3 +6,10 @@ place-1,ce0e01e,detailed placement,15,54423,8354,-27.0,-91.6,19.0,not routed,not
 place-2,5700ec7,detailed placement,15,,,-116.9,-3997.7,16.7,not routed,not routed,macro rows on a 2.16 um grid; worst paths budget adder and drain word
 route-1,ae02772,detailed route,15,54036,8334,43.6,0.0,6.6,2 tracks on 2 edges (0 short),0,SS setup after route; hold at FF; placed WNS -9.1 TNS -14.1
 route-2,a04c664,detailed route,15,54341,8364,28.5,0.0,10.7,8 tracks on 8 edges (0 short),0,SS setup and FF hold after route; placed WNS -43.9 TNS -95.8; macros on the M4 grid
+route-3,e50db80,detailed route,15,54341,8364,-32.0,-68.8,-5.6,8 tracks on 8 edges (0 short),0,grid of 92775b8 on the RTL of e50db80; placed WNS -105.4 TNS -750.8; address walk fails
+route-4,92775b8,detailed route,15,53847,8294,7.1,0.0,5.1,8 tracks on 8 edges (0 short),0,address walk split (9042622); die 215.136 x 143.37
+signoff-1,e50db80,sign-off,15,54341,8364,,,,,0,25 checks pass; structure slack(shift) ir record fail; ir 6.64% VDD 5.65% VSS
+signoff-2,92775b8,sign-off,15,53847,8294,15.1,0.0,-4.5,,62,26 checks pass; drc V7.M7.EN.1 62; shift hold presetn -4.5 ps at FF; ir 1.27%
+route-5,223163a,detailed route,15,53847,8294,27.7,0.0,0.2,2 tracks on 2 edges (0 short),0,M7 straps edge to edge; reset hold in the layout steps; signoff slack and drc pass (setup +37.1 ps hold +2.2 ps)
+route-6,9282d01,detailed route,15,53847,8294,36.5,0.0,11.3,2 tracks on 2 edges (0 short),0,edge row blocked; routed repair round kept; signoff slack drc ir pass (setup +43.1 ps hold +11.2 ps)
+route-7,6e8b1d1,detailed route,15,55572,8552,37.2,0.0,8.3,7 tracks on 7 edges (0 short),0,RTL freeze (R10 prefetch); 16 chains of 868-869 flops; die 217.782 x 143.91

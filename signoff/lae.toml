@@ -120,3 +120,13 @@ reason = "configuration and status words are held stable from before the request
 [power]
 workload = "+test=workload"
 
+# outline, fixed at RTL freeze (commit 6e8b1d1)
+[[goal]]
+figure = "die_width_um"
+min = 217.78
+max = 217.79
+
+[[goal]]
+figure = "die_height_um"
+min = 143.90
+max = 143.92
