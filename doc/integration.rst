@@ -40,8 +40,8 @@ a chip router keeps only the plain spacing from them.
 
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
-length. Fed that way, the drop inside the block is 1.27% at the workload's
-power (run signoff-2), and the chip level must keep its own drop within
+length. Fed that way, the drop inside the block is 1.45% at the workload's
+power (run signoff-4), and the chip level must keep its own drop within
 the rest of the specification's 3% per rail.
 
 Views
@@ -87,8 +87,8 @@ drive both clocks at the same frequency with their rising edges within 4 ns
 of each other. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
 on ``clk``. The chain order and lengths are written by the flow
 (``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
-every chain of the final netlist in simulation. Every chain holds 844 or
-845 flops. ``test_mode`` bypasses the reset
+every chain of the final netlist in simulation. Every chain holds 868 or
+869 flops (run route-7). ``test_mode`` bypasses the reset
 synchronizers so that the tester controls reset from the pins.
 
 Software

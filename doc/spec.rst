@@ -538,7 +538,7 @@ of the edge rail there.
 Power grid
 ----------
 
-The memories draw about 49 of the 58 mW of the workload (run signoff-2),
+The memories draw about 49 of the 59 mW of the workload (run signoff-4),
 so the grid is sized for them. Every strap carries VDD and VSS side by
 side:
 
@@ -559,5 +559,5 @@ An M7 strap can only take one track between two reserved ones, and such a
 track has 12.5 ohm/um, so the M7 straps serve as via stacks where an M8
 strap lies right over an M6 strap. The block's pins are its M9 straps,
 which the chip grid feeds along their length. At the workload's power the
-static drop is 1.27% (8.9 mV) in run signoff-2, within the specification's
+static drop is 1.45% (10.2 mV) in run signoff-4, within the specification's
 3% per rail.

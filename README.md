@@ -7,84 +7,118 @@ engines) and an intra cost (four predictions scored by Hadamard SATD) for
 every 8x8 block, propagates dependency cost backward across an eight-frame
 window through an on-chip accumulator band, and returns a QP offset map and
 per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
-on ASAP7 at 800 MHz with ten SRAM macros and about 54,000 standard cells.
+on ASAP7 at 800 MHz with ten SRAM macros and 55,572 standard cells.
 
 ![Placed layout](doc/images/lae_placed.png)
 
-The picture shows the placed design of run route-2: the window memories
-stand on either side of the SAD array, the four band memories form two
-facing pairs on the east side, and the AXI port logic fills the south band.
+The picture shows the placed design of run route-7: the coarse and current
+memories on the west edge, the window memories on either side of the SAD
+array, the four band memories as two facing pairs on the east side, and
+the staging memories and the AXI port logic in the south band.
+
+## Status
+
+The RTL is frozen at commit 6e8b1d1 with `ENGINES` = 15, and the outline
+is fixed at 217.782 by 143.91 um (3:2 at 52% of the frozen netlist). From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit message.
+
+Run signoff-4 (`make signoff` on a clean clone of commit 872c457) gave
+**SIGNOFF PASS** from the sign-off command, with 27 checks passed and
+every own script passing. The lock check had no reference in the clone
+and passes in the project's own checkout. The design is **signed off** at
+commit 872c457. The targets that the command does not
+judge and that are not met stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures are from commit a04c664 (run route-2 and the bench at that
-commit) unless a row names another run. Runs are recorded in
-[runs/](runs/). Layout figures are the layout tool's own, not sign-off's.
+Figures come from run signoff-4 (the sign-off command and the own scripts
+of `make signoff`) and from the bench at commit 872c457, unless a row names
+another run. Runs are recorded in [runs/](runs/).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Estimate, `block_cycles` x `engines` | at most 1,920 | 128 x 15 = 1,920 | bench `test=workload` | met |
 | Propagate, cycles a block | at most 2.0 | 1.71 | bench `test=workload` | met |
 | Band commit latency | 13 cycles | assertion in every bench run | bench | met |
-| Row start-up (88% load at 240 blocks a row) | at most 171 cycles | 436 | bench `test=workload` | open (R10) |
-| Estimate at N = 24 (parameter run) | at most 80 cycles a block | 85.6 | `make bench-param` | open |
-| Standard cells | about 50,000 | 54,341 at N = 15 | route-2 | N set by size-1 |
-| Outline | 3:2 at 52% | 216.5 x 143.1 um, 52.00% | route-2 | met |
-| Placed setup WNS at SS | no worse than -62 ps | -43.9 ps (TNS -95.8 ps) | route-2 | met |
-| Routed setup WNS at SS | 0 or better | +28.5 ps | route-2 | met (not sign-off) |
-| Routed hold at FF | 0 or better | +10.7 ps | route-2 | met (not sign-off) |
-| Clock-pin slew at TT | at most 60 ps | 42.8 ps | route-2 | met (not sign-off) |
-| Port registers from the mean arrival | within 30 ps | all | route-2 | met (not sign-off) |
-| Router and antenna violations | none | 0 and 0 | route-2 | met |
-| SLVT share | at most 35% | 2.1% | size-1 | met |
-| Scan | 16 chains within 10% | 15 x 897 on clk, 120 on pclk | route-2 | chain 15 open |
-| M7 reservation | one in three tracks | 1,128 of 3,383 blocked | route-2 | met |
-| Sign-off | SIGNOFF PASS | lock, design, bench, mutants pass; the rest not run | CI | open |
+| Row start-up (88% load at 240 blocks a row) | at most 171 cycles | 168 (152 on a 16-block row) | bench `test=workload` | met |
+| Standard cells | about 50,000 | 55,572 at N = 15 | signoff-4 | N set by run size-1 |
+| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.00% | signoff-4, own targets check | met, fixed |
+| Setup at SS, modes func and shift | 0 or better | +47.6 ps in func, +1,081 ps in shift | signoff-4 | met |
+| Hold at SS, TT and FF, both modes | 0 or better | +11.5 ps (FF), both modes | signoff-4 | met |
+| Clock-pin slew at TT | at most 60 ps | 42.4 ps | signoff-4 | met |
+| Port registers from the mean arrival | within 30 ps at every corner | 20.6 ps worst (`clk`, SS) | signoff-4, own targets check | met |
+| Insertion delay of `clk` (mean) | reported | 217.5 ps at SS, 157.3 at TT, 123.1 at FF | own targets check | |
+| SLVT share | at most 35% of cells | 8.68% of 70,052 | own targets check | met |
+| Static IR drop | at most 3% a rail | 1.45% (10.2 mV) | signoff-4 | met |
+| Power of the workload | reported | 58.8 mW | signoff-4 | |
+| DRC and LVS | no marker beyond a stock block's | pass | signoff-4 | met |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | signoff-4 | met |
+| M7 reservation | one in three tracks free | 1,135 of 3,403 kept free, open in the LEF | signoff-4, own abstract check | met |
+| Scan | 16 chains within 10% | 868 to 869 flops | signoff-4, own floorplan check | met |
+| Scan shift through every chain | pass | 16 chains, 13,894 flops | own scan shift | met |
+| No unknown control output after reset | pass | pass | own four-state run | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.81% of branches | signoff-4 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff-4 | met |
+| Estimate at N = 24 (parameter run) | at most 80 cycles a block | 85.1 | `make bench-param` | open |
 
-The design is **not signed off**. Placement, the clock trees and routing
-run clean, but the full sign-off, IR drop, the GDS merge, the hand-off
-views and the project's own sign-off scripts are the next work.
+The design is one level, so flat timing across a hierarchy does not apply.
+The SDC sets no slew limit on clock paths, so no own clock-path slew
+measurement is made; the sign-off command holds clock-pin slew to 60 ps at
+TT. Timing through the memories rests on their one typical view and is an
+estimate.
 
 ## What is closed and what is open
 
 Closed: the specification and interface ([doc/](doc/)), the reference
-model, the full RTL at N = 15, the testbench with its eleven runs (which
-also pass from random starts), the mutant check, the constraints by mode,
-and the flow through detailed routing with its checks. The design review
+model, the full RTL at N = 15, the testbench with its twelve runs, the
+mutant and coverage checks, the constraints by mode, and the flow from
+synthesis to GDS with its checks and hand-off views. The design review
 findings and the run that covers each are in
 [doc/design_review.rst](doc/design_review.rst).
 
 Open:
 
-- Row start-up is 436 cycles against the 171 that the 88% load allows at
-  240 blocks a row (finding R10).
-- At N = 24 the parameter run takes 85.6 cycles a block against 80. The
+- At N = 24 the parameter run takes 85.1 cycles a block against 80. The
   fetch unit does not keep the SAD array fed there. The planned N = 15 is met.
-- The `pclk` domain holds 120 flops, so chain 15 cannot be balanced with
-  the fifteen `clk` chains of 897 without mixing clocks.
-- In mode `shift` the reset pins reach the port outputs through the test
-  bypass. Their `set_max_delay` of 1.25 ns then fails once the 4 ns output
-  delay is taken off (seen on a scratch layout). The constraint must be
-  rewritten.
+- Row start-up is 168 cycles in the bench's workload figure, which blends a
+  16-block and an 8-block pass, so the margin to 171 is small. At an AXI
+  latency of 30 cycles a 16-block row takes 274 cycles.
 - The specification's limits file plans `cells = 100000`, while the
   statement of work plans about 50,000. The size check passes either way.
-- Three mutants survive. Each is argued in runs/mutants-1.rst
-  to change nothing at the ports.
-- Full sign-off, GDS, IR drop, hand-off views, scan shift simulation.
+- Two control mutants survive (18 of 20 caught): 105, `select_valid` of the
+  rate unit stuck at 1, argued in runs/mutants-1.rst to change nothing at
+  the ports, and 90, bit 27 of the current-block row address inverted.
+- Hold repair adds about 10,500 buffers, most of them on scan inputs,
+  where a flop's output feeds the next flop's scan input directly. Chains
+  are stitched by location before the clock tree is built.
+- Hold at FF leaves 11.5 ps, on the memories' write data, in the block
+  alone. The run before the last (signoff-3) missed there by 5.1 ps when the
+  routed repair round was undone, so this margin is worth watching in chip
+  timing.
+- Scan chain 15 crosses from `pclk` to `clk` through a lockup latch, so the
+  tester must keep the two clocks' rising edges within 4 ns. The sign-off
+  crossings check does not search mode shift, so that crossing rests on the
+  scan shift simulation and the latch's timing.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's self-test, checks that the committed cases are what the generator
-writes, runs `signoff run signoff/lae.toml --only lock,design,bench,mutants`,
+writes, runs `signoff run signoff/lae.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through detailed placement with its checks, runs the
-floorplan check and its failure test, proves the placed netlist equal to
-the RTL, and runs `signoff run --early` on the placed layout.
+floorplan check and its failure test, flushes every scan chain of the
+placed netlist and shows four damaged netlists failing, proves the placed
+netlist equal to the RTL, and runs `signoff run --early` on the placed
+layout.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow, one checkpoint a stage, in `build/flow/` |
-| `make cts`, `route-global`, `route` | clock trees, global and detailed routing (not in CI) |
+| `make cts`, `route-global`, `route`, `final` | clock trees, routing, the final netlist and the GDS merge |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC |
+| `make signoff` | the flow to GDS, the views, the sign-off command and the own scripts |
+| `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`) |
 | `make picture` | the layout picture |
 | `make bench`, `bench-param`, `bench-fault` | the testbench in Verilator |
 | `make equivalence` | equivalence of the placed netlist and the RTL |
@@ -92,7 +126,8 @@ the RTL, and runs `signoff run --early` on the placed layout.
 
 Required: the machine's `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), OpenROAD for the pictures, Verilator,
+[tools/README.rst](tools/README.rst), OpenROAD for pictures and the own
+layout checks, KLayout's Python module for the GDS merge, Verilator, Yosys,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `build/` may be a link to a cache folder; everything in it is rebuilt from
 the committed files.
@@ -102,11 +137,11 @@ the committed files.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench, generated cases, parameter, four-state and fault tests |
+| `tb/`, `tests/` | testbench, generated cases, parameter, four-state, scan shift and check failure tests |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/`, `scripts/` | layout scripts and the floorplan check |
+| `flow/`, `scripts/` | layout scripts, views, and the own layout checks |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, unit interfaces, integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and the sign-off report excerpts |
