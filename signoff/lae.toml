@@ -120,6 +120,11 @@ reason = "configuration and status words are held stable from before the request
 [power]
 workload = "+test=workload"
 
+# row start-up within the 88% load at 240 blocks a row (design review R10)
+[[goal]]
+figure = "bench_row_startup_cycles"
+max = 171
+
 # outline, fixed at RTL freeze (commit 6e8b1d1)
 [[goal]]
 figure = "die_width_um"
