@@ -122,6 +122,7 @@ class Case:
         self.engines = engines
         self.notes = notes
         self.cursor = base
+        self.spans = []
         self.generator = random.Random(seed)
         self.mem = lae.Memory()
         self.steps = []
@@ -132,19 +133,24 @@ class Case:
         self.traces = []
         self.detail = ""
 
-    def reserve(self, size, gap_lines=0):
-        address = align_up(self.cursor, lae.LINE_BYTES) + gap_lines * lae.LINE_BYTES
-        self.cursor = address + size
-        assert self.cursor < 1 << 40
+    def reserve(self, size, gap_lines=0, at=None):
+        if at is None:
+            address = align_up(self.cursor, lae.LINE_BYTES) + gap_lines * lae.LINE_BYTES
+            self.cursor = address + size
+        else:
+            address = at
+        assert address % lae.LINE_BYTES == 0 and address + size < 1 << 40
+        assert all(address + size <= start or end <= address for start, end in self.spans)
+        self.spans.append((address, address + size))
         return address
 
     def garbage(self, count):
         return bytes(self.generator.randrange(256) for _ in range(count))
 
-    def frame(self, rows, stride=None, gap_lines=1):
+    def frame(self, rows, stride=None, gap_lines=1, at=None):
         width = len(rows[0])
         stride = stride or align_up(width, lae.LINE_BYTES)
-        address = self.reserve(stride * len(rows), gap_lines)
+        address = self.reserve(stride * len(rows), gap_lines, at)
         for y, row in enumerate(rows):
             self.mem.load(address + y * stride, bytes(row) + self.garbage(stride - width))
         return address, stride
@@ -174,8 +180,11 @@ class Case:
             self.mem.load(address + by * pitch, row)
         return address
 
+    # loaded like any other array, because the testbench fails a read outside the loaded lines
     def zeros(self, size):
-        return self.reserve(size, 2)
+        address = self.reserve(size, 2)
+        self.mem.load(address, bytes(size))
+        return address
 
     def add(self, kind, bw, bh, a=0, b=0, c=0, stride=0, accumulate=False, config=DEFAULT,
             note="", junk=False):
@@ -325,17 +334,19 @@ def build_edges(engines):
         "of 1x1 and 3x2 blocks, a single 13x1 row, each through estimate, propagate and QP,",
         "and propagate records with vectors beyond the clamp and targets outside the frame.",
         "Padding bytes hold garbage, arrays cross 4 KB pages near the top of the address space,",
-        "and some descriptors carry ones in their reserved and ignored bits.",
+        "and some descriptors carry ones in their reserved and ignored bits. A last 6x3 frame pair",
+        "has row 4 of one frame starting at 2^39 and row 10 of the other at 2^38, so that a row",
+        "step of block row 0 carries from bit 16 into bit 39 and one of block row 1 into bit 38.",
     ], 0xED6E)
     generator = random.Random(21)
 
-    def sequence(label, bw, bh, stride, reach_x, reach_y, junk=False, both=False):
+    def sequence(label, bw, bh, stride, reach_x, reach_y, junk=False, both=False, reference_at=None, current_at=None):
         width, height = 8 * bw, 8 * bh
         scene = Scene(generator.randrange(1 << 30), width, height)
         reference = render(scene, width, height, 0, 0, 2, generator)
         current = displace(reference, outward_field(generator, bw, bh, reach_x, reach_y), 2, generator)
-        reference_address, stride = case.frame(reference, stride)
-        current_address, _ = case.frame(current, stride)
+        reference_address, stride = case.frame(reference, stride, at=reference_at)
+        current_address, _ = case.frame(current, stride, at=current_at)
         current_records = case.records(bw, bh)
         qp_records = current_records
         if both:
@@ -364,6 +375,13 @@ def build_edges(engines):
     target = case.values(bw, bh)
     case.add(lae.KIND_PROPAGATE, bw, bh, source, values, target, note="vectors beyond the clamp and out of the frame")
     case.add(lae.KIND_QP, bw, bh, source, target, note="QP of the extreme-vector records")
+
+    # The surround row walk forms each row's address from the row before, and the walk of block row
+    # by hands row 8 by + 4 to the next block row after four or eight steps. A bit inverted at every
+    # step therefore cancels, and shows only where a step carries through it.
+    stride = 96
+    sequence("6x3 blocks, stride 96, rows across 2^38 and 2^39", 6, 3, stride, 10, 8, both=True,
+             reference_at=(1 << 38) - 10 * stride, current_at=(1 << 39) - 4 * stride)
     return case
 
 

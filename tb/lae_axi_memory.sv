@@ -388,6 +388,16 @@ module lae_axi_memory (
             break;
           end
         end
+
+        // A line never loaded or written lies outside every array of the case. Its read is failed
+        // here because the zeros returned for it can give the right results from a wrong address.
+        for (int beat = 0; beat <= int'(m_axi_arlen); beat++) begin
+          if (!storage.exists(first + longint'(beat))) begin
+            report($sformatf("pass %0d reads line %h, outside every array of the case (burst at %h, ID %0d)",
+                             pass_serial, 40'((first + longint'(beat)) << 5), m_axi_araddr, m_axi_arid));
+            break;
+          end
+        end
         read_tag.push_back(next_tag);
         read_id.push_back(int'(m_axi_arid));
         read_line.push_back(first);
