@@ -59,7 +59,7 @@ another run. Runs are recorded in [runs/](runs/).
 | Scan shift through every chain | pass | 16 chains, 13,894 flops | own scan shift | met |
 | No unknown control output after reset | pass | pass | own four-state run | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.81% of branches | signoff-4 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff-4 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | mutants-2 (18 of 20 in signoff-4) | met |
 | Estimate at N = 24 (parameter run) | at most 80 cycles a block | 85.1 | `make bench-param` | open |
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -86,9 +86,9 @@ Open:
   latency of 30 cycles a 16-block row takes 274 cycles.
 - The specification's limits file plans `cells = 100000`, while the
   statement of work plans about 50,000. The size check passes either way.
-- Two control mutants survive (18 of 20 caught): 105, `select_valid` of the
-  rate unit stuck at 1, argued in runs/mutants-1.rst to change nothing at
-  the ports, and 90, bit 27 of the current-block row address inverted.
+- One control mutant survives (19 of 20 caught, run mutants-2): 105,
+  `select_valid` of the rate unit stuck at 1, argued in runs/mutants-1.rst
+  to change nothing at the ports.
 - Hold repair adds about 10,500 buffers, most of them on scan inputs,
   where a flop's output feeds the next flop's scan input directly. Chains
   are stitched by location before the clock tree is built.
