@@ -100,7 +100,7 @@ First round
        only for the groups that its search can reach (specification,
        Reference window and Throughput).
      - ``test=workload`` figure ``row_startup_cycles``: 168 cycles, within
-       the 171 allowed. It compares rows of 16 and 8 blocks, whose start-ups
+       the 171 allowed, which a goal of the sign-off configuration holds. It compares rows of 16 and 8 blocks, whose start-ups
        are 152 and 88 cycles; 240 blocks behave as 16. The assertion
        ``window_read_in_reach`` of ``lae_sad`` checks every refinement read
        against the groups that the fetch unit waits for.
