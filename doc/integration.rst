@@ -55,9 +55,9 @@ session of its own corner, from the ``func`` constraints without the
 driving cell and the derates, so the chip applies its own derates to the
 arcs. The memories have one view for all corners, so arcs through them are
 estimates. The kit's extraction rules hold one RC model, so the three SPEF
-files hold the same parasitics. The SDC sources the sign-off helper
-``/opt/signoff/sdc.tcl`` for its port budgets, and names register pins of
-this layout as their reference.
+files hold the same parasitics. The SDC sources the sign-off command's
+procedures in ``/opt/signoff/sdc.tcl`` for its port budgets, and names
+register pins of this layout as their reference.
 
 Clocks and resets
 -----------------

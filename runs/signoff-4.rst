@@ -15,7 +15,7 @@ The command's verdict::
   PASS  gatesim      24 of 24 items passed
   PASS  mutants      2 of 2 items passed
   PASS  goals        6 of 6 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the clone)
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS lae-frozen: 27 passed; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults, record
