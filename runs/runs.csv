@@ -16,3 +16,4 @@ route-7,6e8b1d1,detailed route,15,55572,8552,37.2,0.0,8.3,7 tracks on 7 edges (0
 signoff-3,410e552,sign-off,15,53847,8294,35.8,0.0,-5.1,,0,make signoff in a clean clone; 26 checks pass; hold FF -5.1 ps into win_mem1 (routed repair round undone); own scripts pass
 signoff-4,872c457,sign-off,15,55572,8552,47.6,0.0,11.5,,0,make signoff in a clean clone; SIGNOFF PASS 27 checks; own scripts pass; ir 1.45%
 mutants-2,1077a19,mutants,15,,,,,,,,survivor 90 caught by the read check and the edges case; 30 of 30 and 19 of 20
+signoff-5,4b8c898,sign-off,15,55572,8552,47.6,0.0,11.5,,0,make signoff in a clean clone; SIGNOFF PASS 27 checks; own scripts pass; same layout figures as signoff-4; mutants 19 of 20

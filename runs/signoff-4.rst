@@ -57,3 +57,10 @@ crossings check did not search mode shift; the rtl check leaves 1,148 of
 memories rest on their typical-only views and are estimates. The two
 surviving control mutants are 105 (``u_sad.u_rate.select_valid`` stuck at
 1) and 90 (bit 27 of ``u_fetch.u_current.row_addr_down`` inverted).
+
+Run signoff-5 repeated ``make signoff`` on a clean clone of commit 4b8c898,
+after the bench change of run mutants-2, the row start-up goal and
+documents. The layout and every recorded figure came out the same, the
+goals check passed 7 of 7 with the row start-up goal, and mutants caught
+30 of 30 and 19 of 20. The verdict was again SIGNOFF PASS with 27 checks,
+and the five own scripts passed.

@@ -23,18 +23,19 @@ is fixed at 217.782 by 143.91 um (3:2 at 52% of the frozen netlist). From
 then on an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit message.
 
-Run signoff-4 (`make signoff` on a clean clone of commit 872c457) gave
+Run signoff-5 (`make signoff` on a clean clone of commit 4b8c898) gave
 **SIGNOFF PASS** from the sign-off command, with 27 checks passed and
 every own script passing. The lock check had no reference in the clone
 and passes in the project's own checkout. The design is **signed off** at
-commit 872c457. The targets that the command does not
+commit 4b8c898; later commits change only documents. The targets that the command does not
 judge and that are not met stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from run signoff-4 (the sign-off command and the own scripts
-of `make signoff`) and from the bench at commit 872c457, unless a row names
-another run. Runs are recorded in [runs/](runs/).
+Figures come from run signoff-5 (the sign-off command and the own scripts
+of `make signoff`) and from the bench at commit 4b8c898, unless a row names
+another run. Run signoff-4 at commit 872c457 gave the same layout figures.
+Runs are recorded in [runs/](runs/).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -42,24 +43,24 @@ another run. Runs are recorded in [runs/](runs/).
 | Propagate, cycles a block | at most 2.0 | 1.71 | bench `test=workload` | met |
 | Band commit latency | 13 cycles | assertion in every bench run | bench | met |
 | Row start-up (88% load at 240 blocks a row) | at most 171 cycles | 168 (152 on a 16-block row) | bench `test=workload` | met |
-| Standard cells | about 50,000 | 55,572 at N = 15 | signoff-4 | N set by run size-1 |
-| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.00% | signoff-4, own targets check | met, fixed |
-| Setup at SS, modes func and shift | 0 or better | +47.6 ps in func, +1,081 ps in shift | signoff-4 | met |
-| Hold at SS, TT and FF, both modes | 0 or better | +11.5 ps (FF), both modes | signoff-4 | met |
-| Clock-pin slew at TT | at most 60 ps | 42.4 ps | signoff-4 | met |
-| Port registers from the mean arrival | within 30 ps at every corner | 20.6 ps worst (`clk`, SS) | signoff-4, own targets check | met |
+| Standard cells | about 50,000 | 55,572 at N = 15 | signoff-5 | N set by run size-1 |
+| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.00% | signoff-5, own targets check | met, fixed |
+| Setup at SS, modes func and shift | 0 or better | +47.6 ps in func, +1,081 ps in shift | signoff-5 | met |
+| Hold at SS, TT and FF, both modes | 0 or better | +11.5 ps (FF), both modes | signoff-5 | met |
+| Clock-pin slew at TT | at most 60 ps | 42.4 ps | signoff-5 | met |
+| Port registers from the mean arrival | within 30 ps at every corner | 20.6 ps worst (`clk`, SS) | signoff-5, own targets check | met |
 | Insertion delay of `clk` (mean) | reported | 217.5 ps at SS, 157.3 at TT, 123.1 at FF | own targets check | |
 | SLVT share | at most 35% of cells | 8.68% of 70,052 | own targets check | met |
-| Static IR drop | at most 3% a rail | 1.45% (10.2 mV) | signoff-4 | met |
-| Power of the workload | reported | 58.8 mW | signoff-4 | |
-| DRC and LVS | no marker beyond a stock block's | pass | signoff-4 | met |
-| Routing layers | signals M1 to M7, power M8 and M9 | pass | signoff-4 | met |
-| M7 reservation | one in three tracks free | 1,135 of 3,403 kept free, open in the LEF | signoff-4, own abstract check | met |
-| Scan | 16 chains within 10% | 868 to 869 flops | signoff-4, own floorplan check | met |
+| Static IR drop | at most 3% a rail | 1.45% (10.2 mV) | signoff-5 | met |
+| Power of the workload | reported | 58.8 mW | signoff-5 | |
+| DRC and LVS | no marker beyond a stock block's | pass | signoff-5 | met |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | signoff-5 | met |
+| M7 reservation | one in three tracks free | 1,135 of 3,403 kept free, open in the LEF | signoff-5, own abstract check | met |
+| Scan | 16 chains within 10% | 868 to 869 flops | signoff-5, own floorplan check | met |
 | Scan shift through every chain | pass | 16 chains, 13,894 flops | own scan shift | met |
 | No unknown control output after reset | pass | pass | own four-state run | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.81% of branches | signoff-4 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | mutants-2 (18 of 20 in signoff-4) | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.81% of branches | signoff-5 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff-5 | met |
 | Estimate at N = 24 (parameter run) | at most 80 cycles a block | 85.1 | `make bench-param` | open |
 
 The design is one level, so flat timing across a hierarchy does not apply.
@@ -86,14 +87,15 @@ Open:
   latency of 30 cycles a 16-block row takes 274 cycles.
 - The specification's limits file plans `cells = 100000`, while the
   statement of work plans about 50,000. The size check passes either way.
-- One control mutant survives (19 of 20 caught, run mutants-2): 105,
+- One control mutant survives (19 of 20 caught, runs mutants-2 and
+  signoff-5): 105,
   `select_valid` of the rate unit stuck at 1, argued in runs/mutants-1.rst
   to change nothing at the ports.
 - Hold repair adds about 10,500 buffers, most of them on scan inputs,
   where a flop's output feeds the next flop's scan input directly. Chains
   are stitched by location before the clock tree is built.
 - Hold at FF leaves 11.5 ps, on the memories' write data, in the block
-  alone. The run before the last (signoff-3) missed there by 5.1 ps when the
+  alone. Run signoff-3 missed there by 5.1 ps when the
   routed repair round was undone, so this margin is worth watching in chip
   timing.
 - Scan chain 15 crosses from `pclk` to `clk` through a lockup latch, so the
