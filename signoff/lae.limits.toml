@@ -100,3 +100,9 @@ max = 1920
 [[goal]]
 figure = "bench_propagate_cycles_per_block"
 max = 2.0
+
+# outline fixed at RTL freeze: 217.782 x 143.91 um, 3:2 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31340.0
+max = 31342.0
