@@ -505,6 +505,21 @@ Sequencer          ``lae_seq``    descriptors, results, APB registers, crossings
 
 The internal interfaces between the units are described in :doc:`units`.
 
+Size
+----
+
+The statement of work estimates about 50,000 standard cells and calls every
+cell count an estimate. ``ENGINES`` is the sizing parameter: an engine with
+its share of the alignment select costs about 560 cells, so no ``N`` in range
+comes below 52,000, and ``N`` = 15 is the value nearest the estimate (run
+size-1). The frozen RTL synthesizes to 55,572 standard cells.
+
+The specification's limits set ``cells`` = 100,000. This is a ceiling, not
+the estimate: it is twice the estimate because synthesis settings alone
+(register keeping, the Vt list, adder mapping) move the count by about half.
+The sign-off size check bounds the synthesized count against it, at most
+1.5 times the ceiling with buffers and ties aside.
+
 Floorplan
 ---------
 

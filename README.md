@@ -85,8 +85,6 @@ Open:
 - Row start-up is 168 cycles in the bench's workload figure, which blends a
   16-block and an 8-block pass, so the margin to 171 is small. At an AXI
   latency of 30 cycles a 16-block row takes 274 cycles.
-- The specification's limits file plans `cells = 100000`, while the
-  statement of work plans about 50,000. The size check passes either way.
 - One control mutant survives (19 of 20 caught, runs mutants-2 and
   signoff-5): 105,
   `select_valid` of the rate unit stuck at 1, argued in runs/mutants-1.rst
