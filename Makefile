@@ -194,7 +194,7 @@ signoff-ci:
 # own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan
+OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order
 
 .PHONY: signoff-run signoff-own
 signoff:
@@ -225,7 +225,7 @@ signoff-own:
 
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
-  scan-ci equivalence early
+  scan-ci equivalence early check-pin-order-test
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci

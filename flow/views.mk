@@ -1,33 +1,45 @@
 VIEWS_DIR := build/views
-VIEWS_WORK := $(FLOW_DIR)/views
+VIEW_DATABASES := frozen eco
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_THREADS ?= 4
+MODEL_SDC := $(FLOW_DIR)/views/func_model.sdc
+PIN_ORDER_CHECK := $(REPORTS)/views/check_pin_order.txt
 
-VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEW_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
-VIEW_GDS := $(VIEWS_DIR)/$(DESIGN).gds
-VIEW_SDCS := $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-MODEL_SDC := $(VIEWS_WORK)/func_model.sdc
-ABSTRACT_CHECK := $(REPORTS)/check_abstract_lef.txt
+# frozen database
+FROZEN_ROUTED_DB := $(ROUTED_DB)
+FROZEN_FINAL_DEF := $(FINAL_DEF)
+FROZEN_FINAL_VERILOG := $(FINAL_VERILOG)
+FROZEN_FINAL_GDS := $(FINAL_GDS)
+FROZEN_LIB_DIR :=
+FROZEN_RCX_RULES :=
+FROZEN_RC_SCRIPT :=
+FROZEN_KIT_FILES :=
 
-.PHONY: views views-lef views-timing views-netlist views-sdc check-abstract check-abstract-test
+# ECO database, timed with the updated kit. The kit's files appear at once
+# under the rule for its list of banned masters, so that list stands for all.
+ECO_DIR ?= build/eco
+ECO_ROUTED_DB ?= $(ECO_DIR)/5_2_routed.odb
+ECO_FINAL_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
+ECO_FINAL_VERILOG ?= $(ECO_DIR)/final/$(DESIGN).v
+ECO_FINAL_GDS ?= $(ECO_DIR)/final/$(DESIGN).gds
+ECO_KIT ?= $(ECO_DIR)/kit
+ECO_LIB_DIR ?= $(ECO_KIT)/lib
+ECO_RCX_RULES ?= $(ECO_KIT)/rcx/rcx_patterns.rules
+ECO_RC_SCRIPT ?= $(ECO_KIT)/setRC.tcl
+ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 
-views: $(VIEW_LEF) $(ABSTRACT_CHECK) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_NETLIST) $(VIEW_GDS) $(VIEW_SDCS)
-views-lef: $(VIEW_LEF) $(ABSTRACT_CHECK)
-views-timing: $(VIEW_LIBS) $(VIEW_SPEFS)
-views-netlist: $(VIEW_NETLIST)
-views-sdc: $(VIEW_SDCS)
-check-abstract: $(ABSTRACT_CHECK)
+.PHONY: views check-abstract check-abstract-test check-pin-order check-pin-order-test
+
+views: $(foreach database,$(VIEW_DATABASES),views-$(database)) $(PIN_ORDER_CHECK)
+check-abstract: $(foreach database,$(VIEW_DATABASES),check-abstract-$(database))
+check-pin-order: $(PIN_ORDER_CHECK)
 
 # the routed database is written in the same step as the final DEF
 $(ROUTED_DB): $(FINAL_DEF)
 
-$(VIEW_LEF): $(call hashes,$(ROUTED_DB) flow/write_abstract.tcl flow/settings.tcl)
-	@mkdir -p $(@D) $(VIEWS_WORK)
-	$(call stage,6_1_abstract,THREADS=$(VIEW_THREADS) IN_DB=$(ROUTED_DB) FULL_LEF=$(VIEWS_WORK)/$(DESIGN)_full.lef \
-	  OUT_LEF=$@ REPORT_DIR=$(REPORTS) $(PNR_RUN) flow/write_abstract.tcl)
+# the floorplan writes the pin order report beside its database
+$(REPORTS)/pin_order.txt: | $(FLOORPLAN_DB)
 
 # The driving cell of the inputs would add its delay to every arc of the
 # timing models, and the chip applies its own derates to them, so they are
@@ -38,33 +50,94 @@ $(MODEL_SDC): $(call hashes,constraints/func.sdc)
 	grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate)' constraints/func.sdc >> $@.new
 	mv $@.new $@
 
-# one session a corner, each writing its parasitics and its timing model
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: \
-    $(call hashes,$(ROUTED_DB) $(MODEL_SDC) flow/write_timing_views.tcl flow/settings.tcl)
-	@mkdir -p $(@D)
-	$(call stage,6_2_timing_$*,THREADS=$(VIEW_THREADS) CORNER_TAG=$* IN_DB=$(ROUTED_DB) SDC_FILE=$(MODEL_SDC) \
-	  LIBRARY_NAME=$(DESIGN)_$* OUT_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib OUT_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
-	  REPORT_DIR=$(REPORTS) $(PNR_RUN) flow/write_timing_views.tcl)
+# $(call own_check,COMMAND,SUMMARY): keeps the check's log as the target
+# only when the check ran to its summary line with nothing failed
+define own_check
+@mkdir -p $(@D)
+@$(1) > $@.log 2>&1; \
+  status=$$?; grep -E '^(pass|FAIL|$(2))' $@.log; \
+  if [ $$status -eq 0 ] && grep -q '^$(2): 0 failed' $@.log; then mv $@.log $@; \
+  else echo "see $@.log"; exit 1; fi
+endef
 
-$(VIEW_NETLIST): $(FINAL_VERILOG)
-	@mkdir -p $(@D)
-	cp $< $@
+# $(call database_views,NAME,PREFIX): the views of one database into
+# build/views/NAME, from the variables PREFIX_ROUTED_DB and the rest
+define database_views
+$(1)_WORK := $(FLOW_DIR)/views/$(1)
+$(1)_REPORTS := $(REPORTS)/views/$(1)
+$(1)_LEF := $(VIEWS_DIR)/$(1)/$(DESIGN).lef
+$(1)_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).lib)
+$(1)_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).spef)
+$(1)_NETLIST := $(VIEWS_DIR)/$(1)/$(DESIGN).v
+$(1)_GDS := $(VIEWS_DIR)/$(1)/$(DESIGN).gds
+$(1)_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(mode).sdc)
+$(1)_PIN_ORDER := $(VIEWS_DIR)/$(1)/$(DESIGN)_pin_order.csv
+$(1)_ABSTRACT_CHECK := $(REPORTS)/views/$(1)/check_abstract_lef.txt
+$(1)_PIN_ORDER_CHECK := $(REPORTS)/views/$(1)/check_pin_order.txt
 
-$(VIEW_GDS): $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+.PHONY: views-$(1) views-$(1)-timing check-abstract-$(1)
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+views-$(1): $$($(1)_LEF) $$($(1)_ABSTRACT_CHECK) $$($(1)_LIBS) $$($(1)_SPEFS) $$($(1)_NETLIST) $$($(1)_GDS) \
+  $$($(1)_SDCS) $$($(1)_PIN_ORDER) $$($(1)_PIN_ORDER_CHECK)
+views-$(1)-timing: $$($(1)_LIBS) $$($(1)_SPEFS)
+check-abstract-$(1): $$($(1)_ABSTRACT_CHECK)
+
+$$($(1)_LEF): $(call hashes,$($(2)_ROUTED_DB) flow/write_abstract.tcl flow/settings.tcl)
+	@mkdir -p $$(@D) $$($(1)_WORK) $$($(1)_REPORTS)
+	$$(call stage,6_1_abstract_$(1),THREADS=$$(VIEW_THREADS) IN_DB=$($(2)_ROUTED_DB) \
+	  FULL_LEF=$$($(1)_WORK)/$(DESIGN)_full.lef OUT_LEF=$$@ REPORT_DIR=$$($(1)_REPORTS) $$(PNR_RUN) flow/write_abstract.tcl)
+
+$$($(1)_NETLIST): $($(2)_FINAL_VERILOG)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_GDS): $($(2)_FINAL_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# pins as the final DEF holds them, not as the floorplan reported them
+$$($(1)_PIN_ORDER): $(call hashes,$($(2)_FINAL_DEF) flow/write_pin_order.tcl flow/settings.tcl)
+	@mkdir -p $$(@D)
+	$$(call stage,6_3_pin_order_$(1),IN_DEF=$($(2)_FINAL_DEF) OUT_CSV=$$@ $$(PNR_RUN) flow/write_pin_order.tcl)
+
+$$($(1)_PIN_ORDER_CHECK): $$($(1)_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl flow/settings.tcl
+	$$(call own_check,PIN_VIEWS="$$($(1)_PIN_ORDER)" PIN_REPORT=$(REPORTS)/pin_order.txt \
+	  $$(VIEWER) -exit -no_init scripts/check_pin_order.tcl,pin order check)
 
 # reserved tracks open and the block's own metal closed in the abstract
-$(ABSTRACT_CHECK): $(VIEW_LEF) $(FINAL_DEF) scripts/check_abstract_lef.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	@ABSTRACT_LEF=$(VIEW_LEF) FINAL_DEF=$(FINAL_DEF) $(VIEWER) -exit -no_init scripts/check_abstract_lef.tcl > $@.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|abstract check)' $@.log; \
-	  if [ $$status -eq 0 ] && grep -q '^abstract check: 0 failed' $@.log; then mv $@.log $@; \
-	  else echo "see $@.log"; exit 1; fi
+$$($(1)_ABSTRACT_CHECK): $$($(1)_LEF) $($(2)_FINAL_DEF) scripts/check_abstract_lef.tcl flow/settings.tcl
+	$$(call own_check,ABSTRACT_LEF=$$($(1)_LEF) FINAL_DEF=$($(2)_FINAL_DEF) \
+	  $$(VIEWER) -exit -no_init scripts/check_abstract_lef.tcl,abstract check)
+endef
 
-check-abstract-test: $(VIEW_LEF)
-	ABSTRACT_LEF=$(VIEW_LEF) FINAL_DEF=$(FINAL_DEF) tests/abstract_check/run.sh
+# $(call corner_views,NAME,PREFIX,CORNER): one session a corner, each
+# writing its parasitics and its timing model
+define corner_views
+$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).lib $(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).spef &: \
+    $(call hashes,$($(2)_ROUTED_DB) $(MODEL_SDC) flow/write_timing_views.tcl flow/settings.tcl) $($(2)_KIT_FILES)
+	@mkdir -p $$(@D) $$($(1)_REPORTS)
+	$$(call stage,6_2_timing_$(1)_$(3),THREADS=$$(VIEW_THREADS) CORNER_TAG=$(3) IN_DB=$($(2)_ROUTED_DB) \
+	  SDC_FILE=$(MODEL_SDC) LIB_DIR=$($(2)_LIB_DIR) RCX_RULES=$($(2)_RCX_RULES) RC_SCRIPT=$($(2)_RC_SCRIPT) \
+	  LIBRARY_NAME=$(DESIGN)_$(3) OUT_LIB=$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).lib OUT_SPEF=$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).spef \
+	  REPORT_DIR=$$($(1)_REPORTS) $$(PNR_RUN) flow/write_timing_views.tcl)
+endef
+
+$(eval $(call database_views,frozen,FROZEN))
+$(eval $(call database_views,eco,ECO))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,frozen,FROZEN,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,eco,ECO,$(corner))))
+
+# both databases keep the pins that the floorplan placed
+$(PIN_ORDER_CHECK): $(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl flow/settings.tcl
+	$(call own_check,PIN_VIEWS="$(frozen_PIN_ORDER) $(eco_PIN_ORDER)" PIN_REPORT=$(REPORTS)/pin_order.txt \
+	  $(VIEWER) -exit -no_init scripts/check_pin_order.tcl,pin order check)
+
+check-abstract-test: $(frozen_LEF)
+	ABSTRACT_LEF=$(frozen_LEF) FINAL_DEF=$(FINAL_DEF) tests/abstract_check/run.sh
+
+check-pin-order-test:
+	VIEWER=$(VIEWER) PIN_VIEW=$(frozen_PIN_ORDER) PIN_REPORT=$(REPORTS)/pin_order.txt tests/pin_order/run.sh

@@ -11,17 +11,46 @@ set tag [string toupper $::env(CORNER_TAG)]
 if {$tag ni [dict values $corner_tags]} {
   error "corner tag $tag is none of [dict values $corner_tags]"
 }
+
+# LIB_DIR, RCX_RULES and RC_SCRIPT name an updated kit's copies of the cell
+# libraries (compressed or not), the extraction rules and the layer RC in
+# place of the installed ones. The memories keep their installed views,
+# which no kit update has touched.
+proc kit_file {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set lib_dir [kit_file LIB_DIR ""]
 foreach lib $slow_libs {
-  read_liberty [string map [list _SS_ _${tag}_] $lib]
+  set lib [string map [list _SS_ _${tag}_] $lib]
+  set tail [file tail $lib]
+  set plain [regsub {\.gz$} $tail ""]
+  if {$lib_dir eq "" || $lib in $macro_libs} {
+    set path $lib
+  } elseif {[file readable $lib_dir/$tail]} {
+    set path $lib_dir/$tail
+  } elseif {[file readable $lib_dir/$plain]} {
+    set path $lib_dir/$plain
+  } else {
+    error "no copy of $tail in $lib_dir"
+  }
+  puts "liberty $path"
+  read_liberty $path
 }
 
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $rc_script
+set rc_file [kit_file RC_SCRIPT $rc_script]
+puts "layer rc $rc_file"
+source $rc_file
 
 # The kit's rules hold one RC model, so each corner's parasitics are the same.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set rules [kit_file RCX_RULES $kit_dir/rcx_patterns.rules]
+puts "extraction rules $rules"
+extract_parasitics -ext_model_file $rules
 write_spef $::env(OUT_SPEF)
 read_spef $::env(OUT_SPEF)
 

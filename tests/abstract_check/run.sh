@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 export FINAL_DEF="${FINAL_DEF:-build/flow/final/lae.def}"
-abstract="${ABSTRACT_LEF:-build/views/lae.lef}"
+abstract="${ABSTRACT_LEF:-build/views/frozen/lae.lef}"
 work="${WORK_DIR:-build/tests/abstract_check}"
 mkdir -p "$work"
 
