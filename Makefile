@@ -225,7 +225,7 @@ signoff-own:
 
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
-  scan-ci equivalence early check-pin-order-test
+  scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -238,3 +238,4 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/views.mk
 include flow/targets.mk
+include eco/kit.mk
