@@ -67,6 +67,10 @@ while either reset is applied. ``rst_n`` must be low for at least 8 ``clk``
 cycles and ``presetn`` for at least 4 ``pclk`` cycles. Either can be
 applied alone. The NoC port of the block must be reset with ``rst_n``,
 because a core reset drops every outstanding AXI transaction on both sides.
+The NoC must discard every response to a transaction that it accepted
+before ``rst_n`` fell, also one that would arrive after ``rst_n`` rises.
+At the design latency up to 128 reads and 127 writes can be in flight
+when the reset comes.
 
 Port timing
 -----------
@@ -76,6 +80,33 @@ block's budgets, counted from the mean clock arrival at its registers, are
 0.50 ns on AXI, 0.56 ns on the descriptor and result ports and 5 ns on APB,
 for inputs and outputs alike. Inputs are timed with a ``BUFx4_ASAP7_75t_R``
 driver and outputs with a 5 fF load.
+
+AXI traffic
+-----------
+
+The block is designed for a read latency of 200 ``clk`` cycles (250 ns)
+from the read address handshake to the first beat of the response. At that
+latency it meets the throughput of :doc:`spec`, Throughput, when the NoC
+accepts the reads below and returns their data at full rate. The estimate
+pass then reads 0.35 beats a cycle on average at N = 15 and 0.56 at N = 24.
+A longer latency slows the passes and never changes a result.
+
+The NoC must accept these read bursts outstanding at once:
+
+======  ==================================  =========================
+ID      Requester                           Read bursts outstanding
+======  ==================================  =========================
+0, 1    window and current rows (estimate)  128, shared in any way
+2       records                             40
+3       propagate-in values                 12
+4       existing propagate-in values        12
+all                                         128
+======  ==================================  =========================
+
+Read data of one ID must return in order, and the IDs may interleave in
+any order. The block takes read data at up to one beat a cycle. It tracks
+up to 127 write bursts outstanding and issues at most one write burst every
+four cycles, so write responses may take up to 500 cycles.
 
 Test
 ----
@@ -97,4 +128,6 @@ Software
 Rate control writes the configuration registers, waits for STATUS bit 2,
 and sends four-word descriptors. It must keep the rules of
 :doc:`interface`, Descriptors: strides of at least ``8 bw``, arrays below
-2^40, and no written array overlapping one that the same pass reads.
+2^40, and no written array overlapping one that the same pass reads. The
+one exception is the array at C of an accumulating propagate pass, whose
+every beat is read, and its data has arrived, before that beat is written.

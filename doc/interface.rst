@@ -98,7 +98,7 @@ is read.
 
 Software must give a stride of at least ``8 bw``, arrays that end below
 2^40, and a written array that overlaps none of the arrays that the same
-pass reads. The block does not check these rules, and its results are
+pass reads, the array at C of an accumulating propagate pass aside. The block does not check these rules, and its results are
 undefined when they are broken.
 
 ========  =========================  ==================================  ================================
@@ -154,21 +154,23 @@ hold until the word is taken.
 AXI manager
 -----------
 
-Every burst is INCR of 32-byte beats (``arsize`` and ``awsize`` 5). The
-fetch unit keeps at most 16 read bursts outstanding. IDs are fixed by
-requester:
+Every burst is INCR of 32-byte beats (``arsize`` and ``awsize`` 5). IDs
+are fixed by requester, and the interconnect must accept the outstanding
+bursts below. They cover a read latency of 200 ``clk`` cycles (250 ns) at
+full rate, the latency at which the throughput of the specification holds:
 
-======  ==================  =====================================================
-ID      Channel             Requester
-======  ==================  =====================================================
-0       read                reference window rows (estimate)
+======  ==================  ============================================  ===========================
+ID      Channel             Requester                                     Outstanding bursts, at most
+======  ==================  ============================================  ===========================
+0       read                reference window rows (estimate)              128 for IDs 0 and 1 together
 1       read                current block surround rows (estimate)
-2       read                records (propagate, QP)
-3       read                propagate-in values (propagate, QP)
-4       read                existing reference propagate-in (accumulate)
-0       write               records (estimate)
-1       write               propagate-in rows (propagate)
-======  ==================  =====================================================
+2       read                records (propagate, QP)                       40
+3       read                propagate-in values (propagate, QP)           12
+4       read                existing reference propagate-in (accumulate)  12
+0, 1    write               records (estimate), propagate-in rows         127
+======  ==================  ============================================  ===========================
+
+No more than 128 read bursts are outstanding in total.
 
 Responses of one ID return in order, and responses of different IDs may
 interleave in any order. A burst never crosses a 4 KB boundary. Each write
@@ -181,8 +183,10 @@ response is replaced by zeros, the pass runs to its end, its status word
 has the AXI error bit set, and the sticky error bit of STATUS is set.
 
 The order of reads and writes within a pass is free, except that a pass
-never reads what it writes. The same address is never written twice in one
-pass.
+never reads what it writes, with one exception: an accumulating propagate
+pass reads the array at C and writes it back. Each beat of C is then read,
+and its data has arrived, before that beat is written. The same address is
+never written twice in one pass.
 
 APB registers
 -------------
@@ -245,7 +249,11 @@ AXI valids, readies  low within 2 ``clk`` cycles        unchanged
 ===================  =================================  ======================================
 
 A transfer accepted in the two cycles before the port closes is lost with
-the pass. Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
+the pass. The interconnect port is reset with ``rst_n``: it must discard
+every response to a transaction that the block issued before ``rst_n``
+fell, also when the response would arrive after ``rst_n`` has risen (up to
+128 reads and 127 writes may be in flight). The block counts its
+outstanding transactions from zero after the reset. Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``pclk`` cycles for ``presetn``. After the reset pin rises, the port reopens
 after three cycles of its clock, and ``desc_ready`` waits for the
 configuration. An APB access begun in the first cycles after ``presetn``

@@ -325,9 +325,20 @@ Cost and vector staging
   Two ``fakeram7_128x64``. In the estimate pass memory 0 holds a ring of 32
   beats of records between the estimator and the AXI writer, written out as
   each beat completes, and memory 1 queues coarse words on their way to the
-  coarse memory. In the propagate and QP passes they buffer the incoming
-  records, the propagate-in words and the existing values of an
-  accumulating pass.
+  coarse memory. In the propagate and QP passes they hold three rings of
+  beats read ahead of their use:
+
+  ===================  ===========================  =====  ===========
+  Ring                 Words                        Beats  Burst limit
+  ===================  ===========================  =====  ===========
+  Records              0 to 79 of both memories     40     4
+  Propagate-in values  80 to 127 of memory 1        12     1
+  Existing values      80 to 127 of memory 0        12     1
+  ===================  ===========================  =====  ===========
+
+  Record ``k`` of a beat goes to memory ``k & 1`` at word
+  ``2 s + (k >> 1)``, where ``s`` is the beat's slot in its ring. A value
+  or existing beat takes words ``80 + 4 s`` to ``83 + 4 s`` of its memory.
 
 Band update and drain
 ---------------------
@@ -426,6 +437,9 @@ Core reset alone
   ``desc_ready``, ``res_valid`` and the AXI valids and readies fall within
   two ``clk`` cycles of ``rst_n`` falling. The interconnect port is reset
   with ``rst_n``, so outstanding AXI transactions are dropped by both sides.
+  A response to a transaction accepted before ``rst_n`` fell must never
+  reach the block, also after ``rst_n`` rises, because the block takes
+  every read beat after the reset as data of its next pass.
   A descriptor word accepted before the port reset is lost with its pass, and
   no result is returned for it. After the reset the core requests the whole
   configuration and accepts no descriptor until it has been applied. The APB
@@ -444,50 +458,146 @@ Throughput
 ----------
 
 Within a block row the estimate pass takes ``T`` cycles a block (128 at
-N = 15), so ``T * N`` is at most 1,920. Up to N = 16 the fetch unit keeps
-the SAD array fed at an AXI latency of 30 cycles. Above that the window and
-current reads share one read channel with single-beat window bursts, and
-at N = 24 a block takes about 85 cycles instead of 80. Row start-up, from the last block of
-one row to the first of the next, adds a number of cycles that depends on
-the row width and that the workload run reports. The propagate pass
-sustains one block every two cycles. The QP pass takes one block a cycle
-on average, limited by the result port (one word per eight blocks) and the
-input reads.
+N = 15), so ``T * N`` is at most 1,920. The propagate pass sustains one
+block every two cycles. The QP pass takes 1.5 cycles a block, because staging
+memory 1 takes 1.5 accesses a block in it (0.75 reads and 0.75 writes)
+through its single port. Row start-up, from the last block of one row to
+the first of the next, adds a number of cycles that depends on the row
+width and on the read latency.
+
+The memory behind the AXI port is DRAM across the NoC, where a loaded read
+takes 150 to 250 ns. The design latency ``L`` is 200 cycles (250 ns) from
+the read address handshake to the first beat of the response, with every
+read answered that way at full bandwidth. The figures above hold at that
+latency, and the row start-up at that latency is given below. Any other
+latency gives the same results, and a longer one only slows the passes.
+
+In the estimate pass a block needs these reads:
+
+=======  ======  =====  =========================================================
+Reads    Bursts  Beats  Source
+=======  ======  =====  =========================================================
+Window   32      32     one group of 64 single-beat rows every second block
+Current  8       12     16 surround rows of blocks 2m - 1 and 2m, 1.5 beats a row
+Coarse   0       0      decimated from the window beats
+Total    40      44
+=======  ======  =====  =========================================================
+
+At 240 blocks a row the two pairs and the groups beyond the right edge add
+half a beat and half a burst a block, which gives 44.5 beats and 40.5
+bursts. At N = 15 that is 0.35 beats and 0.32 bursts a cycle, and at
+N = 24 (``T`` = 80) 0.56 beats and 0.51 bursts a cycle. A burst counts as
+outstanding from its grant in the fetch unit until its last beat reaches
+the port, which takes ``L + 3`` cycles. At ``L`` = 200 the SAD array
+therefore needs 203 * 0.32 = 64 read bursts in flight at N = 15 and
+203 * 0.51 = 103 at N = 24. The fetch unit keeps up to 128 read bursts
+outstanding, which covers N = 24 with a margin of 24% and a latency of up
+to 250 cycles. A single counter holds the number. No per-read state is
+kept, because the responses of one ID return in order and each requester's
+write side follows its own requests.
+
+The reads must also start that early, and the memories allow it. A window
+group's slot is released at least four blocks before the group's first
+reader starts (six blocks up to N = 17 and at N = 23 and 24), so at N = 24
+the 64 reads of a group have 480 cycles for 64 issue cycles and 203 of
+latency. A current pair is fetched once the blocks six before it have
+finished their reads, which leaves four blocks, 320 cycles at N = 24, for
+16 reads, the latency and 54 current-memory writes (27 a block). The
+port's read address queue (two entries and the port register) and its two
+read data slots pass a burst and a beat every cycle, so they do not limit
+the rate.
+
+In the propagate and QP passes each input stream is read ahead into its
+ring in the staging memories (see Cost and vector staging). A burst is
+issued only when its ring has room for it, and a beat holds its place from
+the burst's issue until it has been used. A ring of ``C`` beats with bursts
+of up to ``B`` beats therefore keeps at least ``C - B`` beats issued ahead
+of the beat being used, and sustains ``(C - B) / (L + 8)`` beats a cycle,
+where the 8 cycles cover arbitration, the port and the write into the
+ring. At ``L`` = 200 that is:
+
+===================  ====  ====  ================  =======================
+Ring                 C     B     Beats a cycle     Cycles a block
+===================  ====  ====  ================  =======================
+Records              40    4     36 / 208 = 0.173  1.44 (4 blocks a beat)
+Propagate-in values  12    1     11 / 208 = 0.053  1.18 (16 blocks a beat)
+===================  ====  ====  ================  =======================
+
+The propagate pass (1.70 cycles a block at a short latency) is therefore
+not slowed by its reads at ``L`` = 200, and at ``L`` = 250 the records
+ring limits it to 1.79 cycles a block. The QP pass keeps its 1.5 cycles a
+block at ``L`` = 200. A beat of records takes two cycles to enter the ring,
+so the last beat of a burst lands 6 cycles after the first, but it was
+also issued 3 beats further ahead of its use, so the first beat of a burst
+sets the rate. A value beat covers 16 blocks only where the row is a
+multiple of 16 blocks wide. At 20 blocks a row it covers 10, and the values
+ring then allows 11 * 10 / 208, or 1.9 cycles a block, at ``L`` = 200.
+
+The ring of existing values holds 12 beats, fewer than the 15 beats of a
+row of 240 blocks, so the drain of such a row waits once for a read. Row
+``r`` is drained once source row ``r + 5`` starts, and the stall of Band
+update and drain comes only if it is not drained when source row ``r + 12``
+starts, about 2,900 cycles later at 240 blocks a row.
 
 A block's window counts as written once every group that it can reach is
 written (see Reference window), and blocks 0 and 1 of a row wait only for
 the two pairs, the second up to its window row 51. When the row is a
 multiple of 16 blocks wide, as at 240 blocks, the last block of a row
 reaches the slots of groups -2 to 1 of the next row, so both pairs wait
-until its refinement reads end. At an AXI latency of 10 cycles the start-up
-is then made up as follows (N = 15, ``test=workload``). No step depends on
-``T``, so the same holds up to N = 17.
+until its refinement reads end. The start-up is then made up as follows
+(N = 15, ``test=workload``). No step depends on ``T``, so the same holds up
+to N = 17.
 
-===============================================  ======
-Step                                             Cycles
-===============================================  ======
-last block's refinement reads, after ``T``       30
-pair -2 and -1, one beat a row                   64
-pair 0 and 1, window rows 14 to 51               38
-read latency, coarse words and fill counts       20
-total                                            152
-===============================================  ======
+===============================================  ========  =========
+Step                                             L = 10    L = 200
+===============================================  ========  =========
+last block's refinement reads, after ``T``       30        30
+pair -2 and -1, one beat a row                   64        64
+pair 0 and 1, window rows 14 to 51               38        38
+read latency, coarse words and fill counts       20        210
+total                                            152       342
+===============================================  ========  =========
+
+At 240 blocks a row the last block reads groups 117 to 121, in slots 5, 6,
+7, 0 and 1, and the pairs of the next row go to slots 6, 7, 0 and 1. The
+three slots that are free earlier take groups 2, 3 and 4 of the next row,
+which blocks 0 and 1 do not read. Group 2 is written there before the row
+ends, and groups 3 and 4 follow the pairs, long before blocks 3 and 5 need
+them. The latency therefore adds to the start-up in full. Only a window
+layout whose slot of a group changes from row to row could fetch a pair
+before the row ends.
 
 At 8 or 40 blocks a row the pair -2 and -1 is written before the row ends,
-and the start-up is 88 cycles. The workload run's figure
-``row_startup_cycles`` (168 at N = 15, ``test=workload``) compares a pass
-of 16 blocks a row with one of 8 and counts both start-ups as equal, so it
-lies between the two. At an AXI latency of 30 cycles (``test=workload``
-with ``+latency=30``) the start-up of a row of 16 blocks is 274 cycles,
-because 16 outstanding reads then carry about half a beat a cycle. From N = 18 on, blocks 0 and 1 also wait for group 2,
-and from N = 20 on for group -3. At N = 24 the start-up is 201 cycles at 24
-blocks a row and 159 at 6 (``make bench-param``, AXI latency 10).
+and the start-up is 88 cycles at ``L`` = 10 and 278 at ``L`` = 200. The
+workload run's figure ``row_startup_cycles`` compares a pass of 16 blocks a
+row with one of 8 and counts both start-ups as equal, so it blends the two.
+From N = 18 on, blocks 0 and 1 also wait for group 2, and from N = 20 on
+for group -3. At N = 24 the start-up is 201 cycles at 24 blocks a row and
+159 at 6 (``make bench-param``, AXI latency 10), and each grows by the
+190 cycles of added latency at ``L`` = 200. The parameter run at
+N = 24 takes about 85 cycles a block instead of 80, at a read latency of 1
+cycle as at 10, so that shortfall does not come from the reads in flight.
+
+The workload run (``test=workload``, N = 15) gives these figures at a fixed
+read latency (``+latency=L``):
+
+==============================  ======  =======  =======  =======
+Figure                          L = 10  L = 100  L = 200  L = 250
+==============================  ======  =======  =======  =======
+``block_cycles``                128.00  128.00   128.00   128.00
+``propagate_cycles_per_block``  1.70    1.70     1.71     1.76
+``row_startup_cycles``          168.0   258.0    358.0    408.0
+==============================  ======  =======  =======  =======
+
+With a latency drawn from 10 to 200 cycles for every read
+(``+latency=10:200``), ``block_cycles`` lies between 127.92 and 128.75
+over seeds 1 to 5. The figure compares two passes of two rows each, so the
+start-ups of their rows enter it.
 
 At 2160p60 with three frame pairs a frame, 240 blocks a row and 135 rows,
 the estimate passes need ``24,300 * (240 T + S)`` cycles a second for a
-row start-up of ``S`` cycles. At T = 120 that is 87.5% of 800 MHz plus
-``S`` times 30 ppm, so the 88% load holds for ``S`` up to 171 cycles, and
-the start-up of 152 cycles at 240 blocks a row is within it.
+row start-up of ``S`` cycles, so each cycle of ``S`` costs 30 ppm of
+800 MHz.
 
 Unit structure
 --------------

@@ -398,7 +398,7 @@ module lae_fetch #(
   logic [63:0]  stream_stage_wdata0;
   logic [63:0]  stream_stage_wdata1;
   logic         existing_read;
-  logic [5:0]   existing_read_word;
+  logic [6:0]   existing_read_addr;
   logic         existing_granted;
   logic [5:0]   existing_written;
   logic [5:0]   existing_retired;
@@ -449,7 +449,7 @@ module lae_fetch #(
     .stage_rdata0       (stage_rdata0),
     .stage_rdata1       (stage_rdata1),
     .existing_read      (existing_read),
-    .existing_read_word (existing_read_word),
+    .existing_read_addr (existing_read_addr),
     .existing_granted   (existing_granted),
     .existing_written   (existing_written),
     .existing_retired   (existing_retired),
@@ -480,7 +480,7 @@ module lae_fetch #(
     .drain_beat         (drain_beat),
     .drain_data         (drain_data),
     .existing_read      (existing_read),
-    .existing_read_word (existing_read_word),
+    .existing_read_addr (existing_read_addr),
     .existing_granted   (existing_granted),
     .existing_data      (stage_rdata0),
     .existing_written   (existing_written),
@@ -532,14 +532,15 @@ module lae_fetch #(
 
   // read address arbitration: window or surround, whichever an earlier block needs
   logic       window_first;
-  logic [4:0] reads_out;
+  logic [7:0] reads_out;
   logic       read_room;
 
   always_ff @(posedge clk) begin
     window_first <= (window_need <= current_need);
   end
 
-  assign read_room = ar_space && (reads_out < 5'd16);
+  // 128 bursts cover 250 cycles of read latency at full rate
+  assign read_room = ar_space && !reads_out[7];
   assign window_ar_grant = read_room && window_ar_valid && (window_first || !current_ar_valid);
   assign current_ar_grant = read_room && current_ar_valid && !window_ar_grant;
 
@@ -575,9 +576,9 @@ module lae_fetch #(
   // a burst counts as outstanding from its grant until its last beat arrives at the port
   always_ff @(posedge clk) begin
     if (rst) begin
-      reads_out <= 5'd0;
+      reads_out <= 8'd0;
     end else begin
-      reads_out <= reads_out + {4'd0, ar_push} - {4'd0, r_burst_end};
+      reads_out <= reads_out + {7'd0, ar_push} - {7'd0, r_burst_end};
     end
   end
 
@@ -596,20 +597,20 @@ module lae_fetch #(
   assign w_commit_strb = estimate ? record_w_commit_strb : drain_w_commit_strb;
   assign w_commit_last = estimate ? record_w_commit_last : 1'b1;
 
-  logic [5:0] writes_out;
+  logic [6:0] writes_out;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      writes_out <= 6'd0;
+      writes_out <= 7'd0;
     end else begin
-      writes_out <= writes_out + {5'd0, aw_load} - {5'd0, b_done};
+      writes_out <= writes_out + {6'd0, aw_load} - {6'd0, b_done};
     end
   end
 
   // end of pass
   logic quiet;
 
-  assign quiet = (reads_out == 5'd0) && !r_valid && (writes_out == 6'd0) && aw_free && w_free && !pass_start;
+  assign quiet = (reads_out == 8'd0) && !r_valid && (writes_out == 7'd0) && aw_free && w_free && !pass_start;
 
   always_comb begin
     finish = 1'b0;
@@ -645,6 +646,9 @@ module lae_fetch #(
   // unknown power-up cycles are never checked.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(r_pop && !r_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (error_count < 3'd6));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (reads_out <= 5'd16));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (reads_out <= 8'd128));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(r_burst_end && !ar_push && reads_out == 8'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(b_done && !aw_load && writes_out == 7'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(aw_load && !b_done && writes_out == 7'd127));
 
 endmodule

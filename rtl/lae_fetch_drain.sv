@@ -17,7 +17,7 @@ module lae_fetch_drain (
   input  logic [255:0] drain_data,
 
   output logic         existing_read,
-  output logic [5:0]   existing_read_word,
+  output logic [6:0]   existing_read_addr,
   input  logic         existing_granted,
   input  logic [63:0]  existing_data,
   input  logic [5:0]   existing_written,
@@ -42,6 +42,10 @@ module lae_fetch_drain (
   localparam logic [2:0] STATE_ADDRESS = 3'd3;
   localparam logic [2:0] STATE_DATA = 3'd4;
 
+  // existing values are read from words 80 to 127 of staging memory 0, four to a slot
+  localparam logic [4:0] EXISTING_FIRST = 5'd20;
+  localparam logic [4:0] EXISTING_LAST = 5'd31;
+
   // beats arrive row by row and are written back to back from C, rows being contiguous
   logic [2:0]  state;
   logic [5:0]  beat_count;
@@ -57,6 +61,7 @@ module lae_fetch_drain (
   logic [3:0]  row_beats;
   logic [7:0]  bh_last;
   logic [8:0]  lanes_left;
+  logic [4:0]  existing_slot;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -71,6 +76,7 @@ module lae_fetch_drain (
     if (rst || pass_start) begin
       state <= STATE_IDLE;
       beat_count <= 6'd0;
+      existing_slot <= EXISTING_FIRST;
       read_word <= 3'd0;
       data_valid <= 1'b0;
       finished <= 1'b0;
@@ -95,6 +101,7 @@ module lae_fetch_drain (
         end
         STATE_TAKE: begin
           beat_count <= beat_count + 6'd1;
+          existing_slot <= (existing_slot == EXISTING_LAST) ? EXISTING_FIRST : existing_slot + 5'd1;
           state <= STATE_ADDRESS;
           if (last_beat) begin
             finished <= 1'b1;
@@ -143,7 +150,7 @@ module lae_fetch_drain (
   assign last_beat = (drain_row == bh_last) && (drain_beat == row_beats - 4'd1);
 
   assign existing_read = (state == STATE_READ) && (read_word != 3'd4);
-  assign existing_read_word = {beat_count[3:0], read_word[1:0]};
+  assign existing_read_addr = {existing_slot, read_word[1:0]};
   assign existing_retired = beat_count;
 
   assign drain_ready = (state == STATE_TAKE);

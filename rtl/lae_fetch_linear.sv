@@ -1,4 +1,6 @@
-module lae_fetch_linear (
+module lae_fetch_linear #(
+  parameter int BURST = 8
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -16,8 +18,8 @@ module lae_fetch_linear (
   input  logic         ar_grant
 );
 
-  // Bursts of up to 8 beats that stay inside a row and a 4 KB page, issued while the ring
-  // has room. Counts are modulo 64, which is enough for rings of up to 32 beats.
+  // Bursts of up to BURST beats (8 at most) that stay inside a row and a 4 KB page, issued
+  // while the ring has room. Counts are modulo 64, which is enough for rings of up to 63 beats.
   logic        running;
   logic [27:0] addr_page;
   logic [6:0]  addr_beat;
@@ -38,8 +40,8 @@ module lae_fetch_linear (
   assign in_flight = issued - retired;
 
   always_comb begin
-    length_next = 4'd8;
-    if (row_left < 6'd8) begin
+    length_next = 4'(BURST);
+    if (row_left < 6'(BURST)) begin
       length_next = row_left[3:0];
     end
     if (page_left < {4'd0, length_next}) begin

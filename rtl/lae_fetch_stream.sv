@@ -41,7 +41,7 @@ module lae_fetch_stream (
   input  logic [63:0]  stage_rdata1,
 
   input  logic         existing_read,
-  input  logic [5:0]   existing_read_word,
+  input  logic [6:0]   existing_read_addr,
   output logic         existing_granted,
   output logic [5:0]   existing_written,
   input  logic [5:0]   existing_retired,
@@ -58,9 +58,15 @@ module lae_fetch_stream (
   output logic         done
 );
 
-  // staging map: records in words 0 to 63 of both memories, lane parity picking the memory,
-  // propagate-in words in 64 to 127 of memory 1 and existing values in 64 to 127 of memory 0
-  // pass constants; ring counts are kept modulo 64, twice the largest ring
+  // Staging map: 40 record beats in words 0 to 79 of both memories, lane parity picking the
+  // memory, 12 propagate-in beats in words 80 to 127 of memory 1 and 12 existing beats in
+  // words 80 to 127 of memory 0. Ring counts are kept modulo 64, and each end of a ring
+  // keeps its slot as well.
+  localparam logic [5:0] RECORD_LAST = 6'd39;
+  localparam logic [4:0] VALUE_FIRST = 5'd20;
+  localparam logic [4:0] VALUE_LAST = 5'd31;
+
+  // pass constants
   logic        constant_clk;
   logic [7:0]  bw_last;
   logic [7:0]  bh_last;
@@ -89,7 +95,9 @@ module lae_fetch_stream (
     feed_qp <= (pass_kind == 2'd3);
   end
 
-  lae_fetch_linear u_record_reader (
+  lae_fetch_linear #(
+    .BURST (4)
+  ) u_record_reader (
     .clk       (clk),
     .rst       (rst),
     .start     (pass_start),
@@ -97,7 +105,7 @@ module lae_fetch_stream (
     .base      (pass_addr_a),
     .row_beats (record_row_beats),
     .rows_last (bh_last),
-    .capacity  (6'd32),
+    .capacity  (6'd40),
     .retired   (record_retired),
     .ar_valid  (record_ar_valid),
     .ar_addr   (record_ar_addr),
@@ -105,7 +113,11 @@ module lae_fetch_stream (
     .ar_grant  (record_ar_grant)
   );
 
-  lae_fetch_linear u_value_reader (
+  // value and existing reads are single beats, so that eleven of the twelve ring beats can be
+  // on their way at a time
+  lae_fetch_linear #(
+    .BURST (1)
+  ) u_value_reader (
     .clk       (clk),
     .rst       (rst),
     .start     (pass_start),
@@ -113,7 +125,7 @@ module lae_fetch_stream (
     .base      (pass_addr_b),
     .row_beats (value_row_beats),
     .rows_last (bh_last),
-    .capacity  (6'd16),
+    .capacity  (6'd12),
     .retired   (value_retired),
     .ar_valid  (value_ar_valid),
     .ar_addr   (value_ar_addr),
@@ -121,7 +133,9 @@ module lae_fetch_stream (
     .ar_grant  (value_ar_grant)
   );
 
-  lae_fetch_linear u_existing_reader (
+  lae_fetch_linear #(
+    .BURST (1)
+  ) u_existing_reader (
     .clk       (clk),
     .rst       (rst),
     .start     (pass_start),
@@ -129,7 +143,7 @@ module lae_fetch_stream (
     .base      (pass_addr_c),
     .row_beats (value_row_beats),
     .rows_last (bh_last),
-    .capacity  (6'd16),
+    .capacity  (6'd12),
     .retired   (existing_retired),
     .ar_valid  (existing_ar_valid),
     .ar_addr   (existing_ar_addr),
@@ -153,6 +167,8 @@ module lae_fetch_stream (
   logic        read_new_word;
   logic [1:0]  read_lane;
   logic        feed_row_end;
+  logic [5:0]  feed_record_slot;
+  logic [4:0]  feed_value_slot;
 
   assign feed_new_word = (feed_bx[1:0] == 2'd0);
   assign feed_row_end = (feed_bx == bw_last);
@@ -166,6 +182,8 @@ module lae_fetch_stream (
       feed_by <= 8'd0;
       feed_record_beat <= 6'd0;
       feed_value_beat <= 6'd0;
+      feed_record_slot <= 6'd0;
+      feed_value_slot <= VALUE_FIRST;
       feed_finished <= 1'b0;
       read_valid <= 1'b0;
     end else begin
@@ -183,9 +201,11 @@ module lae_fetch_stream (
         end
         if (feed_bx[1:0] == 2'd3 || feed_row_end) begin
           feed_record_beat <= feed_record_beat + 6'd1;
+          feed_record_slot <= (feed_record_slot == RECORD_LAST) ? 6'd0 : feed_record_slot + 6'd1;
         end
         if (feed_bx[3:0] == 4'd15 || feed_row_end) begin
           feed_value_beat <= feed_value_beat + 6'd1;
+          feed_value_slot <= (feed_value_slot == VALUE_LAST) ? VALUE_FIRST : feed_value_slot + 5'd1;
         end
       end
     end
@@ -288,6 +308,9 @@ module lae_fetch_stream (
   logic        is_value;
   logic        is_existing;
   logic [5:0]  existing_count;
+  logic [5:0]  record_slot;
+  logic [4:0]  value_slot;
+  logic [4:0]  existing_slot;
 
   // word index of the next value or existing word
   logic [1:0] word_next;
@@ -346,16 +369,22 @@ module lae_fetch_stream (
       record_written <= 6'd0;
       value_written <= 6'd0;
       existing_count <= 6'd0;
+      record_slot <= 6'd0;
+      value_slot <= VALUE_FIRST;
+      existing_slot <= VALUE_FIRST;
     end else begin
       lanes_done <= r_pop ? 4'd0 : (lanes_done | lanes_now);
       if (r_pop && is_record) begin
         record_written <= record_written + 6'd1;
+        record_slot <= (record_slot == RECORD_LAST) ? 6'd0 : record_slot + 6'd1;
       end
       if (r_pop && is_value) begin
         value_written <= value_written + 6'd1;
+        value_slot <= (value_slot == VALUE_LAST) ? VALUE_FIRST : value_slot + 5'd1;
       end
       if (r_pop && is_existing) begin
         existing_count <= existing_count + 6'd1;
+        existing_slot <= (existing_slot == VALUE_LAST) ? VALUE_FIRST : existing_slot + 5'd1;
       end
     end
   end
@@ -365,8 +394,8 @@ module lae_fetch_stream (
   always_comb begin
     stage_ce = 2'b00;
     stage_we = 2'b00;
-    stage_addr0 = {1'b0, feed_record_beat[4:0], feed_bx[1]};
-    stage_addr1 = {1'b0, feed_record_beat[4:0], feed_bx[1]};
+    stage_addr0 = {feed_record_slot, feed_bx[1]};
+    stage_addr1 = {feed_record_slot, feed_bx[1]};
     stage_wdata0 = r_data[64*even_lane +: 64];
     stage_wdata1 = r_data[64*odd_lane +: 64];
 
@@ -374,14 +403,14 @@ module lae_fetch_stream (
       stage_ce[0] = 1'b1;
     end else if (use0_existing) begin
       stage_ce[0] = 1'b1;
-      stage_addr0 = {1'b1, existing_read_word};
+      stage_addr0 = existing_read_addr;
     end else if (write0) begin
       stage_ce[0] = 1'b1;
       stage_we[0] = 1'b1;
       if (is_record) begin
-        stage_addr0 = {1'b0, record_written[4:0], even_lane[1]};
+        stage_addr0 = {record_slot, even_lane[1]};
       end else begin
-        stage_addr0 = {1'b1, existing_count[3:0], word_next};
+        stage_addr0 = {existing_slot, word_next};
         stage_wdata0 = r_data[64*word_next +: 64];
       end
     end
@@ -389,15 +418,15 @@ module lae_fetch_stream (
     if (use1_feed) begin
       stage_ce[1] = 1'b1;
       if (feed_new_word) begin
-        stage_addr1 = {1'b1, feed_value_beat[3:0], feed_bx[3:2]};
+        stage_addr1 = {feed_value_slot, feed_bx[3:2]};
       end
     end else if (write1) begin
       stage_ce[1] = 1'b1;
       stage_we[1] = 1'b1;
       if (is_record) begin
-        stage_addr1 = {1'b0, record_written[4:0], odd_lane[1]};
+        stage_addr1 = {record_slot, odd_lane[1]};
       end else begin
-        stage_addr1 = {1'b1, value_written[3:0], word_next};
+        stage_addr1 = {value_slot, word_next};
         stage_wdata1 = r_data[64*word_next +: 64];
       end
     end

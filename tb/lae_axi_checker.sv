@@ -45,7 +45,10 @@ module lae_axi_checker (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_READS = 16;
+  // outstanding bursts that the interconnect accepts (interface, AXI manager)
+  localparam int MAX_READS = 128;
+  localparam int MAX_WRITES = 127;
+  localparam int MAX_READS_BY_ID [5] = '{128, 128, 40, 12, 12};
 
   // values at the previous edge
   bit           held_ar;
@@ -188,6 +191,8 @@ module lae_axi_checker (
         reads_outstanding++;
         if (reads_outstanding > MAX_READS) report($sformatf("%0d read bursts outstanding", reads_outstanding));
         read_lengths[m_axi_arid].push_back(int'(m_axi_arlen) + 1);
+        if (m_axi_arid < 5 && read_lengths[m_axi_arid].size() > MAX_READS_BY_ID[m_axi_arid])
+          report($sformatf("%0d read bursts of ID %0d outstanding", read_lengths[m_axi_arid].size(), m_axi_arid));
       end
 
       // read data, in order within an ID
@@ -229,6 +234,7 @@ module lae_axi_checker (
           end
         end
         writes_outstanding++;
+        if (writes_outstanding > MAX_WRITES) report($sformatf("%0d write bursts outstanding", writes_outstanding));
       end
 
       // write data follows its address
