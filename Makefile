@@ -118,7 +118,7 @@ $(PLACED_DB): $(call hashes,$(STITCHED_DB) flow/place_detail.tcl $(CONSTRAINTS))
 $(PLACED_DEF) $(PLACED_VERILOG): $(PLACED_DB)
 
 # after placement; none of these is part of ci
-$(CTS_DB): $(call hashes,$(PLACED_DB) flow/cts.tcl $(LATE_CONSTRAINTS))
+$(CTS_DB): $(call hashes,$(PLACED_DB) flow/cts.tcl flow/scan_reorder.tcl $(LATE_CONSTRAINTS))
 	$(call stage,4_cts,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
 	  $(PNR_RUN) flow/cts.tcl)
 
@@ -177,12 +177,12 @@ include tb/bench.mk
 
 # floorplan, pin, chain and track rules on the placed layout
 check-floorplan: $(PLACED_DEF)
-	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/scan_chain_order.txt \
+	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt \
 	  $(VIEWER) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|floorplan check)' $(REPORTS)/check_floorplan.txt; exit $$status
 
 check-floorplan-test: $(PLACED_DEF)
-	tests/floorplan_check/run.sh
+	SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt tests/floorplan_check/run.sh
 
 SIGNOFF_JOBS ?= 8
 
@@ -230,7 +230,8 @@ ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flo
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
 scan-ci: $(PLACED_VERILOG)
-	$(MAKE) scan-shift scan-shift-fault SCAN_NETLIST=$(PLACED_VERILOG)
+	$(MAKE) scan-shift scan-shift-fault SCAN_NETLIST=$(PLACED_VERILOG) SCAN_CHAINS=$(REPORTS)/placed_scan_chains.txt \
+	  SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt
 
 # tool command lines, and the tool's own name for the equivalence target
 include tools/tools.mk

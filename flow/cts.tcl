@@ -107,6 +107,10 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -placement
+
+# scan chains by clock leaf, before any hold repair
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
 set_effort $repair_effort
 
 repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin

@@ -36,7 +36,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first global placement, and stitched again by clock leaf once the clock tree is built"
 
 [[allow]]
 what = "constant_output"
