@@ -1,6 +1,10 @@
 include = "signoff/lae.limits.toml"
 name = "lae-$variant"
 design = "design.json"
+# The rtl check's second solver pass takes about seven minutes on this netlist
+# when run alone and about twice that beside the other checks, and a pass stopped
+# at its two-minute time-out proves nothing, so every time-out is raised eightfold.
+patience = 8
 
 [vars]
 variant = "frozen"
