@@ -2,11 +2,12 @@ SIM := poppy
 SIM_FLAGS := --timescale 1ns/1ps --build-threads 4
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_FILES := $(sort $(wildcard rtl/lae*.sv)) $(sort $(wildcard tb/models/*.sv)) tests/fourstate/lae_fourstate_tb.sv
-SIM_BENCH_FILES := $(sort $(wildcard rtl/lae*.sv)) $(sort $(wildcard tb/models/*.sv)) \
-  tb/lae_axi_memory.sv tb/lae_axi_checker.sv tb/lae_bench.sv tb/lae_tb.sv
-SIM_BENCH_RUN ?= functional
 
-.PHONY: fourstate fourstate-fault bench-fourstate
+# the testbench's command up to its plusargs, $(call simulate,TOP,FILES[,PARAMETER=VALUE]), in four
+# states on one thread; the simulator exits 1 on $error or a failed assertion
+simulate = $(SIM) sim $(SIM_FLAGS) --threads 1 $(2) --top $(1) $(addprefix -G,$(3))
+
+.PHONY: fourstate fourstate-fault
 
 # the simulator exits 1 on $error or a failed assertion, RTL assertions included
 fourstate:
@@ -26,16 +27,4 @@ fourstate-fault:
 	  echo "fourstate fault: failed as expected"; grep -m 1 'unknown clk control output' $(FOURSTATE_DIR)/fault.log; \
 	else \
 	  echo "fourstate fault: the check did not fail on an unknown reset"; exit 1; \
-	fi
-
-# one testbench run in four states (SIM_BENCH_RUN=NAME)
-bench-fourstate:
-	@mkdir -p $(FOURSTATE_DIR)
-	@if $(SIM) sim $(SIM_FLAGS) $(SIM_BENCH_FILES) --top lae_tb +test=$(SIM_BENCH_RUN) +period_ns=1.25 \
-	    > $(FOURSTATE_DIR)/bench_$(SIM_BENCH_RUN).log 2>&1 \
-	    && [ "$$(tail -1 $(FOURSTATE_DIR)/bench_$(SIM_BENCH_RUN).log)" = "BENCH PASS" ]; then \
-	  echo "$(SIM_BENCH_RUN) in four states: pass"; \
-	else \
-	  echo "$(SIM_BENCH_RUN) in four states: FAIL, see $(FOURSTATE_DIR)/bench_$(SIM_BENCH_RUN).log"; \
-	  grep -m 5 'ERROR\|BENCH FAIL' $(FOURSTATE_DIR)/bench_$(SIM_BENCH_RUN).log; exit 1; \
 	fi
