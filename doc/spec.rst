@@ -568,36 +568,82 @@ layout whose slot of a group changes from row to row could fetch a pair
 before the row ends.
 
 At 8 or 40 blocks a row the pair -2 and -1 is written before the row ends,
-and the start-up is 88 cycles at ``L`` = 10 and 278 at ``L`` = 200. The
-workload run's figure ``row_startup_cycles`` compares a pass of 16 blocks a
-row with one of 8 and counts both start-ups as equal, so it blends the two.
-From N = 18 on, blocks 0 and 1 also wait for group 2, and from N = 20 on
-for group -3. At N = 24 the start-up is 201 cycles at 24 blocks a row and
-159 at 6 (``make bench-param``, AXI latency 10), and each grows by the
-190 cycles of added latency at ``L`` = 200. The parameter run at
-N = 24 takes about 85 cycles a block instead of 80, at a read latency of 1
-cycle as at 10, so that shortfall does not come from the reads in flight.
+and the start-up is 88 cycles at ``L`` = 10 and 278 at ``L`` = 200. From
+N = 18 on, blocks 0 and 1 also wait for group 2, and from N = 20 on for
+group -3. At N = 24 the start-up is 201 cycles at 24 blocks a row and 159
+at 6 at ``L`` = 10. The parameter run at N = 24 takes about 85 cycles a
+block instead of 80 at a read latency of 1 or 10 cycles, and 92.4 at
+``L`` = 200 (``make bench-param``), so that shortfall does not come from
+the number of reads in flight alone.
 
-The workload run (``test=workload``, N = 15) gives these figures at a fixed
-read latency (``+latency=L``):
+The workload run (``test=workload``, N = 15) answers every read after
+``L`` = 200 cycles and measures each figure from two passes of one kind
+that differ only in their number of blocks. A pass's duration ``D`` runs
+from its last descriptor word to its status word.
 
-==============================  ======  =======  =======  =======
-Figure                          L = 10  L = 100  L = 200  L = 250
-==============================  ======  =======  =======  =======
-``block_cycles``                128.00  128.00   128.00   128.00
-``propagate_cycles_per_block``  1.70    1.70     1.71     1.76
-``row_startup_cycles``          168.0   258.0    358.0    408.0
-==============================  ======  =======  =======  =======
+==================================  ==============================================================
+Figure                              Definition
+==================================  ==============================================================
+``block_cycles`` ``T``              ``(D(40x2) - D(8x2)) / 64``, estimate passes
+``row_startup_cycles`` ``S``        ``(D(16x6) - D(16x2)) / 4 - 16 T``, the start-up of a row whose
+                                    width is a multiple of 16 blocks, as at 240
+``estimate_fixed_cycles``           ``D(16x2) - 2 (16 T + S)``, the pass's start and end
+``propagate_cycles_per_block`` P    from propagate passes of 64x6 and 64x14 blocks
+``qp_cycles_per_block`` Q           from QP passes of 64x6 and 64x14 blocks
+``*_fixed_cycles``                  the smaller pass's ``D`` less its blocks times P or Q
+``reads_outstanding_max``           the most read bursts in flight during the run
+==================================  ==============================================================
 
-With a latency drawn from 10 to 200 cycles for every read
-(``+latency=10:200``), ``block_cycles`` lies between 127.92 and 128.75
-over seeds 1 to 5. The figure compares two passes of two rows each, so the
-start-ups of their rows enter it.
+=================================  ======  =======  =========  =======
+Figure                             L = 10  L = 200  L 10-200   L = 250
+=================================  ======  =======  =========  =======
+``block_cycles``                   128.00  128.00   128.03     128.00
+``row_startup_cycles``             152.0   342.0    347.2      392.0
+``propagate_cycles_per_block``     1.70    1.71     1.66       1.76
+``qp_cycles_per_block``            1.50    1.50     1.61       1.71
+``estimate_fixed_cycles``          216     365      307        465
+``propagate_fixed_cycles``         85      275      289        378
+``qp_fixed_cycles``                50      240      128        284
+``reads_outstanding_max``          91      128      128        128
+``frame_load_pct``                 97.04   97.64    97.63      97.94
+=================================  ======  =======  =========  =======
 
-At 2160p60 with three frame pairs a frame, 240 blocks a row and 135 rows,
-the estimate passes need ``24,300 * (240 T + S)`` cycles a second for a
-row start-up of ``S`` cycles, so each cycle of ``S`` costs 30 ppm of
-800 MHz.
+The ``L = 200`` column is the sign-off run. In the ``L 10-200`` column each
+read draws its latency from 10 to 200 cycles (``+latency=10:200``, seed 1).
+Even at ``L`` = 10 up to 91 reads are in flight while read data waits to
+enter the memories, so the interconnect must accept the full number at any
+latency.
+
+Frame budget
+------------
+
+At 2160p60 a frame is 240 by 135 blocks (32,400), and the core clock has
+800 MHz / 60 = 13,333,333 cycles for it. A frame takes three estimate
+passes (three frame pairs), seven propagate passes (rate control
+propagates from the newest frame back across the eight-frame window) and
+one QP pass:
+
+``cycles = 3 (135 (240 T + S) + F_est) + 7 (32,400 P + F_prop) + 32,400 Q + F_qp``
+
+where the ``F`` are the fixed cycles of each pass. With the sign-off
+workload's figures at ``L`` = 200:
+
+=================  ===============================================  ============  ======
+Passes             Cycles a frame                                   Cycles        Load
+=================  ===============================================  ============  ======
+3 estimate         ``3 (135 (240 * 128 + 342) + 365)``              12,581,205    94.36%
+7 propagate        ``7 (32,400 * 1.71 + 275)``                      389,753       2.92%
+1 QP               ``32,400 * 1.50 + 240``                          48,840        0.37%
+total                                                               13,019,798    97.65%
+=================  ===============================================  ============  ======
+
+The frame fits with 313,535 cycles to spare, a margin of 2.35% (392 us a
+frame). Every cycle of row start-up costs 30 ppm of the clock, so the
+start-up could grow by about 770 cycles before the budget is used up. At
+``L`` = 250 the load is 97.94%. With the propagate pass at its bound of two
+cycles a block the load would be 98.1%. The workload run prints the load as
+``frame_load_pct`` (the small difference from the table is rounding of the
+printed figures), and sign-off holds it to at most 100.
 
 Unit structure
 --------------

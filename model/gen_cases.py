@@ -278,7 +278,9 @@ def build_workload(engines):
         "sustained workload: two frames with a pan of (+5.4, -3.3) pixels, both estimates,",
         "propagate of frame 1 into frame 0 and the QP pass of frame 0, then two estimate",
         "passes of 8x2 and 40x2 blocks and two propagate passes of 64x6 and 64x14 blocks",
-        "with random vectors for the steady-state figures",
+        "with random vectors for the steady-state figures, an estimate of the first two block",
+        "rows of frame 1, whose difference to the first pass gives the row start-up at 16",
+        "blocks a row, and QP passes of 64x6 and 64x14 blocks",
     ], 0x5100)
     bw, bh = 16, 6
     frame1, frame0 = pan_pair(11, 8 * bw, 8 * bh, 86, -53)
@@ -288,7 +290,8 @@ def build_workload(engines):
     records0 = case.records(bw, bh)
     propagate0 = case.values(bw, bh)
     zero = case.zeros(lae.propagate_pitch(bw) * bh)
-    case.add(lae.KIND_ESTIMATE, bw, bh, address1, address0, records1, stride, note="estimate frame 1 against frame 0")
+    full_rows = case.add(lae.KIND_ESTIMATE, bw, bh, address1, address0, records1, stride,
+                         note="estimate frame 1 against frame 0")
     case.add(lae.KIND_ESTIMATE, bw, bh, address0, address1, records0, stride, note="estimate frame 0 against frame 1")
     case.add(lae.KIND_PROPAGATE, bw, bh, records1, zero, propagate0, note="propagate frame 1 into frame 0")
     case.add(lae.KIND_QP, bw, bh, records0, propagate0, note="QP of frame 0")
@@ -313,6 +316,14 @@ def build_workload(engines):
     second = case.add(lae.KIND_PROPAGATE, pbw, 14, source, values, case.values(pbw, 14),
                       note="propagate 64x14 random vectors for the steady-state figure")
     case.measure("propagate", first, second)
+
+    # appended, so that the arrays and descriptors above keep their places
+    two_rows = case.add(lae.KIND_ESTIMATE, bw, 2, address1, address0, case.records(bw, 2), stride,
+                        note="estimate the first two block rows of frame 1 for the row start-up")
+    case.measure("row", two_rows, full_rows)
+    first = case.add(lae.KIND_QP, pbw, 6, source, values, note="QP of 64x6 random records for the steady-state figure")
+    second = case.add(lae.KIND_QP, pbw, 14, source, values, note="QP of 64x14 random records for the steady-state figure")
+    case.measure("qp", first, second)
     return case
 
 

@@ -124,10 +124,11 @@ reason = "configuration and status words are held stable from before the request
 [power]
 workload = "+test=workload"
 
-# row start-up within the 88% load at 240 blocks a row (design review R10)
+# the frame budget at 2160p60 from the workload's figures at a read latency of
+# 200 cycles (specification, Frame budget)
 [[goal]]
-figure = "bench_row_startup_cycles"
-max = 171
+figure = "bench_frame_load_pct"
+max = 100
 
 # outline, fixed at RTL freeze (commit 6e8b1d1)
 [[goal]]

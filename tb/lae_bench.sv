@@ -1,7 +1,9 @@
 module lae_bench (
-  output logic         clk,
+  // The clocks are declared at 0, because in four states an assignment from X
+  // to 0 at time 0 is a falling edge and would run the negedge processes once.
+  output logic         clk = 1'b0,
   output logic         rst_n,
-  output logic         pclk,
+  output logic         pclk = 1'b0,
   output logic         presetn,
 
   input  logic [3:0]   m_axi_arid,
@@ -127,7 +129,9 @@ module lae_bench (
   // bench state
   int           errors;
   string        first_error;
-  int unsigned  random_state;
+  int unsigned  descriptor_random;
+  int unsigned  result_random;
+  int unsigned  apb_random;
   longint       cycle;
   int           engines_register;
   logic [31:0]  shadow_config;
@@ -188,6 +192,7 @@ module lae_bench (
   bit           pass_rejected;
   int           reads_outstanding;
   int           writes_outstanding;
+  int           reads_outstanding_max = 0;
   longint       axi_handshakes;
 
   lae_axi_memory memory (
@@ -302,15 +307,28 @@ module lae_bench (
     $fatal(1, "%s", text);
   endfunction
 
-  function automatic int unsigned next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+  function automatic int unsigned xorshift(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
   endfunction
 
-  function automatic bit chance(int percent);
-    return (next_random() % 100) < percent;
+  // Each process that draws at a clock edge has its own state. A shared one
+  // would make the draws depend on the order in which the simulator runs them.
+  function automatic int unsigned descriptor_draw();
+    descriptor_random = xorshift(descriptor_random);
+    return descriptor_random;
+  endfunction
+
+  function automatic int unsigned result_draw();
+    result_random = xorshift(result_random);
+    return result_random;
+  endfunction
+
+  function automatic int unsigned apb_draw();
+    apb_random = xorshift(apb_random);
+    return apb_random;
   endfunction
 
   // descriptor fields
@@ -514,7 +532,7 @@ module lae_bench (
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? value : next_random();
+    apb_pwdata = write ? value : apb_draw();
     @(negedge pclk);
     apb_penable = 1;
     if (apb_pready && presetn) fail($sformatf("apb_pready high in the first access cycle at %h", address));
@@ -680,9 +698,9 @@ module lae_bench (
     presented_desc = case_desc[index];
     presented_compare = compare;
     for (int word = 0; word < 4; word++) begin
-      while (desc_stall > 0 && chance(desc_stall)) begin
+      while (desc_stall > 0 && descriptor_draw() % 100 < desc_stall) begin
         desc_valid = 0;
-        desc_data = {next_random(), next_random()};
+        desc_data = {descriptor_draw(), descriptor_draw()};
         @(negedge clk);
       end
       desc_valid = 1;
@@ -698,7 +716,7 @@ module lae_bench (
       end
     end
     desc_valid = 0;
-    desc_data = {next_random(), next_random()};
+    desc_data = {descriptor_draw(), descriptor_draw()};
   endtask
 
   task automatic wait_idle(input int resets, output bit aborted);
@@ -1117,20 +1135,65 @@ module lae_bench (
     endcase
   endfunction
 
+  // frame budget at 2160p60
+  localparam real FRAME_RATE = 60.0;
+  localparam real CLOCK_HZ = 800.0e6;
+  localparam int FRAME_WIDTH_BLOCKS = 240;
+  localparam int FRAME_HEIGHT_BLOCKS = 135;
+  localparam int ESTIMATE_PASSES = 3;
+  localparam int PROPAGATE_PASSES = 7;
+
+  function automatic real duration_of(int index);
+    return real'(pass_end_cycle[index] - pass_start_cycle[index]);
+  endfunction
+
+  function automatic int width_of(int index);
+    return int'(case_desc[index][23:16]);
+  endfunction
+
+  function automatic int height_of(int index);
+    return int'(case_desc[index][31:24]);
+  endfunction
+
+  function automatic real load_pct(real cycles);
+    return 100.0 * FRAME_RATE * cycles / CLOCK_HZ;
+  endfunction
+
   // throughput figures from the durations of the descriptors that the case names
   task automatic report_figures();
+    real block_time;
+    real propagate_time;
+    real propagate_fixed;
+    real qp_time;
+    real qp_fixed;
+    real row_time;
+    real startup;
+    real estimate_fixed;
+    bit block_known;
+    bit propagate_known;
+    bit qp_known;
+    bit row_known;
+    int row_short;
+    int row_tall;
+
     figures_reported++;
+    block_known = 0;
+    propagate_known = 0;
+    qp_known = 0;
+    row_known = 0;
+    row_short = -1;
+    row_tall = -1;
     foreach (case_desc[i]) begin
       if (pass_end_cycle.exists(i)) begin
         note($sformatf("descriptor %0d kind %0d, %0d x %0d blocks, %0d cycles", i, kind_of(case_desc[i]),
-                       case_desc[i][23:16], case_desc[i][31:24], pass_end_cycle[i] - pass_start_cycle[i]));
+                       width_of(i), height_of(i), pass_end_cycle[i] - pass_start_cycle[i]));
       end
     end
+
+    // each measure takes a pair of passes of one kind that differ only in block count
     foreach (measure_kind[m]) begin
       int a;
       int b;
-      longint duration_a;
-      longint duration_b;
       real per_block;
       a = measure_first[m];
       b = measure_second[m];
@@ -1138,47 +1201,88 @@ module lae_bench (
         fail($sformatf("measured descriptors %0d and %0d did not both finish", a, b));
         continue;
       end
-      if (blocks_of(case_desc[a]) == blocks_of(case_desc[b])) begin
-        fail($sformatf("measured descriptors %0d and %0d have the same block count", a, b));
+      if (blocks_of(case_desc[a]) == blocks_of(case_desc[b]) || kind_of(case_desc[a]) != kind_of(case_desc[b])) begin
+        fail($sformatf("measured descriptors %0d and %0d are not of one kind with different block counts", a, b));
         continue;
       end
-      duration_a = pass_end_cycle[a] - pass_start_cycle[a];
-      duration_b = pass_end_cycle[b] - pass_start_cycle[b];
-      per_block = real'(duration_b - duration_a) / real'(blocks_of(case_desc[b]) - blocks_of(case_desc[a]));
-      if (measure_kind[m] == "estimate") begin
-        int row_pass;
-        if (case_desc[a][31:24] != case_desc[b][31:24]) note("measured estimate passes differ in height, so row start-up is included");
-        $display("FIGURE block_cycles %0.2f", per_block);
+      per_block = (duration_of(b) - duration_of(a)) / real'(blocks_of(case_desc[b]) - blocks_of(case_desc[a]));
+      case (measure_kind[m])
+        "estimate": begin
+          // both passes must hold the same number of row start-ups, or they would enter the block time
+          if (height_of(a) != height_of(b)) begin
+            fail($sformatf("estimate descriptors %0d and %0d differ in height", a, b));
+            continue;
+          end
+          block_time = per_block;
+          block_known = 1;
+          $display("FIGURE block_cycles %0.2f", block_time);
 
-        // R1 at the ends of the ENGINES range, which the sign-off goal does not see
-        if (test_name == "param" && per_block * real'(engines_register) > 1920.0) begin
-          fail($sformatf("%0.2f cycles a block at %0d engines, over the 1920 / N of the specification",
-                         per_block, engines_register));
-        end
-
-        // row start-up from a pass of another height
-        row_pass = -1;
-        foreach (case_desc[c]) begin
-          if (kind_of(case_desc[c]) == 1 && !rejected(case_desc[c]) && pass_end_cycle.exists(c) &&
-              case_desc[c][31:24] != case_desc[a][31:24] &&
-              (row_pass < 0 || case_desc[c][31:24] > case_desc[row_pass][31:24])) begin
-            row_pass = c;
+          // R1 at the ends of the ENGINES range, which the sign-off goal does not see
+          if (test_name == "param" && block_time * real'(engines_register) > 1920.0) begin
+            fail($sformatf("%0.2f cycles a block at %0d engines, over the 1920 / N of the specification",
+                           block_time, engines_register));
           end
         end
-        if (row_pass >= 0) begin
-          real startup;
-          startup = ((real'(pass_end_cycle[row_pass] - pass_start_cycle[row_pass]) - per_block * real'(blocks_of(case_desc[row_pass])))
-                     - (real'(duration_a) - per_block * real'(blocks_of(case_desc[a]))))
-                    / (real'(case_desc[row_pass][31:24]) - real'(case_desc[a][31:24]));
-          $display("FIGURE row_startup_cycles %0.1f", startup);
-        end else begin
-          note("no estimate pass of another height, so row start-up is not reported");
+        "row": begin
+          if (width_of(a) != width_of(b) || width_of(a) % 16 != 0 || height_of(a) == height_of(b)) begin
+            fail($sformatf("row descriptors %0d and %0d are not of one width, a multiple of 16, with different heights", a, b));
+            continue;
+          end
+          row_short = height_of(a) < height_of(b) ? a : b;
+          row_tall = height_of(a) < height_of(b) ? b : a;
         end
-      end else if (measure_kind[m] == "propagate") begin
-        $display("FIGURE propagate_cycles_per_block %0.2f", per_block);
-      end else begin
-        fail($sformatf("unknown measure kind %s", measure_kind[m]));
-      end
+        "propagate": begin
+          propagate_time = per_block;
+          propagate_fixed = duration_of(a) - per_block * real'(blocks_of(case_desc[a]));
+          propagate_known = 1;
+          $display("FIGURE propagate_cycles_per_block %0.2f", propagate_time);
+          $display("FIGURE propagate_fixed_cycles %0.1f", propagate_fixed);
+        end
+        "qp": begin
+          qp_time = per_block;
+          qp_fixed = duration_of(a) - per_block * real'(blocks_of(case_desc[a]));
+          qp_known = 1;
+          $display("FIGURE qp_cycles_per_block %0.2f", qp_time);
+          $display("FIGURE qp_fixed_cycles %0.1f", qp_fixed);
+        end
+        default: fail($sformatf("unknown measure kind %s", measure_kind[m]));
+      endcase
+    end
+
+    // Row start-up of a row whose width W is a multiple of 16 blocks, as at 240:
+    // each block row that an estimate pass of W blocks a row has beyond another
+    // adds W * T + S cycles, so S = (D(W, h2) - D(W, h1)) / (h2 - h1) - W * T,
+    // with D the duration of a pass from its last descriptor word to its status
+    // word and T the block time. The estimate fixed cost is what the shorter pass
+    // takes beyond its rows, D(W, h1) - h1 * (W * T + S).
+    if (row_short >= 0 && !block_known) begin
+      fail("the row start-up needs the block time of an estimate measure");
+    end else if (row_short >= 0) begin
+      row_time = (duration_of(row_tall) - duration_of(row_short)) / real'(height_of(row_tall) - height_of(row_short));
+      startup = row_time - real'(width_of(row_short)) * block_time;
+      estimate_fixed = duration_of(row_short) - real'(height_of(row_short)) * row_time;
+      row_known = 1;
+      $display("FIGURE row_startup_cycles %0.1f", startup);
+      $display("FIGURE estimate_fixed_cycles %0.1f", estimate_fixed);
+    end
+
+    $display("FIGURE reads_outstanding_max %0d", reads_outstanding_max);
+
+    if (block_known && row_known && propagate_known && qp_known) begin
+      real estimate_cycles;
+      real propagate_cycles;
+      real qp_cycles;
+      estimate_cycles = real'(ESTIMATE_PASSES) * (real'(FRAME_HEIGHT_BLOCKS)
+                        * (real'(FRAME_WIDTH_BLOCKS) * block_time + startup) + estimate_fixed);
+      propagate_cycles = real'(PROPAGATE_PASSES) * (real'(FRAME_WIDTH_BLOCKS * FRAME_HEIGHT_BLOCKS) * propagate_time
+                         + propagate_fixed);
+      qp_cycles = real'(FRAME_WIDTH_BLOCKS * FRAME_HEIGHT_BLOCKS) * qp_time + qp_fixed;
+      $display("FIGURE estimate_load_pct %0.2f", load_pct(estimate_cycles));
+      $display("FIGURE propagate_load_pct %0.2f", load_pct(propagate_cycles));
+      $display("FIGURE qp_load_pct %0.2f", load_pct(qp_cycles));
+      $display("FIGURE frame_load_pct %0.2f", load_pct(estimate_cycles + propagate_cycles + qp_cycles));
+    end else if (test_name == "workload") begin
+      fail("the workload case lacks a measure of the frame load (estimate, row, propagate and qp)");
     end
   endtask
 
@@ -1219,18 +1323,23 @@ module lae_bench (
     sweep_cycles = 120;
     sweep_step = 1;
     case (test_name)
-      // R1, R4, R10: throughput figures at full rate
-      "workload": case_list = "workload";
-      // R3, R5, R12; read data held over request pauses, so block rows' window rows meet
+      // R1, R4, R10: throughput figures at full rate, every read answered after 250 ns
+      "workload": begin
+        case_list = "workload";
+        latency_min = 200;
+        latency_max = 200;
+      end
+      // R3, R5, R12 at the short latency; read data held over request pauses, so block rows' window rows meet
       "functional": begin
         case_list = "edges,flat,align,window";
         hold_wait = 400;
       end
+      // latency drawn from 10 to 200 cycles a burst, with bursts of other IDs passing
       "stress": begin
         case_list = "chain,band,align,flat";
         axi_stall = 25;
-        latency_min = 1;
-        latency_max = 50;
+        latency_min = 10;
+        latency_max = 200;
         reorder = 1;
         b_delay_min = 0;
         b_delay_max = 100;
@@ -1299,7 +1408,12 @@ module lae_bench (
         seed = 9;
         pclk_phase_ns = 7.3;
       end
-      "param": case_list = "";
+      // R1 at both ends of the ENGINES range, at the workload's latency
+      "param": begin
+        case_list = "";
+        latency_min = 200;
+        latency_max = 200;
+      end
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("cases=%s", case_list));
@@ -1321,8 +1435,12 @@ module lae_bench (
     if ($value$plusargs("timeout_cycles=%d", value)) timeout_cycles = longint'(value);
     if (sweep_step < 1) sweep_step = 1;
     if (case_list == "") stop_failed("no case given (+cases=NAME[,NAME])");
-    random_state = seed * 32'h9E3779B9 + 32'h2545F491;
-    if (random_state == 0) random_state = 1;
+    descriptor_random = seed * 32'h9E3779B9 + 32'h2545F491;
+    result_random = seed * 32'h9E3779B9 + 32'h6C8E9CF5;
+    apb_random = seed * 32'h9E3779B9 + 32'h1B873593;
+    if (descriptor_random == 0) descriptor_random = 1;
+    if (result_random == 0) result_random = 1;
+    if (apb_random == 0) apb_random = 1;
     $display("run: test %s, cases %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, axi stall %0d%%, latency %0d:%0d, reorder %0d, b delay %0d:%0d, read hold %0d, write pause %0d, slow ID %0d latency %0d:%0d, descriptor stall %0d%%, result stall %0d%%, result hold %0d",
              test_name, case_list, seed, clk_period_ns, pclk_phase_ns, axi_stall, latency_min, latency_max, reorder,
              b_delay_min, b_delay_max, hold_wait, write_pause, slow_id, slow_min, slow_max, desc_stall, res_stall, res_hold);
@@ -1345,12 +1463,10 @@ module lae_bench (
     real period;
     period = 1.25;
     void'($value$plusargs("period_ns=%f", period));
-    clk = 0;
     forever #(period / 2.0) clk = !clk;
   end
 
   initial begin
-    pclk = 0;
     wait (settings_ready);
     #(pclk_phase_ns);
     forever #5.0 pclk = !pclk;
@@ -1509,8 +1625,12 @@ module lae_bench (
       hold_left--;
       res_ready <= 0;
     end else begin
-      res_ready <= res_stall == 0 || !chance(res_stall);
+      res_ready <= res_stall == 0 || result_draw() % 100 >= res_stall;
     end
+  end
+
+  always @(posedge clk) begin
+    if (reads_outstanding > reads_outstanding_max) reads_outstanding_max = reads_outstanding;
   end
 
   // record bursts, to show that a write pause made the writer queue long bursts
