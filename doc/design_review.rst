@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed twice before the RTL, by reviewers who had only the
 requirements and the plan. The first round found R1 to R13 and the plan was
-fixed as shown. The second round found S1 to S4 in the fixed plan. Each row
-names the test or run that covers it. Runs are named as the testbench names
+fixed as shown. The second round found S1 to S4 in the fixed plan. After
+the first sign-off, a review of the signed-off design as a hand-off found
+C1 to C6, and the change of the fetch unit that C1 needed was reviewed
+before its RTL by a reviewer who had only the requirements and the changed
+plan (R14 to R20). Each row names the test or run that covers it. Runs are named as the testbench names
 them (``test=NAME``); assertions are named by their label in the RTL.
 
 First round
@@ -174,3 +177,132 @@ Second round
      - The whole configuration is sent again after every APB reset; the
        core applies it between passes and accepts no descriptor until then.
      - ``test=apb_reset`` and ``test=reset_apb``.
+
+Review of the signed-off design
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The fetch unit kept at most 16 read bursts outstanding. At a NoC
+       read latency of 200 cycles (250 ns) that carries 0.08 beats a cycle:
+       509.9 cycles a block, a row start-up of 1,820 and 2.01 cycles a
+       propagate block, so 2160p60 is lost at any N.
+     - Up to 128 read bursts outstanding in one counter, rings of the
+       propagate and QP inputs split 40/12/12 beats, a 7-bit write count
+       (specification, Throughput). The interface states the bursts by ID
+       that the interconnect must accept.
+     - ``test=workload`` at latency 200: 128.00 cycles a block, 1.71 a
+       propagate block, 128 reads in flight; ``test=functional`` at 10 and
+       ``test=stress`` at 10 to 200 against the model; the bench's AXI
+       checker holds the limits by ID (run fetch-1).
+   * - C2
+     - high
+     - The real-time budget was derived for N = 16 (T = 120). At T = 128
+       the estimate passes alone load the clock to 93.3%, and the bench's
+       start-up figure blended a 16-block and an 8-block row.
+     - Frame budget derived at N = 15 from measured figures at latency 200
+       (specification, Frame budget): 97.65%, a margin of 2.35%. The
+       start-up figure is that of a row whose width is a multiple of 16.
+     - ``test=workload`` figure ``frame_load_pct``, held to 100 by a goal
+       of the sign-off configuration (runs fetch-1 and signoff-6).
+   * - C3
+     - medium
+     - Chains stitched by location before the clock tree sent a flop's
+       output to the next scan input across two leaves: 6,907 of 10,528
+       hold buffers sat on scan inputs.
+     - The chains are stitched again by clock leaf after the tree, before
+       the first hold repair.
+     - Run scan-1 (532 scan hold buffers, 4,523 in all); the floorplan
+       check and the scan shift run on the final netlist.
+   * - C4
+     - low
+     - A pending row called the limits' ``cells = 100000`` a misstatement.
+     - It is a ceiling twice the estimate, because synthesis settings move
+       the count by half (specification, Size). The row is dropped.
+     - The sign-off size check (run signoff-6).
+   * - C5
+     - medium
+     - The testbench ran in Verilator only, with nothing recorded of the
+       project's simulator.
+     - The bench runs in the project's simulator; Verilator stays for
+       random starts and for the sign-off's own bench check.
+     - ``make bench`` and the simulator comparison in the tools notes.
+   * - C6
+     - low
+     - The rtl check left 1,148 of 43,148 compare points to random cycles.
+     - Sign-off time-outs raised, so that the check's second solver pass
+       can finish; what stays open is products and wide sums (README).
+     - Runs equiv-1 and signoff-6.
+
+Review of the fetch change
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - high
+     - A core reset with 64 reads in flight. Answers that arrive after the
+       reset are taken as data of the next pass, and two late last beats
+       take the read count below zero, so the block hangs.
+     - The interconnect port is reset with ``rst_n`` and must discard
+       every response to a transaction issued before the reset
+       (interface, Reset at the ports). No flush window was added.
+     - ``test=core_reset`` at latency 200 (run fetch-1); the assertions
+       of ``lae_fetch`` that the read and write counts never go below
+       zero. A memory that answers after the reset is outside the
+       interface and not tested.
+   * - R15
+     - medium
+     - The interface still gave 16 outstanding reads, the plan 128.
+     - The limits stand once in the interface (AXI manager): 128 reads,
+       40 on ID 2, 12 on IDs 3 and 4, 127 writes.
+     - The bench's AXI checker in every run, seen failing with a limit of
+       4 on ID 3 at latency 200.
+   * - R16
+     - medium
+     - The frame budget was not derived.
+     - Specification, Frame budget.
+     - Goal on ``frame_load_pct`` (see C2).
+   * - R17
+     - medium
+     - No run measured the targets at latency 200, and the start-up
+       figure blended two row widths.
+     - The workload runs at 200, the stress run at 10 to 200; the start-up
+       figure comes from two 16-wide passes.
+     - ``test=workload``, ``test=stress`` (run fetch-1).
+   * - R18
+     - low
+     - Staging memory 1 takes 1.5 accesses a QP block through one port, so
+       the QP pass cannot take one block a cycle.
+     - The specification gives 1.5 cycles a block.
+     - ``test=workload`` figure ``qp_cycles_per_block`` (1.50).
+   * - R19
+     - low
+     - Current-block surround rows said to need two beats on every row.
+     - None: the pairs are blocks ``2m - 1`` and ``2m``, which start 4 or 20
+       bytes into a beat, so 1.5 beats a row stands (specification,
+       Throughput).
+     - ``test=workload`` at latency 200 meets 128 cycles a block.
+   * - R20
+     - low
+     - An accumulating propagate pass reads and writes the array at C,
+       which the interface forbade.
+     - The interface names C as the one exception: each beat is read, and
+       its data has arrived, before it is written.
+     - ``test=chain`` (accumulating passes against the model).
