@@ -22,7 +22,7 @@ proc snap_up {value grid} {
   return [expr {(($value + $grid - 1) / $grid) * $grid}]
 }
 
-# outline from the synthesized netlist: cells and macros at the starting utilization
+# cells and macros of the synthesized netlist
 set std_area 0.0
 set macro_area 0.0
 set std_count 0
@@ -46,24 +46,18 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# of the row counts near the aspect, the one whose best width comes nearest the utilization
-set core_goal [expr {($std_area + $macro_area) / $fp_utilization}]
-set rows_near [expr {round(sqrt($core_goal / $fp_aspect) / [um $row_height])}]
-set best_error 1.0
-for {set count [expr {$rows_near - 5}]} {$count <= $rows_near + 5} {incr count} {
-  set count_sites [expr {round($core_goal / ($count * [um $row_height]) / [um $site_width])}]
-  set error [expr {abs(($std_area + $macro_area) / ($count * [um $row_height] * $count_sites * [um $site_width]) - $fp_utilization)}]
-  set aspect [expr {double($count_sites * $site_width) / ($count * $row_height)}]
-  if {abs($aspect / $fp_aspect - 1.0) < 0.01 && $error < $best_error} {
-    set best_error $error
-    set rows $count
-    set sites $count_sites
-  }
-}
+# The outline was derived at RTL freeze, as the row count near the aspect
+# whose width came nearest the utilization, and is fixed since. A netlist
+# that moves the utilization by more than the tolerance stops the flow.
+set rows [expr {round($fp_outline_height / [um $row_height])}]
+set sites [expr {round($fp_outline_width / [um $site_width])}]
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 set core_area [expr {[um $width] * [um $height]}]
 set utilization [expr {($std_area + $macro_area) / $core_area}]
+if {abs($utilization - $fp_utilization) > $fp_utilization_tolerance} {
+  error "the netlist fills [format %.2f [expr {100 * $utilization}]]% of the frozen outline, beyond [expr {100 * $fp_utilization}]% +- [expr {100 * $fp_utilization_tolerance}] points"
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [um $width] [um $height]] \

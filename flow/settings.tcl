@@ -49,7 +49,10 @@ set synth_slvt_share_max 0.35
 
 # floorplan
 set fp_utilization 0.52
-set fp_aspect 1.5
+set fp_utilization_tolerance 0.005
+# outline fixed at RTL freeze (commit 6e8b1d1): 4,033 sites by 533 rows
+set fp_outline_width 217.782
+set fp_outline_height 143.91
 set fp_south_band_min 40.0
 set fp_rows_min 14.0
 set fp_macro_halo 2.0
