@@ -348,6 +348,7 @@ def build_edges(engines):
         "and some descriptors carry ones in their reserved and ignored bits. A last 6x3 frame pair",
         "has row 4 of one frame starting at 2^39 and row 10 of the other at 2^38, so that a row",
         "step of block row 0 carries from bit 16 into bit 39 and one of block row 1 into bit 38.",
+        "A 6x2 current frame with a stride of 4 KB has every row start in the last beat of a page.",
     ], 0xED6E)
     generator = random.Random(21)
 
@@ -393,6 +394,11 @@ def build_edges(engines):
     stride = 96
     sequence("6x3 blocks, stride 96, rows across 2^38 and 2^39", 6, 3, stride, 10, 8, both=True,
              reference_at=(1 << 38) - 10 * stride, current_at=(1 << 39) - 4 * stride)
+
+    # Every row of this current frame starts in the last beat of a 4 KB page, so the two-beat
+    # surround rows of blocks 3 and 4 must leave as two single beats.
+    sequence("6x2 blocks, stride 4096, surround rows across 4 KB pages", 6, 2, 4096, 8, 6,
+             current_at=(1 << 37) + 0xFE0)
     return case
 
 
