@@ -4,7 +4,7 @@ VIEWER := openroad
 EQUIV := eqcheck
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
-PNR_RUN = $(PNR) -exit
+PNR_RUN = ROUTER_HOOKS=tools/router.tcl $(PNR) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equivalence/run.py
 
