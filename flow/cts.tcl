@@ -111,7 +111,7 @@ estimate_parasitics -placement
 # scan chains by clock leaf, before any hold repair
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
-set_effort $repair_effort
+repair_effort_level $repair_effort
 
 repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
 detailed_placement

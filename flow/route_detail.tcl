@@ -25,8 +25,7 @@ detailed_route -output_drc $report_dir/route_detail_drc.rpt -verbose 1
 
 # repair on extracted wires, which reroutes what it changes
 set extract_rules $kit_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $extract_rules]
+repair_on_extracted_wires $routed_setup_margin $routed_hold_margin $extract_rules
 
 filler_placement $filler_masters
 global_connect
@@ -34,7 +33,7 @@ check_placement -verbose
 
 # the kit has no antenna rules, so this only confirms that none is broken
 set antenna_count [check_antennas -report_file $report_dir/route_detail_antennas.txt]
-check_wiring
+check_routed_wiring
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
@@ -52,7 +51,7 @@ close $file
 
 # reports hold the scan ports as the constraints do
 source flow/constraints.tcl
-extract_parasitics -for_timing -ext_model_file $extract_rules
+extract_for_timing $extract_rules
 set report_stage route_detail
 source flow/report_stage.tcl
 

@@ -26,7 +26,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/rout
 
 # repair on the routes, then route what the repair moved
 estimate_parasitics -global_routing
-set_effort $repair_effort
+repair_effort_level $repair_effort
 global_route -start_incremental
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
 detailed_placement
