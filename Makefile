@@ -189,17 +189,20 @@ SIGNOFF_JOBS ?= 8
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
 
-# The full sign-off: the layout to GDS, the hand-off views, the sign-off
-# command in both modes at every corner, and the project's own scripts. An
+# The full sign-off: the layout to GDS, the ECO of the late kit update on
+# it, the hand-off views of both databases, the sign-off command in both
+# modes at every corner on both, and the project's own scripts on both. An
 # own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order
+OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order \
+  eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check
 
-.PHONY: signoff-run signoff-own
+.PHONY: signoff-run signoff-run-eco signoff-own
 signoff:
-	$(MAKE) final views
+	$(MAKE) final eco views
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-run-eco || status=1; \
 	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
 signoff-run:
@@ -208,6 +211,13 @@ signoff-run:
 	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1; echo $$? > $(SIGNOFF_DIR)/status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN).log
 	@test "$$(cat $(SIGNOFF_DIR)/status)" = 0
+
+signoff-run-eco:
+	@mkdir -p $(SIGNOFF_DIR)
+	@signoff run signoff/$(DESIGN).toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/$(DESIGN)-eco > $(SIGNOFF_DIR)/$(DESIGN)-eco.log 2>&1; echo $$? > $(SIGNOFF_DIR)/status-eco
+	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN)-eco.log
+	@test "$$(cat $(SIGNOFF_DIR)/status-eco)" = 0
 
 signoff-own:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -225,7 +235,8 @@ signoff-own:
 
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
-  scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test
+  scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
+  eco-banned-check-test eco-moved-check-test
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -240,3 +251,4 @@ include tools/scan.mk
 include flow/views.mk
 include flow/targets.mk
 include eco/kit.mk
+include eco/eco.mk

@@ -19,7 +19,7 @@ FROZEN_KIT_FILES :=
 # ECO database, timed with the updated kit. The kit's files appear at once
 # under the rule for its list of banned masters, so that list stands for all.
 ECO_DIR ?= build/eco
-ECO_ROUTED_DB ?= $(ECO_DIR)/5_2_routed.odb
+ECO_ROUTED_DB ?= $(ECO_DIR)/6_eco.odb
 ECO_FINAL_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
 ECO_FINAL_VERILOG ?= $(ECO_DIR)/final/$(DESIGN).v
 ECO_FINAL_GDS ?= $(ECO_DIR)/final/$(DESIGN).gds

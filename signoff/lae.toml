@@ -1,4 +1,4 @@
-include = "signoff/lae.limits.toml"
+include = ["signoff/lae.limits.toml", "signoff/$variant.toml"]
 name = "lae-$variant"
 design = "design.json"
 # The rtl check's second solver pass takes about seven minutes on this netlist
@@ -6,14 +6,9 @@ design = "design.json"
 # at its two-minute time-out proves nothing, so every time-out is raised eightfold.
 patience = 8
 
+# frozen is the database of the flow, eco the ECO of the late kit update on it
 [vars]
 variant = "frozen"
-
-# def and gds are placeholders until the flow's final stages are named
-[files]
-synth = "build/flow/1_synth/lae.v"
-def = "build/flow/final/lae.def"
-gds = "build/flow/final/lae.gds"
 
 [[mode]]
 name = "func"

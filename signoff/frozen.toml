@@ -1,0 +1,4 @@
+[files]
+synth = "build/flow/1_synth/lae.v"
+def = "build/flow/final/lae.def"
+gds = "build/flow/final/lae.gds"
