@@ -8,6 +8,13 @@ registers. This page lists what the chip top must provide and what it can
 rely on. Ports, registers and reset behaviour are specified in
 :doc:`interface`.
 
+Two databases are handed over. The frozen database is the one built by the
+flow from the frozen RTL. The ECO database is the frozen one after the late
+kit update (see Late kit update below), which bans some cells and raises
+the wire capacitance of M2 to M7. Both have the same outline, pins, pin
+order, clock tree and function, and both are signed off. The chip should
+take the ECO database, timed with the updated kit.
+
 Outline and pins
 ----------------
 
@@ -24,10 +31,15 @@ Ports                                          Edge
 ``clk``, ``rst_n``, ``scan_*``, ``test_mode``  north
 =============================================  ========
 
-The pin order is written by the floorplan script into
-``build/flow/reports/pin_order.txt`` and handed over with the views. The AXI
-pins are grouped by channel from west to east in the order AR, R, AW, W, B,
-so the NoC router can sit directly south of the block.
+The pin order comes from the pin groups of the floorplan settings
+(``flow/settings.tcl``), which the floorplan script places in order along
+each edge. Each database's view ``lae_pin_order.csv`` is read back from its
+final layout and gives every pin with its edge, layer, order and position
+(the centre in um, order from west to east and south to north).
+``make check-pin-order`` holds both views to the settings, to the
+floorplan's report and to each other, and they are equal. The AXI pins are
+grouped by channel from west to east in the order AR, R, AW, W, B, so the
+NoC router can sit directly south of the block.
 
 Routing and power
 -----------------
@@ -40,24 +52,56 @@ a chip router keeps only the plain spacing from them.
 
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
-length. Fed that way, the drop inside the block is 1.45% at the workload's
-power (run signoff-4), and the chip level must keep its own drop within
-the rest of the specification's 3% per rail.
+length. Fed that way, the static drop inside the block is 1.45% (10.2 mV)
+at the workload's power of 58.4 mW in both databases (run signoff-6). The
+block's share of the specification's 3% per rail is therefore 1.5%, and
+the chip grid must keep its own drop to the block's pins within the other
+1.5%.
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/``: the GDS
-(the memories as black boxes with their LEF pins), the LEF abstract,
-Liberty models at SS, TT and FF, SPEF at each corner, the final netlist and
-the SDC of modes ``func`` and ``shift``. Each Liberty model is written in a
-session of its own corner, from the ``func`` constraints without the
-driving cell and the derates, so the chip applies its own derates to the
-arcs. The memories have one view for all corners, so arcs through them are
-estimates. The kit's extraction rules hold one RC model, so the three SPEF
-files hold the same parasitics. The SDC sources the sign-off command's
-procedures in ``/opt/signoff/sdc.tcl`` for its port budgets, and names
-register pins of this layout as their reference.
+``make views`` builds the hand-off views of each database, into
+``build/views/frozen/`` and ``build/views/eco/``:
+
+==================================  ==================================================
+File                                Contents
+==================================  ==================================================
+``lae.gds``                         layout, the memories as black boxes with LEF pins
+``lae.lef``                         abstract with the reserved M7 tracks open
+``lae_ss.lib``, ``_tt``, ``_ff``    timing models at SS, TT and FF
+``lae_ss.spef``, ``_tt``, ``_ff``   parasitics at each corner
+``lae.v``                           final netlist
+``lae_func.sdc``, ``_shift``        constraints of modes ``func`` and ``shift``
+``lae_pin_order.csv``               pin, edge, layer, order and position
+==================================  ==================================================
+
+Each timing model is written in a session of its own corner, from the
+``func`` constraints without the driving cell and the derates, so the chip
+applies its own derates to the arcs. The ECO's models and parasitics are
+extracted and timed with the updated kit's extraction rules and layer RC.
+The kit's extraction rules hold one RC model, so the three SPEF files of
+one database hold the same parasitics. The SDC sources the sign-off
+command's procedures in ``/opt/signoff/sdc.tcl`` for its port budgets, and
+names register pins of this layout as their reference.
+
+Clock insertion
+---------------
+
+The chip's clock tree must meet the block's at its clock pins with the
+insertion delays below, the mean arrival at the block's registers from its
+pin (run signoff-6, own targets check). The ECO changed no clock tree cell,
+and its figures lie within 0.2 ps of these.
+
+========  ===========  ===========  ===========
+Clock     SS (ps)      TT (ps)      FF (ps)
+========  ===========  ===========  ===========
+``clk``   220.7        159.4        124.4
+``pclk``  130.2        93.6         72.9
+========  ===========  ===========  ===========
+
+``clk`` reaches 13,820 registers, from 200.2 to 255.9 ps at SS, and the
+ten memories; ``pclk`` reaches 120 registers.
 
 Clocks and resets
 -----------------
@@ -119,7 +163,7 @@ of each other. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
 on ``clk``. The chain order and lengths are written by the flow
 (``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
 every chain of the final netlist in simulation. Every chain holds 868 or
-869 flops (run route-7). ``test_mode`` bypasses the reset
+869 flops (run signoff-6). ``test_mode`` bypasses the reset
 synchronizers so that the tester controls reset from the pins.
 
 Software
@@ -131,3 +175,30 @@ and sends four-word descriptors. It must keep the rules of
 2^40, and no written array overlapping one that the same pass reads. The
 one exception is the array at C of an accumulating propagate pass, whose
 every beat is read, and its data has arrived, before that beat is written.
+
+Late kit update
+---------------
+
+The kit update bans every SLVT flip-flop and every four-input AOI and OAI
+gate, in all Vt flavours, and raises the wire capacitance of M2 to M7 by
+8%. ``make eco-kit`` writes the updated copies of the Liberty files,
+extraction rules and layer RC into ``build/eco/kit/`` at build time, and
+``make eco`` closes the update on the frozen database:
+
+* The frozen database held 1,302 banned instances, all four-input AOI and
+  OAI gates (no SLVT flop). Each was replaced by the non-inverting gate of
+  the same inputs and an inverter placed beside it. None is left.
+* Every other cell stayed in place: 97.97% of the 64,136 frozen cells and
+  memories, the removed gates counting as moved.
+* Timing was repaired with the banned cells excluded and the wires
+  extracted with the updated rules, and 4,893 nets were routed again.
+* Ports, pins, pin order, outline and clock tree are unchanged, which the
+  sign-off command's frozen check confirms.
+
+Estimates
+---------
+
+The memories have one typical timing view, which serves every corner, and
+their power for the drop analysis is the specification's figure for each
+memory. Every timing arc and path through a memory, and the drop, are
+therefore estimates in both databases.

@@ -680,11 +680,14 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long side east-west, at 52% utilization
-(standard cells and macros over the core). It is derived from the
-synthesized netlist by the floorplan script. The RTL was frozen at commit
-6e8b1d1 with ``ENGINES`` = 15. Its netlist has 55,572 standard cells of
-8,552 um2 and the macros take 7,745 um2, so the outline is fixed at
-217.782 by 143.91 um (31,341 um2, run route-7). The core is the whole die.
+(standard cells and macros over the core). The RTL was frozen at commit
+6e8b1d1 with ``ENGINES`` = 15. Its netlist had 55,572 standard cells of
+8,552 um2 and the macros take 7,745 um2, so the outline was fixed at
+217.782 by 143.91 um (31,341 um2, run route-7), 4,033 sites by 533 rows.
+The floorplan script takes it from the settings and stops when a netlist
+fills it by more than 0.5 points beyond 52%. The fetch change of review
+C1 brought the netlist to 55,573 cells of 8,557 um2, 52.01%. The core is
+the whole die.
 
 The memories stand on the M4 track grid, because their pins are on M4.
 Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang
@@ -732,3 +735,23 @@ strap lies right over an M6 strap. The block's pins are its M9 straps,
 which the chip grid feeds along their length. At the workload's power the
 static drop is 1.45% (10.2 mV) in run signoff-4, within the specification's
 3% per rail.
+
+Late kit update
+---------------
+
+After sign-off the kit owner bans every SLVT flip-flop and every AOI and
+OAI gate with exactly four inputs, in the LVT, RVT and SLVT libraries, and
+raises the wire capacitance of M2 to M7 by 8% in the extraction rules and
+the layer RC. ``make eco-kit`` applies both to copies of the installed kit
+(``eco/README.rst`` gives the rules by which masters are found), and the
+update is closed as an ECO on the frozen database, under the same limits.
+
+The ECO replaces each banned flop by the same flop in LVT, in place, and
+each banned gate by the non-inverting gate of the same inputs and Vt with
+an inverter beside it. Every other cell is locked while the new cells are
+legalized and timing is repaired at SS, TT and FF on wires extracted with
+the updated rules, and only nets whose pins changed or moved are routed
+again. It must leave no banned instance and at least 90% of the frozen
+instances at their placed locations. The ECO database has its own sign-off
+configuration, the variant ``eco``, which keeps ports, pins, pin order,
+outline and clock tree frozen. Its results are given in :doc:`integration`.

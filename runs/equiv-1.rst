@@ -24,9 +24,11 @@ Setting                                     Undecided   Time
 ==========================================  ==========  ==========
 unchanged                                   1,147       418 s
 ``patience = 5``                            438         719 s
-synthesis reading arrays bit by bit         check fails: 150 false differences, 39 unpaired
+synthesis reading arrays bit by bit         fails (a)   316 s
 synthesis in its provable mode              1,142       430 s
 ==========================================  ==========  ==========
+
+(a) the check failed on 150 false differences and 39 unpaired registers.
 
 The bit-by-bit reading renamed other registers wrongly and cost 57 ps of
 placed slack, and the provable mode cost 90 ps and closed five points, so

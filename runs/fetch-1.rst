@@ -33,16 +33,16 @@ The start-up figure became that of a row whose width is a multiple of 16
 blocks, measured from two 16-wide passes of different height. Workload
 figures at N = 15 (old figure definitions in the first two columns):
 
-==================================  ===========  ===========  ======  =======  =========  =======
-Figure                              4b8c898 L10  4b8c898 L200 L = 10  L = 200  L 10-200   L = 250
-==================================  ===========  ===========  ======  =======  =========  =======
-``block_cycles``                    128.00       509.94       128.00  128.00   128.03     128.00
-``row_startup_cycles``              168.0 (a)    1,819.8 (a)  152.0   342.0    347.2      392.0
-``propagate_cycles_per_block``      1.71         2.01         1.70    1.71     1.66       1.76
-``qp_cycles_per_block``             1.50 (b)     1.91 (b)     1.50    1.50     1.61       1.71
-``reads_outstanding_max``           16 (b)       16 (b)       91      128      128        128
-``frame_load_pct``                  97.06 (b)    381.10 (b)   97.04   97.64    97.63      97.94
-==================================  ===========  ===========  ======  =======  =========  =======
+==============================  =============  ==============  ======  =======  ========  =======
+Figure                          4b8c898, L 10  4b8c898, L 200  L = 10  L = 200  L 10-200  L = 250
+==============================  =============  ==============  ======  =======  ========  =======
+``block_cycles``                128.00         509.94          128.00  128.00   128.03    128.00
+``row_startup_cycles``          168.0 (a)      1,819.8 (a)     152.0   342.0    347.2     392.0
+``propagate_cycles_per_block``  1.71           2.01            1.70    1.71     1.66      1.76
+``qp_cycles_per_block``         1.50 (b)       1.91 (b)        1.50    1.50     1.61      1.71
+``reads_outstanding_max``       16 (b)         16 (b)          91      128      128       128
+``frame_load_pct``              97.06 (b)      381.10 (b)      97.04   97.64    97.63     97.94
+==============================  =============  ==============  ======  =======  ========  =======
 
 (a) the blended figure of a 16-block and an 8-block row. (b) the new
 figures, measured on the old RTL with the new bench.

@@ -7,99 +7,130 @@ engines) and an intra cost (four predictions scored by Hadamard SATD) for
 every 8x8 block, propagates dependency cost backward across an eight-frame
 window through an on-chip accumulator band, and returns a QP offset map and
 per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
-on ASAP7 at 800 MHz with ten SRAM macros and 55,572 standard cells.
+on ASAP7 at 800 MHz with ten SRAM macros and 55,573 standard cells.
 
 ![Placed layout](doc/images/lae_placed.png)
 
-The picture shows the placed design of run route-7: the coarse and current
-memories on the west edge, the window memories on either side of the SAD
-array, the four band memories as two facing pairs on the east side, and
-the staging memories and the AXI port logic in the south band.
+The picture shows the placed design of run signoff-6: the coarse and
+current memories on the west edge, the window memories on either side of
+the SAD array, the four band memories as two facing pairs on the east side,
+and the staging memories and the AXI port logic in the south band.
 
 ## Status
 
-The RTL is frozen at commit 6e8b1d1 with `ENGINES` = 15, and the outline
-is fixed at 217.782 by 143.91 um (3:2 at 52% of the frozen netlist). From
-then on an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit message.
+Release 1.0 is stated below once its run is recorded. Two databases are
+handed over: the frozen database, built by the flow from the frozen RTL,
+and the ECO database, the frozen one closed after the late kit update
+(banned SLVT flip-flops and four-input AOI and OAI gates, M2 to M7 wire
+capacitance +8%). Both have the same outline, pins, pin order and clock
+tree.
 
-Run signoff-5 (`make signoff` on a clean clone of commit 4b8c898) gave
-**SIGNOFF PASS** from the sign-off command, with 27 checks passed and
-every own script passing. The lock check had no reference in the clone
-and passes in the project's own checkout. The design is **signed off** at
-commit 4b8c898; later commits change only documents. The targets that the command does not
-judge and that are not met stand in [signoff/pending](signoff/pending).
+Run signoff-6 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit 4449380) gave **SIGNOFF PASS** for both variants, `lae-frozen` (27
+checks) and `lae-eco` (28 checks), and every own script passed on both.
+The lock check has no reference in a clone and passes in the project's own
+checkout. The RTL changed after the first sign-off only for the faults of
+the design review's C-rows (the fetch unit's reads in flight, C1); the
+outline stays at 217.782 by 143.91 um. The targets that the command does
+not judge and that are not met stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from run signoff-5 (the sign-off command and the own scripts
-of `make signoff`) and from the bench at commit 4b8c898, unless a row names
-another run. Run signoff-4 at commit 872c457 gave the same layout figures.
-Runs are recorded in [runs/](runs/).
+Figures come from run signoff-6 at commit 4449380 (the sign-off command on
+both variants, the own scripts of `make signoff` and the bench), unless a
+row names another run. Runs are recorded in [runs/](runs/).
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Estimate, `block_cycles` x `engines` | at most 1,920 | 128 x 15 = 1,920 | bench `test=workload` | met |
-| Propagate, cycles a block | at most 2.0 | 1.71 | bench `test=workload` | met |
-| Band commit latency | 13 cycles | assertion in every bench run | bench | met |
-| Row start-up (88% load at 240 blocks a row) | at most 171 cycles | 168 (152 on a 16-block row) | bench `test=workload` | met |
-| Standard cells | about 50,000 | 55,572 at N = 15 | signoff-5 | N set by run size-1 |
-| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.00% | signoff-5, own targets check | met, fixed |
-| Setup at SS, modes func and shift | 0 or better | +47.6 ps in func, +1,081 ps in shift | signoff-5 | met |
-| Hold at SS, TT and FF, both modes | 0 or better | +11.5 ps (FF), both modes | signoff-5 | met |
-| Clock-pin slew at TT | at most 60 ps | 42.4 ps | signoff-5 | met |
-| Port registers from the mean arrival | within 30 ps at every corner | 20.6 ps worst (`clk`, SS) | signoff-5, own targets check | met |
-| Insertion delay of `clk` (mean) | reported | 217.5 ps at SS, 157.3 at TT, 123.1 at FF | own targets check | |
-| SLVT share | at most 35% of cells | 8.68% of 70,052 | own targets check | met |
-| Static IR drop | at most 3% a rail | 1.45% (10.2 mV) | signoff-5 | met |
-| Power of the workload | reported | 58.8 mW | signoff-5 | |
-| DRC and LVS | no marker beyond a stock block's | pass | signoff-5 | met |
-| Routing layers | signals M1 to M7, power M8 and M9 | pass | signoff-5 | met |
-| M7 reservation | one in three tracks free | 1,135 of 3,403 kept free, open in the LEF | signoff-5, own abstract check | met |
-| Scan | 16 chains within 10% | 868 to 869 flops | signoff-5, own floorplan check | met |
-| Scan shift through every chain | pass | 16 chains, 13,894 flops | own scan shift | met |
-| No unknown control output after reset | pass | pass | own four-state run | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.81% of branches | signoff-5 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff-5 | met |
-| Estimate at N = 24 (parameter run) | at most 80 cycles a block | 85.1 | `make bench-param` | open |
+| Target | Specification | Frozen | ECO | Run | Status |
+|---|---|---|---|---|---|
+| Estimate, `block_cycles` x `engines`, reads at 200 cycles | at most 1,920 | 128 x 15 = 1,920 | same RTL | bench `test=workload` | met |
+| Propagate, cycles a block, reads at 200 cycles | at most 2.0 | 1.71 | same RTL | bench `test=workload` | met |
+| Frame budget at 2160p60 (`frame_load_pct`) | at most 100% | 97.64% (row start-up 342) | same RTL | bench `test=workload` | met |
+| Band commit latency | 13 cycles | assertion in every run | same RTL | bench | met |
+| Standard cells | about 50,000 (ceiling 100,000) | 55,573 at N = 15 | 55,573 | signoff-6 | N set by run size-1 |
+| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.01% | same | signoff-6, own targets check | met, fixed |
+| Setup at SS, modes func and shift | 0 or better | +37.4 ps, +1,068 ps | +24.5 ps, +1,072 ps | signoff-6 | met |
+| Hold at SS, TT and FF, both modes | 0 or better | +12.7 ps (FF) | +12.7 ps (FF) | signoff-6 | met |
+| Clock-pin slew at TT | at most 60 ps | 39.4 ps | 39.9 ps | signoff-6 | met |
+| Port registers from the mean arrival | within 30 ps | 17.5 ps | 18.0 ps | signoff-6 | met |
+| Insertion delay of `clk` (mean) | reported | 220.7 / 159.4 / 124.4 ps at SS / TT / FF | within 0.2 ps | own targets check | |
+| SLVT share | at most 35% of cells | 9.59% of 64,126 | 9.59% of 65,428 | own targets check | met |
+| Static IR drop | at most 3% a rail | 1.45% (10.2 mV) | 1.45% (10.2 mV) | signoff-6 | met |
+| Power of the workload | reported | 58.4 mW | 58.5 mW | signoff-6 | |
+| DRC and LVS | no marker beyond a stock block's | pass | pass | signoff-6 | met |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | signoff-6 | met |
+| M7 reservation | one in three tracks free | open in both LEFs | | own abstract check | met |
+| Pin order | equal in both databases | 933 pins | equal | own pin-order check | met |
+| Scan | 16 chains within 10% | 868 to 869 flops | same | own floorplan check | met |
+| Scan shift through every chain | pass | 16 chains, 13,930 flops | pass | own scan shift | met |
+| No unknown control output after reset | pass | pass | same RTL | own four-state run | met |
+| Banned instances after the ECO | 0 | 1,302 before | 0 | own banned check | met |
+| Frozen instances left in place | at least 90% | | 97.97% of 64,136 | own moved check, signoff-6 | met |
+| Coverage | 90% of lines and branches | 100%, 99.81% | same | signoff-6 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same | signoff-6 | met |
+| Estimate at N = 24 (parameter run) | at most 80 cycles a block | 92.4 at latency 200 | | `make bench-param` | open |
 
 The design is one level, so flat timing across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no own clock-path slew
 measurement is made; the sign-off command holds clock-pin slew to 60 ps at
-TT. Timing through the memories rests on their one typical view and is an
-estimate.
+TT. Timing and drop through the memories rest on their one typical view and
+are estimates. The kit-update scripts are in [eco/](eco/) (`make eco-kit`,
+checked by `make eco-kit-check`), and the ECO itself is `make eco`.
 
 ## What is closed and what is open
 
 Closed: the specification and interface ([doc/](doc/)), the reference
-model, the full RTL at N = 15, the testbench with its twelve runs, the
-mutant and coverage checks, the constraints by mode, and the flow from
-synthesis to GDS with its checks and hand-off views. The design review
-findings and the run that covers each are in
+model, the full RTL at N = 15, the testbench with its twelve runs in the
+project's simulator and in Verilator, the mutant and coverage checks, the
+constraints by mode, the flow from synthesis to GDS with its checks, the
+late kit update and its ECO, and the hand-off views of both databases. The
+design review findings and the run that covers each are in
 [doc/design_review.rst](doc/design_review.rst).
 
 Open:
 
-- At N = 24 the parameter run takes 85.1 cycles a block against 80. The
-  fetch unit does not keep the SAD array fed there. The planned N = 15 is met.
-- Row start-up is 168 cycles in the bench's workload figure, which blends a
-  16-block and an 8-block pass, so the margin to 171 is small. At an AXI
-  latency of 30 cycles a 16-block row takes 274 cycles.
-- One control mutant survives (19 of 20 caught, runs mutants-2 and
-  signoff-5): 105,
-  `select_valid` of the rate unit stuck at 1, argued in runs/mutants-1.rst
-  to change nothing at the ports.
-- Hold repair adds about 10,500 buffers, most of them on scan inputs,
-  where a flop's output feeds the next flop's scan input directly. Chains
-  are stitched by location before the clock tree is built.
-- Hold at FF leaves 11.5 ps, on the memories' write data, in the block
-  alone. Run signoff-3 missed there by 5.1 ps when the
-  routed repair round was undone, so this margin is worth watching in chip
-  timing.
+- At N = 24 the parameter run takes 92.4 cycles a block at a read latency
+  of 200 and 85.0 at 10, against 80. The shortfall is the same at a latency
+  of 1, so it is not the reads in flight. The delivered N = 15 is met.
+- The rtl check leaves 432 of 43,256 compare points (438 on the ECO) to
+  random cycles. All are products and wide sums, which synthesis builds
+  from radix-4 digits or carry-save trees and the check's reader from
+  arrays and adder chains (run equiv-1):
+
+  | Registers | Points | Logic |
+  |---|---|---|
+  | `u_prop` bank `g_queue.entry` and `current` | 281 | 16 x 7 product of the amount and a weight |
+  | `u_prop.u_amount` `s4_*`, `s7_*` | 62 | 8 x 8 to 9 x 7 partial products |
+  | `u_sad.u_intra.predict_q` | 59 | planar prediction, two products in a sum |
+  | `u_sad.u_intra.top_sum`, `left_sum` | 18 | sums of eight pixels |
+  | `u_sad.u_rate.product_q` | 16 | 8 x 8 product of lambda and a distance |
+
+  The project's equivalence proof covers the placed netlist against the
+  RTL and the sign-off equiv check the final netlist against the
+  synthesized one; no single proof compares the RTL with the final netlist.
+- Two mutants survive. Mutant 29 takes `!pair_part` out of the 4 KB split
+  of `lae_fetch_current`, which is equivalent because the second part of a
+  split row starts a page (run signoff-6); the split itself is now covered
+  by a case whose rows start in a page's last beat. Mutant 105,
+  `select_valid` of the rate unit stuck at 1, is argued in
+  runs/mutants-1.rst to change nothing at the ports.
+- Row start-up at a read latency of 200 is 342 cycles on a row that is a
+  multiple of 16 blocks, because the last block of a row still reads the
+  window slots of the next row's first groups. The frame budget keeps 2.35%
+  of margin with it.
+- 4,523 hold buffers remain on the signed-off RTL's layout of run scan-1
+  (532 on scan inputs). Functional hold buffers rose by 480 when the chains
+  were stitched after the tree; the cause was not proved.
+- The ECO's timing repair leaves every unchanged cell locked, so it can
+  only add buffers and size new cells. Setup at SS fell from +37.4 to
+  +24.5 ps.
+- The block relies on the interconnect to discard responses to
+  transactions issued before a core reset (interface, Reset at the ports);
+  no test sends such a response.
 - Scan chain 15 crosses from `pclk` to `clk` through a lockup latch, so the
   tester must keep the two clocks' rising edges within 4 ns. The sign-off
   crossings check does not search mode shift, so that crossing rests on the
   scan shift simulation and the latch's timing.
+- The DRC deck runs on 66 of the die's 330 windows.
 
 ## Building and testing
 
@@ -109,18 +140,23 @@ writes, runs `signoff run signoff/lae.toml --only lock,design,bench,coverage,mut
 takes the flow through detailed placement with its checks, runs the
 floorplan check and its failure test, flushes every scan chain of the
 placed netlist and shows four damaged netlists failing, proves the placed
-netlist equal to the RTL, and runs `signoff run --early` on the placed
-layout.
+netlist equal to the RTL, runs `signoff run --early` on the placed layout,
+and runs the pin-order, kit-update and ECO check tests and the kit-update
+check.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow, one checkpoint a stage, in `build/flow/` |
-| `make cts`, `route-global`, `route`, `final` | clock trees, routing, the final netlist and the GDS merge |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC |
-| `make signoff` | the flow to GDS, the views, the sign-off command and the own scripts |
-| `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`) |
+| `make cts`, `route-global`, `route`, `final` | clock trees, scan re-stitch by leaf, routing, the final netlist and the GDS merge |
+| `make eco-kit`, `eco-kit-check` | the late kit update on copies of the kit in `build/eco/kit/`, and its check |
+| `make eco` | the ECO on the frozen database, in `build/eco/` |
+| `make views` | hand-off views of both databases in `build/views/frozen/` and `build/views/eco/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC, pin order |
+| `make signoff` | both databases to GDS, the views, the sign-off command on both variants and the own scripts on both |
+| `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`, `check-pin-order-test`) |
+| `make eco-banned-check`, `eco-moved-check`, `eco-equivalence`, `eco-scan-shift`, `eco-check-targets` | the own scripts on the ECO database (tests `eco-banned-check-test`, `eco-moved-check-test`) |
 | `make picture` | the layout picture |
-| `make bench`, `bench-param`, `bench-fault` | the testbench in Verilator |
+| `make bench`, `bench-param`, `bench-fault` | the testbench in the project's simulator |
+| `make bench-verilator`, `bench-random` | the testbench in Verilator, from reset and from random start states |
 | `make equivalence` | equivalence of the placed netlist and the RTL |
 | `make early` | early sign-off on the placed layout |
 
