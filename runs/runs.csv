@@ -19,3 +19,4 @@ mutants-2,1077a19,mutants,15,,,,,,,,survivor 90 caught by the read check and the
 signoff-5,4b8c898,sign-off,15,55572,8552,47.6,0.0,11.5,,0,make signoff in a clean clone; SIGNOFF PASS 27 checks; own scripts pass; same layout figures as signoff-4; mutants 19 of 20
 signoff-6,4449380,sign-off,15,55573,8557,37.4,0.0,12.7,,0,make signoff in a clean clone; frozen SIGNOFF PASS 27 checks; own scripts pass on both databases; scan hold buffers 532
 eco-1,4449380,ECO sign-off,15,55573,8557,24.5,0.0,12.7,,0,eco variant SIGNOFF PASS 28 checks; 1302 banned replaced; 97.97% in place; 4923 nets rerouted
+release-1,f5c04e0,release sign-off,15,55573,8557,37.4,0.0,12.7,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; own scripts pass on both; release 1.0

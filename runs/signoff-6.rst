@@ -62,3 +62,14 @@ rtl points on random cycles        1,148                  432                   
 Not checked: the DRC deck ran on 66 of the die's 330 windows. Timing and
 power through the memories rest on their one typical view and are
 estimates.
+
+Run release-1 repeated the whole of ``make signoff`` with
+``SIGNOFF_FLAGS=--release`` on a clean clone of commit f5c04e0, inside the
+project's folder so that the lock check compared the limits::
+
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own script passed on both databases. The record check compared every
+figure with runs/signoff.csv and passed, so its figures are those above.
+Release 1.0 is stated at commit f5c04e0.

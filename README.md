@@ -18,7 +18,11 @@ and the staging memories and the AXI port logic in the south band.
 
 ## Status
 
-Release 1.0 is stated below once its run is recorded. Two databases are
+**Release 1.0 is at commit f5c04e0.** Its run, release-1 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of f5c04e0), gave SIGNOFF PASS
+for `lae-frozen` (29 checks, lock and record included) and `lae-eco` (30
+checks) under the release bars, and every own script passed on both
+databases. Its figures equal those of run signoff-6 below. Two databases are
 handed over: the frozen database, built by the flow from the frozen RTL,
 and the ECO database, the frozen one closed after the late kit update
 (banned SLVT flip-flops and four-input AOI and OAI gates, M2 to M7 wire
