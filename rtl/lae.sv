@@ -113,6 +113,7 @@ module lae #(
   logic [63:0]  cur_wr_data;
   logic [15:0]  fill_blocks;
   logic [15:0]  free_blocks;
+  logic [15:0]  read_blocks;
   logic         rec_valid;
   logic         rec_ready;
   logic [63:0]  rec_data;
@@ -248,6 +249,7 @@ module lae #(
     .cur_wr_data     (cur_wr_data),
     .fill_blocks     (fill_blocks),
     .free_blocks     (free_blocks),
+    .read_blocks     (read_blocks),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
     .rec_data        (rec_data),
@@ -292,6 +294,7 @@ module lae #(
     .cur_wr_data  (cur_wr_data),
     .fill_blocks  (fill_blocks),
     .free_blocks  (free_blocks),
+    .read_blocks  (read_blocks),
     .rec_valid    (rec_valid),
     .rec_ready    (rec_ready),
     .rec_data     (rec_data)

@@ -63,6 +63,7 @@ module lae_fetch #(
   output logic [63:0]  cur_wr_data,
   output logic [15:0]  fill_blocks,
   input  logic [15:0]  free_blocks,
+  input  logic [15:0]  read_blocks,
 
   input  logic         rec_valid,
   output logic         rec_ready,
@@ -92,9 +93,10 @@ module lae_fetch #(
   logic        stream;
   logic [1:0]  free_hold;
   logic [15:0] free_count;
+  logic [15:0] read_count;
   logic        finish;
 
-  // free_blocks of the previous pass is ignored until the SAD array has cleared it
+  // the block counts of the previous pass are ignored until the SAD array has cleared them
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
@@ -126,6 +128,7 @@ module lae_fetch #(
   end
 
   assign free_count = (free_hold != 2'd0) ? 16'd0 : free_blocks;
+  assign read_count = (free_hold != 2'd0) ? 16'd0 : read_blocks;
 
   // port
   logic         ar_push;
@@ -226,7 +229,6 @@ module lae_fetch #(
   logic         window_ar_valid;
   logic [39:0]  window_ar_addr;
   logic         window_ar_grant;
-  logic [15:0]  window_need;
   logic         window_pop;
   logic [15:0]  window_fill;
   logic         window_done;
@@ -240,7 +242,6 @@ module lae_fetch #(
   logic [39:0]  current_ar_addr;
   logic [3:0]   current_ar_len;
   logic         current_ar_grant;
-  logic [15:0]  current_need;
   logic         current_pop;
   logic [15:0]  current_fill;
   logic         current_done;
@@ -276,7 +277,6 @@ module lae_fetch #(
     .ar_valid     (window_ar_valid),
     .ar_addr      (window_ar_addr),
     .ar_grant     (window_ar_grant),
-    .need         (window_need),
     .r_valid      (window_valid),
     .r_data       (window_data),
     .r_pop        (window_pop),
@@ -308,12 +308,11 @@ module lae_fetch #(
     .pass_bh      (pass_bh),
     .pass_stride  (pass_stride),
     .pass_addr_a  (pass_addr_a),
-    .free_count   (free_count),
+    .read_count   (read_count),
     .ar_valid     (current_ar_valid),
     .ar_addr      (current_ar_addr),
     .ar_len       (current_ar_len),
     .ar_grant     (current_ar_grant),
-    .need         (current_need),
     .r_valid      (current_valid),
     .r_data       (current_data),
     .r_pop        (current_pop),
@@ -530,19 +529,16 @@ module lae_fetch #(
     .rdata (stage_rdata1)
   );
 
-  // read address arbitration: window or surround, whichever an earlier block needs
-  logic       window_first;
+  // read address arbitration
+  // The surround goes ahead of the window. A group's 64 beats leave the port only while
+  // the refinement leaves the window memory free, and a pair behind them would wait for all.
   logic [7:0] reads_out;
   logic       read_room;
 
-  always_ff @(posedge clk) begin
-    window_first <= (window_need <= current_need);
-  end
-
-  // 128 bursts cover 250 cycles of read latency at full rate
+  // 128 bursts cover 200 cycles of read latency at N = 24
   assign read_room = ar_space && !reads_out[7];
-  assign window_ar_grant = read_room && window_ar_valid && (window_first || !current_ar_valid);
-  assign current_ar_grant = read_room && current_ar_valid && !window_ar_grant;
+  assign current_ar_grant = read_room && current_ar_valid;
+  assign window_ar_grant = read_room && window_ar_valid && !current_ar_valid;
 
   assign record_ar_grant = read_room && record_ar_valid && !window_ar_valid && !current_ar_valid;
   assign existing_ar_grant = read_room && existing_ar_valid && !record_ar_valid && !window_ar_valid && !current_ar_valid;

@@ -9,13 +9,12 @@ module lae_fetch_current (
   input  logic [7:0]   pass_bh,
   input  logic [15:0]  pass_stride,
   input  logic [39:0]  pass_addr_a,
-  input  logic [15:0]  free_count,
+  input  logic [15:0]  read_count,
 
   output logic         ar_valid,
   output logic [39:0]  ar_addr,
   output logic [3:0]   ar_len,
   input  logic         ar_grant,
-  output logic [15:0]  need,
 
   input  logic         r_valid,
   input  logic [255:0] r_data,
@@ -77,7 +76,6 @@ module lae_fetch_current (
   logic        pre_row_start;
 
   logic        pre_pass_end;
-  logic [15:0] pre_need;
   logic signed [11:0] pre_y0;
 
   assign next_first = (next_pair == 7'd0) ? 8'd0 : {next_pair, 1'b0} - 8'd1;
@@ -97,8 +95,8 @@ module lae_fetch_current (
 
   assign pre_valid = (pre_age == 2'd2);
 
-  // a pair may be written once the blocks six before it, which held its slots, have finished
-  // reading, so free_blocks must reach its last block less five
+  // a pair may be written once the blocks six before it, which held its slots, have made their
+  // last current-memory read, so read_count must reach its last block less five
   always_ff @(posedge clk) begin
     pre_last <= next_row_base + {8'd0, next_last};
     pre_free_need <= (pre_last > 16'd5) ? pre_last - 16'd5 : 16'd0;
@@ -106,7 +104,6 @@ module lae_fetch_current (
     pre_two <= (last_column[10:5] != first_column[10:5]);
     pre_row_start <= (next_pair == 7'd0);
     pre_pass_end <= next_row_end && (next_by == bh - 8'd1);
-    pre_need <= next_row_base + {8'd0, next_first};
     pre_y0 <= $signed({1'b0, next_by, 3'd0}) - 12'sd4;
   end
 
@@ -135,7 +132,6 @@ module lae_fetch_current (
   logic [39:0]       pair_row_addr;
   logic              pair_two;
   logic              pair_part;
-  logic [15:0]       pair_need;
   logic [39:0]       top_addr;
   logic [39:0]       next_top_addr;
   logic [39:0]       pair_top;
@@ -157,7 +153,7 @@ module lae_fetch_current (
   logic [39:0]       addr_back;
   logic [39:0]       row_addr_down;
 
-  assign pair_load = active && !read_finished && !pair_active && pre_valid && (free_count >= pre_free_need);
+  assign pair_load = active && !read_finished && !pair_active && pre_valid && (read_count >= pre_free_need);
   assign pair_top = pre_row_start ? next_top_addr : top_addr;
   assign row_step = (pair_y >= 12'sd0) && (pair_y <= $signed({1'b0, row_limit}));
 
@@ -220,7 +216,6 @@ module lae_fetch_current (
       pair_row_addr <= pair_top;
       pair_two <= pre_two;
       pair_part <= 1'b0;
-      pair_need <= pre_need;
     end else if (ar_grant) begin
       if (split) begin
         pair_part <= 1'b1;
@@ -242,7 +237,6 @@ module lae_fetch_current (
   assign ar_valid = pair_active;
   assign ar_addr = pair_addr;
   assign ar_len = (pair_two && !pair_part && !split) ? 4'd1 : 4'd0;
-  assign need = pair_active ? pair_need : 16'hffff;
 
   // write side
   logic [6:0]  write_pair;

@@ -16,7 +16,6 @@ module lae_fetch_window #(
   output logic         ar_valid,
   output logic [39:0]  ar_addr,
   input  logic         ar_grant,
-  output logic [15:0]  need,
 
   input  logic         r_valid,
   input  logic [255:0] r_data,
@@ -166,14 +165,12 @@ module lae_fetch_window #(
   logic [7:0]        pre_span;
   logic [7:0]        pre_span_odd;
   logic              pre_row_start;
-  logic [15:0]       pre_need;
   logic [15:0]       pre_release_need;
   logic              pre_pass_end;
   logic signed [11:0] pre_y0;
   logic signed [8:0] group_wide;
   logic [8:0]        reader_span;
   logic [8:0]        reader_span_odd;
-  logic [8:0]        need_offset;
   logic [15:0]       release_even_need;
   logic [15:0]       release_odd_need;
 
@@ -181,7 +178,6 @@ module lae_fetch_window #(
   assign group_wide = $signed({order_a_group[7], order_a_group});
   assign reader_span = group_wide + group_wide + 9'sd7;
   assign reader_span_odd = group_wide + group_wide + 9'sd9;
-  assign need_offset = (group_wide > 9'sd3) ? group_wide + group_wide - 9'sd6 : 9'sd0;
   assign release_even_need = slot_release[order_a_group[2:0]];
   assign release_odd_need = slot_release[order_a_group[2:0] + 3'd1];
 
@@ -201,7 +197,6 @@ module lae_fetch_window #(
     pre_row_start <= (order_a_index == 8'd0);
     pre_pass_end <= order_a_pass_end;
     pre_y0 <= $signed({1'b0, order_a_row, 3'd0}) - 12'sd28;
-    pre_need <= order_a_row_base + {7'd0, need_offset};
     pre_row_base <= order_a_row_base;
     pre_span <= (reader_span > {1'b0, bw}) ? bw : reader_span[7:0];
     pre_span_odd <= (reader_span_odd > {1'b0, bw}) ? bw : reader_span_odd[7:0];
@@ -226,7 +221,6 @@ module lae_fetch_window #(
   logic signed [11:0] job_y;
   logic [39:0]       job_addr;
   logic [39:0]       job_row_addr;
-  logic [15:0]       job_need;
   logic [39:0]       top_addr;
   logic [39:0]       next_top_addr;
   logic [39:0]       middle_addr;
@@ -296,7 +290,6 @@ module lae_fetch_window #(
       job_y <= pre_rotated ? pre_y0 + 12'sd14 : pre_y0;
       job_addr <= job_start + {29'd0, pre_coloff};
       job_row_addr <= job_start;
-      job_need <= pre_need;
     end else if (ar_grant) begin
       job_row <= job_row + 6'd1;
       job_count <= job_count + 6'd1;
@@ -314,7 +307,6 @@ module lae_fetch_window #(
 
   assign ar_valid = job_active;
   assign ar_addr = job_addr;
-  assign need = job_active ? job_need : 16'hffff;
 
   // write side follows the same job order
   logic [7:0]        order_w_index;

@@ -24,6 +24,7 @@ module lae_sad #(
   input  logic [63:0]  cur_wr_data,
   input  logic [15:0]  fill_blocks,
   output logic [15:0]  free_blocks,
+  output logic [15:0]  read_blocks,
   output logic         rec_valid,
   input  logic         rec_ready,
   output logic [63:0]  rec_data
@@ -1085,8 +1086,12 @@ module lae_sad #(
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       free_blocks <= '0;
+      read_blocks <= '0;
       vector_count <= '0;
     end else begin
+      if (front_active && front_count == 7'(SURROUND_LAST)) begin
+        read_blocks <= read_blocks + 16'd1;
+      end
       if (back_active && back_count == 6'(WINDOW_LAST)) begin
         free_blocks <= free_blocks + 16'd1;
       end
@@ -1164,6 +1169,14 @@ module lae_sad #(
 
   inter_hold_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !result_now || !inter_valid || record_load);
+
+  // a slot of the current memory is rewritten only after its block's last read
+  current_slot_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
+    !(current_we && front_active && front_count <= 7'(SURROUND_LAST)
+      && cur_wr_addr >= front_slot_base && cur_wr_addr < front_slot_base + 8'd40));
+
+  block_counts_ordered: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
+    (free_blocks <= read_blocks && read_blocks <= next_block));
 
   intra_hold_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
     !intra_done || !intra_valid || record_load);
