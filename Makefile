@@ -175,6 +175,36 @@ cases-check:
 
 include tb/bench.mk
 
+# the parameter bench at every engine count of the search size table, at a read latency of 200
+PARAM_ENGINES_ALL := 15 16 17 18 20 24
+.PHONY: bench-param-all bench-param-latency bench-param-narrow
+bench-param-all:
+	@$(MAKE) --no-print-directory bench-param PARAM_ENGINES="$(PARAM_ENGINES_ALL)"
+
+# N = 24 with every read's latency drawn from 10 to 200 cycles, checked against the model
+bench-param-latency:
+	@mkdir -p $(BENCH_DIR)/logs
+	@cases=$$(ls tests/cases/n24/*.case | paste -sd, -); log=$(BENCH_DIR)/logs/param24-latency.log; \
+	$(call simulate,lae_param_tb,$(PARAM_FILES),ENGINES=24) +test=param +cases=$$cases +latency=10:200 \
+	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	grep '^FIGURE' $$log | sed "s/^/  /"; \
+	if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then echo "param 24, latency 10 to 200: pass"; \
+	else echo "param 24, latency 10 to 200: FAIL (exit status $$status)"; grep -m 5 'ERROR\|BENCH FAIL' $$log; exit 1; fi
+
+# The former parameter workload, 6x2 against 24x2 blocks. From N = 20 on their row
+# start-ups differ, and the difference enters block_cycles, so N = 20 and 24 fail it.
+bench-param-narrow:
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for engines in $(PARAM_ENGINES_ALL); do \
+	  log=$(BENCH_DIR)/logs/param$$engines-narrow.log; \
+	  $(call simulate,lae_param_tb,$(PARAM_FILES),ENGINES=$$engines) +test=param +cases=tests/cases/narrow/n$$engines/workload.case \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then echo "narrow $$engines: pass"; \
+	  else echo "narrow $$engines: FAIL (exit status $$status)"; grep -m 2 'ERROR' $$log; failed=1; fi; \
+	  grep '^FIGURE block_cycles' $$log | sed "s/^/  /"; \
+	done; exit $$failed
+
 # floorplan, pin, chain and track rules on the placed layout
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt \

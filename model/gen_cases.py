@@ -759,22 +759,33 @@ def build_pauses(engines):
     return case
 
 
-def build_parameter_workload(engines):
-    case = Case("workload", engines, 0x00_6000_0000, [
-        f"workload estimate at N = {engines}: 6x2 and 24x2 blocks of a frame pair with a pan",
-        "of (+5.4, -3.3) pixels, for the steady-state figure",
-    ], 0x5200 + engines)
-    wide = 24
+def parameter_workload(engines, name, narrow, wide, purpose, seed):
+    case = Case(name, engines, 0x00_6000_0000, [
+        f"workload estimate at N = {engines}: {narrow}x2 and {wide}x2 blocks of a frame pair with a pan",
+        f"of (+5.4, -3.3) pixels, {purpose}",
+    ], seed)
     current, reference = pan_pair(12, 8 * wide, 16, 86, -53)
     reference_address, stride = case.frame(reference)
     current_address, _ = case.frame(current)
-    first = case.add(lae.KIND_ESTIMATE, 6, 2, current_address, reference_address, case.records(6, 2), stride,
-                     note="estimate 6x2 blocks")
-    second = case.add(lae.KIND_ESTIMATE, wide, 2, current_address, reference_address, case.records(wide, 2), stride,
-                      note="estimate 24x2 blocks")
+    first = case.add(lae.KIND_ESTIMATE, narrow, 2, current_address, reference_address, case.records(narrow, 2),
+                     stride, note=f"estimate {narrow}x2 blocks")
+    second = case.add(lae.KIND_ESTIMATE, wide, 2, current_address, reference_address, case.records(wide, 2),
+                      stride, note=f"estimate {wide}x2 blocks")
     case.measure("estimate", first, second)
     return case
 
+
+# Both widths reach every window group of a row start, as in the main workload, so their
+# row start-ups are equal and only the blocks within the rows differ.
+def build_parameter_workload(engines):
+    return parameter_workload(engines, "workload", 8, 40, "for the steady-state figure", 0x5300 + engines)
+
+
+# From N = 20 on a row of 6 blocks starts sooner than one of 24, and the difference enters
+# the per-block figure. Kept as the former measure of the parameter runs.
+def build_parameter_narrow(engines):
+    return parameter_workload(engines, "workload", 6, 24, "with row start-ups that differ from N = 20 on",
+                              0x5200 + engines)
 
 BUILDERS = {
     "workload": build_workload,
@@ -788,6 +799,9 @@ BUILDERS = {
     "random": build_random,
     "pauses": build_pauses,
 }
+
+# the engine counts of the search size table
+PARAMETER_ENGINES = (lae.ENGINES_MIN, 16, 17, 18, 20, lae.ENGINES_MAX)
 
 PARAMETER_BUILDERS = {
     "workload": build_parameter_workload,
@@ -817,9 +831,10 @@ def main():
     for name in names:
         emit(BUILDERS[name], arguments.engines, arguments.out)
     if arguments.case is None:
-        for engines in (lae.ENGINES_MIN, lae.ENGINES_MAX):
+        for engines in PARAMETER_ENGINES:
             for name, builder in PARAMETER_BUILDERS.items():
                 emit(builder, engines, os.path.join(arguments.out, f"n{engines}"))
+            emit(build_parameter_narrow, engines, os.path.join(arguments.out, "narrow", f"n{engines}"))
 
 
 if __name__ == "__main__":
