@@ -3,6 +3,12 @@ source $rc_script
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# test_mode is left free in the layout steps so that both reset sources of
+# the bypass are timed. Each sign-off mode holds it constant, so no path
+# starts at the port itself, and its 4.7 ns miss into apb_pready would
+# otherwise lead every repair.
+set_false_path -from [get_ports test_mode]
+
 # Mode shift drives the reset pins as tester inputs that keep their hold
 # check, which mode func cuts, so the layout steps time both to repair both.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
