@@ -225,7 +225,7 @@ signoff-ci:
 # own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order \
+OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check
 
 .PHONY: signoff-run signoff-run-eco signoff-own

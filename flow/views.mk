@@ -5,6 +5,12 @@ VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 MODEL_SDC := $(FLOW_DIR)/views/func_model.sdc
 PIN_ORDER_CHECK := $(REPORTS)/views/check_pin_order.txt
+STA ?= sta
+VIEW_SDC_CHECK := $(REPORTS)/views/check_view_sdc.txt
+VIEW_SDC_LOGS := $(REPORTS)/views/view_sdc
+VIEW_SDC_JOBS ?= 4
+VIEW_SDC_THREADS ?= 3
+VIEW_SDC_TOLERANCE_PS ?= 2
 
 # frozen database
 FROZEN_ROUTED_DB := $(ROUTED_DB)
@@ -15,6 +21,7 @@ FROZEN_LIB_DIR :=
 FROZEN_RCX_RULES :=
 FROZEN_RC_SCRIPT :=
 FROZEN_KIT_FILES :=
+FROZEN_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)/report.json
 
 # ECO database, timed with the updated kit. The kit's files appear at once
 # under the rule for its list of banned masters, so that list stands for all.
@@ -28,12 +35,15 @@ ECO_LIB_DIR ?= $(ECO_KIT)/lib
 ECO_RCX_RULES ?= $(ECO_KIT)/rcx/rcx_patterns.rules
 ECO_RC_SCRIPT ?= $(ECO_KIT)/setRC.tcl
 ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
+ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 
 .PHONY: views check-abstract check-abstract-test check-pin-order check-pin-order-test
+.PHONY: check-view-sdc check-view-sdc-test view-sdc-table
 
 views: $(foreach database,$(VIEW_DATABASES),views-$(database)) $(PIN_ORDER_CHECK)
 check-abstract: $(foreach database,$(VIEW_DATABASES),check-abstract-$(database))
 check-pin-order: $(PIN_ORDER_CHECK)
+check-view-sdc: $(VIEW_SDC_CHECK)
 
 # the routed database is written in the same step as the final DEF
 $(ROUTED_DB): $(FINAL_DEF)
@@ -95,9 +105,14 @@ $$($(1)_GDS): $($(2)_FINAL_GDS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: constraints/%.sdc
+# The reference pins of the port budgets are resolved in the viewer, whose
+# timer is sign-off's. Alone, sta counts the memories' clock pins into the
+# mean, and the router's timer picks other registers.
+$$($(1)_SDCS): $(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: $(call hashes,constraints/%.sdc flow/write_view_sdc.tcl flow/settings.tcl \
+    $(VIEWS_DIR)/$(1)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).spef)) $($(2)_KIT_FILES)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$$(call stage,6_4_sdc_$(1)_$$*,THREADS=$$(VIEW_THREADS) MODE_SDC=constraints/$$*.sdc VIEW_DIR=$(VIEWS_DIR)/$(1) \
+	  LIB_DIR=$($(2)_LIB_DIR) OUT_SDC=$$@ $$(VIEWER) -exit -no_init flow/write_view_sdc.tcl)
 
 # pins as the final DEF holds them, not as the floorplan reported them
 $$($(1)_PIN_ORDER): $(call hashes,$($(2)_FINAL_DEF) flow/write_pin_order.tcl flow/settings.tcl)
@@ -114,22 +129,54 @@ $$($(1)_ABSTRACT_CHECK): $$($(1)_LEF) $($(2)_FINAL_DEF) scripts/check_abstract_l
 	  $$(VIEWER) -exit -no_init scripts/check_abstract_lef.tcl,abstract check)
 endef
 
+# $(call database_parasitics,NAME,PREFIX): the final DEF extracted in the
+# viewer with the kit's via resistances, as sign-off extracts it. The
+# router's own extraction gave 9% more capacitance and half the coupling,
+# which put its views up to 16 ps of setup away from sign-off's timing.
+define database_parasitics
+$(FLOW_DIR)/views/$(1)/$(DESIGN).spef: $(call hashes,$($(2)_FINAL_DEF) flow/write_spef.tcl flow/settings.tcl) $($(2)_KIT_FILES)
+	@mkdir -p $$(@D)
+	$$(call stage,6_2_parasitics_$(1),THREADS=$$(VIEW_THREADS) IN_DEF=$($(2)_FINAL_DEF) RCX_RULES=$($(2)_RCX_RULES) \
+	  RC_SCRIPT=$($(2)_RC_SCRIPT) OUT_SPEF=$$@ $$(VIEWER) -exit -no_init flow/write_spef.tcl)
+endef
+
 # $(call corner_views,NAME,PREFIX,CORNER): one session a corner, each
-# writing its parasitics and its timing model
+# writing its timing model. The kit's rules hold one RC model, so each
+# corner's parasitics are the same extraction.
 define corner_views
-$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).lib $(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).spef &: \
-    $(call hashes,$($(2)_ROUTED_DB) $(MODEL_SDC) flow/write_timing_views.tcl flow/settings.tcl) $($(2)_KIT_FILES)
+$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).spef: $(FLOW_DIR)/views/$(1)/$(DESIGN).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).lib: $(call hashes,$($(2)_ROUTED_DB) $(MODEL_SDC) flow/write_timing_views.tcl flow/settings.tcl \
+    $(FLOW_DIR)/views/$(1)/$(DESIGN).spef) $($(2)_KIT_FILES)
 	@mkdir -p $$(@D) $$($(1)_REPORTS)
 	$$(call stage,6_2_timing_$(1)_$(3),THREADS=$$(VIEW_THREADS) CORNER_TAG=$(3) IN_DB=$($(2)_ROUTED_DB) \
-	  SDC_FILE=$(MODEL_SDC) LIB_DIR=$($(2)_LIB_DIR) RCX_RULES=$($(2)_RCX_RULES) RC_SCRIPT=$($(2)_RC_SCRIPT) \
-	  LIBRARY_NAME=$(DESIGN)_$(3) OUT_LIB=$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).lib OUT_SPEF=$(VIEWS_DIR)/$(1)/$(DESIGN)_$(3).spef \
-	  REPORT_DIR=$$($(1)_REPORTS) $$(PNR_RUN) flow/write_timing_views.tcl)
+	  SDC_FILE=$(MODEL_SDC) LIB_DIR=$($(2)_LIB_DIR) IN_SPEF=$(FLOW_DIR)/views/$(1)/$(DESIGN).spef \
+	  LIBRARY_NAME=$(DESIGN)_$(3) OUT_LIB=$$@ REPORT_DIR=$$($(1)_REPORTS) $$(PNR_RUN) flow/write_timing_views.tcl)
 endef
 
 $(eval $(call database_views,frozen,FROZEN))
 $(eval $(call database_views,eco,ECO))
+$(eval $(call database_parasitics,frozen,FROZEN))
+$(eval $(call database_parasitics,eco,ECO))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,frozen,FROZEN,$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,eco,ECO,$(corner))))
+
+# $(call view_sdc_session,NAME,PREFIX,MODE,CORNER): a fresh sta session on
+# one corner's views, which leaves its verdict in its log
+define view_sdc_session
+$(VIEW_SDC_LOGS)/$(1)_$(3)_$(4).log: FORCE
+	@mkdir -p $$(@D)
+	@DATABASE=$(1) MODE=$(3) CORNER=$(4) VIEW_DIR=$(VIEWS_DIR)/$(1) LIB_DIR=$($(2)_LIB_DIR) \
+	  SIGNOFF_REPORT=$$($(2)_SIGNOFF_REPORT) TOLERANCE_PS=$$(VIEW_SDC_TOLERANCE_PS) THREADS=$$(VIEW_SDC_THREADS) \
+	  $$(STA) -no_init -exit scripts/check_view_sdc.tcl > $$@ 2>&1 || true
+endef
+
+VIEW_SDC_SESSIONS := $(foreach database,$(VIEW_DATABASES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(VIEW_SDC_LOGS)/$(database)_$(mode)_$(corner).log)))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc_session,frozen,FROZEN,$(mode),$(corner))) $(eval $(call view_sdc_session,eco,ECO,$(mode),$(corner)))))
 
 # both databases keep the pins that the floorplan placed
 $(PIN_ORDER_CHECK): $(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl flow/settings.tcl
@@ -141,3 +188,26 @@ check-abstract-test: $(frozen_LEF)
 
 check-pin-order-test:
 	VIEWER=$(VIEWER) PIN_VIEW=$(frozen_PIN_ORDER) PIN_REPORT=$(REPORTS)/pin_order.txt tests/pin_order/run.sh
+
+# Each view SDC, read alone with its database's netlist and parasitics, must
+# time as sign-off did on that database. The sessions take a minute or more
+# each, so the sub-make runs them side by side.
+$(VIEW_SDC_CHECK): $(frozen_SDCS) $(eco_SDCS) $(frozen_NETLIST) $(eco_NETLIST) $(frozen_SPEFS) $(eco_SPEFS) $(ECO_KIT_FILES) \
+    scripts/check_view_sdc.tcl flow/settings.tcl $(wildcard $(FROZEN_SIGNOFF_REPORT) $(ECO_SIGNOFF_REPORT))
+	$(call own_check,$(MAKE) --no-print-directory -j $(VIEW_SDC_JOBS) view-sdc-table,view sdc check)
+
+view-sdc-table: $(VIEW_SDC_SESSIONS)
+	@printf '%-8s %-6s %-6s %10s %10s %9s %10s %10s %9s\n' database mode corner "setup ns" "sign-off" "diff ps" \
+	  "hold ns" "sign-off" "diff ps"
+	@for log in $^; do \
+	  sed -n 's/^row //p' $$log | awk -F '\t' '{ printf "%-8s %-6s %-6s %10s %10s %9s %10s %10s %9s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9 }'; \
+	done
+	@failed=0; \
+	for log in $^; do \
+	  if ! grep -E '^(pass|FAIL) ' $$log; then echo "FAIL $$log: the session ended without a verdict"; failed=$$((failed + 1)); fi; \
+	  failed=$$((failed + $$(grep -c '^FAIL ' $$log))); \
+	done; \
+	echo "view sdc check: $$failed failed"; test $$failed -eq 0
+
+check-view-sdc-test: $(frozen_SDCS)
+	STA=$(STA) VIEW_DIR=$(VIEWS_DIR)/frozen SIGNOFF_REPORT=$(FROZEN_SIGNOFF_REPORT) tests/view_sdc/run.sh

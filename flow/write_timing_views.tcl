@@ -12,17 +12,10 @@ if {$tag ni [dict values $corner_tags]} {
   error "corner tag $tag is none of [dict values $corner_tags]"
 }
 
-# LIB_DIR, RCX_RULES and RC_SCRIPT name an updated kit's copies of the cell
-# libraries (compressed or not), the extraction rules and the layer RC in
-# place of the installed ones. The memories keep their installed views,
-# which no kit update has touched.
-proc kit_file {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-set lib_dir [kit_file LIB_DIR ""]
+# LIB_DIR names an updated kit's copies of the cell libraries (compressed or
+# not) in place of the installed ones. The memories keep their installed
+# views, which no kit update has touched.
+set lib_dir [expr {[info exists ::env(LIB_DIR)] ? $::env(LIB_DIR) : ""}]
 foreach lib $slow_libs {
   set lib [string map [list _SS_ _${tag}_] $lib]
   set tail [file tail $lib]
@@ -43,16 +36,8 @@ foreach lib $slow_libs {
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set rc_file [kit_file RC_SCRIPT $rc_script]
-puts "layer rc $rc_file"
-source $rc_file
-
-# The kit's rules hold one RC model, so each corner's parasitics are the same.
-set rules [kit_file RCX_RULES $kit_dir/rcx_patterns.rules]
-puts "extraction rules $rules"
-extract_parasitics -ext_model_file $rules
-write_spef $::env(OUT_SPEF)
-read_spef $::env(OUT_SPEF)
+# parasitics of the final DEF, extracted as sign-off extracts them
+read_spef $::env(IN_SPEF)
 
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $design_top $::env(OUT_LIB)
 
