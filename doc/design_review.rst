@@ -7,7 +7,9 @@ fixed as shown. The second round found S1 to S4 in the fixed plan. After
 the first sign-off, a review of the signed-off design as a hand-off found
 C1 to C6, and the change of the fetch unit that C1 needed was reviewed
 before its RTL by a reviewer who had only the requirements and the changed
-plan (R14 to R20). Each row names the test or run that covers it. Runs are named as the testbench names
+plan (R14 to R20). The change of the estimate pass's fetch schedule that
+the parameter run at N = 24 needed was reviewed the same way (R21 to
+R27). Each row names the test or run that covers it. Runs are named as the testbench names
 them (``test=NAME``); assertions are named by their label in the RTL.
 
 First round
@@ -30,8 +32,9 @@ First round
      - ``C = floor(B/8) - 4`` coarse row sets, a turnaround of at most 8
        cycles, three refinement row sets (specification, Search size).
      - ``test=workload`` figure ``block_cycles`` (128 at N = 15); the
-       parameter runs at N = 15 and 24 (``make bench-param``). N = 15 gives
-       128; N = 24 gives 85.1 against 80 and is still open.
+       parameter runs at N = 15, 16, 17, 18, 20 and 24
+       (``make bench-param-all``), which give ``T`` at each (run
+       estimate-1, after R21 to R27).
    * - R2
      - high
      - The coarse ring needs 32 reads for 8 rows at arbitrary offsets in 24
@@ -306,3 +309,84 @@ Review of the fetch change
      - The interface names C as the one exception: each beat is read, and
        its data has arrived, before it is written.
      - ``test=chain`` (accumulating passes against the model).
+
+Review of the estimate schedule change
+--------------------------------------
+
+The change releases the current slots after their block's last
+current-memory read and gives the surround reads the read address ahead of
+the window (specification, Throughput). The reviewer ran the candidate at
+N = 24 on the functional, stress, backpressure, core and both-reset runs,
+with ID 1 slow, and on frames of 1x8, 2x8, 3x1 and 4x1 blocks, all against
+the model, and found no overwrite, deadlock or starvation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - medium
+     - The parameter workload took the block time from frames of 6 and 24
+       blocks, whose row start-ups differ from N = 20 on (441 and 507
+       cycles at N = 20). It read 126.58 at N = 15, below ``T``, and 96.92
+       and 80.47 at N = 20 and 24 with the change.
+     - Rows of 8 and 40 blocks, as in the workload run, whose start-ups are
+       equal. The former case is kept and still fails at N = 20 and 24.
+     - ``make bench-param-all`` (``T`` exactly at every N, 91.22 at N = 24
+       on the former RTL); ``make bench-param-narrow`` (run estimate-1).
+   * - R22
+     - medium
+     - The specification still gave 320 cycles for a pair's fetch, did not
+       state the read address order, and claimed that 128 bursts cover
+       N = 24 up to a latency of 250. The block counts and the workload
+       figures had moved.
+     - Specification, Throughput and Frame budget, and the fetch interface
+       of the units, rewritten: ``5 T - 51`` cycles, the surround first,
+       89.59 cycles a block at N = 24 and latency 250, the new figures.
+     - ``test=workload`` at latency 10, 200, 10 to 200 and 250; the
+       parameter run at 250 (run estimate-1).
+   * - R23
+     - low
+     - With the surround first, up to three released pairs (48 bursts) go
+       ahead of the window group that the SAD array waits for.
+     - None. The wait is bounded, so it is no starvation, and the
+       specification states it.
+     - The parameter run at N = 24 with ID 0 and with ID 1 slow (300 to 500
+       cycles, 25% stalls, reordered responses): results equal to the
+       model, 135.34 and 116.69 cycles a block against 134.30 and 138.19
+       on the former RTL (run estimate-1).
+   * - R24
+     - low
+     - Nothing checked that a surround write never reaches a slot that is
+       still read.
+     - Assertions ``current_slot_read`` and ``block_counts_ordered`` in
+       ``lae_sad``.
+     - Every bench run. ``current_slot_read`` was seen to fail on a fetch
+       unit that assumed seven slots (run estimate-1).
+   * - R25
+     - low
+     - ``test=core_reset`` resets before any block has made its last
+       current-memory read, so a reset with ``read_blocks`` ahead of
+       ``free_blocks`` is not run.
+     - None. The testbench is locked, and both counts clear on the same
+       reset and pass start as before.
+     - Not covered. Listed as open in the README.
+   * - R26
+     - low
+     - The change left a constant arbitration flop, the unused ``need``
+       outputs of the window and surround fetch, and stale comments.
+     - Removed, and the surround fetch's input renamed ``read_count``.
+     - Synthesis and the equivalence check of the re-closed netlist.
+   * - R27
+     - medium
+     - The change alters the frozen N = 15 netlist, so the outline, the
+       ECO's baseline and every view follow it.
+     - The block is re-closed from RTL at the fixed outline, with the ECO
+       and the views rebuilt, and released as 1.1.
+     - ``make signoff`` (runs signoff-7, signoff-8 and release-2).
+

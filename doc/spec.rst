@@ -491,8 +491,10 @@ outstanding from its grant in the fetch unit until its last beat reaches
 the port, which takes ``L + 3`` cycles. At ``L`` = 200 the SAD array
 therefore needs 203 * 0.32 = 64 read bursts in flight at N = 15 and
 203 * 0.51 = 103 at N = 24. The fetch unit keeps up to 128 read bursts
-outstanding, which covers N = 24 with a margin of 24% and a latency of up
-to 250 cycles. A single counter holds the number. No per-read state is
+outstanding, which covers N = 24 at ``L`` = 200 with a margin of 24%, and
+N = 15 at ``L`` = 250. At N = 24 and ``L`` = 250 the 128 bursts no longer
+cover the rate, and the parameter run takes 89.59 cycles a block. A single
+counter holds the number. No per-read state is
 kept, because the responses of one ID return in order and each requester's
 write side follows its own requests.
 
@@ -501,11 +503,24 @@ group's slot is released at least four blocks before the group's first
 reader starts (six blocks up to N = 17 and at N = 23 and 24), so at N = 24
 the 64 reads of a group have 480 cycles for 64 issue cycles and 203 of
 latency. A current pair is fetched once the blocks six before it have
-finished their reads, which leaves four blocks, 320 cycles at N = 24, for
-16 reads, the latency and 54 current-memory writes (27 a block). The
-port's read address queue (two entries and the port register) and its two
-read data slots pass a burst and a beat every cycle, so they do not limit
-the rate.
+made their last current-memory read, at front count 50 of the block before
+the pair's first. That leaves ``5 T - 51`` cycles (349 at N = 24, 589 at
+N = 15) for 16 reads, the latency and 54 current-memory writes (27 a
+block). The SAD array counts these blocks apart from those whose
+refinement reads have ended, which release the window groups ``T - 22``
+cycles later. The port's read address queue (two entries and the port
+register) and its two read data slots pass a burst and a beat every cycle,
+so they do not limit the rate.
+
+The fetch unit grants one read address a cycle. The surround reads come
+first, then the window, the records, the existing values and the
+propagate-in values. Read data returns in order through the two read data
+slots, and a window group's 64 beats leave them only while the refinement
+leaves the window memory free (56 of 80 cycles at N = 24). A pair queued
+behind a group would wait for all of its beats, which cost every second
+block 11 cycles at N = 24 when the window came first. With the surround
+first, a group waits behind at most the pairs already released, three
+pairs (48 bursts, 72 beats) while the SAD array waits on the window.
 
 In the propagate and QP passes each input stream is read ahead into its
 ring in the staging memories (see Cost and vector staging). A burst is
@@ -570,13 +585,28 @@ before the row ends.
 At 8 or 40 blocks a row the pair -2 and -1 is written before the row ends,
 and the start-up is 88 cycles at ``L`` = 10 and 278 at ``L`` = 200. From
 N = 18 on, blocks 0 and 1 also wait for group 2, and from N = 20 on for
-group -3. At N = 24 the start-up is 201 cycles at 24 blocks a row and 159
-at 6 at ``L`` = 10. The parameter run at N = 24 takes about 85 cycles a
-block instead of 80 at a read latency of 1 or 10 cycles, and 92.4 at
-``L`` = 200 (``make bench-param``), so that shortfall does not come from
-the number of reads in flight alone.
+group -3. A row whose width is a multiple of 16 blocks then starts in 242
+cycles at N = 20 and 240 at N = 24 at ``L`` = 10, and in 507 at both at
+``L`` = 200. Below about 14 blocks a row a start reaches fewer groups,
+so from N = 20 on a row of 6 blocks starts sooner than one of 24 (441
+against 507 cycles at N = 20, ``L`` = 200). Each engine count's parameter
+run therefore takes its block time from rows of 8 and 40 blocks, as the
+workload run does (``make bench-param-all``):
 
-The workload run (``test=workload``, N = 15) answers every read after
+=============  ======  ======  ======  ======  =====  =====
+N              15      16      17      18      20     24
+=============  ======  ======  ======  ======  =====  =====
+``T``          128     120     112     104     96     80
+``L`` = 200    128.00  120.00  112.00  104.00  96.00  80.00
+=============  ======  ======  ======  ======  =====  =====
+
+At N = 24 the run takes 80.12 cycles a block at ``L`` = 10, because the
+first block of a row of 40 blocks waits 8 cycles longer than that of a row
+of 8 (233 against 225). The row's window groups are issued at the same
+cycles in both, and the cause of the 8 cycles has not been traced. With the
+latency drawn from 10 to 200 it takes 79.64 (``make bench-param-latency``).
+
+The workload run (``test=workload``, N = 15, run estimate-1) answers every read after
 ``L`` = 200 cycles and measures each figure from two passes of one kind
 that differ only in their number of blocks. A pass's duration ``D`` runs
 from its last descriptor word to its status word.
@@ -597,20 +627,20 @@ Figure                              Definition
 =================================  ======  =======  =========  =======
 Figure                             L = 10  L = 200  L 10-200   L = 250
 =================================  ======  =======  =========  =======
-``block_cycles``                   128.00  128.00   128.03     128.00
-``row_startup_cycles``             152.0   342.0    347.2      392.0
-``propagate_cycles_per_block``     1.70    1.71     1.66       1.76
-``qp_cycles_per_block``            1.50    1.50     1.61       1.71
-``estimate_fixed_cycles``          216     365      307        465
-``propagate_fixed_cycles``         85      275      289        378
-``qp_fixed_cycles``                50      240      128        284
-``reads_outstanding_max``          91      128      128        128
-``frame_load_pct``                 97.04   97.64    97.63      97.94
+``block_cycles``                   128.00  128.00   128.19     128.00
+``row_startup_cycles``             152.0   342.0    342.2      392.0
+``propagate_cycles_per_block``     1.70    1.71     1.70       1.76
+``qp_cycles_per_block``            1.50    1.50     1.44       1.71
+``estimate_fixed_cycles``          241     316      279        366
+``propagate_fixed_cycles``         85      275      253        378
+``qp_fixed_cycles``                50      240      248        284
+``reads_outstanding_max``          128     128      128        128
+``frame_load_pct``                 97.04   97.64    97.75      97.94
 =================================  ======  =======  =========  =======
 
 The ``L = 200`` column is the sign-off run. In the ``L 10-200`` column each
 read draws its latency from 10 to 200 cycles (``+latency=10:200``, seed 1).
-Even at ``L`` = 10 up to 91 reads are in flight while read data waits to
+Even at ``L`` = 10 all 128 reads are in flight while read data waits to
 enter the memories, so the interconnect must accept the full number at any
 latency.
 
@@ -631,13 +661,13 @@ workload's figures at ``L`` = 200:
 =================  ===============================================  ============  ======
 Passes             Cycles a frame                                   Cycles        Load
 =================  ===============================================  ============  ======
-3 estimate         ``3 (135 (240 * 128 + 342) + 365)``              12,581,205    94.36%
+3 estimate         ``3 (135 (240 * 128 + 342) + 316)``              12,581,058    94.36%
 7 propagate        ``7 (32,400 * 1.71 + 275)``                      389,753       2.92%
 1 QP               ``32,400 * 1.50 + 240``                          48,840        0.37%
-total                                                               13,019,798    97.65%
+total                                                               13,019,651    97.65%
 =================  ===============================================  ============  ======
 
-The frame fits with 313,535 cycles to spare, a margin of 2.35% (392 us a
+The frame fits with 313,682 cycles to spare, a margin of 2.35% (392 us a
 frame). Every cycle of row start-up costs 30 ppm of the clock, so the
 start-up could grow by about 770 cycles before the budget is used up. At
 ``L`` = 250 the load is 97.94%. With the propagate pass at its bound of two

@@ -73,21 +73,27 @@ Signal              Width   From    Meaning
 ``cur_wr_addr``     8       fetch
 ``cur_wr_data``     64      fetch
 ``fill_blocks``     16      fetch   blocks whose window, coarse and current data are all written
-``free_blocks``     16      sad     blocks whose memory reads are all finished
+``free_blocks``     16      sad     blocks whose window and coarse reads are all finished
+``read_blocks``     16      sad     blocks whose current-memory reads are all finished
 ``rec_valid``       1       sad     one record, raster order
 ``rec_ready``       1       fetch
 ``rec_data``        64      sad     record (spec, Frames and arrays)
 ==================  ======  ======  ================================================
 
-Blocks are counted in pass order from 0, and both counts return to 0 at
+Blocks are counted in pass order from 0, and the three counts return to 0 at
 ``pass_start``. A ``pass_start`` that arrives while a pass is still running
 abandons it; the sequencer never does this. The SAD array starts its first read for block ``k`` only
-when ``fill_blocks > k``. The fetch unit overwrites a word only when every
-block that can read it is below ``free_blocks``. For block ``(bx, by)``
-those are the window rows ``8by - 28`` to ``8by + 35`` and the groups that
-the block can reach (spec, Memories, Reference window), the coarse rows
-``4by - 14`` to ``4by + 17`` with the coarse words of those groups, and its
-current slot. A window word is written to one memory, or to both at the
+when ``fill_blocks > k``. The fetch unit overwrites a window or coarse word only when every
+block that can read it is below ``free_blocks``, and a word of a current
+slot only when the slot's block is below ``read_blocks``. For block
+``(bx, by)`` those are the window rows ``8by - 28`` to ``8by + 35`` and the
+groups that the block can reach (spec, Memories, Reference window), the
+coarse rows ``4by - 14`` to ``4by + 17`` with the coarse words of those
+groups, and its current slot. A block counts in ``read_blocks`` once its
+front schedule has made its last current-memory read (front count 50), and
+in ``free_blocks`` once its refinement's window reads have ended, so
+``free_blocks <= read_blocks``. The refinement takes the current block from
+registers, not from the memory. A window word is written to one memory, or to both at the
 same address when the fetch unit writes a pair of groups. Blocks 0 and 1
 of a row count as filled once window rows 14 to 51 of their groups and the
 coarse words of those rows are written, because they read no others.
