@@ -22,6 +22,7 @@ FROZEN_RCX_RULES :=
 FROZEN_RC_SCRIPT :=
 FROZEN_KIT_FILES :=
 FROZEN_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)/report.json
+FROZEN_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)/liberty
 
 # ECO database, timed with the updated kit. The kit's files appear at once
 # under the rule for its list of banned masters, so that list stands for all.
@@ -36,6 +37,7 @@ ECO_RCX_RULES ?= $(ECO_KIT)/rcx/rcx_patterns.rules
 ECO_RC_SCRIPT ?= $(ECO_KIT)/setRC.tcl
 ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
+ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
 
 .PHONY: views check-abstract check-abstract-test check-pin-order check-pin-order-test
 .PHONY: check-view-sdc check-view-sdc-test view-sdc-table
@@ -164,13 +166,26 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,frozen,FROZEN,$(corn
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,eco,ECO,$(corner))))
 
 # $(call view_sdc_session,NAME,PREFIX,MODE,CORNER): a fresh sta session on
-# one corner's views, which leaves its verdict in its log
+# one corner's views, which leaves its verdict in its log. Sign-off times
+# with its own copies of the kit's flip-flop and clock-gate Liberty, whose
+# conditional arcs it has made unconditional; in mode shift, where scan
+# enable holds them, the kit's Liberty then gives a few ps more slack. A
+# comparison that misses with the kit's Liberty is timed again with
+# sign-off's copies, and counts as explained only if that one agrees.
 define view_sdc_session
 $(VIEW_SDC_LOGS)/$(1)_$(3)_$(4).log: FORCE
 	@mkdir -p $$(@D)
-	@DATABASE=$(1) MODE=$(3) CORNER=$(4) VIEW_DIR=$(VIEWS_DIR)/$(1) LIB_DIR=$($(2)_LIB_DIR) \
+	@run() { DATABASE=$(1) MODE=$(3) CORNER=$(4) VIEW_DIR=$(VIEWS_DIR)/$(1) LIB_DIR=$($(2)_LIB_DIR) \
 	  SIGNOFF_REPORT=$$($(2)_SIGNOFF_REPORT) TOLERANCE_PS=$$(VIEW_SDC_TOLERANCE_PS) THREADS=$$(VIEW_SDC_THREADS) \
-	  $$(STA) -no_init -exit scripts/check_view_sdc.tcl > $$@ 2>&1 || true
+	  "$$$$@" $$(STA) -no_init -exit scripts/check_view_sdc.tcl; }; \
+	run env > $$@.kit 2>&1; \
+	if grep -q '^FAIL .* slack:' $$@.kit && [ -d $$($(2)_SIGNOFF_LIBERTY) ]; then \
+	  run env LIBERTY_COPIES=$$($(2)_SIGNOFF_LIBERTY) > $$@.copies 2>&1; \
+	  if grep -q '^pass ' $$@.copies; then \
+	    { grep -v '^FAIL .* slack:' $$@.kit; sed -n 's/^FAIL \(.*\) slack: \(.*\)/note \1 slack with the kit'"'"'s Liberty: \2/p' $$@.kit; \
+	      sed -n 's/^pass \(.*\) slack: \(.*\)/pass \1 slack: \2 with sign-off'"'"'s Liberty copies/p' $$@.copies; } > $$@; \
+	  else cat $$@.kit $$@.copies > $$@; fi; \
+	else mv $$@.kit $$@; fi
 endef
 
 VIEW_SDC_SESSIONS := $(foreach database,$(VIEW_DATABASES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
@@ -204,6 +219,7 @@ view-sdc-table: $(VIEW_SDC_SESSIONS)
 	done
 	@failed=0; \
 	for log in $^; do \
+	  grep -E '^note ' $$log; \
 	  if ! grep -E '^(pass|FAIL) ' $$log; then echo "FAIL $$log: the session ended without a verdict"; failed=$$((failed + 1)); fi; \
 	  failed=$$((failed + $$(grep -c '^FAIL ' $$log))); \
 	done; \

@@ -78,14 +78,19 @@ if {![string is double -strict $tolerance]} {
 }
 
 # the kit's Liberty of this corner, or an updated kit's copies of it; the
-# memories keep their installed views
+# memories keep their installed views. LIBERTY_COPIES names a folder that
+# mirrors the installed paths with sign-off's own copies, which take their
+# place where they exist.
 set lib_dir [setting LIB_DIR ""]
 set libraries {}
 foreach lib $slow_libs {
   set lib [string map [list _SS_ _${tag}_] $lib]
   set tail [file tail $lib]
   set plain [regsub {\.gz$} $tail ""]
-  if {$lib_dir eq "" || $lib in $macro_libs} {
+  set copy [setting LIBERTY_COPIES ""]/[string trimleft [regsub {\.gz$} $lib ""] /]
+  if {[setting LIBERTY_COPIES ""] ne "" && [file readable $copy]} {
+    lappend libraries $copy
+  } elseif {$lib_dir eq "" || $lib in $macro_libs} {
     lappend libraries [readable $lib]
   } elseif {[file readable $lib_dir/$tail]} {
     lappend libraries $lib_dir/$tail
