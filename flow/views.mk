@@ -167,9 +167,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,eco,ECO,$(corner))))
 
 # $(call view_sdc_session,NAME,PREFIX,MODE,CORNER): a fresh sta session on
 # one corner's views, which leaves its verdict in its log. Sign-off times
-# with its own copies of the kit's flip-flop and clock-gate Liberty, whose
-# conditional arcs it has made unconditional; in mode shift, where scan
-# enable holds them, the kit's Liberty then gives a few ps more slack. A
+# with its own copies of the kit's sequential Liberty, whose clock gates'
+# CLK to GCLK arc has lost its condition; in mode shift, where scan enable
+# drives the gates, the kit's Liberty then gives a few ps more slack. A
 # comparison that misses with the kit's Liberty is timed again with
 # sign-off's copies, and counts as explained only if that one agrees.
 define view_sdc_session
