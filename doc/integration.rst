@@ -53,7 +53,7 @@ a chip router keeps only the plain spacing from them.
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
 length. Fed that way, the static drop inside the block is 1.45% (10.2 mV)
-at the workload's power of 58.4 mW in both databases (run signoff-6). The
+at the workload's power of 58.4 mW in both databases (run signoff-8). The
 block's share of the specification's 3% per rail is therefore 1.5%, and
 the chip grid must keep its own drop to the block's pins within the other
 1.5%.
@@ -78,29 +78,41 @@ File                                Contents
 
 Each timing model is written in a session of its own corner, from the
 ``func`` constraints without the driving cell and the derates, so the chip
-applies its own derates to the arcs. The ECO's models and parasitics are
-extracted and timed with the updated kit's extraction rules and layer RC.
-The kit's extraction rules hold one RC model, so the three SPEF files of
-one database hold the same parasitics. The SDC sources the sign-off
-command's procedures in ``/opt/signoff/sdc.tcl`` for its port budgets, and
-names register pins of this layout as their reference.
+applies its own derates to the arcs. The parasitics are extracted from the final DEF
+with the kit's via resistances, as sign-off extracts them, and the ECO's
+with the updated kit's extraction rules. The kit's rules hold one RC
+model, so the three SPEF files of one database hold the same parasitics.
+
+Each SDC stands alone. Its clocks are propagated, and every port delay
+names its reference pin, the clock pin of the register nearest the mean
+clock arrival of that database at all three corners (within 0.3 ps at
+each), so it reads no script and no variable of the flow. ``make
+check-view-sdc`` loads each SDC in a fresh timing session with only that
+database's netlist and SPEF views and the kit's Liberty (the updated
+copies for the ECO), at SS, TT and FF in both modes, and requires the
+worst setup and hold to lie within 2 ps of the sign-off run's. They agree
+to within 1 ps in mode ``func`` (run signoff-8). In mode ``shift`` the
+kit's Liberty gives up to 3.4 ps more slack than sign-off, which times
+the clock gates' ``CLK`` to ``GCLK`` arc from a copy of the Liberty without
+its condition. Timed with that copy, the comparisons agree to 0.000 ps,
+and the check takes it for those that miss with the kit's Liberty.
 
 Clock insertion
 ---------------
 
 The chip's clock tree must meet the block's at its clock pins with the
 insertion delays below, the mean arrival at the block's registers from its
-pin (run signoff-6, own targets check). The ECO changed no clock tree cell,
+pin (run signoff-8, own targets check). The ECO changed no clock tree cell,
 and its figures lie within 0.2 ps of these.
 
 ========  ===========  ===========  ===========
 Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
-``clk``   220.7        159.4        124.4
-``pclk``  130.2        93.6         72.9
+``clk``   228.3        164.6        129.4
+``pclk``  95.5         68.5         53.4
 ========  ===========  ===========  ===========
 
-``clk`` reaches 13,820 registers, from 200.2 to 255.9 ps at SS, and the
+``clk`` reaches 13,771 registers, from 213.5 to 268.7 ps at SS, and the
 ten memories; ``pclk`` reaches 120 registers.
 
 Clocks and resets
@@ -162,8 +174,8 @@ drive both clocks at the same frequency with their rising edges within 4 ns
 of each other. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
 on ``clk``. The chain order and lengths are written by the flow
 (``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
-every chain of the final netlist in simulation. Every chain holds 868 or
-869 flops (run signoff-6). ``test_mode`` bypasses the reset
+every chain of the final netlist in simulation. Every chain holds 867 or
+868 flops (run signoff-8). ``test_mode`` bypasses the reset
 synchronizers so that the tester controls reset from the pins.
 
 Software
@@ -185,13 +197,14 @@ gate, in all Vt flavours, and raises the wire capacitance of M2 to M7 by
 extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 ``make eco`` closes the update on the frozen database:
 
-* The frozen database held 1,302 banned instances, all four-input AOI and
+* The frozen database held 1,277 banned instances, all four-input AOI and
   OAI gates (no SLVT flop). Each was replaced by the non-inverting gate of
   the same inputs and an inverter placed beside it. None is left.
-* Every other cell stayed in place: 97.97% of the 64,136 frozen cells and
+* Every other cell stayed in place: 98.03% of the 64,769 frozen cells and
   memories, the removed gates counting as moved.
 * Timing was repaired with the banned cells excluded and the wires
-  extracted with the updated rules, and 4,893 nets were routed again.
+  extracted with the updated rules, and 4,788 nets were routed again
+  (run signoff-8).
 * Ports, pins, pin order, outline and clock tree are unchanged, which the
   sign-off command's frozen check confirms.
 

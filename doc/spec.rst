@@ -716,8 +716,9 @@ The outline is a 3:2 rectangle, long side east-west, at 52% utilization
 217.782 by 143.91 um (31,341 um2, run route-7), 4,033 sites by 533 rows.
 The floorplan script takes it from the settings and stops when a netlist
 fills it by more than 0.5 points beyond 52%. The fetch change of review
-C1 brought the netlist to 55,573 cells of 8,557 um2, 52.01%. The core is
-the whole die.
+C1 brought the netlist to 55,573 cells of 8,557 um2, 52.01%, and the change
+of the estimate's fetch schedule (R21 to R27) to 55,674 cells of 8,556 um2,
+52.01% (run signoff-8). The core is the whole die.
 
 The memories stand on the M4 track grid, because their pins are on M4.
 Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang

@@ -20,3 +20,7 @@ signoff-5,4b8c898,sign-off,15,55572,8552,47.6,0.0,11.5,,0,make signoff in a clea
 signoff-6,4449380,sign-off,15,55573,8557,37.4,0.0,12.7,,0,make signoff in a clean clone; frozen SIGNOFF PASS 27 checks; own scripts pass on both databases; scan hold buffers 532
 eco-1,4449380,ECO sign-off,15,55573,8557,24.5,0.0,12.7,,0,eco variant SIGNOFF PASS 28 checks; 1302 banned replaced; 97.97% in place; 4923 nets rerouted
 release-1,f5c04e0,release sign-off,15,55573,8557,37.4,0.0,12.7,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; own scripts pass on both; release 1.0
+estimate-1,2c1fa32,bench,15-24,,,,,,,,parameter runs at N = 15 16 17 18 20 24 at latency 200 give T exactly (80.00 at N = 24; 91.22 on the former RTL); workload at N = 15 unchanged (128.00 1.71 97.64%)
+signoff-7,2c1fa32,sign-off,15,55674,8556,-22.6,-22.6,13.0,,0,make signoff in a clean clone; frozen SIGNOFF FAIL on setup at SS (SAD engine sums); repair led by the test_mode path; stopped before the ECO
+signoff-8,722823d,sign-off,15,55674,8556,161.9,0.0,12.9,,0,make signoff in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; 11 of 12 own scripts pass; view SDC check 3 of 12 beyond 2 ps (Liberty); passes after 6af77e9
+eco-2,722823d,ECO sign-off,15,55674,8556,157.6,0.0,12.9,,0,1277 banned replaced; 98.03% in place; 4788 nets rerouted
