@@ -24,3 +24,4 @@ estimate-1,2c1fa32,bench,15-24,,,,,,,,parameter runs at N = 15 16 17 18 20 24 at
 signoff-7,2c1fa32,sign-off,15,55674,8556,-22.6,-22.6,13.0,,0,make signoff in a clean clone; frozen SIGNOFF FAIL on setup at SS (SAD engine sums); repair led by the test_mode path; stopped before the ECO
 signoff-8,722823d,sign-off,15,55674,8556,161.9,0.0,12.9,,0,make signoff in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; 11 of 12 own scripts pass; view SDC check 3 of 12 beyond 2 ps (Liberty); passes after 6af77e9
 eco-2,722823d,ECO sign-off,15,55674,8556,157.6,0.0,12.9,,0,1277 banned replaced; 98.03% in place; 4788 nets rerouted
+release-2,090ce43,release sign-off,15,55674,8556,161.9,0.0,12.9,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; all 12 own scripts pass; release 1.1

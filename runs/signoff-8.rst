@@ -87,3 +87,9 @@ worst, and the worst path at SS now ends in band memory 1's write data with
 (223.9 to 279.6 ps) by the flow's timer, against 53.9, and the memories'
 clock pins see 28 to 37 ps of slew at SS, against 63 to 65 for the staging
 memories and band memories 1 and 3.
+
+Release run release-2: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 090ce43 gave SIGNOFF PASS for ``lae-frozen`` (29 checks,
+lock and record included) and ``lae-eco`` (30 checks), and all twelve own
+scripts passed, the view SDC check with the three notes above. Every
+figure of both variants equals this run's. It took 76 minutes.

@@ -18,6 +18,12 @@ and the staging memories and the AXI port logic in the south band.
 
 ## Status
 
+**Release 1.1 is at commit 090ce43.** Its run, release-2 (`make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of 090ce43), gave SIGNOFF PASS
+for `lae-frozen` (29 checks, lock and record included) and `lae-eco` (30
+checks) under the release bars, and all twelve own scripts passed, the
+view SDC check among them. Its figures equal those of run signoff-8 below.
+
 **Release 1.0 is at commit f5c04e0** (run release-1, SIGNOFF PASS for
 `lae-frozen` and `lae-eco` under the release bars, every own script
 passing on both databases). It stays as it is at that commit.
