@@ -266,7 +266,7 @@ signoff-own:
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
-  eco-banned-check-test eco-moved-check-test
+  eco-banned-check-test eco-moved-check-test bench-reset-ahead bench-reset-ahead-fault memory-use memory-use-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -282,3 +282,5 @@ include flow/views.mk
 include flow/targets.mk
 include eco/kit.mk
 include eco/eco.mk
+include tests/reset_ahead/reset_ahead.mk
+include tests/memory_use/memory_use.mk
