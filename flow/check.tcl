@@ -110,6 +110,19 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# The layout steps cut setup from the reset ports to the outputs, so mode
+# func must have no such path: test_mode at 0 has to block every one. At 1
+# the reset bypass joins them, which shows that the search finds them.
+set reset_ports [get_ports {rst_n presetn}]
+if {[llength [find_timing_paths -from $reset_ports -to [all_outputs] -unconstrained -group_path_count 1]] > 0} {
+  lappend failures "exception: a path joins a reset port to an output in mode func"
+}
+set_case_analysis 1 [get_ports test_mode]
+if {[llength [find_timing_paths -from $reset_ports -to [all_outputs] -unconstrained -group_path_count 1]] == 0} {
+  lappend failures "exception: no path joins a reset port to an output even with test_mode at 1"
+}
+set_case_analysis 0 [get_ports test_mode]
+
 set file [open $report_dir/ci_checks.txt.new w]
 foreach failure $failures {
   puts $file $failure

@@ -9,6 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # otherwise lead every repair.
 set_false_path -from [get_ports test_mode]
 
+# With test_mode free the reset bypass muxes join the reset ports to
+# apb_pready and the handshake outputs, and the func budget of the reset ports
+# (1.25 ns) then meets the 5 ns output delay, a 3.8 ns miss that no repair can
+# mend. Mode func holds test_mode at 0, which leaves no path from a reset port
+# to an output, and mode shift times these paths on its own budgets.
+set_false_path -setup -from [get_ports {rst_n presetn}] -to [all_outputs]
+
 # Mode shift drives the reset pins as tester inputs that keep their hold
 # check, which mode func cuts, so the layout steps time both to repair both.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
