@@ -108,12 +108,131 @@ source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -placement
 
+# The memories' inputs need 50 ps of hold, and a memory hung at a leaf came
+# 15 to 50 ps after the register mean, so thousands of hold buffers sat on
+# its inputs. Each memory is moved up the tree, a level at a time, to the
+# feed whose arrival at the fast corner lies nearest macro_clock_lead ps
+# ahead of the register mean, while its input paths keep their setup margin.
+proc macro_clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clk arrival at [get_full_name $pin] in the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc register_mean {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[[sta::sta_to_db_inst $cell] getMaster] ne "NULL" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [macro_clock_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc upstream_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match {BUF*} $master] && ![string match {INV*} $master]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc macro_input_setup {inst} {
+  set pins [get_pins -quiet [$inst getName]/* -filter "direction == input"]
+  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set macro_buffers {}
+set macro_feeds {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set buffer [[driver_of [[$inst findITerm $macro_clock_pin] getNet]] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  set levels [list $feed]
+  for {set level 1} {$level <= $macro_clock_levels_up} {incr level} {
+    set feed [upstream_net $feed]
+    if {$feed eq "NULL" || [llength [$feed getBTerms]] > 0} {
+      break
+    }
+    lappend levels $feed
+  }
+  lappend macro_buffers $buffer
+  lappend macro_feeds $levels
+}
+
+proc hang_macro_buffer {buffer net} {
+  set iterm [$buffer findITerm A]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set fast_mean [register_mean fast]
+set trials {}
+for {set level 0} {$level <= $macro_clock_levels_up} {incr level} {
+  foreach buffer $macro_buffers levels $macro_feeds {
+    hang_macro_buffer $buffer [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+  }
+  estimate_parasitics -placement
+  foreach buffer $macro_buffers levels $macro_feeds {
+    if {$level >= [llength $levels]} {
+      continue
+    }
+    set macro [[lindex [[[$buffer findITerm Y] getNet] getITerms] 0] getInst]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro [$iterm getInst]
+      }
+    }
+    set macro_arrival [macro_clock_arrival [get_pins [$macro getName]/$macro_clock_pin] fast]
+    dict set trials [$buffer getName] $level [list [expr {$macro_arrival - $fast_mean}] [macro_input_setup $macro] [$macro getName]]
+  }
+}
+
+foreach buffer $macro_buffers levels $macro_feeds {
+  set best 0
+  set best_distance 1e9
+  dict for {level trial} [dict get $trials [$buffer getName]] {
+    lassign $trial from_mean setup macro
+    set distance [expr {abs($from_mean + $macro_clock_lead)}]
+    if {$setup >= $cts_setup_margin + $macro_setup_guard && $distance < $best_distance} {
+      set best $level
+      set best_distance $distance
+    }
+  }
+  hang_macro_buffer $buffer [lindex $levels $best]
+  set trial [dict get $trials [$buffer getName] $best]
+  puts [format "%s/%s hung %d levels up: %.1f ps from the fast register mean, input setup %.1f ps" \
+    [lindex $trial 2] $macro_clock_pin $best [lindex $trial 0] [lindex $trial 1]]
+}
+estimate_parasitics -placement
+
 # scan chains by clock leaf, before any hold repair
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 repair_effort_level $repair_effort
 
-repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
+# Hold is left to the routing stages, which see the clock wires routed: the
+# placement estimate put the memories' clocks 10 to 40 ps later against the
+# registers than the routed tree did.
+repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -89,6 +89,7 @@ foreach clock [all_clocks] {
     set count 0
     set earliest ""
     set latest ""
+    unset -nocomplain register_earliest register_latest
     set worst_slew 0.0
     set worst_slew_pin ""
     array unset arrival
@@ -102,9 +103,19 @@ foreach clock [all_clocks] {
       incr count
       if {$earliest eq "" || $time < $earliest} {
         set earliest $time
+        set earliest_pin [get_full_name $pin]
       }
       if {$latest eq "" || $time > $latest} {
         set latest $time
+        set latest_pin [get_full_name $pin]
+      }
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        if {![info exists register_earliest] || $time < $register_earliest} {
+          set register_earliest $time
+        }
+        if {![info exists register_latest] || $time > $register_latest} {
+          set register_latest $time
+        }
       }
       set slew [slew_at $pin $corner]
       if {$slew > $worst_slew} {
@@ -118,9 +129,12 @@ foreach clock [all_clocks] {
     set mean [expr {$total / $count}]
     puts $summary "clock_${name}_${corner}_sinks $count"
     puts $summary "clock_${name}_${corner}_latency_mean [format %.1f $mean]"
-    puts $summary "clock_${name}_${corner}_latency_min [format %.1f $earliest]"
-    puts $summary "clock_${name}_${corner}_latency_max [format %.1f $latest]"
+    puts $summary "clock_${name}_${corner}_latency_min [format %.1f $earliest] $earliest_pin"
+    puts $summary "clock_${name}_${corner}_latency_max [format %.1f $latest] $latest_pin"
     puts $summary "clock_${name}_${corner}_spread [format %.1f [expr {$latest - $earliest}]]"
+    if {[info exists register_earliest]} {
+      puts $summary "clock_${name}_${corner}_register_spread [format %.1f [expr {$register_latest - $register_earliest}]]"
+    }
     puts $summary "clock_${name}_${corner}_pin_slew_max [format %.1f $worst_slew] $worst_slew_pin"
 
     set worst_gap 0.0

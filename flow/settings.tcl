@@ -155,11 +155,16 @@ set cts_ndr half
 set macro_clock_pin clk
 set port_register_window 30
 
-# repair after the tree; the hold margin covers the later extraction and
-# flat timing, each seen 4 to 6 ps worse than the estimates
+# memory clocks ahead of the registers (fast corner), and the setup that
+# their input paths keep over the repair margin
+set macro_clock_lead 15
+set macro_clock_levels_up 3
+set macro_setup_guard 20
+
+# repair after the tree; the hold margins of the routing stages cover the
+# later extraction and flat timing, each seen 4 to 6 ps worse than the estimates
 set repair_effort high
 set cts_setup_margin 15
-set cts_hold_margin 10
 
 # global route
 set route_layer_adjustment 0.25
