@@ -1,6 +1,7 @@
 read_sdc $::env(SDC_FILE)
 source $rc_script
 set_dont_use $layout_dont_use
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # test_mode is left free in the layout steps so that both reset sources of

@@ -139,6 +139,11 @@ set place_density 0.60
 set place_seed 1
 set place_free_ports {scan_en test_mode}
 
+# The kit's bar on *xp* cells also bars its delay cells. Hold repair gets the
+# RVT ones back: an input port's zero minimum delay needs 25 to 55 ps at the
+# fast corner, one delay cell in place of a chain of two to four buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # reports
 set report_path_count 20
 
