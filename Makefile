@@ -20,7 +20,9 @@ PLACED_TIMING := $(REPORTS)/placed_timing.txt
 CI_REPORT := $(REPORTS)/ci_checks.txt
 CTS_DB := $(FLOW_DIR)/4_cts.odb
 GROUTED_DB := $(FLOW_DIR)/5_1_grouted.odb
-ROUTED_DB := $(FLOW_DIR)/5_2_routed.odb
+DETAILED_DB := $(FLOW_DIR)/5_2_routed.odb
+DETAILED_DEF := $(FLOW_DIR)/$(DESIGN)_routed.def
+ROUTED_DB := $(FLOW_DIR)/5_3_recovered.odb
 FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
 FINAL_VERILOG := $(FLOW_DIR)/final/$(DESIGN).v
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
@@ -126,18 +128,25 @@ $(GROUTED_DB): $(call hashes,$(CTS_DB) flow/route_global.tcl $(LATE_CONSTRAINTS)
 	$(call stage,5_1_route_global,IN_DB=$(CTS_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
 	  $(PNR_RUN) flow/route_global.tcl)
 
-$(FINAL_DEF): $(call hashes,$(GROUTED_DB) flow/route_detail.tcl $(LATE_CONSTRAINTS))
-	@mkdir -p $(@D)
-	$(call stage,5_2_route_detail,IN_DB=$(GROUTED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$(ROUTED_DB) \
+$(DETAILED_DEF): $(call hashes,$(GROUTED_DB) flow/route_detail.tcl $(LATE_CONSTRAINTS))
+	$(call stage,5_2_route_detail,IN_DB=$(GROUTED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$(DETAILED_DB) \
 	  OUT_DEF=$@ $(PNR_RUN) flow/route_detail.tcl)
 
+$(DETAILED_DB): $(DETAILED_DEF)
+
+# thresholds raised where the slack allows; the flavors share one layout, so nothing is rerouted
+$(FINAL_DEF): $(call hashes,$(DETAILED_DEF) flow/recover_power.tcl $(LATE_CONSTRAINTS))
+	@mkdir -p $(@D)
+	$(call stage,5_3_recover_power,IN_DB=$(DETAILED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$(ROUTED_DB) \
+	  OUT_DEF=$@ $(PNR_RUN) flow/recover_power.tcl)
+
 $(FINAL_VERILOG): $(call hashes,$(FINAL_DEF) flow/final.tcl $(SETTINGS))
-	$(call stage,5_3_final,IN_DB=$(ROUTED_DB) OUT_VERILOG=$@ OUT_VERILOG_PG=$(FLOW_DIR)/final/$(DESIGN)_pg.v \
+	$(call stage,5_4_final,IN_DB=$(ROUTED_DB) OUT_VERILOG=$@ OUT_VERILOG_PG=$(FLOW_DIR)/final/$(DESIGN)_pg.v \
 	  $(PNR_RUN) flow/final.tcl)
 
 # the GDS merge runs in KLayout's Python module
 $(FINAL_GDS): $(call hashes,$(FINAL_DEF) flow/stream_gds.py)
-	$(call stage,5_4_stream_gds,IN_DEF=$(FINAL_DEF) OUT_GDS=$@ MACROS="$(MACRO_MASTERS)" python3 flow/stream_gds.py)
+	$(call stage,5_5_stream_gds,IN_DEF=$(FINAL_DEF) OUT_GDS=$@ MACROS="$(MACRO_MASTERS)" python3 flow/stream_gds.py)
 
 $(PLACED_TIMING): $(call hashes,$(PLACED_DB) flow/report_placed.tcl $(CONSTRAINTS))
 	$(call stage,3_4_report_placed,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) \
@@ -284,3 +293,4 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
+

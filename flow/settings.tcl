@@ -180,3 +180,9 @@ set route_hold_margin 10
 set routed_setup_margin 0
 set routed_hold_margin 10
 set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# power recovery after routing; the floor is setup slack in ps at every corner.
+# It must also carry the late kit update, which took 39 ps of it on the
+# recovered database (65.0 to 26.2 at SS) against 4 ps without recovery.
+set recover_setup_floor 65
+set recover_batch_size 250
