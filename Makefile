@@ -235,7 +235,8 @@ signoff-ci:
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
-  eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check
+  eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
+  report-hold-buffers eco-report-hold-buffers
 
 .PHONY: signoff-run signoff-run-eco signoff-own
 signoff:
@@ -275,7 +276,7 @@ signoff-own:
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
-  eco-banned-check-test eco-moved-check-test bench-reset-ahead bench-reset-ahead-fault memory-use memory-use-fault
+  eco-banned-check-test eco-moved-check-test report-hold-buffers-test bench-reset-ahead bench-reset-ahead-fault memory-use memory-use-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -294,3 +295,31 @@ include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
 
+# hold buffers of each database by the endpoint that they protect
+HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl
+.PHONY: report-hold-buffers eco-report-hold-buffers report-hold-buffers-test
+
+# $(call hold_report,DEF,REPORT_DIR): the report, its chains and its log in REPORT_DIR
+hold_report = IN_DEF=$(1) OUT_REPORT=$(2)/hold_buffers.txt OUT_CHAINS=$(2)/hold_chains.tsv \
+  $(HOLD_REPORT_RUN) > $(2)/hold_buffers.log 2>&1; status=$$?; \
+  if [ $$status = 0 ]; then sed -n '/^class/,/^$$/p' $(2)/hold_buffers.txt; \
+  else tail -3 $(2)/hold_buffers.log; echo "hold buffer report failed, see $(2)/hold_buffers.log"; fi; exit $$status
+
+report-hold-buffers: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
+	@$(call hold_report,$(FINAL_DEF),$(REPORTS))
+
+eco-report-hold-buffers: $(ECO_DEF)
+	@mkdir -p $(ECO_REPORTS)
+	@$(call hold_report,$(ECO_DEF),$(ECO_REPORTS))
+
+# a layout without hold buffers, the placed one, must make the report fail
+report-hold-buffers-test: $(PLACED_DEF)
+	@mkdir -p build/hold_report_test
+	@if ( $(call hold_report,$(PLACED_DEF),build/hold_report_test) ) > build/hold_report_test/run.txt 2>&1; then \
+	  echo "hold buffer report: passed on a layout without hold buffers"; exit 1; \
+	elif grep -q 'no instance matches' build/hold_report_test/hold_buffers.log; then \
+	  echo "hold buffer report: fails on a layout without hold buffers, as it must"; \
+	else \
+	  echo "hold buffer report: failed for another reason"; tail -3 build/hold_report_test/hold_buffers.log; exit 1; \
+	fi
