@@ -161,9 +161,11 @@ set macro_clock_pin clk
 set port_register_window 30
 
 # memory clocks ahead of the registers (fast corner), and the setup that
-# their input paths keep over the repair margin
+# their input paths keep over the repair margin. A memory fed from the root
+# net came 50 ps earlier after routing than the placement estimate said, so
+# the search stops two levels up.
 set macro_clock_lead 15
-set macro_clock_levels_up 3
+set macro_clock_levels_up 2
 set macro_setup_guard 20
 
 # repair after the tree; the hold margins of the routing stages cover the
