@@ -236,7 +236,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
-  report-hold-buffers eco-report-hold-buffers
+  report-hold-buffers report-power eco-report-power report-power-test
 
 .PHONY: signoff-run signoff-run-eco signoff-own
 signoff:
@@ -294,6 +294,7 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
+include scripts/power.mk
 
 # hold buffers of each database by the endpoint that they protect
 HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl
