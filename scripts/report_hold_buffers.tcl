@@ -115,46 +115,55 @@ if {$chained != [llength $hold_insts]} {
   error "[llength $hold_insts] hold buffers, but the chains hold $chained"
 }
 
-# worst hold path into each pin of a list, or through it where a chain feeds
-# logic, over all corners: slack, startpoint, the skew of that path (capture
-# clock after launch clock, with reconvergence and uncertainty) and its
-# endpoint; one search for the endpoints, one each for the rest
+# worst hold path into each pin of a list over all corners: slack,
+# startpoint, the skew of that path (capture clock after launch clock, with
+# reconvergence and uncertainty) and its endpoint. A pin that is no
+# endpoint, where a chain feeds logic, takes the worst endpoint that it
+# reaches. One search serves every pin.
 proc path_figures {path} {
   set skew [expr {-[$path clk_skew] * 1e12}]
   return [list [get_property $path slack] [get_property $path startpoint] $skew [get_property $path endpoint]]
 }
 
+proc pin_object {name} {
+  if {[llength [get_ports -quiet $name]] == 1} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
 proc worst_holds {names} {
-  set pins {}
+  set reached {}
+  set targets {}
   foreach name [lsort -unique $names] {
-    if {[llength [get_ports -quiet $name]] == 1} {
-      lappend pins [get_ports $name]
-    } else {
-      lappend pins [get_pins $name]
+    set pin [pin_object $name]
+    set ends [get_fanout -from $pin -endpoints_only -trace_arcs enabled]
+    if {[llength $ends] == 0} {
+      set ends [list $pin]
+    }
+    foreach end $ends {
+      dict set reached $name [get_full_name $end] 1
+      dict set targets [get_full_name $end] $end
+    }
+  }
+  set found {}
+  set paths [find_timing_paths -to [dict values $targets] -path_delay min \
+    -group_path_count [expr {2 * [dict size $targets]}] -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![dict exists $found $end]} {
+      dict set found $end [path_figures $path]
     }
   }
   set results {}
-  foreach path [find_timing_paths -to $pins -path_delay min -group_path_count [expr {2 * [llength $pins]}] \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {![dict exists $results $name]} {
-      dict set results $name [path_figures $path]
+  dict for {name ends} $reached {
+    set worst {}
+    foreach end [dict keys $ends] {
+      if {[dict exists $found $end] && ([llength $worst] == 0 || [lindex [dict get $found $end] 0] < [lindex $worst 0])} {
+        set worst [dict get $found $end]
+      }
     }
-  }
-  foreach name [lsort -unique $names] {
-    if {[dict exists $results $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    set paths {}
-    if {[llength $pin] == 1} {
-      set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1 -sort_by_slack]
-    }
-    if {[llength $paths] == 0} {
-      dict set results $name {}
-    } else {
-      dict set results $name [path_figures [lindex $paths 0]]
-    }
+    dict set results $name $worst
   }
   return $results
 }
