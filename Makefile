@@ -324,3 +324,9 @@ report-hold-buffers-test: $(PLACED_DEF)
 	else \
 	  echo "hold buffer report: failed for another reason"; tail -3 build/hold_report_test/hold_buffers.log; exit 1; \
 	fi
+
+# the tree stage's hold slack on placement and on global-route parasitics, with no repair between
+.PHONY: report-hold-shift
+report-hold-shift: $(CTS_DB)
+	@IN_DB=$(CTS_DB) SDC_FILE=$(SDC) $(PNR_RUN) scripts/report_hold_shift.tcl > $(REPORTS)/hold_shift.txt 2>&1; \
+	  status=$$?; grep -E '^(hold_ends|mean_change)' $(REPORTS)/hold_shift.txt; exit $$status
