@@ -374,8 +374,13 @@ the model, and found no overwrite, deadlock or starvation.
        current-memory read, so a reset with ``read_blocks`` ahead of
        ``free_blocks`` is not run.
      - None. The testbench is locked, and both counts clear on the same
-       reset and pass start as before.
-     - Not covered. Listed as open in the README.
+       reset and pass start as before. A test of its own covers it.
+     - ``make bench-reset-ahead`` resets the core alone one cycle after
+       ``read_blocks`` steps ahead of ``free_blocks`` (random case at block
+       5 with a record write in flight, workload case at block 17 with 128
+       reads in flight), then runs the whole case against the model and
+       offers a descriptor and an APB read in the first cycle after the
+       reset. Both pass; ``bench-reset-ahead-fault`` fails as it must.
    * - R26
      - low
      - The change left a constant arbitration flop, the unused ``need``
@@ -390,3 +395,64 @@ the model, and found no overwrite, deadlock or starvation.
        and the views rebuilt, and released as 1.1.
      - ``make signoff`` (runs signoff-7, signoff-8 and release-2).
 
+
+Review of the hold and power recovery
+-------------------------------------
+
+Release 1.2 changes the clock plan (the memories are clocked ahead of their
+registers), the layout steps' constraints, the cells that hold repair may
+use, and adds a threshold stage after routing. Each change was worked
+through its failing case before the re-closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R28
+     - high
+     - The setup cut from ``rst_n`` and ``presetn`` to the outputs in the
+       layout steps would hide a real path if one existed in mode func.
+     - The cut is limited to setup in the layout steps; sign-off times both
+       modes with their own SDCs.
+     - The flow check in CI finds no path from a reset port to an output
+       with ``test_mode`` at 0 and finds some at 1.
+   * - R29
+     - medium
+     - A memory clocked ahead of its registers loses setup on its input
+       paths by the lead, and the tree stage sets the lead on a placement
+       estimate that the router moved by 10 to 50 ps (a band memory fed
+       from the root net: -9.8 ps at FF estimated, -63.3 ps routed).
+     - The search keeps 20 ps of setup over the repair margin on each
+       memory's inputs and stops two levels up the tree.
+     - Run hold-6; the stage reports give each memory's arrival against
+       the register mean at every corner; sign-off setup on both databases.
+   * - R30
+     - medium
+     - The threshold stage leaves many paths at its 65 ps floor, so the
+       late kit update's 8% wire capacitance costs far more than the 4 to
+       13 ps seen before (39 ps on a recovered release 1.1 database, 48 ps
+       on run hold-6).
+     - The floor is set so that the ECO keeps positive setup; it is a
+       setting of the stage.
+     - Runs recover-1 and hold-6; the ECO's sign-off.
+   * - R31
+     - low
+     - The kit bars ``*xp*`` cells against crowded pins, and the delay cells
+       HB1xp67 to HB4xp67 freed for hold repair could leave router
+       violations.
+     - Only the RVT delay cells are freed.
+     - The router's own check and sign-off's routing and DRC checks on both
+       databases.
+   * - R32
+     - low
+     - The memories' Liberty charges every clock edge whatever ``ce_in``
+       does, 2.15 mW a memory, so 21.5 mW of the workload's power does not
+       follow the enables.
+     - None in this release. Gating each memory's clock would change the
+       RTL, the clock plan and the ECO's baseline.
+     - Listed as open in the README (run power-1).

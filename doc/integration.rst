@@ -113,7 +113,10 @@ Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
 
 ``clk`` reaches 13,771 registers, from 213.5 to 268.7 ps at SS, and the
-ten memories; ``pclk`` reaches 120 registers.
+ten memories; ``pclk`` reaches 120 registers. The memories are clocked
+ahead of the register mean on purpose, each from the tree level whose
+arrival lies nearest 15 ps ahead at FF, because their inputs need 50 ps of
+hold. The chip's tree does not see this: it ends at the block's clock pin.
 
 Clocks and resets
 -----------------
