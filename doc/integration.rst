@@ -53,7 +53,7 @@ a chip router keeps only the plain spacing from them.
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
 length. Fed that way, the static drop inside the block is 1.45% (10.2 mV)
-at the workload's power of 58.4 mW in both databases (run signoff-8). The
+at the workload's power of 57.9 mW in both databases (run signoff-9). The
 block's share of the specification's 3% per rail is therefore 1.5%, and
 the chip grid must keep its own drop to the block's pins within the other
 1.5%.
@@ -91,28 +91,29 @@ check-view-sdc`` loads each SDC in a fresh timing session with only that
 database's netlist and SPEF views and the kit's Liberty (the updated
 copies for the ECO), at SS, TT and FF in both modes, and requires the
 worst setup and hold to lie within 2 ps of the sign-off run's. They agree
-to within 1 ps in mode ``func`` (run signoff-8). In mode ``shift`` the
-kit's Liberty gives up to 3.4 ps more slack than sign-off, which times
-the clock gates' ``CLK`` to ``GCLK`` arc from a copy of the Liberty without
-its condition. Timed with that copy, the comparisons agree to 0.000 ps,
-and the check takes it for those that miss with the kit's Liberty.
+to within 0.5 ps in mode ``func`` (run signoff-9). In mode ``shift`` the
+kit's Liberty gives 27.7 to 73.8 ps more setup slack than sign-off, on
+slacks of about 1 ns, because sign-off times the clock gates' ``CLK`` to
+``GCLK`` arc from a copy of the Liberty without its condition. Timed with
+that copy, the comparisons agree to 0.000 ps, and the check takes it for
+those that miss with the kit's Liberty.
 
 Clock insertion
 ---------------
 
 The chip's clock tree must meet the block's at its clock pins with the
-insertion delays below, the mean arrival at the block's registers from its
-pin (run signoff-8, own targets check). The ECO changed no clock tree cell,
-and its figures lie within 0.2 ps of these.
+insertion delays below, the mean arrival at the block's clock sinks from
+its pin (run signoff-9, own targets check). The ECO changed no clock tree
+cell, and its figures lie within 0.1 ps of these.
 
 ========  ===========  ===========  ===========
 Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
-``clk``   228.3        164.6        129.4
-``pclk``  95.5         68.5         53.4
+``clk``   221.6        160.5        125.8
+``pclk``  69.7         50.0         38.9
 ========  ===========  ===========  ===========
 
-``clk`` reaches 13,771 registers, from 213.5 to 268.7 ps at SS, and the
+``clk`` reaches 13,761 registers, which spread over 34.9 ps at SS, and the
 ten memories; ``pclk`` reaches 120 registers. The memories are clocked
 ahead of the register mean on purpose, each from the tree level whose
 arrival lies nearest 15 ps ahead at FF, because their inputs need 50 ps of
@@ -200,14 +201,15 @@ gate, in all Vt flavours, and raises the wire capacitance of M2 to M7 by
 extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 ``make eco`` closes the update on the frozen database:
 
-* The frozen database held 1,277 banned instances, all four-input AOI and
+* The frozen database held 1,297 banned instances, all four-input AOI and
   OAI gates (no SLVT flop). Each was replaced by the non-inverting gate of
   the same inputs and an inverter placed beside it. None is left.
-* Every other cell stayed in place: 98.03% of the 64,769 frozen cells and
+* Every other cell stayed in place: 97.90% of the 61,659 frozen cells and
   memories, the removed gates counting as moved.
 * Timing was repaired with the banned cells excluded and the wires
-  extracted with the updated rules, and 4,788 nets were routed again
-  (run signoff-8).
+  extracted with the updated rules, and 4,883 nets were routed again
+  (run signoff-9). Setup at SS fell from +71.2 to +33.9 ps, since the
+  threshold stage leaves many paths near its 65 ps floor.
 * Ports, pins, pin order, outline and clock tree are unchanged, which the
   sign-off command's frozen check confirms.
 

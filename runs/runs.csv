@@ -25,3 +25,13 @@ signoff-7,2c1fa32,sign-off,15,55674,8556,-22.6,-22.6,13.0,,0,make signoff in a c
 signoff-8,722823d,sign-off,15,55674,8556,161.9,0.0,12.9,,0,make signoff in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; 11 of 12 own scripts pass; view SDC check 3 of 12 beyond 2 ps (Liberty); passes after 6af77e9
 eco-2,722823d,ECO sign-off,15,55674,8556,157.6,0.0,12.9,,0,1277 banned replaced; 98.03% in place; 4788 nets rerouted
 release-2,090ce43,release sign-off,15,55674,8556,161.9,0.0,12.9,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; all 12 own scripts pass; release 1.1
+power-1,090ce43,power report,15,55674,8556,,,,,,power by group of signoff-8's databases at TT: 58.418 mW frozen (memories 22.958 + 26.0 fixed; standard cells 9.461; leakage 1.410 of which memories 1.289); no memory enable wasted
+hold-1,7b313d1,detailed route,15,55674,8556,70.2,0.0,12.3,,0,reset ports' setup to outputs cut in the layout steps; 4114 hold buffers; SLVT 4.17%
+hold-2,7b313d1,detailed route,15,55674,8556,70.1,0.0,12.3,,0,memories moved up the tree (lead 30 ps); 2984 hold buffers (memory inputs 1873 -> 169); clk spread 145.4 ps at SS
+hold-3,7302761,detailed route,15,55674,8556,90.9,0.0,12.1,,0,no hold margin at the tree stage; lead 15 ps; 2339 hold buffers
+hold-4,31f5baa,detailed route,15,55674,8556,99.3,0.0,8.1,,0,RVT delay cells for hold repair; 2223 hold cells (1920 HB1xp67); ECO kept 6.4 ps
+hold-5,31f5baa,detailed route,15,55674,8556,78.9,0.0,12.0,,0,HB3xp67 and HB4xp67 only; 2648 hold cells (1945 BUFx2 and BUFx4); not kept
+hold-6,7efc340,detailed route,15,55674,8556,93.0,0.0,11.8,,0,memory clock search stops two levels up; 1979 hold cells; clk spread 76.8 ps at SS (registers 34.9)
+recover-1,090ce43,threshold stage,15,55674,8556,65.0,0.0,11.6,,0,threshold stage on a copy of signoff-8's routed database; SLVT 9.14% -> 0.15%; leakage at TT 104.0 -> 53.2 uW; ECO then +26.2 ps
+signoff-9,d8c97be,sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --record in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 16 own scripts pass; 1979 hold cells; SLVT 0.59%; 57.86 mW
+eco-3,d8c97be,ECO sign-off,15,55674,8556,33.9,0.0,12.6,,0,1297 banned replaced; 97.90% in place; 4883 nets rerouted
