@@ -35,3 +35,4 @@ hold-6,7efc340,detailed route,15,55674,8556,93.0,0.0,11.8,,0,memory clock search
 recover-1,090ce43,threshold stage,15,55674,8556,65.0,0.0,11.6,,0,threshold stage on a copy of signoff-8's routed database; SLVT 9.14% -> 0.15%; leakage at TT 104.0 -> 53.2 uW; ECO then +26.2 ps
 signoff-9,d8c97be,sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --record in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 16 own scripts pass; 1979 hold cells; SLVT 0.59%; 57.86 mW
 eco-3,d8c97be,ECO sign-off,15,55674,8556,33.9,0.0,12.6,,0,1297 banned replaced; 97.90% in place; 4883 nets rerouted
+release-3,54cb824,release sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; all 16 own scripts pass; release 1.2

@@ -100,3 +100,13 @@ paths near its 65 ps floor (review finding R30). The worst ECO path runs
 into ``u_fetch.u_stage_mem0`` write data through two of the split gates.
 The clk tree spreads over 76.8 ps at SS by the flow's timer, the memories
 leading; the registers alone spread over 34.9 ps.
+
+Release run release-3
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+54cb824, which adds this run's recorded figures and documents to d8c97be,
+gave SIGNOFF PASS for ``lae-frozen`` (29 checks, record included) and
+``lae-eco`` (30 checks) under the release bars, and all sixteen own scripts
+passed. Every figure equals this run's but the simulation's run time, so
+release 1.2 stands at commit 54cb824.
