@@ -192,6 +192,62 @@ and sends four-word descriptors. It must keep the rules of
 one exception is the array at C of an accumulating propagate pass, whose
 every beat is read, and its data has arrived, before that beat is written.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change to the function
+can be made on metal and via layers alone. The spares are placed by the
+flow before global placement, in clusters on a grid, and the same cells
+stand in every database.
+
+Each cluster holds the kinds below, at drives that the flow allows
+elsewhere, all LVT. The mix serves common fixes: inversions, gating and
+enables (NAND2, NOR2, AOI21, OAI21), buffering of a moved load, a 2:1
+selection (AO22 with an inverter, since the kit has no mux cell and the
+late kit update bans every four-input AOI and OAI, AOI22 among them),
+parity and compare bits (XOR2, XNOR2), and one register.
+
+=========  =========================  ========  ==============
+Kind       Cell                       Per       Area (um2)
+                                      cluster   per cell
+=========  =========================  ========  ==============
+nand2      ``NAND2x1_ASAP7_75t_L``    2         0.0875
+nor2       ``NOR2x1_ASAP7_75t_L``     2         0.0875
+inv        ``INVx1_ASAP7_75t_L``      2         0.0437
+buf        ``BUFx2_ASAP7_75t_L``      2         0.0729
+aoi21      ``AOI21x1_ASAP7_75t_L``    2         0.1166
+oai21      ``OAI21x1_ASAP7_75t_L``    2         0.1166
+ao22       ``AO22x1_ASAP7_75t_L``     1         0.1312
+xor2       ``XOR2x2_ASAP7_75t_L``     1         0.1604
+xnor2      ``XNOR2x2_ASAP7_75t_L``    1         0.1604
+flop       ``SDFHx1_ASAP7_75t_L``     1         0.3645
+tie        ``TIELOx1_ASAP7_75t_L``    1         0.0437
+=========  =========================  ========  ==============
+
+A cluster is 16 spares and its tie cell, 1.91 um2, in three rows of about
+2.8 um with a free site between cells. The cluster anchors lie on a
+checkerboard over the core, 15 um apart in each direction on the lattice
+points where the sum of the indexes is even. Every point of the core then
+has an anchor within 15 um (Manhattan), and a cluster whose anchor falls
+on a memory is moved beside it, which leaves every standard cell of
+release 1.2's placed layout within 20.3 um of an anchor. The goal is a
+spare of each kind within 25 um of every standard cell, and spares of 1
+to 2% of the standard-cell area. The 75 clusters come to 143.3 um2, about
+1.4% of the standard-cell area.
+
+Every input of a spare is tied low by its cluster's own tie cell, outputs
+are open, and every spare is placed FIXED and marked dont_touch, so that
+no repair, threshold stage, hold repair or ECO moves, sizes, swaps or
+removes one. The spare flop is clocked by ``clk`` from the tree, which
+balances it with the other registers, so that a change that uses it
+connects only its D and QN. Its D, SI and SE are tied low, and it is on no
+scan chain, so the chains, their lengths and shift timing stay as in
+release 1.2. The cost in scan coverage is that no spare is testable: the
+stuck-at faults on the spares' pins count as untestable, and a spare flop
+that a change puts to use is neither controllable nor observable through
+the chains, nor is logic that only it observes. ``make report-spares``
+measures kinds, count, area, share, grid and distances on each database.
+
 Late kit update
 ---------------
 
