@@ -11,6 +11,7 @@ NETLIST := $(FLOW_DIR)/1_synth/$(DESIGN).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
 SCAN_DB := $(FLOW_DIR)/2_2_scan.odb
 GRID_DB := $(FLOW_DIR)/2_3_grid.odb
+SPARE_DB := $(FLOW_DIR)/2_4_spares.odb
 GLOBAL_DB := $(FLOW_DIR)/3_1_global.odb
 STITCHED_DB := $(FLOW_DIR)/3_2_stitched.odb
 PLACED_DB := $(FLOW_DIR)/3_3_placed.odb
@@ -105,8 +106,12 @@ $(GRID_DB): $(call hashes,$(SCAN_DB) flow/power_grid.tcl $(SETTINGS))
 	$(call stage,2_3_power_grid,IN_DB=$(SCAN_DB) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
 	  $(PNR_RUN) flow/power_grid.tcl)
 
-$(GLOBAL_DB): $(call hashes,$(GRID_DB) flow/place_global.tcl $(CONSTRAINTS))
-	$(call stage,3_1_place_global,IN_DB=$(GRID_DB) SDC_FILE=$(SDC) OUT_DB=$@ \
+$(SPARE_DB): $(call hashes,$(GRID_DB) flow/spares.tcl $(SETTINGS))
+	$(call stage,2_4_spares,IN_DB=$(GRID_DB) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
+	  $(PNR_RUN) flow/spares.tcl)
+
+$(GLOBAL_DB): $(call hashes,$(SPARE_DB) flow/place_global.tcl $(CONSTRAINTS))
+	$(call stage,3_1_place_global,IN_DB=$(SPARE_DB) SDC_FILE=$(SDC) OUT_DB=$@ \
 	  $(PNR_RUN) flow/place_global.tcl)
 
 $(STITCHED_DB): $(call hashes,$(GLOBAL_DB) flow/scan_stitch.tcl $(CONSTRAINTS))

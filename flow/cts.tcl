@@ -226,6 +226,13 @@ estimate_parasitics -placement
 
 # scan chains by clock leaf, before any hold repair
 source flow/scan_reorder.tcl
+
+# the spare flops are on their leaves now, and no repair may touch them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_effort_level $repair_effort
 

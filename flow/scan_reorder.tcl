@@ -130,7 +130,7 @@ array set leaf_of {}
 set apb_leaves {}
 set core_leaves {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set leaf [[[$inst findITerm CLK] getNet] getName]

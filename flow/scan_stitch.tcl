@@ -91,8 +91,9 @@ proc settle_tail {order} {
 
 set core_flops {}
 set apb_flops {}
+# spare flops stay off the chains
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]

@@ -130,6 +130,35 @@ set scan_apb_chain 15
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_lockup_name scan_lockup_15
 
+# Spare cells for later changes on metal layers, in clusters on a checkerboard
+# grid. Inputs are tied low by the cluster's own tie cell and the flop is
+# clocked by the core clock. The grid pitch keeps every cell within reach of
+# each kind (the specification's spare plan).
+set spare_prefix spare
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 2
+  oai21 OAI21x1_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 1
+  xor2 XOR2x2_ASAP7_75t_L 1
+  xnor2 XNOR2x2_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_clock_port clk
+set spare_clock_pin CLK
+set spare_rows 3
+set spare_gap_sites 1
+set spare_pitch 15.0
+set spare_search_um 20.0
+set spare_reach 25.0
+set spare_share {0.01 0.02}
+set spare_patch_reach 30.0
+
 # placement and repair keep the flops and the lockup latch on the first threshold
 set layout_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*

@@ -464,9 +464,14 @@ proc first_stage {inst} {
 set scan_flops {}
 set plain_flops {}
 set latches {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[is_latch $inst]} {
@@ -478,7 +483,7 @@ foreach inst [$block getInsts] {
   }
 }
 result full_scan [expr {[llength $plain_flops] == 0}] \
-  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] ", "]" : "[llength $scan_flops] scan flops"}]
+  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 4] ", "]" : "[llength $scan_flops] scan flops, and $spare_flops spare flops off the chains"}]
 
 array set reported {}
 set order [open $::env(SCAN_ORDER)]
