@@ -241,7 +241,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
-  report-hold-buffers report-power eco-report-power report-power-test
+  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares
 
 .PHONY: signoff-run signoff-run-eco signoff-own
 signoff:
@@ -281,7 +281,8 @@ signoff-own:
 # the test command of the README
 ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
-  eco-banned-check-test eco-moved-check-test report-hold-buffers-test bench-reset-ahead bench-reset-ahead-fault memory-use memory-use-fault
+  eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
+  memory-use memory-use-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -300,6 +301,7 @@ include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
 include scripts/power.mk
+include scripts/spares.mk
 
 # hold buffers of each database by the endpoint that they protect
 HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl

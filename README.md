@@ -234,9 +234,9 @@ takes the flow through detailed placement with its checks, runs the
 floorplan check and its failure test, flushes every scan chain of the
 placed netlist and shows four damaged netlists failing, proves the placed
 netlist equal to the RTL, runs `signoff run --early` on the placed layout,
-runs the pin-order, kit-update, ECO and hold buffer report tests and the
-kit-update check, and runs the reset test with the surround count ahead
-and the memory enable count, each with its failure case. The flow check
+runs the pin-order, kit-update, ECO, hold buffer report and spare report
+tests and the kit-update check, and runs the reset test with the surround
+count ahead and the memory enable count, each with its failure case. The flow check
 also proves that no path joins a reset port to an output in mode func.
 
 | Target | What it does |
@@ -245,6 +245,7 @@ also proves that no path joins a reset port to an output in mode func.
 | `make cts`, `route-global`, `route`, `final` | clock trees with the memories hung ahead of the registers, scan re-stitch by leaf, routing, the threshold stage, the final netlist and the GDS merge |
 | `make report-hold-buffers`, `eco-report-hold-buffers`, `report-hold-shift` | hold cells by the endpoint that they protect, with and without them; the tree database's hold on placement and on global-route parasitics |
 | `make report-power`, `eco-report-power`, `report-power-test` | the workload's power at TT by group on each database, after its sign-off run |
+| `make report-spares`, `eco-report-spares`, `placed-report-spares`, `report-spares-test` | the spare cells of each database by kind, area, grid and reach; the test drops the cluster whose loss most raises the worst distance from the placed layout, which must then fail on reach |
 | `make memory-use`, `bench-reset-ahead` | each memory's enabled against used cycles; the core reset with the surround count ahead (with `-fault` targets) |
 | `make eco-kit`, `eco-kit-check` | the late kit update on copies of the kit in `build/eco/kit/`, and its check |
 | `make eco` | the ECO on the frozen database, in `build/eco/` |
