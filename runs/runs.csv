@@ -36,3 +36,5 @@ recover-1,090ce43,threshold stage,15,55674,8556,65.0,0.0,11.6,,0,threshold stage
 signoff-9,d8c97be,sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --record in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 16 own scripts pass; 1979 hold cells; SLVT 0.59%; 57.86 mW
 eco-3,d8c97be,ECO sign-off,15,55674,8556,33.9,0.0,12.6,,0,1297 banned replaced; 97.90% in place; 4883 nets rerouted
 release-3,54cb824,release sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; all 16 own scripts pass; release 1.2
+signoff-10,4b1bcb3,sign-off,15,55674,8556,71.7,0.0,12.2,,0,make signoff --record in a clean clone; 75 spare clusters (143.25 um2; 1.39%); frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 16 own scripts pass; 1727 hold cells; SLVT 0.51%; 57.94 mW
+eco-4,4b1bcb3,ECO sign-off,15,55674,8556,23.5,0.0,12.3,,0,1340 banned replaced; 97.88% in place; spares unchanged

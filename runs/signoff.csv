@@ -13,20 +13,20 @@ lae-eco,bench_qp_load_pct,0.37
 lae-eco,bench_reads_outstanding_max,128
 lae-eco,bench_row_startup_cycles,342
 lae-eco,block_engine_cycles,1920
-lae-eco,cell_area_um2,10165.7
+lae-eco,cell_area_um2,10358.2
 lae-eco,core_area_um2,31341
 lae-eco,die_area_um2,31341
 lae-eco,excepted_endpoints,238
 lae-eco,exceptions,12
-lae-eco,frozen_cells_moved_share,0.0210385
-lae-eco,hold_slack_ns,0.01265
+lae-eco,frozen_cells_moved_share,0.0212193
+lae-eco,hold_slack_ns,0.012285
 lae-eco,max_delays_ns,1.25
 lae-eco,period_ns,1.25
-lae-eco,power_mw,57.9262
-lae-eco,setup_slack_ns,0.033902
+lae-eco,power_mw,58.0111
+lae-eco,setup_slack_ns,0.023478
 lae-eco,synth_cells,55674
 lae-eco,timed_endpoints,58610
-lae-eco,wire_length_um,458286
+lae-eco,wire_length_um,463628
 lae-frozen,bench_block_cycles,128
 lae-frozen,bench_engines,15
 lae-frozen,bench_estimate_fixed_cycles,316
@@ -41,16 +41,16 @@ lae-frozen,bench_qp_load_pct,0.37
 lae-frozen,bench_reads_outstanding_max,128
 lae-frozen,bench_row_startup_cycles,342
 lae-frozen,block_engine_cycles,1920
-lae-frozen,cell_area_um2,10108.8
+lae-frozen,cell_area_um2,10300.2
 lae-frozen,core_area_um2,31341
 lae-frozen,die_area_um2,31341
 lae-frozen,excepted_endpoints,238
 lae-frozen,exceptions,12
-lae-frozen,hold_slack_ns,0.012639
+lae-frozen,hold_slack_ns,0.012244
 lae-frozen,max_delays_ns,1.25
 lae-frozen,period_ns,1.25
-lae-frozen,power_mw,57.8643
-lae-frozen,setup_slack_ns,0.071231
+lae-frozen,power_mw,57.9438
+lae-frozen,setup_slack_ns,0.071733
 lae-frozen,synth_cells,55674
 lae-frozen,timed_endpoints,58610
-lae-frozen,wire_length_um,456699
+lae-frozen,wire_length_um,461959
