@@ -3,9 +3,12 @@ SIM_FLAGS := --timescale 1ns/1ps --build-threads 4
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_FILES := $(sort $(wildcard rtl/lae*.sv)) $(sort $(wildcard tb/models/*.sv)) tests/fourstate/lae_fourstate_tb.sv
 
-# the testbench's command up to its plusargs, $(call simulate,TOP,FILES[,PARAMETER=VALUE]), in four
-# states on one thread; the simulator exits 1 on $error or a failed assertion
-simulate = $(SIM) sim $(SIM_FLAGS) --threads 1 $(2) --top $(1) $(addprefix -G,$(3))
+# the testbench's command up to its plusargs, $(call simulate,TOP,FILES[,PARAMETER=VALUE[,DEFINE=VALUE]]),
+# in four states on one thread; the simulator exits 1 on $error or a failed assertion
+simulate = $(SIM) sim $(SIM_FLAGS) --threads 1 $(2) --top $(1) $(addprefix -G,$(3)) $(addprefix +define+,$(4))
+
+# the same for a gate-level netlist, $(call simulate_gates,TOP,FILES), with the cells' zero delays left out
+simulate_gates = $(SIM) sim $(SIM_FLAGS) --threads 4 -nospecify $(2) --top $(1)
 
 .PHONY: fourstate fourstate-fault
 

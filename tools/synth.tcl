@@ -14,6 +14,12 @@ read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 if {[info exists ::env(ENGINES)]} {
   read_rtl -parameter ENGINES=$::env(ENGINES)
 }
+# defines that select a form of the RTL, such as the QP pass's offset step of release 1.2
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top $design_top {*}$rtl_files
 
 # registers keep their names and polarity for the equivalence check and the scan swap

@@ -62,6 +62,9 @@ def main():
                  "-o", os.path.join(work, "in", "ref.v")]
     for lib in cells + macros:
         reference += ["--lib", lib]
+    # defines that select a form of the RTL, as synthesis was given them
+    for define in os.environ.get("RTL_DEFINES", "").split():
+        reference += ["-D", define]
     with open(os.path.join(work, "reference.log"), "w") as log:
         if subprocess.run(reference + rtl, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit("reference failed, see %s/reference.log" % work)
