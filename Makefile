@@ -1,5 +1,9 @@
 DESIGN := lae
 RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
+
+# The base layout is built with release 1.2's QP offset step, which the RTL
+# gives under this define.
+BASE_DEFINES := LAE_QP_TRUNCATE=1
 SDC ?= constraints/func.sdc
 
 FLOW_DIR := build/flow
@@ -70,6 +74,11 @@ $(HASH)/rtl_files.txt: FORCE
 	@echo $(abspath $(RTL_FILES)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(HASH)/base_defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(BASE_DEFINES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 FORCE:
 
 # $(call stage,NAME,COMMAND): runs a step into its log and notes its time
@@ -89,10 +98,11 @@ endef
 RTL_COPY := $(FLOW_DIR)/1_synth/rtl
 RTL_COPIES = $(addprefix $(RTL_COPY)/,$(notdir $(RTL_FILES)))
 
-$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt
+$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt \
+    $(HASH)/base_defines.txt
 	@test -n "$(RTL_FILES)" || (echo "no RTL in rtl/"; exit 1)
 	@rm -rf $(RTL_COPY) && mkdir -p $(RTL_COPY) && cp $(RTL_FILES) $(RTL_COPY)/
-	$(call stage,1_synth,REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))
+	$(call stage,1_synth,RTL_DEFINES="$(BASE_DEFINES)" REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))
 
 $(FLOORPLAN_DB): $(call hashes,$(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC))
 	$(call stage,2_1_floorplan,NETLIST=$(NETLIST) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
@@ -169,23 +179,39 @@ $(PICTURE): $(call hashes,$(PLACED_DEF) flow/picture.tcl flow/settings.tcl)
 	  $(PICTURE_RUN) flow/picture.tcl)
 	convert $(FLOW_DIR)/$(DESIGN)_placed_full.png -resize 720x -colors 64 $@
 
-$(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
-	$(call stage,4_equivalence,$(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
+$(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in) \
+    $(HASH)/base_defines.txt
+	$(call stage,4_equivalence,RTL_DEFINES="$(BASE_DEFINES)" $(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
 
 # model, cases and testbench
-.PHONY: model-check cases-check check-floorplan check-floorplan-test signoff-ci ci signoff
+.PHONY: model-check cases-check cases-check-fault check-floorplan check-floorplan-test signoff-ci ci signoff
 
+# a table fault and a fault of the QP offset's rounding must each fail the self-test
 model-check:
 	python3 model/lae_model.py --selftest
-	@if python3 model/lae_model.py --selftest --inject recip > /dev/null 2>&1; then \
-	  echo "the model self-test did not fail on an injected table fault"; exit 1; \
-	else echo "model self-test fails on an injected fault, as it must"; fi
+	@for fault in recip round; do \
+	  if python3 model/lae_model.py --selftest --inject $$fault > /dev/null 2>&1; then \
+	    echo "the model self-test did not fail on the injected $$fault fault"; exit 1; \
+	  else echo "model self-test fails on the injected $$fault fault, as it must"; fi; \
+	done
 
 # the committed cases must be exactly what the generator writes
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/generate.log
 	diff -r -q -x generate.log build/cases tests/cases
+
+# the qp case's offset check must fail on a rounding fault of the model and on a product that no block reaches
+cases-check-fault:
+	@mkdir -p build/cases_fault
+	@for fault in round target; do \
+	  log=build/cases_fault/$$fault.log; \
+	  if python3 model/gen_cases.py --case qp --inject $$fault --out build/cases_fault/$$fault > $$log 2>&1; then \
+	    echo "case generator: passed with the $$fault fault"; exit 1; \
+	  elif grep -q '^qp: \(descriptor .* block .* gives\|no strength and delta give\)' $$log; then \
+	    echo "case generator: fails on the $$fault fault, as it must"; grep '^qp: ' $$log; \
+	  else echo "case generator: failed on the $$fault fault for another reason"; tail -3 $$log; exit 1; fi; \
+	done
 
 include tb/bench.mk
 
@@ -279,10 +305,10 @@ signoff-own:
 	exit $$failed
 
 # the test command of the README
-ci: model-check cases-check bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
+ci: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
-  memory-use memory-use-fault
+  memory-use memory-use-fault bench-truncate bench-truncate-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -300,6 +326,7 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
+include tests/truncate/truncate.mk
 include scripts/power.mk
 include scripts/spares.mk
 

@@ -230,9 +230,11 @@ final propagate-in value ``q``:
    bit length of ``x`` and ``f = ((x << (17 - n)) >> 10) & 63`` is the six
    bits below the leading one. ``LOGT[f] = floor(256 log2(1 + f/64) + 0.5)``,
    from 0 at 0 to 253 at 63.
-3. ``delta = LOG2(s) - LOG2(intra')``, which is never negative.
-4. ``qp_offset = -min(127, (strength * delta) >> 10)``, a signed byte in
-   quarter-QP units.
+3. ``delta = LOG2(s) - LOG2(intra')``, which is never negative and at most
+   4,096 (``intra'`` of 1 and ``q`` of 65535).
+4. ``qp_offset = -min(63, (strength * delta + 512) >> 10)``, a signed byte in
+   quarter-QP units. The scaled offset is rounded to the nearest step, a half
+   step upward in magnitude, and the magnitude is limited to 63.
 
 The offsets are returned in raster order, eight to a result word (block
 ``k`` in byte ``k mod 8`` of word ``floor(k / 8)``; unused bytes of the last
@@ -240,6 +242,13 @@ word are 0). A sums word follows (``sum intra'`` and
 ``sum min(inter, intra')``, which cannot exceed 2^32 - 1). The status word
 carries the bit budget
 ``min(2^32 - 1, (bits_per_cost * sum min(inter, intra')) >> 8)``.
+
+Release 1.2 truncated the scaled offset and limited it to 127:
+``qp_offset = -min(127, (strength * delta) >> 10)``. The RTL builds this
+form of step 4 when it is read with the define ``LAE_QP_TRUNCATE`` set to
+any value, and the layout's base database is built that way. The define
+changes nothing else in the block, and without it the RTL builds the step
+above.
 
 Memories
 --------

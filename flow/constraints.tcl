@@ -4,6 +4,13 @@ set_dont_use $layout_dont_use
 unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# nets kept for changes on metal layers
+set keep_nets [get_nets -quiet $spare_keep_nets]
+if {[llength $keep_nets] == 0} {
+  error "no net matches spare_keep_nets ($spare_keep_nets)"
+}
+set_dont_touch $keep_nets
+
 # test_mode is left free in the layout steps so that both reset sources of
 # the bypass are timed. Each sign-off mode holds it constant, so no path
 # starts at the port itself, and its 4.7 ns miss into apb_pready would

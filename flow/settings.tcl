@@ -159,6 +159,12 @@ set spare_reach 25.0
 set spare_share {0.01 0.02}
 set spare_patch_reach 30.0
 
+# Nets that the RTL keeps for later changes stay as synthesis wrote them, so
+# that a change can start from them. A patch is bounded by these nets,
+# registers and ports alone: inner nets matched by random simulation can
+# differ in a rare case, such as a carry out of many bits.
+set spare_keep_nets {u_qp.scaled_top*}
+
 # placement and repair keep the flops and the lockup latch on the first threshold
 set layout_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*

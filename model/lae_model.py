@@ -478,10 +478,28 @@ def log2_fixed(x):
     return ((n - 1) << 8) + LOGT[f]
 
 
-def qp_offset(intra, q, strength):
+# release 1.2's offset step, which the RTL builds under LAE_QP_TRUNCATE
+QP_TRUNCATE = False
+OFFSET_LIMIT = 63
+OFFSET_LIMIT_TRUNCATE = 127
+OFFSET_HALF = 512
+
+
+def qp_delta(intra, q):
     intra = max(intra, 1)
-    delta = log2_fixed(intra + q) - log2_fixed(intra)
-    return -min(127, (strength * delta) >> 10)
+    return log2_fixed(intra + q) - log2_fixed(intra)
+
+
+def offset_step(product, truncate=None):
+    if truncate is None:
+        truncate = QP_TRUNCATE
+    if truncate:
+        return -min(OFFSET_LIMIT_TRUNCATE, product >> 10)
+    return -min(OFFSET_LIMIT, (product + OFFSET_HALF) >> 10)
+
+
+def qp_offset(intra, q, strength, truncate=None):
+    return offset_step(strength * qp_delta(intra, q), truncate)
 
 
 def qp(mem, desc, cfg, engines=None):
@@ -532,11 +550,13 @@ SPEC_SEARCH_TABLE = {
 
 
 def inject_fault(name):
-    global refine_candidates
+    global refine_candidates, OFFSET_HALF
     if name == "recip":
         RECIP[255] += 1
     elif name == "logt":
         LOGT[40] += 1
+    elif name == "round":
+        OFFSET_HALF -= 1
     elif name == "refine":
         def loose(bx, cbx, engines):
             return [x for x in range(MVX_MIN, 49 - engines)
@@ -569,6 +589,27 @@ def selftest():
             check(False, f"LOG2 falls at {x}")
             break
         previous = value
+
+    # QP offset step, both forms, with (product, rounded, truncated)
+    steps = ((0, 0, 0), (511, 0, 0), (512, -1, 0), (513, -1, 0), (1023, -1, 0), (1024, -1, -1),
+             (1535, -1, -1), (1536, -2, -1), (62 * 1024 + 511, -62, -62), (62 * 1024 + 512, -63, -62),
+             (63 * 1024, -63, -63), (63 * 1024 + 511, -63, -63), (63 * 1024 + 512, -63, -63),
+             (64 * 1024, -63, -64), (127 * 1024 - 1, -63, -126), (127 * 1024, -63, -127),
+             (128 * 1024, -63, -127), (255 * 4096, -63, -127))
+    for product, rounded, truncated in steps:
+        check(offset_step(product, False) == rounded, f"rounded offset of {product}")
+        check(offset_step(product, True) == truncated, f"truncated offset of {product}")
+    for k in range(255 * 4 + 1):
+        for product in (1024 * k + low for low in (0, 1, 511, 512, 513, 1023)):
+            check(offset_step(product, False) == -min(63, math.floor(product / 1024 + 0.5)), f"rounding at {product}")
+            check(offset_step(product, True) == -min(127, math.floor(product / 1024)), f"truncation at {product}")
+    check(qp_delta(0, MAX_U16) == 4096 and qp_delta(MAX_U16, MAX_U16) == 256, "log2 difference extremes")
+    blocks = ((0, MAX_U16, 255, -63, -127), (1, 1, 2, -1, 0), (1, 1, 6, -2, -1), (1, 3, 125, -63, -62),
+              (1, 3, 127, -63, -63), (1, 7, 171, -63, -127), (MAX_U16, MAX_U16, 255, -63, -63),
+              (300, 0, 255, 0, 0), (0, MAX_U16, 0, 0, 0))
+    for intra, q, strength, rounded, truncated in blocks:
+        check(qp_offset(intra, q, strength, False) == rounded, f"rounded QP offset of {intra} {q} {strength}")
+        check(qp_offset(intra, q, strength, True) == truncated, f"truncated QP offset of {intra} {q} {strength}")
 
     # search geometry
     for engines, expected in SPEC_SEARCH_TABLE.items():
@@ -666,13 +707,25 @@ def selftest():
 def main():
     parser = argparse.ArgumentParser(description="Brickfielder-LAE reference model")
     parser.add_argument("--selftest", action="store_true", help="check the model's own invariants")
-    parser.add_argument("--inject", choices=("recip", "logt", "refine"),
+    parser.add_argument("--inject", choices=("recip", "logt", "refine", "round"),
                         help="corrupt one table or rule first, so that the self test must fail")
+    parser.add_argument("--truncate", action="store_true",
+                        help="release 1.2's QP offset step, truncated and limited to 127")
+    parser.add_argument("--qp-offset", nargs=3, type=int, metavar=("INTRA", "Q", "STRENGTH"),
+                        help="print the QP offset of one block")
     arguments = parser.parse_args()
+    global QP_TRUNCATE
+    QP_TRUNCATE = arguments.truncate
     if arguments.inject:
         inject_fault(arguments.inject)
     if arguments.selftest:
         sys.exit(0 if selftest() else 1)
+    if arguments.qp_offset:
+        intra, q, strength = arguments.qp_offset
+        delta = qp_delta(intra, q)
+        print(f"delta {delta}, product {strength * delta}, unrounded {strength * delta / 1024}, "
+              f"offset {qp_offset(intra, q, strength)}")
+        return
     parser.print_help()
 
 

@@ -21,6 +21,12 @@ module lae_qp (
   output logic        qp_done
 );
 
+`ifdef LAE_QP_TRUNCATE
+  localparam bit ROUND = 1'b0;
+`else
+  localparam bit ROUND = 1'b1;
+`endif
+
   // LOGT[f] = floor(256 log2(1 + f/64) + 0.5)
   function automatic logic [7:0] logt(input logic [5:0] f);
     case (f)
@@ -304,6 +310,24 @@ module lae_qp (
 
   assign scaled = {9'd0, s5_part[0]} + {5'd0, s5_part[1], 4'd0} + {1'd0, s5_part[2], 8'd0} + {1'd0, s5_top, 12'd0};
 
+  // bits 20:9 of the sum stay nets of their own, so that the offset step can
+  // later be changed on metal layers with spare cells
+  (* keep *) logic [11:0] scaled_top;
+
+  assign scaled_top = scaled[20:9];
+
+  // release 1.2 truncated the scaled offset and limited it to 127
+  logic [6:0] offset_next;
+
+  if (ROUND) begin : g_round
+    logic [11:0] rounded;
+
+    assign rounded = {1'b0, scaled_top[11:1]} + {11'd0, scaled_top[0]};
+    assign offset_next = (rounded > 12'd63) ? 7'd63 : rounded[6:0];
+  end else begin : g_truncate
+    assign offset_next = (|scaled_top[11:8]) ? 7'd127 : scaled_top[7:1];
+  end
+
   logic       s6_clk;
   logic [6:0] s6_offset;
   logic       s6_last;
@@ -316,7 +340,7 @@ module lae_qp (
   );
 
   always_ff @(posedge s6_clk) begin
-    s6_offset <= (|scaled[20:17]) ? 7'd127 : scaled[16:10];
+    s6_offset <= offset_next;
     s6_last <= s5_last;
   end
 

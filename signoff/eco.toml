@@ -1,5 +1,7 @@
 # The ECO changes no register and no logic function, so the frozen
-# synthesized netlist stays the reference of the equivalence check.
+# synthesized netlist and the base's RTL stay the references.
+design = "design_base.json"
+
 [files]
 synth = "build/flow/1_synth/lae.v"
 def = "build/eco/final/lae.def"

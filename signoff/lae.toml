@@ -1,6 +1,5 @@
 include = ["signoff/lae.limits.toml", "signoff/$variant.toml"]
 name = "lae-$variant"
-design = "design.json"
 # The rtl check's second solver pass takes about seven minutes on this netlist
 # when run alone and about twice that beside the other checks, and a pass stopped
 # at its two-minute time-out proves nothing, so every time-out is raised eightfold.
@@ -116,9 +115,7 @@ scheme = "qualified"
 from = ["u_seq.*"]
 reason = "configuration and status words are held stable from before the request until the acknowledge and captured by an enable from the synchronized request"
 
-[power]
-workload = "+test=workload"
-
+# power comes from the run named workload, whose case list differs by design file
 # the frame budget at 2160p60 from the workload's figures at a read latency of
 # 200 cycles (specification, Frame budget)
 [[goal]]

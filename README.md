@@ -229,7 +229,7 @@ Open:
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's self-test, checks that the committed cases are what the generator
-writes, runs `signoff run signoff/lae.toml --only lock,design,bench,coverage,mutants`,
+writes and that the QP case's offset check fails on two faults, runs `signoff run signoff/lae.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through detailed placement with its checks, runs the
 floorplan check and its failure test, flushes every scan chain of the
 placed netlist and shows four damaged netlists failing, proves the placed
@@ -257,6 +257,8 @@ also proves that no path joins a reset port to an output in mode func.
 | `make bench`, `bench-param`, `bench-fault` | the testbench in the project's simulator |
 | `make bench-param-all`, `bench-param-latency`, `bench-param-narrow` | the parameter run at N = 15, 16, 17, 18, 20 and 24; at N = 24 with the latency drawn from 10 to 200; the former 6x2 and 24x2 case |
 | `make bench-verilator`, `bench-random` | the testbench in Verilator, from reset and from random start states |
+| `make bench-truncate`, `bench-truncate-fault` | the twelve runs on the RTL with release 1.2's QP offset step (define `LAE_QP_TRUNCATE`) against `tests/cases/truncate/`, and its failure on the cases of the rounded offset |
+| `make bench-netlist`, `bench-netlist-fault` | the testbench on a gate-level netlist (`NETLIST_BENCH`, by default the final netlist) against `NETLIST_CASES`, and its failure on the qp case of the other offset step |
 | `make equivalence` | equivalence of the placed netlist and the RTL |
 | `make early` | early sign-off on the placed layout |
 
