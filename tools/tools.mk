@@ -7,6 +7,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = ROUTER_HOOKS=tools/router.tcl $(PNR) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equivalence/run.py
+PATCH_MAP_RUN = $(SYNTH) tools/map_patch.tcl
 
 .PHONY: eqcheck
 eqcheck: equivalence
