@@ -2,7 +2,7 @@ DESIGN := lae
 RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
 
 # The base layout is built with release 1.2's QP offset step, which the RTL
-# gives under this define.
+# gives under this define. The changed step is made on metal layers (metal/).
 BASE_DEFINES := LAE_QP_TRUNCATE=1
 SDC ?= constraints/func.sdc
 
@@ -256,24 +256,29 @@ check-floorplan-test: $(PLACED_DEF)
 
 SIGNOFF_JOBS ?= 8
 
+# the RTL as it stands, with the changed QP offset step and its cases
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml -D variant=metal --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff-ci
 
 # The full sign-off: the layout to GDS, the ECO of the late kit update on
-# it, the hand-off views of both databases, the sign-off command in both
-# modes at every corner on both, and the project's own scripts on both. An
-# own script that fails counts as open only while signoff/pending lists it.
+# it, the change on metal layers on that, the hand-off views of the three
+# databases, the sign-off command in both modes at every corner on each,
+# and the project's own scripts on each. An own script that fails counts as
+# open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
-  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares
+  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares \
+  metal-scan-shift metal-check-targets metal-equivalence metal-banned-check metal-report-spares metal-report-power
 
-.PHONY: signoff-run signoff-run-eco signoff-own
+.PHONY: signoff-run signoff-run-eco signoff-run-metal signoff-own
 signoff:
-	$(MAKE) final eco views
+	$(MAKE) final eco metal-eco views
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-run-metal || status=1; \
 	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
 signoff-run:
@@ -289,6 +294,13 @@ signoff-run-eco:
 	  --out $(SIGNOFF_DIR)/$(DESIGN)-eco > $(SIGNOFF_DIR)/$(DESIGN)-eco.log 2>&1; echo $$? > $(SIGNOFF_DIR)/status-eco
 	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN)-eco.log
 	@test "$$(cat $(SIGNOFF_DIR)/status-eco)" = 0
+
+signoff-run-metal:
+	@mkdir -p $(SIGNOFF_DIR)
+	@signoff run signoff/$(DESIGN).toml -D variant=metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/$(DESIGN)-metal > $(SIGNOFF_DIR)/$(DESIGN)-metal.log 2>&1; echo $$? > $(SIGNOFF_DIR)/status-metal
+	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN)-metal.log
+	@test "$$(cat $(SIGNOFF_DIR)/status-metal)" = 0
 
 signoff-own:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -308,7 +320,7 @@ signoff-own:
 ci: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
-  memory-use memory-use-fault bench-truncate bench-truncate-fault
+  memory-use memory-use-fault bench-truncate bench-truncate-fault metal-patch-test
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -328,6 +340,7 @@ include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
 include tests/truncate/truncate.mk
 include scripts/power.mk
+include metal/metal.mk
 include scripts/spares.mk
 
 # hold buffers of each database by the endpoint that they protect

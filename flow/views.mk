@@ -1,5 +1,5 @@
 VIEWS_DIR := build/views
-VIEW_DATABASES := frozen eco
+VIEW_DATABASES := frozen eco metal
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
@@ -38,6 +38,19 @@ ECO_RC_SCRIPT ?= $(ECO_KIT)/setRC.tcl
 ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
+
+# the change on metal layers, timed with the updated kit as the ECO is
+METAL_DIR ?= build/metal
+METAL_ROUTED_DB ?= $(METAL_DIR)/7_metal.odb
+METAL_FINAL_DEF ?= $(METAL_DIR)/final/$(DESIGN).def
+METAL_FINAL_VERILOG ?= $(METAL_DIR)/final/$(DESIGN).v
+METAL_FINAL_GDS ?= $(METAL_DIR)/final/$(DESIGN).gds
+METAL_LIB_DIR ?= $(ECO_LIB_DIR)
+METAL_RCX_RULES ?= $(ECO_RCX_RULES)
+METAL_RC_SCRIPT ?= $(ECO_RC_SCRIPT)
+METAL_KIT_FILES ?= $(ECO_KIT_FILES)
+METAL_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-metal/report.json
+METAL_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-metal/liberty
 
 .PHONY: views check-abstract check-abstract-test check-pin-order check-pin-order-test
 .PHONY: check-view-sdc check-view-sdc-test view-sdc-table
@@ -160,10 +173,13 @@ endef
 
 $(eval $(call database_views,frozen,FROZEN))
 $(eval $(call database_views,eco,ECO))
+$(eval $(call database_views,metal,METAL))
 $(eval $(call database_parasitics,frozen,FROZEN))
 $(eval $(call database_parasitics,eco,ECO))
+$(eval $(call database_parasitics,metal,METAL))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,frozen,FROZEN,$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,eco,ECO,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,metal,METAL,$(corner))))
 
 # $(call view_sdc_session,NAME,PREFIX,MODE,CORNER): a fresh sta session on
 # one corner's views, which leaves its verdict in its log. Sign-off times
@@ -191,11 +207,13 @@ endef
 VIEW_SDC_SESSIONS := $(foreach database,$(VIEW_DATABASES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(VIEW_SDC_LOGS)/$(database)_$(mode)_$(corner).log)))
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-  $(eval $(call view_sdc_session,frozen,FROZEN,$(mode),$(corner))) $(eval $(call view_sdc_session,eco,ECO,$(mode),$(corner)))))
+  $(eval $(call view_sdc_session,frozen,FROZEN,$(mode),$(corner))) $(eval $(call view_sdc_session,eco,ECO,$(mode),$(corner))) \
+  $(eval $(call view_sdc_session,metal,METAL,$(mode),$(corner)))))
 
-# both databases keep the pins that the floorplan placed
-$(PIN_ORDER_CHECK): $(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl flow/settings.tcl
-	$(call own_check,PIN_VIEWS="$(frozen_PIN_ORDER) $(eco_PIN_ORDER)" PIN_REPORT=$(REPORTS)/pin_order.txt \
+# every database keeps the pins that the floorplan placed
+$(PIN_ORDER_CHECK): $(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(metal_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl \
+    flow/settings.tcl
+	$(call own_check,PIN_VIEWS="$(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(metal_PIN_ORDER)" PIN_REPORT=$(REPORTS)/pin_order.txt \
 	  $(VIEWER) -exit -no_init scripts/check_pin_order.tcl,pin order check)
 
 check-abstract-test: $(frozen_LEF)
@@ -207,8 +225,9 @@ check-pin-order-test:
 # Each view SDC, read alone with its database's netlist and parasitics, must
 # time as sign-off did on that database. The sessions take a minute or more
 # each, so the sub-make runs them side by side.
-$(VIEW_SDC_CHECK): $(frozen_SDCS) $(eco_SDCS) $(frozen_NETLIST) $(eco_NETLIST) $(frozen_SPEFS) $(eco_SPEFS) $(ECO_KIT_FILES) \
-    scripts/check_view_sdc.tcl flow/settings.tcl $(wildcard $(FROZEN_SIGNOFF_REPORT) $(ECO_SIGNOFF_REPORT))
+$(VIEW_SDC_CHECK): $(foreach database,$(VIEW_DATABASES),$($(database)_SDCS) $($(database)_NETLIST) $($(database)_SPEFS)) \
+    $(ECO_KIT_FILES) scripts/check_view_sdc.tcl flow/settings.tcl \
+    $(wildcard $(FROZEN_SIGNOFF_REPORT) $(ECO_SIGNOFF_REPORT) $(METAL_SIGNOFF_REPORT))
 	$(call own_check,$(MAKE) --no-print-directory -j $(VIEW_SDC_JOBS) view-sdc-table,view sdc check)
 
 view-sdc-table: $(VIEW_SDC_SESSIONS)

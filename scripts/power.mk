@@ -4,7 +4,7 @@
 STA ?= sta
 POWER_THREADS ?= 4
 
-.PHONY: report-power eco-report-power report-power-test
+.PHONY: report-power eco-report-power metal-report-power report-power-test
 
 # $(call power_groups,DATABASE,NETLIST,SIGNOFF_RUN,LIB_DIR,REPORT_DIR)
 define power_groups
@@ -21,6 +21,9 @@ report-power:
 
 eco-report-power:
 	$(call power_groups,eco,$(ECO_FINAL_VERILOG),$(SIGNOFF_DIR)/$(DESIGN)-eco,$(ECO_LIB_DIR),$(ECO_REPORTS))
+
+metal-report-power:
+	$(call power_groups,metal,$(METAL_VERILOG),$(SIGNOFF_DIR)/$(DESIGN)-metal,$(ECO_LIB_DIR),$(METAL_REPORTS))
 
 report-power-test:
 	STA=$(STA) tests/power_groups/run.sh

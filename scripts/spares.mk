@@ -1,6 +1,4 @@
-# Spare cells of each database, by kind, area, grid and reach. Another
-# database gets its target with one more line after its DEF is defined, for
-# example $(eval $(call spare_target,metal-report-spares,$(METAL_DEF),$(METAL_REPORTS)/spares.txt))
+# spare cells of each database, by kind, area, grid and reach
 SPARE_SETTINGS ?= flow/settings.tcl
 SPARE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 SPARE_LEFS = $(SPARE_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -22,6 +20,7 @@ endef
 $(eval $(call spare_target,report-spares,$(FINAL_DEF),$(REPORTS)/spares.txt))
 $(eval $(call spare_target,eco-report-spares,$(ECO_DEF),$(ECO_REPORTS)/spares.txt))
 $(eval $(call spare_target,placed-report-spares,$(PLACED_DEF),$(REPORTS)/placed_spares.txt))
+$(eval $(call spare_target,metal-report-spares,$(METAL_DEF),$(METAL_REPORTS)/spares.txt))
 
 # a layout without its most needed cluster must fail on reach
 .PHONY: report-spares-test

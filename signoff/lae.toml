@@ -5,7 +5,8 @@ name = "lae-$variant"
 # at its two-minute time-out proves nothing, so every time-out is raised eightfold.
 patience = 8
 
-# frozen is the database of the flow, eco the ECO of the late kit update on it
+# frozen is the database of the flow, eco the ECO of the late kit update on
+# it, and metal the change of the QP pass on metal layers on that
 [vars]
 variant = "frozen"
 
