@@ -343,6 +343,9 @@ include scripts/power.mk
 include metal/metal.mk
 include scripts/spares.mk
 
+# the metal variant's corners name the kit update's extraction rules
+signoff-ci: $(ECO_BANNED)
+
 # hold buffers of each database by the endpoint that they protect
 HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl
 .PHONY: report-hold-buffers eco-report-hold-buffers report-hold-buffers-test
