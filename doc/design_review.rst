@@ -456,3 +456,48 @@ through its failing case before the re-closure.
      - None in this release. Gating each memory's clock would change the
        RTL, the clock plan and the ECO's baseline.
      - Listed as open in the README (run power-1).
+   * - R33
+     - high
+     - A patch bounded by inner nets that random simulation matched between
+       the changed and the base netlist can be wrong in a rare case, such
+       as a carry of many bits. The first QP patch passed its own 4,096
+       patterns and failed the sign-off equivalence check on
+       ``u_qp.s6_offset[0]`` to ``[4]``.
+     - The RTL keeps the QP sum bits as nets, the layout holds them
+       dont_touch, and a patch starts only at kept nets of the same name,
+       register outputs and ports.
+     - Run metal-1; ``make metal-equivalence`` and the sign-off ``equiv``
+       and ``rtl`` checks of lae-metal.
+   * - R34
+     - medium
+     - A cluster holds two of each common kind, and a patch mapped for
+       area can need more of one kind near the change than the clusters in
+       reach hold (12 NAND2 where four clusters hold eight).
+     - A spare of another kind takes a gate where it gives the same
+       function with inputs tied low or joined; a needed kind out of reach
+       stops the derivation with a message.
+     - Run metal-1; ``make metal-patch-test`` (in CI).
+   * - R35
+     - medium
+     - The kept sum bits are driven by full-adder outputs of low drive,
+       and a patch mapped for area was a 13-gate ripple: the changed path
+       missed setup at SS by 216 ps.
+     - The patch is mapped for a 220 ps budget (``metal/patch.sdc``).
+     - Run metal-1; the changed paths' report at every corner and mode;
+       sign-off timing of lae-metal.
+   * - R36
+     - low
+     - The spare flops are off the scan chains, so a flop that a change
+       puts to use is not scan-testable, and the spares' own faults are
+       untestable (about 1.5% of the block's pin faults).
+     - None; the chains and their shift timing stay as in release 1.2.
+       The cost is stated in the integration notes.
+     - Scan shift of every chain on all three databases.
+   * - R37
+     - low
+     - The spare plan names AOI22 for selection, but the late kit update
+       bans every four-input AOI and OAI, AOI22 among them, so an AOI22
+       spare would be replaced by the ECO.
+     - AO22 stands in for it, with an inverter where needed.
+     - The banned-cell check on the ECO and metal databases; the spare
+       report's master check.

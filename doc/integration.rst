@@ -8,12 +8,16 @@ registers. This page lists what the chip top must provide and what it can
 rely on. Ports, registers and reset behaviour are specified in
 :doc:`interface`.
 
-Two databases are handed over. The frozen database is the one built by the
-flow from the frozen RTL. The ECO database is the frozen one after the late
-kit update (see Late kit update below), which bans some cells and raises
-the wire capacitance of M2 to M7. Both have the same outline, pins, pin
-order, clock tree and function, and both are signed off. The chip should
-take the ECO database, timed with the updated kit.
+Three databases are handed over. The frozen database is the one built by
+the flow from the RTL with release 1.2's QP offset step. The ECO database
+is the frozen one after the late kit update (see Late kit update below),
+which bans some cells and raises the wire capacitance of M2 to M7. The
+metal database is the ECO one after the change of the QP offset step,
+made on metal and via layers with the spare cells of the base (see Change
+on metal layers below). All three have the same outline, pins, pin order,
+clock tree and base layers below the changed metal, and all three are
+signed off. The chip should take the metal database, timed with the
+updated kit.
 
 Outline and pins
 ----------------
@@ -62,7 +66,7 @@ Views
 -----
 
 ``make views`` builds the hand-off views of each database, into
-``build/views/frozen/`` and ``build/views/eco/``:
+``build/views/frozen/``, ``build/views/eco/`` and ``build/views/metal/``:
 
 ==================================  ==================================================
 File                                Contents
@@ -80,7 +84,7 @@ Each timing model is written in a session of its own corner, from the
 ``func`` constraints without the driving cell and the derates, so the chip
 applies its own derates to the arcs. The parasitics are extracted from the final DEF
 with the kit's via resistances, as sign-off extracts them, and the ECO's
-with the updated kit's extraction rules. The kit's rules hold one RC
+and the metal database's with the updated kit's extraction rules. The kit's rules hold one RC
 model, so the three SPEF files of one database hold the same parasitics.
 
 Each SDC stands alone. Its clocks are propagated, and every port delay
@@ -89,7 +93,8 @@ clock arrival of that database at all three corners (within 0.3 ps at
 each), so it reads no script and no variable of the flow. ``make
 check-view-sdc`` loads each SDC in a fresh timing session with only that
 database's netlist and SPEF views and the kit's Liberty (the updated
-copies for the ECO), at SS, TT and FF in both modes, and requires the
+copies for the ECO and metal databases), at SS, TT and FF in both modes,
+and requires the
 worst setup and hold to lie within 2 ps of the sign-off run's. They agree
 to within 0.5 ps in mode ``func`` (run signoff-9). In mode ``shift`` the
 kit's Liberty gives 27.7 to 73.8 ps more setup slack than sign-off, on
@@ -229,11 +234,13 @@ A cluster is 16 spares and its tie cell, 1.91 um2, in three rows of about
 checkerboard over the core, 15 um apart in each direction on the lattice
 points where the sum of the indexes is even. Every point of the core then
 has an anchor within 15 um (Manhattan), and a cluster whose anchor falls
-on a memory is moved beside it, which leaves every standard cell of
-release 1.2's placed layout within 20.3 um of an anchor. The goal is a
-spare of each kind within 25 um of every standard cell, and spares of 1
-to 2% of the standard-cell area. The 75 clusters come to 143.3 um2, about
-1.4% of the standard-cell area.
+on a memory is moved beside it, up to 16.5 um. The goal is a spare of each
+kind within 25 um of every standard cell, and spares of 1 to 2% of the
+standard-cell area. The 75 clusters come to 143.25 um2, 1.39% of the
+standard-cell area of the frozen database, and every standard cell lies
+within 22.6 um of a spare of each kind (run signoff-10). The utilization
+(cells, taps and memories over the core) is 57.97% with the spares and
+57.52% without.
 
 Every input of a spare is tied low by its cluster's own tie cell, outputs
 are open, and every spare is placed FIXED and marked dont_touch, so that
@@ -243,9 +250,10 @@ balances it with the other registers, so that a change that uses it
 connects only its D and QN. Its D, SI and SE are tied low, and it is on no
 scan chain, so the chains, their lengths and shift timing stay as in
 release 1.2. The cost in scan coverage is that no spare is testable: the
-stuck-at faults on the spares' pins count as untestable, and a spare flop
-that a change puts to use is neither controllable nor observable through
-the chains, nor is logic that only it observes. ``make report-spares``
+3,975 pins of the spares and their tie cells give 7,950 stuck-at faults,
+about 1.5% of the block's pin faults, and all count as untestable. A spare
+flop that a change puts to use is neither controllable nor observable
+through the chains, nor is logic that only it observes. ``make report-spares``
 measures kinds, count, area, share, grid and distances on each database.
 
 Late kit update
@@ -269,10 +277,41 @@ extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 * Ports, pins, pin order, outline and clock tree are unchanged, which the
   sign-off command's frozen check confirms.
 
+Change on metal layers
+----------------------
+
+The metal database changes step 4 of the QP pass from release 1.2's
+truncation to rounding with a limit of 63 (specification, QP pass). The
+RTL keeps bits 20 to 9 of the pass's sum as nets of their own
+(``u_qp.scaled_top``), in the base's form too, and the layout holds them
+``dont_touch``, so that the change can start from them. ``make
+metal-eco`` derives and makes the change on the ECO database by script:
+
+#. The changed RTL is synthesized, and random simulation of both netlists
+   finds the registers whose next state differs, ``u_qp.s6_offset[6:0]``
+   alone.
+#. Their cone in the changed netlist, back to the kept nets, registers and
+   ports, is mapped onto the spare masters for a budget of 220 ps.
+#. Each gate takes the nearest free spare within 30 um, or a spare of
+   another kind that gives its function with inputs tied low or joined.
+   The script stops with a message where no spare of a needed kind is in
+   reach (``make metal-patch-test`` shows it with a reach of 1 um).
+#. The router reconnects the spares and routes the touched nets again on
+   M2 to M4. Bit 6 of the offset register takes a spare cluster's tie net.
+
+The change uses 25 spares (AOI21 5, INV 3, NAND2 5, NOR2 5, OAI21 5 and
+XNOR2 2) of clusters 10, 11 and 15, adds 25 nets, routes 47 again and adds
+670 um of wire. No cell, fill or tap is added, removed, moved, resized or
+swapped, and M5 to M9 and V4 to V8 are unchanged, which the sign-off
+frozen check confirms against the ECO database. A respin of the change
+needs the masks of M1 to M4 and V1 to V3 (M1 only where the new vias land
+on the spares' pins). The changed paths meet setup by 101.5 ps at SS in
+mode ``func`` (run metal-1), and the whole change takes about two minutes.
+
 Estimates
 ---------
 
 The memories have one typical timing view, which serves every corner, and
 their power for the drop analysis is the specification's figure for each
 memory. Every timing arc and path through a memory, and the drop, are
-therefore estimates in both databases.
+therefore estimates in all three databases.
