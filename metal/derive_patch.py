@@ -853,6 +853,24 @@ def collect_spares(base, cells, settings, centres):
     return spares, ties
 
 
+def isolate_inputs(mapped, inputs, cells, master):
+    """Puts a buffer between each frontier net and the patch gates that read
+    it, so that the base's driver sees one short load."""
+    added = []
+    for port in sorted(inputs):
+        readers = [(name, pin) for name, (gate_master, connections) in mapped.instances.items()
+                   for pin in cells[gate_master].inputs if connections.get(pin) == port]
+        if not readers:
+            continue
+        buffered = port + "_buffered"
+        for name, pin in readers:
+            mapped.instances[name][1][pin] = buffered
+        name = "isolate_%s" % port
+        mapped.instances[name] = [master, {cells[master].inputs[0]: port, cells[master].outputs[0]: buffered}]
+        added.append(name)
+    return added
+
+
 def truth_table(cell, pin, values):
     names, function = cell.evaluate[pin]
     return function(1, *[values[name] for name in names]) & 1
@@ -1252,6 +1270,11 @@ def derive(arguments):
             if master not in masters and not cells_tie_master(cells, master):
                 fail("the mapped patch uses %s (%s), which is no spare master" % (name, master))
             counts[master] = counts.get(master, 0) + 1
+        # The kept nets are driven by full adders of low drive, and one of
+        # them reached 352 ps of slew against a limit of 320 with two spares
+        # on it, one 26 um away, so each frontier net gets a buffer of its own.
+        isolated = isolate_inputs(mapped, inputs, cells, settings["kinds"]["buf"])
+        counts[settings["kinds"]["buf"]] = counts.get(settings["kinds"]["buf"], 0) + len(isolated)
         chosen, records, failure, wiring = place(mapped, inputs, outputs, spares, base_plan, centres, ports, reach,
                                                  cells, anchor, kind_of, alternatives)
         report.append("")
