@@ -38,3 +38,5 @@ eco-3,d8c97be,ECO sign-off,15,55674,8556,33.9,0.0,12.6,,0,1297 banned replaced; 
 release-3,54cb824,release sign-off,15,55674,8556,71.2,0.0,12.6,,0,make signoff --release in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30 checks; all 16 own scripts pass; release 1.2
 signoff-10,4b1bcb3,sign-off,15,55674,8556,71.7,0.0,12.2,,0,make signoff --record in a clean clone; 75 spare clusters (143.25 um2; 1.39%); frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 16 own scripts pass; 1727 hold cells; SLVT 0.51%; 57.94 mW
 eco-4,4b1bcb3,ECO sign-off,15,55674,8556,23.5,0.0,12.3,,0,1340 banned replaced; 97.88% in place; spares unchanged
+signoff-11,888ea8f,sign-off,15,55813,,71.7,0.0,12.4,,0,make signoff --record in a clean clone; RTL with the rounded QP step; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; metal SIGNOFF FAIL (electrical: slew 352 ps at SS on a kept net) 28 passed
+eco-5,888ea8f,ECO sign-off,15,55813,,35.9,0.0,12.4,,0,1283 banned replaced; 98.00% of 64099 in place; 4888 nets rerouted

@@ -13,20 +13,20 @@ lae-eco,bench_qp_load_pct,0.37
 lae-eco,bench_reads_outstanding_max,128
 lae-eco,bench_row_startup_cycles,342
 lae-eco,block_engine_cycles,1920
-lae-eco,cell_area_um2,10358.2
+lae-eco,cell_area_um2,10409.5
 lae-eco,core_area_um2,31341
 lae-eco,die_area_um2,31341
 lae-eco,excepted_endpoints,238
 lae-eco,exceptions,12
-lae-eco,frozen_cells_moved_share,0.0212193
-lae-eco,hold_slack_ns,0.012285
+lae-eco,frozen_cells_moved_share,0.020019
+lae-eco,hold_slack_ns,0.012405
 lae-eco,max_delays_ns,1.25
 lae-eco,period_ns,1.25
-lae-eco,power_mw,58.0111
-lae-eco,setup_slack_ns,0.023478
-lae-eco,synth_cells,55674
+lae-eco,power_mw,58.1354
+lae-eco,setup_slack_ns,0.035939
+lae-eco,synth_cells,55813
 lae-eco,timed_endpoints,58610
-lae-eco,wire_length_um,463628
+lae-eco,wire_length_um,462640
 lae-frozen,bench_block_cycles,128
 lae-frozen,bench_engines,15
 lae-frozen,bench_estimate_fixed_cycles,316
@@ -41,16 +41,43 @@ lae-frozen,bench_qp_load_pct,0.37
 lae-frozen,bench_reads_outstanding_max,128
 lae-frozen,bench_row_startup_cycles,342
 lae-frozen,block_engine_cycles,1920
-lae-frozen,cell_area_um2,10300.2
+lae-frozen,cell_area_um2,10354
 lae-frozen,core_area_um2,31341
 lae-frozen,die_area_um2,31341
 lae-frozen,excepted_endpoints,238
 lae-frozen,exceptions,12
-lae-frozen,hold_slack_ns,0.012244
+lae-frozen,hold_slack_ns,0.012389
 lae-frozen,max_delays_ns,1.25
 lae-frozen,period_ns,1.25
-lae-frozen,power_mw,57.9438
-lae-frozen,setup_slack_ns,0.071733
-lae-frozen,synth_cells,55674
+lae-frozen,power_mw,58.0681
+lae-frozen,setup_slack_ns,0.071681
+lae-frozen,synth_cells,55813
 lae-frozen,timed_endpoints,58610
-lae-frozen,wire_length_um,461959
+lae-frozen,wire_length_um,461013
+lae-metal,bench_block_cycles,128
+lae-metal,bench_engines,15
+lae-metal,bench_estimate_fixed_cycles,316
+lae-metal,bench_estimate_load_pct,94.36
+lae-metal,bench_frame_load_pct,97.64
+lae-metal,bench_propagate_cycles_per_block,1.71
+lae-metal,bench_propagate_fixed_cycles,275.2
+lae-metal,bench_propagate_load_pct,2.91
+lae-metal,bench_qp_cycles_per_block,1.5
+lae-metal,bench_qp_fixed_cycles,240
+lae-metal,bench_qp_load_pct,0.37
+lae-metal,bench_reads_outstanding_max,128
+lae-metal,bench_row_startup_cycles,342
+lae-metal,block_engine_cycles,1920
+lae-metal,cell_area_um2,10409.5
+lae-metal,core_area_um2,31341
+lae-metal,die_area_um2,31341
+lae-metal,excepted_endpoints,238
+lae-metal,exceptions,12
+lae-metal,hold_slack_ns,0.012405
+lae-metal,max_delays_ns,1.25
+lae-metal,period_ns,1.25
+lae-metal,power_mw,58.1358
+lae-metal,setup_slack_ns,0.035939
+lae-metal,synth_cells,55797
+lae-metal,timed_endpoints,58608
+lae-metal,wire_length_um,463310
