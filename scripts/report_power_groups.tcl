@@ -37,8 +37,14 @@ switch -- $database {
     set lib_default $build/eco/kit/lib
     set report_default $build/eco/reports/power_groups.txt
   }
+  metal {
+    set netlist_default $build/metal/final/$design_top.v
+    set signoff_dir $build/signoff/$design_top-metal
+    set lib_default $build/eco/kit/lib
+    set report_default $build/metal/reports/power_groups.txt
+  }
   default {
-    fail inputs "database $database is neither frozen nor eco"
+    fail inputs "database $database is neither frozen, eco nor metal"
   }
 }
 set view_dir [setting VIEW_DIR $build/views/$database]
