@@ -57,7 +57,7 @@ a chip router keeps only the plain spacing from them.
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
 length. Fed that way, the static drop inside the block is 1.45% (10.2 mV)
-at the workload's power of 57.9 mW in both databases (run signoff-9). The
+at the workload's power of 58.1 mW in all three databases (run signoff-11). The
 block's share of the specification's 3% per rail is therefore 1.5%, and
 the chip grid must keep its own drop to the block's pins within the other
 1.5%.
@@ -95,31 +95,32 @@ check-view-sdc`` loads each SDC in a fresh timing session with only that
 database's netlist and SPEF views and the kit's Liberty (the updated
 copies for the ECO and metal databases), at SS, TT and FF in both modes,
 and requires the
-worst setup and hold to lie within 2 ps of the sign-off run's. They agree
-to within 0.5 ps in mode ``func`` (run signoff-9). In mode ``shift`` the
-kit's Liberty gives 27.7 to 73.8 ps more setup slack than sign-off, on
-slacks of about 1 ns, because sign-off times the clock gates' ``CLK`` to
-``GCLK`` arc from a copy of the Liberty without its condition. Timed with
-that copy, the comparisons agree to 0.000 ps, and the check takes it for
-those that miss with the kit's Liberty.
+worst setup and hold to lie within 2 ps of the sign-off run's. All 18
+comparisons agree to within 1.1 ps with the kit's Liberty (run
+signoff-11). Sign-off times the clock gates' ``CLK`` to ``GCLK`` arc from a
+copy of the Liberty without its condition, which gave release 1.2's
+layout 27.7 to 73.8 ps more setup slack in mode ``shift`` with the kit's
+Liberty; a comparison that misses with the kit's Liberty is timed again
+with that copy, and counts only if it then agrees.
 
 Clock insertion
 ---------------
 
 The chip's clock tree must meet the block's at its clock pins with the
 insertion delays below, the mean arrival at the block's clock sinks from
-its pin (run signoff-9, own targets check). The ECO changed no clock tree
-cell, and its figures lie within 0.1 ps of these.
+its pin (run signoff-11, own targets check). Neither the ECO nor the
+metal change touched a clock tree cell, and their figures lie within
+0.1 ps of these.
 
 ========  ===========  ===========  ===========
 Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
-``clk``   221.6        160.5        125.8
-``pclk``  69.7         50.0         38.9
+``clk``   223.1        161.2        125.8
+``pclk``  98.2         70.9         55.4
 ========  ===========  ===========  ===========
 
-``clk`` reaches 13,761 registers, which spread over 34.9 ps at SS, and the
-ten memories; ``pclk`` reaches 120 registers. The memories are clocked
+``clk`` reaches 13,761 registers and the 75 spare flops, which spread
+over 31.3 ps at SS, and the ten memories; ``pclk`` reaches 120 registers. The memories are clocked
 ahead of the register mean on purpose, each from the tree level whose
 arrival lies nearest 15 ps ahead at FF, because their inputs need 50 ps of
 hold. The chip's tree does not see this: it ends at the block's clock pin.
@@ -265,14 +266,16 @@ gate, in all Vt flavours, and raises the wire capacitance of M2 to M7 by
 extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 ``make eco`` closes the update on the frozen database:
 
-* The frozen database held 1,297 banned instances, all four-input AOI and
-  OAI gates (no SLVT flop). Each was replaced by the non-inverting gate of
-  the same inputs and an inverter placed beside it. None is left.
-* Every other cell stayed in place: 97.90% of the 61,659 frozen cells and
-  memories, the removed gates counting as moved.
+* The frozen database held 1,283 banned instances, all four-input AOI and
+  OAI gates (no SLVT flop, and no spare, since the spare plan uses none of
+  the banned cells). Each was replaced by the non-inverting gate of the
+  same inputs and an inverter placed beside it. None is left.
+* Every other cell stayed in place: 98.00% of the 64,099 frozen cells and
+  memories, the removed gates counting as moved. Every spare kept its
+  place and master.
 * Timing was repaired with the banned cells excluded and the wires
-  extracted with the updated rules, and 4,883 nets were routed again
-  (run signoff-9). Setup at SS fell from +71.2 to +33.9 ps, since the
+  extracted with the updated rules, and 4,914 nets were routed again
+  (run signoff-11). Setup at SS fell from +71.7 to +35.9 ps, since the
   threshold stage leaves many paths near its 65 ps floor.
 * Ports, pins, pin order, outline and clock tree are unchanged, which the
   sign-off command's frozen check confirms.
@@ -299,14 +302,17 @@ metal-eco`` derives and makes the change on the ECO database by script:
 #. The router reconnects the spares and routes the touched nets again on
    M2 to M4. Bit 6 of the offset register takes a spare cluster's tie net.
 
-The change uses 25 spares (AOI21 5, INV 3, NAND2 5, NOR2 5, OAI21 5 and
-XNOR2 2) of clusters 10, 11 and 15, adds 25 nets, routes 47 again and adds
-670 um of wire. No cell, fill or tap is added, removed, moved, resized or
+Each kept net that the patch reads goes through a spare buffer of its
+own next to its driver, since full adders of low drive drive them. The
+change uses 37 spares (12 as buffers: BUF 8, AO22 2 and XOR2 2; AOI21 4,
+INV 3, NAND2 7, NOR2 6, OAI21 3 and XNOR2 2) of clusters 5, 10, 11, 15 and
+20, adds 37 nets, routes 62 again and adds 768 um of wire. No cell, fill or tap is added, removed, moved, resized or
 swapped, and M5 to M9 and V4 to V8 are unchanged, which the sign-off
 frozen check confirms against the ECO database. A respin of the change
 needs the masks of M1 to M4 and V1 to V3 (M1 only where the new vias land
-on the spares' pins). The changed paths meet setup by 101.5 ps at SS in
-mode ``func`` (run metal-1), and the whole change takes about two minutes.
+on the spares' pins). The changed paths meet setup by 122.0 ps and hold
+by 84.1 ps or more at every corner in mode ``func`` (run metal-1), and
+the whole change takes about two minutes.
 
 Estimates
 ---------
