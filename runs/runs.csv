@@ -40,3 +40,4 @@ signoff-10,4b1bcb3,sign-off,15,55674,8556,71.7,0.0,12.2,,0,make signoff --record
 eco-4,4b1bcb3,ECO sign-off,15,55674,8556,23.5,0.0,12.3,,0,1340 banned replaced; 97.88% in place; spares unchanged
 signoff-11,888ea8f,sign-off,15,55813,,71.7,0.0,12.4,,0,make signoff --record in a clean clone; RTL with the rounded QP step; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; metal SIGNOFF FAIL (electrical: slew 352 ps at SS on a kept net) 28 passed
 eco-5,888ea8f,ECO sign-off,15,55813,,35.9,0.0,12.4,,0,1283 banned replaced; 98.00% of 64099 in place; 4888 nets rerouted
+release-4,b5c1511,release sign-off,15,55813,,71.7,0.0,12.4,,0,make signoff --release SIGNOFF_JOBS=12 in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; metal SIGNOFF PASS 30 (37 spares; 767.9 um; M1-M4 V1-V3; changed paths +122.0 ps at SS); all 24 own scripts pass; release 1.3

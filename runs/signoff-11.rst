@@ -66,3 +66,22 @@ dont_touch, which moved the placement; the rise was not traced further.
 The view SDC check agrees with sign-off within 1.1 ps in all 18
 comparisons with the kit's Liberty, where release 1.2 needed sign-off's
 Liberty copies in mode shift.
+
+Release run release-4
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone
+of commit b5c1511, which holds the buffered patch (2639b3d), the metal
+variant of the power report (16c3fa8) and this run's record. The frozen
+and ECO databases came out identical to this run's, and the metal one
+identical to run metal-1's fourth patch. Under the release bars::
+
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed on all three (29 of 29 figures each within 2% of
+this run's record), and all 24 own scripts passed, among them the
+spare report, power report, scan shift, targets, banned-cell check and
+equivalence proof on the metal database. The patched database's figures
+are those of run metal-1's fourth patch; its power is 58.14 mW.
