@@ -453,9 +453,13 @@ through its failing case before the re-closure.
      - The memories' Liberty charges every clock edge whatever ``ce_in``
        does, 2.15 mW a memory, so 21.5 mW of the workload's power does not
        follow the enables.
-     - None in this release. Gating each memory's clock would change the
-       RTL, the clock plan and the ECO's baseline.
-     - Listed as open in the README (run power-1).
+     - Release 1.4 gates each memory's clock in its wrapper, enabled
+       wherever ``ce_in`` is high (specification, Clocks and modes), on a
+       new base with a new ECO.
+     - Run power-1 (found); closed by runs signoff-12 and release-5: the
+       sign-off power check and ``make report-power`` on both databases,
+       which count each memory's clock-pin edges against its enabled
+       cycles.
    * - R33
      - high
      - A patch bounded by inner nets that random simulation matched between
@@ -501,3 +505,49 @@ through its failing case before the re-closure.
      - AO22 stands in for it, with an inverter where needed.
      - The banned-cell check on the ECO and metal databases; the spare
        report's master check.
+
+Review of the memory clock gates
+--------------------------------
+
+Release 1.4 gates the memories' clocks and makes the QP pass's rounded
+step the RTL's only form. The plan of both changes was worked through
+before the RTL, and each finding below names the run or test that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R38
+     - high
+     - The gate alone drives a memory's clock pin at about 203 ps of slew
+       at TT (329 ps at SS). With a buffer after it, the gate adds 16 to
+       20 ps at FF (32 to 42 ps at SS) to the memory's clock, which turns
+       the leads of release 1.3 (7 to 31 ps at FF) into -13 to +15 ps, and
+       a lagging memory costs hold cells on its inputs against a goal with
+       29 to spare.
+     - A buffer beside each memory's clock pin, driven by the gate; the
+       tree stage counts the gate's delay in the lead and may hang a
+       branch one level higher only where the memory's input setup and the
+       gate's enable setup hold on routed parasitics.
+     - Run gate-1: each memory's lead at SS and FF on placement and on
+       routed parasitics, the gate-enable slacks, and the memory-input
+       hold cells by memory; the sign-off clock slew and hold checks.
+   * - R39
+     - medium
+     - With the rounded step as the RTL's only form, the metal patch's
+       failure test, the truncated-step bench runs, the frozen variant's
+       base design file, and the metal variant in ``make signoff`` and in
+       CI's sign-off run all lose the difference that they derive from or
+       test.
+     - Release 1.2's step is kept as a patch beside the metal patch's
+       failure test and applied to a copy of the RTL; the truncated-step
+       runs and the base design file go; the metal variant stays with
+       release 1.3 at its commit and leaves ``make signoff`` and CI.
+     - ``make metal-patch-test`` (in CI), which must still fail on reach
+       for that change.

@@ -125,6 +125,13 @@ ahead of the register mean on purpose, each from the tree level whose
 arrival lies nearest 15 ps ahead at FF, because their inputs need 50 ps of
 hold. The chip's tree does not see this: it ends at the block's clock pin.
 
+Each memory's clock passes a clock gate of its own, ``u_clock_gate`` in its
+wrapper, and then a buffer beside the memory's clock pin (see the
+specification, Clocks and modes). The gate is enabled wherever the memory's
+``ce_in`` is high, is open in scan shift by ``scan_en``, and follows its
+enable in capture. The gate's delay is part of the memory's clock lead. The
+chip sees no change at the block's pins.
+
 Clocks and resets
 -----------------
 

@@ -405,6 +405,43 @@ Clock gates are instances of ``lae_clock_gate`` (the kit's integrated clock
 gate, test enable from ``scan_en``). Every gate is open while its domain's
 logic reset is asserted, so that registers behind it see the reset.
 
+Memory clock gates
+  Each of the ten memories has its own gate, ``u_clock_gate``, an instance
+  of ``lae_clock_gate`` inside its wrapper (``lae_sram_256x128``,
+  ``lae_sram_256x64``, ``lae_sram_128x64``), whose gated clock
+  ``gated_clk`` is the memory's only clock. The wrapper takes the gate's
+  enable as the port ``clock_enable`` and its test enable as
+  ``test_enable``; ``ce`` stays connected to the memory's ``ce_in``.
+
+  Enable rule: the unit drives ``clock_enable`` from the same signal as
+  ``ce``, so the gate is open at every edge at which ``ce_in`` is high. An
+  enable may be wider than ``ce``, never narrower. The gate's latch takes
+  the enable while ``clk`` is low, and the gate sits up the tree from the
+  memory's clock pin, so its enable is due earlier than ``ce_in``: an
+  enable path that cannot keep the setup margin of the memory's own inputs
+  at SS is to be computed one cycle ahead from registered state. No memory
+  needs that in this release; the tree stage reports each gate's enable
+  slack. The assertion ``clock_enable_covers_ce`` in each wrapper checks
+  the rule at every ``clk`` edge in every bench run.
+
+  Reset: the gate follows the enable. A memory holds no reset state, so the
+  rule above for the other gates, which lets registers see the reset, does
+  not apply; an access that the reset leaves enabled still gets its edge.
+
+  Test: ``test_enable`` is ``scan_en``, as for every other gate. The gate is
+  open in scan shift, so the memories are clocked in shift as before the
+  gates (their inputs come from the scan flops, and their outputs are read
+  only by registers on the chains), and in capture it follows the enable as
+  in mode ``func``. The choice costs nothing in test: no memory input is
+  observed through a closed gate, and the gate adds the same delay to the
+  memory's clock in both modes.
+
+  Branch from the tree: the gate's ``CLK`` hangs on the tree net that the
+  tree stage chooses for the memory (the feed net), and a buffer beside the
+  memory's clock pin is driven by ``gated_clk``. The gate alone cannot drive
+  the pin within the clock-pin slew limit. The tree stage counts the gate's
+  delay in the memory's clock lead.
+
 Crossings
 ---------
 
