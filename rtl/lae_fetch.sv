@@ -512,21 +512,25 @@ module lae_fetch #(
   assign stage_wdata1 = estimate ? window_stage_wdata : stream_stage_wdata1;
 
   lae_sram_128x64 u_stage_mem0 (
-    .clk   (clk),
-    .ce    (stage_ce[0]),
-    .we    (stage_we[0]),
-    .addr  (stage_addr0),
-    .wdata (stage_wdata0),
-    .rdata (stage_rdata0)
+    .clk          (clk),
+    .clock_enable (stage_ce[0]),
+    .test_enable  (scan_en),
+    .ce           (stage_ce[0]),
+    .we           (stage_we[0]),
+    .addr         (stage_addr0),
+    .wdata        (stage_wdata0),
+    .rdata        (stage_rdata0)
   );
 
   lae_sram_128x64 u_stage_mem1 (
-    .clk   (clk),
-    .ce    (stage_ce[1]),
-    .we    (stage_we[1]),
-    .addr  (stage_addr1),
-    .wdata (stage_wdata1),
-    .rdata (stage_rdata1)
+    .clk          (clk),
+    .clock_enable (stage_ce[1]),
+    .test_enable  (scan_en),
+    .ce           (stage_ce[1]),
+    .we           (stage_we[1]),
+    .addr         (stage_addr1),
+    .wdata        (stage_wdata1),
+    .rdata        (stage_rdata1)
   );
 
   // read address arbitration

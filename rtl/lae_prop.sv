@@ -237,39 +237,47 @@ module lae_prop (
   end
 
   lae_sram_256x64 u_band_mem0 (
-    .clk   (clk),
-    .ce    (sram_ce[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata (sram_wdata[0]),
-    .rdata (sram_rdata[0])
+    .clk          (clk),
+    .clock_enable (sram_ce[0]),
+    .test_enable  (scan_en),
+    .ce           (sram_ce[0]),
+    .we           (sram_we[0]),
+    .addr         (sram_addr[0]),
+    .wdata        (sram_wdata[0]),
+    .rdata        (sram_rdata[0])
   );
 
   lae_sram_256x64 u_band_mem1 (
-    .clk   (clk),
-    .ce    (sram_ce[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata (sram_wdata[1]),
-    .rdata (sram_rdata[1])
+    .clk          (clk),
+    .clock_enable (sram_ce[1]),
+    .test_enable  (scan_en),
+    .ce           (sram_ce[1]),
+    .we           (sram_we[1]),
+    .addr         (sram_addr[1]),
+    .wdata        (sram_wdata[1]),
+    .rdata        (sram_rdata[1])
   );
 
   lae_sram_256x64 u_band_mem2 (
-    .clk   (clk),
-    .ce    (sram_ce[2]),
-    .we    (sram_we[2]),
-    .addr  (sram_addr[2]),
-    .wdata (sram_wdata[2]),
-    .rdata (sram_rdata[2])
+    .clk          (clk),
+    .clock_enable (sram_ce[2]),
+    .test_enable  (scan_en),
+    .ce           (sram_ce[2]),
+    .we           (sram_we[2]),
+    .addr         (sram_addr[2]),
+    .wdata        (sram_wdata[2]),
+    .rdata        (sram_rdata[2])
   );
 
   lae_sram_256x64 u_band_mem3 (
-    .clk   (clk),
-    .ce    (sram_ce[3]),
-    .we    (sram_we[3]),
-    .addr  (sram_addr[3]),
-    .wdata (sram_wdata[3]),
-    .rdata (sram_rdata[3])
+    .clk          (clk),
+    .clock_enable (sram_ce[3]),
+    .test_enable  (scan_en),
+    .ce           (sram_ce[3]),
+    .we           (sram_we[3]),
+    .addr         (sram_addr[3]),
+    .wdata        (sram_wdata[3]),
+    .rdata        (sram_rdata[3])
   );
 
   // drain

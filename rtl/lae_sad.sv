@@ -617,21 +617,25 @@ module lae_sad #(
   assign window_addr1 = window_read ? {window_row, window_slot1} : win_wr_addr;
 
   lae_sram_256x128 u_win_mem0 (
-    .clk   (clk),
-    .ce    (window_ce0),
-    .we    (window_we0),
-    .addr  (window_addr0),
-    .wdata (win_wr_data[127:0]),
-    .rdata (window_rdata0)
+    .clk          (clk),
+    .clock_enable (window_ce0),
+    .test_enable  (scan_en),
+    .ce           (window_ce0),
+    .we           (window_we0),
+    .addr         (window_addr0),
+    .wdata        (win_wr_data[127:0]),
+    .rdata        (window_rdata0)
   );
 
   lae_sram_256x128 u_win_mem1 (
-    .clk   (clk),
-    .ce    (window_ce1),
-    .we    (window_we1),
-    .addr  (window_addr1),
-    .wdata (win_wr_data[255:128]),
-    .rdata (window_rdata1)
+    .clk          (clk),
+    .clock_enable (window_ce1),
+    .test_enable  (scan_en),
+    .ce           (window_ce1),
+    .we           (window_we1),
+    .addr         (window_addr1),
+    .wdata        (win_wr_data[255:128]),
+    .rdata        (window_rdata1)
   );
 
   lae_clock_gate u_raw_gate (
@@ -673,12 +677,14 @@ module lae_sad #(
                                    : crs_wr_addr;
 
   lae_sram_256x64 u_coarse_mem (
-    .clk   (clk),
-    .ce    (coarse_ce),
-    .we    (coarse_we),
-    .addr  (coarse_addr),
-    .wdata (crs_wr_data),
-    .rdata (coarse_rdata)
+    .clk          (clk),
+    .clock_enable (coarse_ce),
+    .test_enable  (scan_en),
+    .ce           (coarse_ce),
+    .we           (coarse_we),
+    .addr         (coarse_addr),
+    .wdata        (crs_wr_data),
+    .rdata        (coarse_rdata)
   );
 
   // current block: coarse rows at 8..15, surround rows 3..12 at 32..50
@@ -693,12 +699,14 @@ module lae_sad #(
   assign current_addr = current_read ? front_slot_base + current_offset : cur_wr_addr;
 
   lae_sram_256x64 u_cur_mem (
-    .clk   (clk),
-    .ce    (current_ce),
-    .we    (current_we),
-    .addr  (current_addr),
-    .wdata (cur_wr_data),
-    .rdata (current_rdata)
+    .clk          (clk),
+    .clock_enable (current_ce),
+    .test_enable  (scan_en),
+    .ce           (current_ce),
+    .we           (current_we),
+    .addr         (current_addr),
+    .wdata        (cur_wr_data),
+    .rdata        (current_rdata)
   );
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 module lae_sram_256x64 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,13 +9,26 @@ module lae_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The memory's only clock passes its own gate, open at every edge at which
+  // ce is high (clock_enable may be wider, never narrower) and in scan shift.
+  logic gated_clk;
+
+  lae_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  clock_enable_covers_ce: assert property (@(posedge clk) (ce !== 1'b1) || (clock_enable === 1'b1));
 
 endmodule
