@@ -1,9 +1,8 @@
 DESIGN := lae
 RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
 
-# The base layout is built with release 1.2's QP offset step, which the RTL
-# gives under this define. The changed step is made on metal layers (metal/).
-BASE_DEFINES := LAE_QP_TRUNCATE=1
+# defines for the base's synthesis and its equivalence checks; none
+BASE_DEFINES :=
 SDC ?= constraints/func.sdc
 
 FLOW_DIR := build/flow

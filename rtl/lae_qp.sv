@@ -21,12 +21,6 @@ module lae_qp (
   output logic        qp_done
 );
 
-`ifdef LAE_QP_TRUNCATE
-  localparam bit ROUND = 1'b0;
-`else
-  localparam bit ROUND = 1'b1;
-`endif
-
   // LOGT[f] = floor(256 log2(1 + f/64) + 0.5)
   function automatic logic [7:0] logt(input logic [5:0] f);
     case (f)
@@ -316,17 +310,12 @@ module lae_qp (
 
   assign scaled_top = scaled[20:9];
 
-  // release 1.2 truncated the scaled offset and limited it to 127
-  logic [6:0] offset_next;
+  // the offset is the scaled sum rounded to the nearest step and limited to 63
+  logic [11:0] rounded;
+  logic [6:0]  offset_next;
 
-  if (ROUND) begin : g_round
-    logic [11:0] rounded;
-
-    assign rounded = {1'b0, scaled_top[11:1]} + {11'd0, scaled_top[0]};
-    assign offset_next = (rounded > 12'd63) ? 7'd63 : rounded[6:0];
-  end else begin : g_truncate
-    assign offset_next = (|scaled_top[11:8]) ? 7'd127 : scaled_top[7:1];
-  end
+  assign rounded = {1'b0, scaled_top[11:1]} + {11'd0, scaled_top[0]};
+  assign offset_next = (rounded > 12'd63) ? 7'd63 : rounded[6:0];
 
   logic       s6_clk;
   logic [6:0] s6_offset;
