@@ -5,16 +5,30 @@ unset_case_analysis [get_ports $place_free_ports]
 
 set block [ord::get_db_block]
 
-# the tree builder would give the memories a macro tree of their own, far
-# ahead of the registers, so their clock pins are taken off before the tree
-# and hung on its register leaves after it
-set macro_clocks {}
+# Each memory's clock passes its own gate (u_clock_gate in its wrapper). The
+# tree builder would give the memories a macro tree of their own, far ahead
+# of the registers, so each gate's clock pin is taken off before the tree and
+# hung on the register tree after it, with a buffer between the gate and the
+# memory's clock pin: the gate alone cannot drive the pin within the clock
+# slew limit. A memory's clock must reach it through its gate.
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm $macro_clock_pin]
-    lappend macro_clocks $iterm [[$iterm getNet] getName]
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin_net [[$inst findITerm $macro_clock_pin] getNet]
+  set gate NULL
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $macro_gate_masters [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL"} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate_clock [$gate findITerm $macro_gate_clock_pin]
+  lappend macro_gates $inst $gate [[$gate_clock getNet] getName]
+  $gate_clock disconnect
 }
 
 # clock trees
@@ -66,11 +80,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# each memory gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer, so that it sees a leaf's latency
-# without loading that leaf's wire
+# each memory's gate is driven from the net that feeds the register leaf
+# buffer nearest the memory's clock pin, so that it sees a leaf's latency
+# without loading that leaf's wire; the gate and a buffer stand beside the pin
 set macro_index 0
-foreach {iterm net_name} $macro_clocks {
+foreach {macro gate net_name} $macro_gates {
+  set iterm [$macro findITerm $macro_clock_pin]
   lassign [$iterm getAvgXY] found x y
   set best_driver NULL
   set best_distance 0
@@ -87,16 +102,24 @@ foreach {iterm net_name} $macro_clocks {
     }
   }
   if {$best_driver eq "NULL"} {
-    error "no register leaf of $net_name for [[$iterm getInst] getName]"
+    error "no register leaf of $net_name for [$macro getName]"
   }
   set leaf_buffer [$best_driver getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
-  $iterm connect $feed
-  set pin_name "[[$iterm getInst] getName]/$macro_clock_pin"
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
+  [$gate findITerm $macro_gate_clock_pin] connect $feed
+  # outside the memory's edge that holds the pin
+  set box [$macro getBBox]
+  set offset [ord::microns_to_dbu $macro_gate_offset]
+  if {abs($x - [$box xMin]) <= abs([$box xMax] - $x)} {
+    $gate setLocation [expr {$x - $offset}] $y
+  } else {
+    $gate setLocation [expr {$x + $offset}] $y
+  }
+  set pin_name "[$macro getName]/$macro_clock_pin"
+  insert_buffer -buffer_cell $macro_buffer_master -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index
-  puts "$pin_name fed beside [$leaf_buffer getName], [ord::dbu_to_microns $best_distance] um away"
+  puts "$pin_name gated by [$gate getName], fed beside [$leaf_buffer getName], [ord::dbu_to_microns $best_distance] um away"
   incr macro_index
 }
 detailed_placement
@@ -158,14 +181,19 @@ proc macro_input_setup {inst} {
   return [get_property [lindex $paths 0] slack]
 }
 
-set macro_buffers {}
-set macro_feeds {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+proc gate_enable_setup {gate} {
+  global macro_gate_enable_pin
+  set paths [find_timing_paths -to [get_pins [$gate getName]/$macro_gate_enable_pin] -path_delay max \
+    -corner slow -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no setup path to the enable of [$gate getName]"
   }
-  set buffer [[driver_of [[$inst findITerm $macro_clock_pin] getNet]] getInst]
-  set feed [[$buffer findITerm A] getNet]
+  return [get_property [lindex $paths 0] slack]
+}
+
+set macro_branches {}
+foreach {macro gate net_name} $macro_gates {
+  set feed [[$gate findITerm $macro_gate_clock_pin] getNet]
   set levels [list $feed]
   for {set level 1} {$level <= $macro_clock_levels_up} {incr level} {
     set feed [upstream_net $feed]
@@ -174,12 +202,12 @@ foreach inst [$block getInsts] {
     }
     lappend levels $feed
   }
-  lappend macro_buffers $buffer
-  lappend macro_feeds $levels
+  lappend macro_branches $macro $gate $levels
 }
 
-proc hang_macro_buffer {buffer net} {
-  set iterm [$buffer findITerm A]
+proc hang_macro_gate {gate net} {
+  global macro_gate_clock_pin
+  set iterm [$gate findITerm $macro_gate_clock_pin]
   $iterm disconnect
   $iterm connect $net
 }
@@ -187,40 +215,42 @@ proc hang_macro_buffer {buffer net} {
 set fast_mean [register_mean fast]
 set trials {}
 for {set level 0} {$level <= $macro_clock_levels_up} {incr level} {
-  foreach buffer $macro_buffers levels $macro_feeds {
-    hang_macro_buffer $buffer [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+  foreach {macro gate levels} $macro_branches {
+    hang_macro_gate $gate [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
   }
   estimate_parasitics -placement
-  foreach buffer $macro_buffers levels $macro_feeds {
+  foreach {macro gate levels} $macro_branches {
     if {$level >= [llength $levels]} {
       continue
     }
-    set macro [[lindex [[[$buffer findITerm Y] getNet] getITerms] 0] getInst]
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro [$iterm getInst]
-      }
-    }
     set macro_arrival [macro_clock_arrival [get_pins [$macro getName]/$macro_clock_pin] fast]
-    dict set trials [$buffer getName] $level [list [expr {$macro_arrival - $fast_mean}] [macro_input_setup $macro] [$macro getName]]
+    dict set trials [$macro getName] $level [list [expr {$macro_arrival - $fast_mean}] [macro_input_setup $macro] \
+      [gate_enable_setup $gate]]
   }
 }
 
-foreach buffer $macro_buffers levels $macro_feeds {
+# the level whose lead lies nearest macro_clock_lead, where both the
+# memory's inputs and its gate's enable keep their setup margin
+foreach {macro gate levels} $macro_branches {
   set best 0
   set best_distance 1e9
-  dict for {level trial} [dict get $trials [$buffer getName]] {
-    lassign $trial from_mean setup macro
+  dict for {level trial} [dict get $trials [$macro getName]] {
+    lassign $trial from_mean setup enable_setup
     set distance [expr {abs($from_mean + $macro_clock_lead)}]
-    if {$setup >= $cts_setup_margin + $macro_setup_guard && $distance < $best_distance} {
+    if {$setup >= $cts_setup_margin + $macro_setup_guard && $enable_setup >= $cts_setup_margin + $macro_setup_guard
+        && $distance < $best_distance} {
       set best $level
       set best_distance $distance
     }
   }
-  hang_macro_buffer $buffer [lindex $levels $best]
-  set trial [dict get $trials [$buffer getName] $best]
-  puts [format "%s/%s hung %d levels up: %.1f ps from the fast register mean, input setup %.1f ps" \
-    [lindex $trial 2] $macro_clock_pin $best [lindex $trial 0] [lindex $trial 1]]
+  hang_macro_gate $gate [lindex $levels $best]
+  set trial [dict get $trials [$macro getName] $best]
+  puts [format "%s/%s hung %d levels up: %.1f ps from the fast register mean, input setup %.1f ps, gate enable setup %.1f ps" \
+    [$macro getName] $macro_clock_pin $best {*}$trial]
+  dict for {level trial} [dict get $trials [$macro getName]] {
+    puts [format "  trial %d levels up: %.1f ps from the fast register mean, input setup %.1f ps, gate enable setup %.1f ps" \
+      $level {*}$trial]
+  }
 }
 estimate_parasitics -placement
 

@@ -193,6 +193,15 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_slew 60
 set cts_ndr half
 set macro_clock_pin clk
+# each memory's clock gate (the kit's ICG) and where it stands: beside the
+# buffer that drives the memory's clock pin, this far from the pin
+set macro_gate_masters ICG*
+set macro_gate_clock_pin CLK
+set macro_gate_enable_pin ENA
+set macro_gate_offset 3.0
+# the buffer beside each memory's clock pin; a leaf's BUFx4 gave 65 to 68 ps
+# of slew at the pin at SS (run gate-1)
+set macro_buffer_master BUFx8_ASAP7_75t_L
 set port_register_window 30
 
 # memory clocks ahead of the registers (fast corner), and the setup that
