@@ -22,3 +22,8 @@ proc check_routed_wiring {} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# setup repair of the paths that miss alone, changing few cells
+proc repair_setup_failing_paths {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells
+}
