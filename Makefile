@@ -34,7 +34,7 @@ MACRO_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 PICTURE := doc/images/$(DESIGN)_placed.png
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 
-SETTINGS := flow/settings.tcl flow/load.tcl
+SETTINGS := flow/settings.tcl flow/load.tcl tools/router.tcl
 CONSTRAINTS := $(SETTINGS) flow/constraints.tcl $(SDC)
 LATE_CONSTRAINTS := $(CONSTRAINTS) flow/load_corners.tcl flow/report_stage.tcl
 

@@ -84,6 +84,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # buffer nearest the memory's clock pin, so that it sees a leaf's latency
 # without loading that leaf's wire; the gate and a buffer stand beside the pin
 set macro_index 0
+set macro_pin_buffers {}
 foreach {macro gate net_name} $macro_gates {
   set iterm [$macro findITerm $macro_clock_pin]
   lassign [$iterm getAvgXY] found x y
@@ -120,9 +121,27 @@ foreach {macro gate net_name} $macro_gates {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index
   puts "$pin_name gated by [$gate getName], fed beside [$leaf_buffer getName], [ord::dbu_to_microns $best_distance] um away"
+  lappend macro_pin_buffers $gate [[driver_of [$iterm getNet]] getInst]
   incr macro_index
 }
 detailed_placement
+
+# The buffer takes the free site nearest the pin, and a gate placed before it
+# was pushed up to 15 um away (run gate-1), which put a wire on the gate's
+# weak output. Each gate now takes its buffer's site, and the legalizer
+# moves it to the nearest free one.
+foreach {gate buffer} $macro_pin_buffers {
+  lassign [$buffer getLocation] bx by
+  $gate setLocation $bx $by
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+}
+detailed_placement
+foreach {gate buffer} $macro_pin_buffers {
+  lassign [$gate getLocation] gx gy
+  lassign [$buffer getLocation] bx by
+  puts [format "%s: %s, %.2f um from its buffer" [$gate getName] $macro_gate_master \
+    [ord::dbu_to_microns [expr {abs($gx - $bx) + abs($gy - $by)}]]]
+}
 global_connect
 
 # constraints again with the tree: clocks propagated, port budgets from the mean arrival
@@ -229,18 +248,29 @@ for {set level 0} {$level <= $macro_clock_levels_up} {incr level} {
   }
 }
 
-# the level whose lead lies nearest macro_clock_lead, where both the
-# memory's inputs and its gate's enable keep their setup margin
+# The lowest level that puts the memory at least macro_clock_lead ahead of
+# the register mean, or else the earliest level, where both the memory's
+# inputs and its gate's enable keep their setup margin. The levels lie about
+# 17 ps apart, and a rule of the nearest level let a memory land after the
+# mean (u_win_mem0 in release-4, 104 more hold cells on its inputs).
 foreach {macro gate levels} $macro_branches {
   set best 0
-  set best_distance 1e9
+  set best_arrival ""
+  set reached 0
   dict for {level trial} [dict get $trials [$macro getName]] {
     lassign $trial from_mean setup enable_setup
-    set distance [expr {abs($from_mean + $macro_clock_lead)}]
-    if {$setup >= $cts_setup_margin + $macro_setup_guard && $enable_setup >= $cts_setup_margin + $macro_setup_guard
-        && $distance < $best_distance} {
+    if {$setup < $cts_setup_margin + $macro_setup_guard || $enable_setup < $cts_setup_margin + $macro_setup_guard} {
+      continue
+    }
+    if {$reached} {
+      continue
+    }
+    if {$best_arrival eq "" || $from_mean < $best_arrival} {
       set best $level
-      set best_distance $distance
+      set best_arrival $from_mean
+    }
+    if {$from_mean <= -$macro_clock_lead} {
+      set reached 1
     }
   }
   hang_macro_gate $gate [lindex $levels $best]
@@ -268,8 +298,11 @@ repair_effort_level $repair_effort
 
 # Hold is left to the routing stages, which see the clock wires routed: the
 # placement estimate put the memories' clocks 10 to 40 ps later against the
-# registers than the routed tree did.
-repair_timing -setup -setup_margin $cts_setup_margin
+# registers than the routed tree did. The repair here mends only the paths
+# that miss, with few cells: a full repair resized 7,522 cells in release-4,
+# the input ports' buffers among them, and padded hold on placement
+# estimates (175 hold cells, 68 on m_axi_rdata, against 6 in signoff-10).
+repair_setup_failing_paths $cts_setup_margin
 detailed_placement
 check_placement -verbose
 

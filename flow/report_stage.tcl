@@ -168,6 +168,23 @@ foreach clock [all_clocks] {
       if {$time ne ""} {
         puts $summary "clock_${name}_${corner}_macro_from_mean [$inst getName] [format %.1f [expr {$time - $mean}]] slew [format %.1f [slew_at $pin $corner]]"
       }
+      # the memory's inputs and its clock gate's enable, worst setup and hold
+      if {$name eq "clk"} {
+        set inputs [get_pins -quiet [$inst getName]/* -filter "direction == input"]
+        set gate_name [regsub {\.u_ram$} [$inst getName] ""].u_clock_gate.u_icg
+        set enable [get_pins -quiet $gate_name/$macro_gate_enable_pin]
+        if {[llength $enable] == 0} {
+          error "no clock gate $gate_name for [$inst getName]"
+        }
+        set figures {}
+        foreach {label pins} [list input $inputs gate_enable $enable] {
+          foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1]
+            lappend figures ${label}_$check [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+          }
+        }
+        puts $summary "macro_${corner}_slack [$inst getName] $figures"
+      }
     }
   }
 }

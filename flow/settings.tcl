@@ -199,15 +199,19 @@ set macro_gate_masters ICG*
 set macro_gate_clock_pin CLK
 set macro_gate_enable_pin ENA
 set macro_gate_offset 3.0
+# the synthesized gate (ICGx1, RVT) is swapped for a stronger LVT one, whose
+# delay counts in the memory's clock lead
+set macro_gate_master ICGx2_ASAP7_75t_L
 # the buffer beside each memory's clock pin; a leaf's BUFx4 gave 65 to 68 ps
 # of slew at the pin at SS (run gate-1)
 set macro_buffer_master BUFx8_ASAP7_75t_L
 set port_register_window 30
 
-# memory clocks ahead of the registers (fast corner), and the setup that
-# their input paths keep over the repair margin. A memory fed from the root
-# net came 50 ps earlier after routing than the placement estimate said, so
-# the search stops two levels up.
+# memory clocks ahead of the registers (fast corner): the lowest tree level
+# that puts a memory at least this far ahead of the register mean, and the
+# setup that its input paths and its gate's enable keep over the repair
+# margin. A memory fed from the root net came 50 ps earlier after routing
+# than the placement estimate said, so the search stops two levels up.
 set macro_clock_lead 15
 set macro_clock_levels_up 2
 set macro_setup_guard 20

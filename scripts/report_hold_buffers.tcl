@@ -354,6 +354,30 @@ foreach class [lsort [dict keys $classes]] {
   puts "hold_buffers_$class $buffers"
 }
 
+# memory inputs by memory, and input ports by port name without its index
+foreach {title class pattern} {
+  "memory inputs by memory" memory_input {^(.*)/[^/]+$}
+  "input ports by port" port_other {^([^\[]+)}
+} {
+  set groups {}
+  foreach row $rows {
+    lassign $row slack row_class end start count
+    if {$row_class ne $class} {
+      continue
+    }
+    set name [expr {$class eq "memory_input" ? $end : $start}]
+    if {![regexp $pattern $name -> group]} {
+      set group $name
+    }
+    dict set groups $group [expr {[dict exists $groups $group] ? [dict get $groups $group] + $count : $count}]
+  }
+  puts $report ""
+  puts $report "# $title: hold buffers"
+  foreach group [lsort [dict keys $groups]] {
+    puts $report [format "%-40s %7d" $group [dict get $groups $group]]
+  }
+}
+
 puts $report ""
 puts $report "# the twenty worst endpoints without their buffers"
 puts $report [format "%8s %8s %7s %3s %-22s %s <- %s" without with skew buf class endpoint startpoint]
