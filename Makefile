@@ -1,8 +1,5 @@
 DESIGN := lae
 RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
-
-# defines for the base's synthesis and its equivalence checks; none
-BASE_DEFINES :=
 SDC ?= constraints/func.sdc
 
 FLOW_DIR := build/flow
@@ -73,11 +70,6 @@ $(HASH)/rtl_files.txt: FORCE
 	@echo $(abspath $(RTL_FILES)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HASH)/base_defines.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_DEFINES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 FORCE:
 
 # $(call stage,NAME,COMMAND): runs a step into its log and notes its time
@@ -97,11 +89,10 @@ endef
 RTL_COPY := $(FLOW_DIR)/1_synth/rtl
 RTL_COPIES = $(addprefix $(RTL_COPY)/,$(notdir $(RTL_FILES)))
 
-$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt \
-    $(HASH)/base_defines.txt
+$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt
 	@test -n "$(RTL_FILES)" || (echo "no RTL in rtl/"; exit 1)
 	@rm -rf $(RTL_COPY) && mkdir -p $(RTL_COPY) && cp $(RTL_FILES) $(RTL_COPY)/
-	$(call stage,1_synth,RTL_DEFINES="$(BASE_DEFINES)" REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))
+	$(call stage,1_synth,REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))
 
 $(FLOORPLAN_DB): $(call hashes,$(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SDC))
 	$(call stage,2_1_floorplan,NETLIST=$(NETLIST) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
@@ -178,9 +169,8 @@ $(PICTURE): $(call hashes,$(PLACED_DEF) flow/picture.tcl flow/settings.tcl)
 	  $(PICTURE_RUN) flow/picture.tcl)
 	convert $(FLOW_DIR)/$(DESIGN)_placed_full.png -resize 720x -colors 64 $@
 
-$(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in) \
-    $(HASH)/base_defines.txt
-	$(call stage,4_equivalence,RTL_DEFINES="$(BASE_DEFINES)" $(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
+$(EQUIV_DIR)/pass: $(call hashes,$(PLACED_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
+	$(call stage,4_equivalence,$(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
 
 # model, cases and testbench
 .PHONY: model-check cases-check cases-check-fault check-floorplan check-floorplan-test signoff-ci ci signoff
@@ -244,6 +234,44 @@ bench-param-narrow:
 	  grep '^FIGURE block_cycles' $$log | sed "s/^/  /"; \
 	done; exit $$failed
 
+# The bench on a gate-level netlist, by default the final netlist of the base
+# layout, against its cases. The netlist is copied first.
+NETLIST_BENCH ?= $(FINAL_VERILOG)
+NETLIST_CASES ?= tests/cases/qp.case
+NETLIST_TEST ?= backpressure
+NETLIST_DIR := build/bench_netlist
+NETLIST_FILES = $(NETLIST_DIR)/cells.v $(SCAN_MEMORIES) $(NETLIST_DIR)/netlist.v $(BENCH_SOURCES) tb/lae_tb.sv
+NETLIST_SIM = $(call simulate_gates,lae_tb,$(NETLIST_FILES)) +test=$(NETLIST_TEST)
+.PHONY: bench-netlist bench-netlist-fault
+
+# the kit's cell models of every master that the netlist uses
+define netlist_inputs
+@rm -rf $(NETLIST_DIR) && mkdir -p $(NETLIST_DIR) && cp $(NETLIST_BENCH) $(NETLIST_DIR)/netlist.v
+@python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; \
+scan_shift.write_cells(scan_shift.read_instances(sys.argv[1]), sys.argv[2], sys.argv[3])' \
+  $(NETLIST_DIR)/netlist.v $(SCAN_CELL_MODELS) $(NETLIST_DIR)/cells.v
+endef
+
+bench-netlist:
+	$(netlist_inputs)
+	$(call bench_run,netlist/$(NETLIST_TEST)_$(subst /,_,$(basename $(NETLIST_CASES))),$(NETLIST_SIM) +cases=$(NETLIST_CASES))
+
+# The same netlist must fail the qp case of release 1.2's offset step on a
+# result word. That case is written by the model into the bench's folder.
+NETLIST_OTHER_CASES ?= $(NETLIST_DIR)/truncate/qp.case
+
+bench-netlist-fault:
+	$(netlist_inputs)
+	@python3 model/gen_cases.py --case qp --truncate --out $(NETLIST_DIR)/truncate > $(NETLIST_DIR)/truncate.log
+	@mkdir -p $(BENCH_DIR)/logs/netlist
+	@log=$(BENCH_DIR)/logs/netlist/fault.log; \
+	$(NETLIST_SIM) +cases=$(NETLIST_OTHER_CASES) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL' $$log && grep -m 1 '^ERROR' $$log | grep -q '\.case descriptor [0-9]* result word'; then \
+	  echo "netlist fault: $(NETLIST_BENCH) fails $(NETLIST_OTHER_CASES), as it must"; grep '^ERROR\|^BENCH FAIL' $$log; \
+	else \
+	  echo "netlist fault: $(NETLIST_BENCH) did not fail on $(NETLIST_OTHER_CASES) at a result word"; tail -3 $$log; exit 1; \
+	fi
+
 # floorplan, pin, chain and track rules on the placed layout
 check-floorplan: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt \
@@ -255,29 +283,26 @@ check-floorplan-test: $(PLACED_DEF)
 
 SIGNOFF_JOBS ?= 8
 
-# the RTL as it stands, with the changed QP offset step and its cases
+# the RTL and its cases
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml -D variant=metal --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff-ci
 
 # The full sign-off: the layout to GDS, the ECO of the late kit update on
-# it, the change on metal layers on that, the hand-off views of the three
-# databases, the sign-off command in both modes at every corner on each,
-# and the project's own scripts on each. An own script that fails counts as
-# open only while signoff/pending lists it.
+# it, the hand-off views of both databases, the sign-off command in both
+# modes at every corner on each, and the project's own scripts on each. An
+# own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
-  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares \
-  metal-scan-shift metal-check-targets metal-equivalence metal-banned-check metal-report-spares metal-report-power
+  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares
 
 .PHONY: signoff-run signoff-run-eco signoff-run-metal signoff-own
 signoff:
-	$(MAKE) final eco metal-eco views
+	$(MAKE) final eco views
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	  $(MAKE) --no-print-directory signoff-run-metal || status=1; \
 	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
 signoff-run:
@@ -294,6 +319,7 @@ signoff-run-eco:
 	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN)-eco.log
 	@test "$$(cat $(SIGNOFF_DIR)/status-eco)" = 0
 
+# a change on metal layers, after make metal-eco with its change; not part of make signoff
 signoff-run-metal:
 	@mkdir -p $(SIGNOFF_DIR)
 	@signoff run signoff/$(DESIGN).toml -D variant=metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -319,7 +345,7 @@ signoff-own:
 ci: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
-  memory-use memory-use-fault bench-truncate bench-truncate-fault metal-patch-test
+  memory-use memory-use-fault metal-patch-test
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -337,13 +363,9 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
-include tests/truncate/truncate.mk
 include scripts/power.mk
 include metal/metal.mk
 include scripts/spares.mk
-
-# the metal variant's corners name the kit update's extraction rules
-signoff-ci: $(ECO_BANNED)
 
 # hold buffers of each database by the endpoint that they protect
 HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl

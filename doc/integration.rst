@@ -8,16 +8,14 @@ registers. This page lists what the chip top must provide and what it can
 rely on. Ports, registers and reset behaviour are specified in
 :doc:`interface`.
 
-Three databases are handed over. The frozen database is the one built by
-the flow from the RTL with release 1.2's QP offset step. The ECO database
-is the frozen one after the late kit update (see Late kit update below),
-which bans some cells and raises the wire capacitance of M2 to M7. The
-metal database is the ECO one after the change of the QP offset step,
-made on metal and via layers with the spare cells of the base (see Change
-on metal layers below). All three have the same outline, pins, pin order,
-clock tree and base layers below the changed metal, and all three are
-signed off. The chip should take the metal database, timed with the
-updated kit.
+Two databases are handed over. The frozen database is the one built by
+the flow from the RTL, whose QP pass has the rounded offset step
+(specification, QP pass) in its base layers. The ECO database is the
+frozen one after the late kit update (see Late kit update below), which
+bans some cells and raises the wire capacitance of M2 to M7. Both have
+the same outline, pins, pin order, clock tree and spare cells, and both
+are signed off. The chip should take the ECO database, timed with the
+updated kit. Release 1.4 carries no change on metal layers.
 
 Outline and pins
 ----------------
@@ -290,36 +288,44 @@ extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 Change on metal layers
 ----------------------
 
-The metal database changes step 4 of the QP pass from release 1.2's
-truncation to rounding with a limit of 63 (specification, QP pass). The
-RTL keeps bits 20 to 9 of the pass's sum as nets of their own
-(``u_qp.scaled_top``), in the base's form too, and the layout holds them
-``dont_touch``, so that the change can start from them. ``make
-metal-eco`` derives and makes the change on the ECO database by script:
+A later change to the function can be made on metal and via layers with
+the spare cells of the base. The change is given as a patch to the RTL, a
+unified diff, together with the registers that it may reach. ``make
+metal-eco METAL_CHANGE=file METAL_SCOPE=registers`` applies the patch to a
+copy of the RTL and makes the change on the ECO database by script:
 
-#. The changed RTL is synthesized, and random simulation of both netlists
-   finds the registers whose next state differs, ``u_qp.s6_offset[6:0]``
-   alone.
-#. Their cone in the changed netlist, back to the kept nets, registers and
-   ports, is mapped onto the spare masters for a budget of 220 ps.
+#. The changed copy is synthesized, and random simulation of both
+   netlists finds the registers whose next state differs. A register
+   outside the scope stops the derivation.
+#. Their cone in the changed netlist, back to nets of the base,
+   registers and ports, is mapped onto the spare masters for a budget of
+   220 ps.
 #. Each gate takes the nearest free spare within 30 um, or a spare of
    another kind that gives its function with inputs tied low or joined.
    The script stops with a message where no spare of a needed kind is in
-   reach (``make metal-patch-test`` shows it with a reach of 1 um).
+   reach.
 #. The router reconnects the spares and routes the touched nets again on
-   M2 to M4. Bit 6 of the offset register takes a spare cluster's tie net.
+   M2 to M4. A constant output takes a spare cluster's tie net.
 
-Each kept net that the patch reads goes through a spare buffer of its
-own next to its driver, since full adders of low drive drive them. The
-change uses 37 spares (12 as buffers: BUF 8, AO22 2 and XOR2 2; AOI21 4,
-INV 3, NAND2 7, NOR2 6, OAI21 3 and XNOR2 2) of clusters 5, 10, 11, 15 and
-20, adds 37 nets, routes 62 again and adds 768 um of wire. No cell, fill or tap is added, removed, moved, resized or
-swapped, and M5 to M9 and V4 to V8 are unchanged, which the sign-off
-frozen check confirms against the ECO database. A respin of the change
-needs the masks of M1 to M4 and V1 to V3 (M1 only where the new vias land
-on the spares' pins). The changed paths meet setup by 122.0 ps and hold
-by 84.1 ps or more at every corner in mode ``func`` (run metal-1), and
-the whole change takes about two minutes.
+Each net of the base that the patch reads goes through a spare buffer of
+its own next to its driver, since the base's drivers may be of low drive.
+No cell, fill or tap is added, removed, moved, resized or swapped, so a
+respin needs the masks of M1 to M4 and V1 to V3 alone, which the sign-off
+frozen check confirms against the ECO database. Without a patch, ``make
+metal-eco`` stops before it builds anything.
+
+The RTL keeps bits 20 to 9 of the QP pass's sum as nets of their own
+(``u_qp.scaled_top``), held ``dont_touch`` in the layout, so that the
+offset step can be changed from them. ``make metal-patch-test`` takes
+release 1.2's truncated step as such a patch on the placed layout. It
+derives the patch with the normal reach, 28 gates on the spares, and must
+then fail with a reach of 1 um for want of a spare.
+
+Release 1.3 made the rounded step on metal layers over a base with
+release 1.2's step. That change used 37 spares of clusters 5, 10, 11, 15
+and 20, added 37 nets and 768 um of wire, and met setup by 122.0 ps and
+hold by 84.1 ps or more at every corner in mode ``func`` (run metal-1).
+Its metal database is rebuilt from release 1.3's commit, b5c1511.
 
 Estimates
 ---------

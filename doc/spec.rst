@@ -243,12 +243,10 @@ word are 0). A sums word follows (``sum intra'`` and
 carries the bit budget
 ``min(2^32 - 1, (bits_per_cost * sum min(inter, intra')) >> 8)``.
 
-Release 1.2 truncated the scaled offset and limited it to 127:
-``qp_offset = -min(127, (strength * delta) >> 10)``. The RTL builds this
-form of step 4 when it is read with the define ``LAE_QP_TRUNCATE`` set to
-any value, and the layout's base database is built that way. The define
-changes nothing else in the block, and without it the RTL builds the step
-above.
+Release 1.2 truncated the scaled offset and limited it to 127
+(``qp_offset = -min(127, (strength * delta) >> 10)``). Release 1.3 kept
+that step in its base layers and made the rounded step on metal layers.
+The RTL now has the rounded step alone.
 
 Memories
 --------

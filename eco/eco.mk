@@ -47,9 +47,8 @@ $(ECO_GDS): $(call hashes,$(ECO_DEF) flow/stream_gds.py)
 	$(call stage,6_3_eco_stream_gds,IN_DEF=$(ECO_DEF) OUT_GDS=$@ MACROS="$(MACRO_MASTERS)" python3 flow/stream_gds.py)
 
 # the proof of the frozen netlist, on the ECO's final netlist
-$(ECO_EQUIV_DIR)/pass: $(call hashes,$(ECO_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in) \
-    $(HASH)/base_defines.txt
-	$(call stage,6_4_eco_equivalence,RTL_DEFINES="$(BASE_DEFINES)" $(EQUIV_RUN) $(ECO_EQUIV_DIR) $(ECO_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
+$(ECO_EQUIV_DIR)/pass: $(call hashes,$(ECO_VERILOG) $(NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
+	$(call stage,6_4_eco_equivalence,$(EQUIV_RUN) $(ECO_EQUIV_DIR) $(ECO_VERILOG) $(FLOW_DIR)/1_synth/stages $(RTL_COPIES))
 
 # the two results of the ECO, on its final layout
 eco-banned-check: $(ECO_DEF)

@@ -1,5 +1,6 @@
 VIEWS_DIR := build/views
-VIEW_DATABASES := frozen eco metal
+# a change on metal layers adds metal here
+VIEW_DATABASES ?= frozen eco
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
@@ -39,7 +40,7 @@ ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
 
-# the change on metal layers, timed with the updated kit as the ECO is
+# a change on metal layers, timed with the updated kit as the ECO is
 METAL_DIR ?= build/metal
 METAL_ROUTED_DB ?= $(METAL_DIR)/7_metal.odb
 METAL_FINAL_DEF ?= $(METAL_DIR)/final/$(DESIGN).def
@@ -211,9 +212,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call view_sdc_session,metal,METAL,$(mode),$(corner)))))
 
 # every database keeps the pins that the floorplan placed
-$(PIN_ORDER_CHECK): $(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(metal_PIN_ORDER) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl \
-    flow/settings.tcl
-	$(call own_check,PIN_VIEWS="$(frozen_PIN_ORDER) $(eco_PIN_ORDER) $(metal_PIN_ORDER)" PIN_REPORT=$(REPORTS)/pin_order.txt \
+VIEW_PIN_ORDERS = $(foreach database,$(VIEW_DATABASES),$($(database)_PIN_ORDER))
+
+$(PIN_ORDER_CHECK): $(VIEW_PIN_ORDERS) $(REPORTS)/pin_order.txt scripts/check_pin_order.tcl flow/settings.tcl
+	$(call own_check,PIN_VIEWS="$(VIEW_PIN_ORDERS)" PIN_REPORT=$(REPORTS)/pin_order.txt \
 	  $(VIEWER) -exit -no_init scripts/check_pin_order.tcl,pin order check)
 
 check-abstract-test: $(frozen_LEF)
@@ -227,7 +229,7 @@ check-pin-order-test:
 # each, so the sub-make runs them side by side.
 $(VIEW_SDC_CHECK): $(foreach database,$(VIEW_DATABASES),$($(database)_SDCS) $($(database)_NETLIST) $($(database)_SPEFS)) \
     $(ECO_KIT_FILES) scripts/check_view_sdc.tcl flow/settings.tcl \
-    $(wildcard $(FROZEN_SIGNOFF_REPORT) $(ECO_SIGNOFF_REPORT) $(METAL_SIGNOFF_REPORT))
+    $(wildcard $(FROZEN_SIGNOFF_REPORT) $(ECO_SIGNOFF_REPORT) $(if $(filter metal,$(VIEW_DATABASES)),$(METAL_SIGNOFF_REPORT)))
 	$(call own_check,$(MAKE) --no-print-directory -j $(VIEW_SDC_JOBS) view-sdc-table,view sdc check)
 
 view-sdc-table: $(VIEW_SDC_SESSIONS)

@@ -1,30 +1,41 @@
 # A functional change made on metal layers alone in the ECO's routed
-# database. The changed RTL is synthesized without the define of release 1.2,
-# and its difference to the base netlist is mapped onto the free spare cells.
+# database. The change is a patch to the RTL (METAL_CHANGE, a unified diff
+# with a/ and b/ prefixes), applied to a copy of the RTL, and METAL_SCOPE
+# names the registers that it may reach. The changed netlist's difference to
+# the base netlist is mapped onto the free spare cells.
+METAL_CHANGE ?=
+METAL_SCOPE ?=
 METAL_DIR := build/metal
 METAL_REPORTS := $(METAL_DIR)/reports
 METAL_NETLIST := $(METAL_DIR)/1_synth/$(DESIGN).v
-METAL_RTL_COPY := $(METAL_DIR)/1_synth/rtl
-METAL_RTL_COPIES = $(addprefix $(METAL_RTL_COPY)/,$(notdir $(RTL_FILES)))
+METAL_RTL_COPY := $(METAL_DIR)/1_synth/source
+METAL_RTL_COPIES = $(addprefix $(METAL_RTL_COPY)/rtl/,$(notdir $(RTL_FILES)))
+METAL_CHANGE_NOTE := $(METAL_DIR)/change.txt
 METAL_PATCH := $(METAL_DIR)/patch.txt
 METAL_PATCH_REPORT := $(METAL_DIR)/patch_report.txt
 METAL_BASE_VERILOG ?= $(ECO_VERILOG)
 METAL_BASE_DEF ?= $(ECO_DEF)
-METAL_TEST_VERILOG ?= $(PLACED_VERILOG)
-METAL_TEST_DEF ?= $(PLACED_DEF)
-METAL_TEST_DIR := $(METAL_DIR)/test
 METAL_SETTINGS ?= flow/settings.tcl
 
-# registers that the new offset step may change, and the test-only outputs left out
-METAL_SCOPE := u_qp.s6_offset*
-METAL_FLAGS := --scope '$(METAL_SCOPE)' --ignore-output 'scan_out*' --settings $(METAL_SETTINGS) \
-  --map-command '$(PATCH_MAP_RUN)'
+# the test-only outputs are left out of the comparison
+METAL_FLAGS = $(foreach pattern,$(METAL_SCOPE),--scope '$(pattern)') --ignore-output 'scan_out*' \
+  --settings $(METAL_SETTINGS) --map-command '$(PATCH_MAP_RUN)'
 
-# $(call derive_patch,BASE_VERILOG,BASE_DEF,FOLDER,PATCH,REPORT[,OPTIONS])
-derive_patch = python3 metal/derive_patch.py --base $(1) --base-def $(2) --changed $(METAL_NETLIST) $(METAL_FLAGS) \
-  --work $(3) --patch $(4) --report $(5) $(6)
+# Stop before any database is built when no change is given, since the
+# targets below would otherwise build the whole ECO database first.
+METAL_CHANGE_GOALS := metal-synth metal-patch metal-eco metal-route metal-equivalence views-metal \
+  metal-scan-shift metal-check-targets metal-banned-check metal-report-spares metal-report-power
+ifneq ($(filter $(METAL_CHANGE_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(strip $(METAL_CHANGE)),)
+$(error no change on metal layers is given; name the RTL patch and the registers that it may reach, \
+  as in make metal-eco METAL_CHANGE=file.patch METAL_SCOPE='u_unit.register*')
+endif
+ifeq ($(strip $(METAL_SCOPE)),)
+$(error METAL_CHANGE is given without METAL_SCOPE, the registers that the change may reach)
+endif
+endif
 
-.PHONY: metal-synth metal-patch metal-patch-test
+.PHONY: metal-synth metal-patch metal-patch-test metal-reach-test
 
 metal-synth: $(METAL_NETLIST)
 metal-patch: $(METAL_PATCH)
@@ -33,29 +44,57 @@ METAL_STAGES := $(METAL_NETLIST) $(METAL_PATCH)
 $(METAL_STAGES): private LOGS := $(METAL_DIR)/logs
 $(METAL_STAGES): private REPORTS := $(METAL_REPORTS)
 
-# RTL_DEFINES is cleared so that a define given for the base cannot reach the changed netlist
-$(METAL_NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt
+# the change's file and scope, rewritten only when either differs
+$(METAL_CHANGE_NOTE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(METAL_CHANGE)) $(METAL_SCOPE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_NETLIST): $(call hashes,$(RTL_FILES) $(METAL_CHANGE) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt \
+    $(METAL_CHANGE_NOTE)
 	@test -n "$(RTL_FILES)" || (echo "no RTL in rtl/"; exit 1)
-	@rm -rf $(METAL_RTL_COPY) && mkdir -p $(METAL_RTL_COPY) && cp $(RTL_FILES) $(METAL_RTL_COPY)/
-	$(call stage,7_1_metal_synth,RTL_DEFINES= REPORT_DIR=$(METAL_REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(METAL_RTL_COPIES))
+	@test -n "$(METAL_CHANGE)" || (echo "no change on metal layers is given (METAL_CHANGE)"; exit 1)
+	@rm -rf $(METAL_RTL_COPY) && mkdir -p $(METAL_RTL_COPY)/rtl && cp $(RTL_FILES) $(METAL_RTL_COPY)/rtl/
+	@mkdir -p $(METAL_DIR)/logs
+	@if ! patch -d $(METAL_RTL_COPY) -p1 --batch --no-backup-if-mismatch -r - < $(METAL_CHANGE) \
+	    > $(METAL_DIR)/logs/7_0_metal_change.log 2>&1; then \
+	  cat $(METAL_DIR)/logs/7_0_metal_change.log; echo "$(METAL_CHANGE) does not apply to the RTL"; exit 1; \
+	fi
+	@changed=0; for file in $(RTL_FILES); do cmp -s $$file $(METAL_RTL_COPY)/rtl/$$(basename $$file) || changed=1; done; \
+	  test $$changed = 1 || (echo "$(METAL_CHANGE) changes none of the RTL files"; exit 1)
+	$(call stage,7_1_metal_synth,REPORT_DIR=$(METAL_REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(METAL_RTL_COPIES))
+
+# $(call derive_patch,BASE_VERILOG,BASE_DEF,FOLDER,PATCH,REPORT[,OPTIONS])
+derive_patch = python3 metal/derive_patch.py --base $(1) --base-def $(2) --changed $(METAL_NETLIST) $(METAL_FLAGS) \
+  --work $(3) --patch $(4) --report $(5) $(6)
 
 $(METAL_PATCH): $(call hashes,$(METAL_NETLIST) $(METAL_BASE_VERILOG) $(METAL_BASE_DEF) metal/derive_patch.py metal/patch.sdc \
-    tools/map_patch.tcl $(METAL_SETTINGS))
+    tools/map_patch.tcl $(METAL_SETTINGS)) $(METAL_CHANGE_NOTE)
 	$(call stage,7_2_metal_patch,$(call derive_patch,$(METAL_BASE_VERILOG),$(METAL_BASE_DEF),$(METAL_DIR)/map,$@,$(METAL_PATCH_REPORT)))
 	@sed -n '/^changed registers/,/^$$/p;/^spares: /p;/^mapping [0-9]/p;/^  added/p;/^self-check/p' $(METAL_PATCH_REPORT)
 
-# no spare lies within 1 um of a gate, and the derivation must fail with that message
-metal-patch-test: $(METAL_NETLIST) $(METAL_TEST_VERILOG) $(METAL_TEST_DEF)
-	@rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)
-	@$(call derive_patch,$(METAL_TEST_VERILOG),$(METAL_TEST_DEF),$(METAL_TEST_DIR)/map,$(METAL_TEST_DIR)/patch.txt,\
-	  $(METAL_TEST_DIR)/patch_report.txt,--reach 1) > $(METAL_TEST_DIR)/run.log 2>&1; status=$$?; \
+# Release 1.2's offset step, as a change to the present RTL, on the placed
+# layout. It is derived once with the normal reach, and must then fail with
+# a reach of 1 um for want of a spare, so that reach alone makes it fail.
+METAL_TEST_CHANGE := metal/tests/qp_truncate.patch
+METAL_TEST_SCOPE := u_qp.s6_offset*
+METAL_TEST_DIR := build/metal-test
+
+metal-patch-test: $(PLACED_VERILOG) $(PLACED_DEF)
+	@$(MAKE) --no-print-directory metal-patch metal-reach-test METAL_DIR=$(METAL_TEST_DIR) METAL_CHANGE=$(METAL_TEST_CHANGE) \
+	  METAL_SCOPE='$(METAL_TEST_SCOPE)' METAL_BASE_VERILOG=$(PLACED_VERILOG) METAL_BASE_DEF=$(PLACED_DEF)
+
+metal-reach-test: $(METAL_PATCH)
+	@rm -rf $(METAL_DIR)/reach && mkdir -p $(METAL_DIR)/reach
+	@$(call derive_patch,$(METAL_BASE_VERILOG),$(METAL_BASE_DEF),$(METAL_DIR)/reach/map,$(METAL_DIR)/reach/patch.txt,\
+	  $(METAL_DIR)/reach/patch_report.txt,--reach 1) > $(METAL_DIR)/reach/run.log 2>&1; status=$$?; \
 	if [ $$status = 0 ]; then \
 	  echo "metal patch: derived with a reach of 1 um, where it must fail"; exit 1; \
 	elif [ $$status = 1 ] && grep -q '^derive_patch: error: no free spare of kind .* within 1.0 um of (.*) for patch gate ' \
-	    $(METAL_TEST_DIR)/run.log; then \
-	  echo "metal patch: fails with a reach of 1 um, as it must"; grep '^derive_patch: error' $(METAL_TEST_DIR)/run.log; \
+	    $(METAL_DIR)/reach/run.log; then \
+	  echo "metal patch: fails with a reach of 1 um, as it must"; grep '^derive_patch: error' $(METAL_DIR)/reach/run.log; \
 	else \
-	  echo "metal patch: failed for another reason (exit status $$status)"; tail -3 $(METAL_TEST_DIR)/run.log; exit 1; \
+	  echo "metal patch: failed for another reason (exit status $$status)"; tail -3 $(METAL_DIR)/reach/run.log; exit 1; \
 	fi
 
 # the patch applied to the ECO's routed database: spares reconnected and
@@ -110,7 +149,7 @@ $(METAL_REPORTS)/paths_%.txt: $(call hashes,$(METAL_DEF) metal/report_paths.tcl 
 
 # the patched netlist against the changed RTL
 $(METAL_EQUIV_DIR)/pass: $(call hashes,$(METAL_VERILOG) $(METAL_NETLIST) tools/equivalence/run.py tools/equivalence/job.yaml.in)
-	$(call stage,7_8_metal_equivalence,RTL_DEFINES= $(EQUIV_RUN) $(METAL_EQUIV_DIR) $(METAL_VERILOG) \
+	$(call stage,7_8_metal_equivalence,$(EQUIV_RUN) $(METAL_EQUIV_DIR) $(METAL_VERILOG) \
 	  $(METAL_DIR)/1_synth/stages $(METAL_RTL_COPIES))
 
 # the own scripts of the frozen layout, on the patched one

@@ -478,7 +478,7 @@ def log2_fixed(x):
     return ((n - 1) << 8) + LOGT[f]
 
 
-# release 1.2's offset step, which the RTL builds under LAE_QP_TRUNCATE
+# release 1.2's offset step, for cases of netlists built with it
 QP_TRUNCATE = False
 OFFSET_LIMIT = 63
 OFFSET_LIMIT_TRUNCATE = 127

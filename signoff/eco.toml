@@ -1,6 +1,6 @@
 # The ECO changes no register and no logic function, so the frozen
-# synthesized netlist and the base's RTL stay the references.
-design = "design_base.json"
+# synthesized netlist and the RTL stay the references.
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/lae.v"

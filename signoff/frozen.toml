@@ -1,5 +1,5 @@
-# the RTL as the base builds it, with release 1.2's QP offset step, and its cases
-design = "design_base.json"
+# the RTL and its cases
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/lae.v"

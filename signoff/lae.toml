@@ -5,8 +5,9 @@ name = "lae-$variant"
 # at its two-minute time-out proves nothing, so every time-out is raised eightfold.
 patience = 8
 
-# frozen is the database of the flow, eco the ECO of the late kit update on
-# it, and metal the change of the QP pass on metal layers on that
+# frozen is the database of the flow and eco the ECO of the late kit update
+# on it. metal is a change on metal layers on the ECO database, which make
+# signoff leaves out and which is run by hand after make metal-eco.
 [vars]
 variant = "frozen"
 
@@ -116,7 +117,7 @@ scheme = "qualified"
 from = ["u_seq.*"]
 reason = "configuration and status words are held stable from before the request until the acknowledge and captured by an enable from the synchronized request"
 
-# power comes from the run named workload, whose case list differs by design file
+# power comes from the run named workload
 # the frame budget at 2160p60 from the workload's figures at a read latency of
 # 200 cycles (specification, Frame budget)
 [[goal]]

@@ -1,6 +1,6 @@
-# The change of the QP pass's offset step, made on metal and via layers
-# with the spare cells of the base. The changed RTL and its synthesized
-# netlist are the references.
+# A change made on metal and via layers with the spare cells of the base.
+# The changed netlist is checked against the RTL and cases of the design
+# file, so this variant is run once they hold the change.
 design = "design.json"
 
 [files]

@@ -283,18 +283,18 @@ also proves that no path joins a reset port to an output in mode func.
 | `make memory-use`, `bench-reset-ahead` | each memory's enabled against used cycles; the core reset with the surround count ahead (with `-fault` targets) |
 | `make eco-kit`, `eco-kit-check` | the late kit update on copies of the kit in `build/eco/kit/`, and its check |
 | `make eco` | the ECO on the frozen database, in `build/eco/` |
-| `make metal-synth`, `metal-patch`, `metal-eco`, `metal-equivalence`, `metal-patch-test` | the changed RTL's netlist, the patch on spares, the patched and rerouted metal database with its routing and path reports, its proof against the changed RTL, and the patch's out-of-reach failure |
-| `make metal-scan-shift`, `metal-check-targets`, `metal-banned-check`, `metal-report-spares`, `metal-report-power` | the own scripts on the metal database |
-| `make views` | hand-off views of the three databases in `build/views/frozen/`, `build/views/eco/` and `build/views/metal/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC by mode, pin order |
-| `make signoff` | the three databases to GDS, the views, the sign-off command on the three variants and the own scripts on each |
+| `make metal-synth`, `metal-patch`, `metal-eco`, `metal-equivalence` | a change on metal layers, given as an RTL patch and its registers (`METAL_CHANGE`, `METAL_SCOPE`): the patched RTL copy's netlist, the patch on spares, the patched and rerouted metal database with its routing and path reports, and its proof against the changed RTL; not part of `make signoff` |
+| `make metal-patch-test` | release 1.2's QP offset step (`metal/tests/qp_truncate.patch`) derived on the placed layout with the normal reach, then its failure with a reach of 1 um |
+| `make metal-scan-shift`, `metal-check-targets`, `metal-banned-check`, `metal-report-spares`, `metal-report-power` | the own scripts on the metal database of a change |
+| `make views` | hand-off views of the frozen and ECO databases in `build/views/frozen/` and `build/views/eco/` (and `build/views/metal/` with `VIEW_DATABASES="frozen eco metal"`): GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC by mode, pin order |
+| `make signoff` | the frozen and ECO databases to GDS, the views, the sign-off command on both variants and the own scripts on each |
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`, `check-pin-order-test`, `check-view-sdc-test`) |
 | `make eco-banned-check`, `eco-moved-check`, `eco-equivalence`, `eco-scan-shift`, `eco-check-targets` | the own scripts on the ECO database (tests `eco-banned-check-test`, `eco-moved-check-test`) |
 | `make picture` | the layout picture |
 | `make bench`, `bench-param`, `bench-fault` | the testbench in the project's simulator |
 | `make bench-param-all`, `bench-param-latency`, `bench-param-narrow` | the parameter run at N = 15, 16, 17, 18, 20 and 24; at N = 24 with the latency drawn from 10 to 200; the former 6x2 and 24x2 case |
 | `make bench-verilator`, `bench-random` | the testbench in Verilator, from reset and from random start states |
-| `make bench-truncate`, `bench-truncate-fault` | the twelve runs on the RTL with release 1.2's QP offset step (define `LAE_QP_TRUNCATE`) against `tests/cases/truncate/`, and its failure on the cases of the rounded offset |
-| `make bench-netlist`, `bench-netlist-fault` | the testbench on a gate-level netlist (`NETLIST_BENCH`, by default the final netlist) against `NETLIST_CASES`, and its failure on the qp case of the other offset step |
+| `make bench-netlist`, `bench-netlist-fault` | the testbench on a gate-level netlist (`NETLIST_BENCH`, by default the final netlist) against `NETLIST_CASES`, and its failure on the qp case of release 1.2's offset step, written by the model |
 | `make equivalence` | equivalence of the placed netlist and the RTL |
 | `make early` | early sign-off on the placed layout |
 
