@@ -14,7 +14,7 @@ read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 if {[info exists ::env(ENGINES)]} {
   read_rtl -parameter ENGINES=$::env(ENGINES)
 }
-# defines that select a form of the RTL, such as the QP pass's offset step of release 1.2
+# defines that select a form of the RTL
 if {[info exists ::env(RTL_DEFINES)]} {
   foreach define $::env(RTL_DEFINES) {
     read_rtl -define $define
