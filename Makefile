@@ -345,7 +345,7 @@ signoff-own:
 ci: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
-  memory-use memory-use-fault metal-patch-test
+  memory-use memory-use-fault metal-patch-test gate-enable-proof gate-enable-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci
@@ -363,6 +363,7 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/memory_use/memory_use.mk
+include tests/gate_enable/gate_enable.mk
 include scripts/power.mk
 include metal/metal.mk
 include scripts/spares.mk
