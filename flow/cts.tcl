@@ -144,8 +144,13 @@ foreach {gate buffer} $macro_pin_buffers {
 }
 global_connect
 
-# constraints again with the tree: clocks propagated, port budgets from the mean arrival
+# constraints again with the tree: clocks propagated, port budgets from the
+# mean arrival. The reference register of the port budgets is chosen from the
+# arrivals at the time the constraints are read, so the wires are estimated
+# first: on a tree without wires it was a register 3.7 ps early at FF, which
+# every clk port paid in hold (release-4).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -placement
@@ -253,25 +258,29 @@ for {set level 0} {$level <= $macro_clock_levels_up} {incr level} {
 # inputs and its gate's enable keep their setup margin. The levels lie about
 # 17 ps apart, and a rule of the nearest level let a memory land after the
 # mean (u_win_mem0 in release-4, 104 more hold cells on its inputs).
+#
+# Where no level reaches the lead on the estimate, the highest level that
+# keeps the margins is taken: the placement estimate puts a long clock wire
+# up to 50 ps late (R29), and hung one level higher the band memories came
+# out as late as one level lower on the estimate (run gate-3). The routed
+# stage reports give each memory's input and gate-enable slack for the check.
 foreach {macro gate levels} $macro_branches {
   set best 0
-  set best_arrival ""
+  set highest ""
   set reached 0
   dict for {level trial} [dict get $trials [$macro getName]] {
     lassign $trial from_mean setup enable_setup
     if {$setup < $cts_setup_margin + $macro_setup_guard || $enable_setup < $cts_setup_margin + $macro_setup_guard} {
       continue
     }
-    if {$reached} {
-      continue
-    }
-    if {$best_arrival eq "" || $from_mean < $best_arrival} {
+    set highest $level
+    if {!$reached && $from_mean <= -$macro_clock_lead} {
       set best $level
-      set best_arrival $from_mean
-    }
-    if {$from_mean <= -$macro_clock_lead} {
       set reached 1
     }
+  }
+  if {!$reached && $highest ne ""} {
+    set best $highest
   }
   hang_macro_gate $gate [lindex $levels $best]
   set trial [dict get $trials [$macro getName] $best]

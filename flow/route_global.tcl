@@ -24,7 +24,12 @@ if {$reserved_count == 0} {
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_global_congestion.rpt -verbose
 
-# repair on the routes, then route what the repair moved
+# repair on the routes, then route what the repair moved; the constraints
+# are read again on the routes' parasitics, so that the port budgets'
+# reference register is chosen with its wires
+estimate_parasitics -global_routing
+source flow/constraints.tcl
+unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -global_routing
 repair_effort_level $repair_effort
 global_route -start_incremental

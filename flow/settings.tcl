@@ -223,11 +223,14 @@ set cts_setup_margin 15
 
 # global route
 set route_layer_adjustment 0.25
-set route_setup_margin 10
+# The frozen database must keep +50 ps of setup at SS in mode func; with
+# margins of 10 and 0 a 40-bit address adder (u_fetch.u_current.pair_addr)
+# came out at +47.5 ps on extracted wires (run gate-3).
+set route_setup_margin 60
 set route_hold_margin 10
 
 # detailed route and finish
-set routed_setup_margin 0
+set routed_setup_margin 50
 set routed_hold_margin 10
 set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
