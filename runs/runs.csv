@@ -41,3 +41,8 @@ eco-4,4b1bcb3,ECO sign-off,15,55674,8556,23.5,0.0,12.3,,0,1340 banned replaced; 
 signoff-11,888ea8f,sign-off,15,55813,,71.7,0.0,12.4,,0,make signoff --record in a clean clone; RTL with the rounded QP step; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; metal SIGNOFF FAIL (electrical: slew 352 ps at SS on a kept net) 28 passed
 eco-5,888ea8f,ECO sign-off,15,55813,,35.9,0.0,12.4,,0,1283 banned replaced; 98.00% of 64099 in place; 4888 nets rerouted
 release-4,b5c1511,release sign-off,15,55813,,71.7,0.0,12.4,,0,make signoff --release SIGNOFF_JOBS=12 in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; metal SIGNOFF PASS 30 (37 spares; 767.9 um; M1-M4 V1-V3; changed paths +122.0 ps at SS); all 24 own scripts pass; release 1.3
+gate-1,76dfba2,routed layout,15,55774,,109.9,0.0,10.3,,,memory clock gates; pin buffer of the nearest leaf's master; 2164 hold cells (528 on memory inputs); memory pin slew 65-68 ps at SS
+gate-2,76dfba2,routed layout,15,55774,,44.7,0.0,10.9,,,pin buffer BUFx8; 2135 hold cells (450 on memory inputs); band memories 2 and 3 +15.2 ps after the register mean at FF
+gate-3,b4a06e7,routed layout,15,55774,,47.5,0.0,12.1,,,gate on its buffer's site as ICGx2 LVT; lowest level at the lead; few-cell setup repair at the tree; 2176 hold cells (373 on memory inputs)
+gate-4,ccab870,routed layout,15,55774,,90.8,0.0,12.0,,,highest level where none reaches the lead; port budgets with wires; setup margins 60/50; 1803 hold cells (150 on memory inputs)
+trace-1,b5c1511,hold-cell trace,15,55813,,,,,,,release 1.3's 2155 hold cells against signoff-10's 1727 by group and stage; see runs/trace-1.rst
