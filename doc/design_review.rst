@@ -535,9 +535,10 @@ it.
        tree stage counts the gate's delay in the lead and may hang a
        branch one level higher only where the memory's input setup and the
        gate's enable setup hold on routed parasitics.
-     - Run gate-1: each memory's lead at SS and FF on placement and on
-       routed parasitics, the gate-enable slacks, and the memory-input
-       hold cells by memory; the sign-off clock slew and hold checks.
+     - Runs gate-1 to gate-4: each memory's lead at SS and FF on
+       placement and on routed parasitics, the gate-enable slacks, and the
+       memory-input hold cells by memory (150 in gate-4, against 204 in
+       release-4); the sign-off clock slew and hold checks.
    * - R39
      - medium
      - With the rounded step as the RTL's only form, the metal patch's
