@@ -52,6 +52,8 @@ set netlist [readable [setting NETLIST $netlist_default]]
 set spef [readable [setting SPEF $view_dir/${design_top}_tt.spef]]
 set sdc [readable [setting SDC $view_dir/${design_top}_func.sdc]]
 set activity_file [readable [setting ACTIVITY $signoff_dir/activity/activity.tcl]]
+set signoff_report [readable [setting SIGNOFF_REPORT $signoff_dir/report.json]]
+set memory_use [readable [setting MEMORY_USE $build/memuse/workload.txt]]
 set limits [readable [setting LIMITS signoff/$design_top.limits.toml]]
 set report [setting REPORT $report_default]
 set threads [setting THREADS 4]
@@ -144,6 +146,39 @@ if {[dict size $activity] == 0} {
   fail activity "$activity_file holds no activity entries"
 }
 
+# Sign-off divides each net's toggles, both edges, by the length of the run
+# and writes six significant digits, so a count taken back from a density
+# is good to 5 parts per million.
+set file [open $signoff_report]
+set text [read $file]
+close $file
+if {![regexp {"workload_ns":\s*([-+0-9.eE]+)} $text -> run_ns] || ![string is double -strict $run_ns] || $run_ns <= 0} {
+  fail inputs "$signoff_report gives no workload_ns for the run of $activity_file"
+}
+set rounding 5e-6
+proc rising_edges {density} {
+  return [expr {$density * $::run_ns * 1e-9 / 2.0}]
+}
+
+# enabled and wider cycles of each memory in the simulator's workload run
+set use_cycles ""
+set use_passed 0
+set gate_use [dict create]
+set file [open $memory_use]
+while {[gets $file line] >= 0} {
+  regexp {^MEMORY_USE cycles (\d+) } $line -> use_cycles
+  if {[regexp {^MEMORY_GATE (\S+) enabled (\d+) wider (\d+)$} $line -> name enabled wider]} {
+    dict set gate_use $name [list $enabled $wider]
+  }
+  if {$line eq "BENCH PASS"} {
+    set use_passed 1
+  }
+}
+close $file
+if {!$use_passed || $use_cycles eq "" || [dict size $gate_use] == 0} {
+  fail inputs "$memory_use is not the summary of a passing memory-use run with its gate counts"
+}
+
 # Fill, decap and tap cells have no Liberty and become black boxes, which
 # are checked against the flow's list after linking.
 if {[catch {
@@ -199,10 +234,92 @@ foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
 }
 set physical_patterns [concat $filler_masters $tap_master]
-set groups {clock_buffers clock_gates clock_register_pins registers combinational hold_buffers tie_physical}
+set groups {memory_clock_gates memory_clock_buffers clock_buffers clock_gates clock_register_pins
+  registers combinational hold_buffers tie_physical}
+set clock_groups {memory_clock_gates memory_clock_buffers clock_buffers clock_gates clock_register_pins}
 foreach group $groups {
   dict set members $group {}
 }
+
+# each memory's clock path, from its clock pin up through buffers to its gate
+proc driver_of {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [get_pins -of_objects $net] {
+    if {[$other is_driver]} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set memory_clocks [dict create]
+set memory_clock_cells [dict create]
+set clock_roots {}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst ref_name] ni $macro_masters} {
+    continue
+  }
+  set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == $macro_clock_pin"]
+  if {[llength $clock_pin] != 1} {
+    fail timer "[get_full_name $inst] has no pin $macro_clock_pin"
+  }
+  set buffers {}
+  set gate NULL
+  set pin $clock_pin
+  while {[set driver [driver_of $pin]] ne "NULL"} {
+    set driver_inst [$driver instance]
+    set cell [$driver_inst liberty_cell]
+    if {[string match $macro_gate_masters [get_property $driver_inst ref_name]]} {
+      set gate $driver_inst
+      break
+    }
+    if {$cell eq "NULL" || ![$cell is_buffer]} {
+      break
+    }
+    lappend buffers $driver_inst
+    set pin [get_pins -of_objects $driver_inst -filter "direction == input"]
+  }
+
+  # without a gate the buffers walked belong to the tree
+  if {$gate ne "NULL"} {
+    dict set memory_clock_cells [get_full_name $gate] memory_clock_gates
+    foreach buffer $buffers {
+      dict set memory_clock_cells [get_full_name $buffer] memory_clock_buffers
+    }
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name == $macro_gate_clock_pin"]
+  } else {
+    set buffers {}
+  }
+  dict set memory_clocks [get_full_name $inst] [list $clock_pin $gate $buffers]
+
+  # on up the tree to the clock's port
+  set root ""
+  while {$root eq ""} {
+    set ports [get_ports -quiet -of_objects [$pin net]]
+    if {[llength $ports] == 1} {
+      set root [get_full_name $ports]
+      break
+    }
+    set driver [driver_of $pin]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [[$driver instance] liberty_cell]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+      break
+    }
+    set pin [get_pins -of_objects [$driver instance] -filter "direction == input"]
+  }
+  if {$root eq ""} {
+    fail timer "the clock of [get_full_name $inst] comes from no port through buffers and its gate"
+  }
+  lappend clock_roots $root
+}
+set clock_port [lsort -unique $clock_roots]
+
 set memories {}
 set register_data_pins {}
 set clock_logic {}
@@ -226,6 +343,10 @@ foreach inst [sta::network_leaf_instances] {
 
   if {$master in $macro_masters} {
     dict set memories $name [list $master $inst]
+    continue
+  }
+  if {[dict exists $memory_clock_cells $name]} {
+    dict lappend members [dict get $memory_clock_cells $name] $inst
     continue
   }
   if {[string match ICG* $master]} {
@@ -311,6 +432,18 @@ if {$net_share < 95.0} {
   fail activity [format "%s annotates %.2f%% of %d nets, below 95%%" $activity_file $net_share $net_count]
 }
 
+if {[llength $clock_port] != 1 || ![dict exists $activity $clock_port]} {
+  fail timer "the memories' clocks come from the ports $clock_port, not one port with activity"
+}
+
+# the power run and the memory-use run must be the same workload
+set clock_port_density [lindex [dict get $activity $clock_port] 0]
+set run_cycles [rising_edges $clock_port_density]
+if {abs($run_cycles - $use_cycles) > $rounding * $use_cycles + 0.5} {
+  fail workload [format "the power run has %.1f cycles of %s (%.6g toggles/s over %s ns), memory-use %d" \
+    $run_cycles $clock_port $clock_port_density $run_ns $use_cycles]
+}
+
 # total of the timer, then each group
 if {[catch {sta::design_power $scene} design]} {
   fail timer [lindex [split $design \n] 0]
@@ -322,12 +455,14 @@ foreach vt [concat $vt_list none] {
 }
 foreach group $groups {
   set group_power {0.0 0.0 0.0}
+  set group_area 0.0
   foreach inst [dict get $members $group] {
     if {[$inst liberty_cell] eq "NULL"} {
       continue
     }
     set values [lrange [sta::instance_power $inst $scene] 0 2]
     set group_power [lmap a $group_power b $values {expr {$a + $b}}]
+    set group_area [expr {$group_area + [get_property [$inst liberty_cell] area]}]
     set master [get_property $inst ref_name]
     set vt none
     regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt
@@ -337,24 +472,36 @@ foreach group $groups {
     dict set leakage_vt $vt [expr {[dict get $leakage_vt $vt] + [lindex $values 2]}]
   }
   dict set power $group $group_power
+  dict set area $group $group_area
   dict set count $group [llength [dict get $members $group]]
 }
 foreach {name entry} $memories {
   lassign $entry master inst
-  dict set memories $name [list $master {*}[lrange [sta::instance_power $inst $scene] 0 2]]
+  dict set memories $name [list $master {*}[lrange [sta::instance_power $inst $scene] 0 2] \
+    [get_property [$inst liberty_cell] area] $inst]
 }
 
-# The clock pins' share of register power is the registers' internal power
+# The clock pins' share of register and memory power is their internal power
 # again with every other pin held still at its duty, so that the when
 # conditions of the clock pin's tables keep their weights. Switching power
 # stays with the driver of each net.
-foreach pin $register_data_pins {
+proc hold_still {pin} {
   set duty 0.5
   set key [activity_key $pin]
-  if {[dict exists $activity $key]} {
-    set duty [lindex [dict get $activity $key] 1]
+  if {[dict exists $::activity $key]} {
+    set duty [lindex [dict get $::activity $key] 1]
   }
   sta::set_power_pin_activity $pin 0.0 $duty
+}
+foreach pin $register_data_pins {
+  hold_still $pin
+}
+foreach {name entry} $memories {
+  foreach pin [get_pins -of_objects [lindex $entry 5]] {
+    if {[$pin net] ne "NULL" && [get_property $pin lib_pin_name] ne $macro_clock_pin} {
+      hold_still $pin
+    }
+  }
 }
 set clock_pin_internal 0.0
 foreach inst [dict get $members registers] {
@@ -364,6 +511,11 @@ dict set count clock_register_pins [dict get $count registers]
 dict set power clock_register_pins [list $clock_pin_internal 0.0 0.0]
 lassign [dict get $power registers] internal switching leakage
 dict set power registers [list [expr {$internal - $clock_pin_internal}] $switching $leakage]
+
+set memory_clock_internal [dict create]
+foreach {name entry} $memories {
+  dict set memory_clock_internal $name [lindex [sta::instance_power [lindex $entry 5] $scene] 0]
+}
 
 # sums in mW
 proc mw {watts} {
@@ -380,9 +532,16 @@ proc sum {lists} {
   return $result
 }
 
-set clock_tree [sum [lmap group {clock_buffers clock_gates clock_register_pins} {dict get $power $group}]]
+set clock_tree [sum [lmap group $clock_groups {dict get $power $group}]]
+set clock_tree_cells [tcl::mathop::+ {*}[lmap group {memory_clock_gates memory_clock_buffers clock_buffers clock_gates} {
+  dict get $count $group
+}]]
+set clock_tree_area [tcl::mathop::+ {*}[lmap group $clock_groups {dict get $area $group}]]
 set standard_cells [sum [lmap group $groups {dict get $power $group}]]
+set standard_cell_area [tcl::mathop::+ {*}[dict values $area]]
 set memory_values [sum [lmap {name entry} $memories {lrange $entry 1 3}]]
+set memory_area [tcl::mathop::+ {*}[lmap {name entry} $memories {lindex $entry 4}]]
+set memory_clock_total [tcl::mathop::+ {*}[dict values $memory_clock_internal]]
 set all [sum [list $standard_cells $memory_values]]
 set fixed 0.0
 foreach {name entry} $memories {
@@ -406,42 +565,134 @@ if {abs([total $all] - $design_total) > 1e-3 * $design_total} {
   lappend failed [format "total %.4f mW against %.4f mW" [mw [total $all]] [mw $design_total]]
 }
 
+# Clock-pin edges of each memory in the power run against the simulator's
+# enabled and wider cycles. Only the density's rounding is allowed: an edge
+# count is exact to 5 parts per million, and a pin left high at the end of the
+# run has one toggle more than twice its rising edges, which only lowers the
+# count taken back. A pin within that rounding of every cycle runs at the full
+# clock rate.
+set edge_rows {}
+set edge_failures {}
+foreach {name entry} $memories {
+  lassign [dict get $memory_clocks $name] clock_pin gate buffers
+  set key [activity_key $clock_pin]
+  if {![dict exists $activity $key]} {
+    fail activity "$activity_file gives no activity for the clock pin $key"
+  }
+  set edges [rising_edges [lindex [dict get $activity $key] 0]]
+  set tolerance [expr {$rounding * $edges}]
+  set use_name ""
+  foreach candidate [dict keys $gate_use] {
+    if {[string match $candidate.* $name]} {
+      set use_name $candidate
+    }
+  }
+  if {$use_name eq ""} {
+    fail inputs "$memory_use has no MEMORY_GATE line for $name"
+  }
+  lassign [dict get $gate_use $use_name] enabled wider
+  set verdict pass
+  if {$edges + $tolerance + 0.5 >= $run_cycles} {
+    set verdict "FAIL, full clock rate"
+  } elseif {$edges - $tolerance > $enabled + $wider} {
+    set verdict "FAIL, more than enabled and wider"
+  }
+  if {$verdict ne "pass"} {
+    lappend edge_failures [format "%s %.1f edges against %d enabled and %d wider of %.0f cycles (%s)" \
+      $use_name $edges $enabled $wider $run_cycles [string range $verdict 6 end]]
+  }
+  set gate_name none
+  if {$gate ne "NULL"} {
+    set gate_name [get_full_name $gate]
+  }
+  lappend edge_rows [list $use_name $edges $enabled $wider [expr {100.0 * $edges / $run_cycles}] \
+    [dict get $memory_clock_internal $name] $gate_name [llength $buffers] $verdict]
+}
+set gate_count [llength [lsearch -all -not -index 6 -exact $edge_rows none]]
+
+# goals of the workload at TT in mW; the memories' own power leaves out the limits' fixed power
+set goals [list \
+  memories [mw [total $memory_values]] 6.9 \
+  standard_cells [mw [total $standard_cells]] 9.30 \
+  total_with_fixed [mw [expr {[total $all] + $fixed}]] 42.5]
+set goal_failures {}
+foreach {goal value limit} $goals {
+  if {$value > $limit} {
+    lappend goal_failures [format "%s %.4f mW above %s mW" $goal $value $limit]
+  }
+}
+
 # table
 set rows {}
-proc row {label cells values} {
+proc row {label cells cell_area values} {
   set share [expr {100.0 * [total $values] / [total $::all]}]
-  lappend ::rows [format "%-40s %7s %10.4f %10.4f %10.4f %10.4f %7.2f" $label $cells \
+  set area_text ""
+  if {$cell_area ne ""} {
+    set area_text [format %.2f $cell_area]
+  }
+  lappend ::rows [format "%-40s %7s %10s %10.4f %10.4f %10.4f %10.4f %7.2f" $label $cells $area_text \
     [mw [lindex $values 0]] [mw [lindex $values 1]] [mw [lindex $values 2]] [mw [total $values]] $share]
 }
 foreach {name entry} $memories {
-  row $name 1 [lrange $entry 1 3]
+  row $name 1 [lindex $entry 4] [lrange $entry 1 3]
 }
-row memories [expr {[llength $memories] / 2}] $memory_values
-foreach group {clock_buffers clock_gates clock_register_pins} {
-  row "  [string map {_ { }} $group]" [dict get $count $group] [dict get $power $group]
+row memories [expr {[llength $memories] / 2}] $memory_area $memory_values
+foreach group $clock_groups {
+  set group_area [dict get $area $group]
+  if {$group eq "clock_register_pins"} {
+    set group_area ""
+  }
+  row "  [string map {_ { }} $group]" [dict get $count $group] $group_area [dict get $power $group]
 }
-row "clock tree" "" $clock_tree
+row "clock tree" $clock_tree_cells $clock_tree_area $clock_tree
 foreach group {registers combinational hold_buffers tie_physical} {
-  row [string map {_ { } tie_physical tie/physical} $group] [dict get $count $group] [dict get $power $group]
+  row [string map {_ { } tie_physical tie/physical} $group] [dict get $count $group] [dict get $area $group] \
+    [dict get $power $group]
 }
-row "standard cells" "" $standard_cells
-row all "" $all
+row "standard cells" "" $standard_cell_area $standard_cells
+row all "" "" $all
 
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out "Workload power at TT, mode func, database $database"
 puts $out ""
-foreach {item path} [list netlist $netlist parasitics $spef constraints $sdc activity $activity_file] {
+foreach {item path} [list netlist $netlist parasitics $spef constraints $sdc activity $activity_file \
+    "run length" $signoff_report "memory use" $memory_use] {
   puts $out [format "%-12s %s" $item $path]
 }
 puts $out [format "annotated %d of %d nets (%.2f%%), %d of %d pins" \
   $nets_annotated $net_count $net_share $pins_applied $pin_count]
 puts $out ""
-puts $out [format "%-40s %7s %10s %10s %10s %10s %7s" group cells "internal" "switching" "leakage" "total mW" "share %"]
+puts $out [format "%-40s %7s %10s %10s %10s %10s %10s %7s" group cells "area um2" "internal" "switching" "leakage" \
+  "total mW" "share %"]
 puts $out [join $rows \n]
 puts $out ""
 puts $out "Shares are of all, without the fixed memory power. The register clock pins are the"
-puts $out "registers' internal power with every other pin held still."
+puts $out "registers' internal power with every other pin held still. Memory clock gates and"
+puts $out "buffers are the cells between the tree and each memory's clock pin. The standard"
+puts $out "cells' area leaves out fill, decap and taps."
+puts $out ""
+puts $out [format "%-40s %10s %10s %10s" goal mW "at most" verdict]
+foreach {goal value limit} $goals {
+  puts $out [format "%-40s %10.4f %10s %10s" [string map {_ { }} $goal] $value $limit \
+    [expr {$value > $limit ? "missed" : "met"}]]
+}
+puts $out ""
+puts $out [format "Memory clock pins in the power run: %s ns, %.1f cycles of %s, memory-use %d cycles" \
+  $run_ns $run_cycles $clock_port $use_cycles]
+puts $out ""
+puts $out [format "%-24s %10s %10s %10s %7s %10s %-40s %7s %s" memory edges enabled wider "rate %" "clock mW" gate buffers verdict]
+foreach row $edge_rows {
+  lassign $row use_name edges enabled wider rate clock_internal gate_name buffer_count verdict
+  puts $out [format "%-24s %10.1f %10d %10d %7.2f %10.4f %-40s %7d %s" $use_name $edges $enabled $wider $rate \
+    [mw $clock_internal] $gate_name $buffer_count $verdict]
+}
+puts $out [format "%-24s %10s %10s %10s %7s %10.4f" "all" "" "" "" "" [mw $memory_clock_total]]
+puts $out ""
+puts $out "Edges are rising edges of the clock pin, the density times the run length over two."
+puts $out "A memory fails at the full clock rate or above its enabled and wider cycles, each"
+puts $out "within the density's rounding of 5 parts per million. Clock mW is the memory's"
+puts $out "internal power with every other pin held still."
 puts $out ""
 puts $out [format "%-40s %10s" "leakage by threshold" "mW"]
 foreach vt $vt_list {
@@ -468,8 +719,9 @@ foreach {name entry} $memories {
   puts [format "power_memory_%s_mw %.4f" [string map {. _} $name] [mw [total [lrange $entry 1 3]]]]
 }
 puts [format "power_memories_mw %.4f" [mw [total $memory_values]]]
+puts [format "power_memory_clock_pins_mw %.4f" [mw $memory_clock_total]]
 puts [format "power_memory_fixed_mw %.4f" [mw $fixed]]
-foreach group {clock_buffers clock_gates clock_register_pins} {
+foreach group $clock_groups {
   puts [format "power_%s_mw %.4f" $group [mw [total [dict get $power $group]]]]
 }
 puts [format "power_clock_tree_mw %.4f" [mw [total $clock_tree]]]
@@ -477,6 +729,10 @@ foreach group {registers combinational hold_buffers tie_physical} {
   puts [format "power_%s_mw %.4f" $group [mw [total [dict get $power $group]]]]
 }
 puts "hold_buffer_count [dict get $count hold_buffers]"
+foreach group {memory_clock_gates memory_clock_buffers} {
+  puts [format "gating_%s %d cells %.4f um2" $group [dict get $count $group] [dict get $area $group]]
+}
+puts [format "gating_clock_tree %d cells %.4f um2" $clock_tree_cells $clock_tree_area]
 foreach vt $vt_list {
   puts [format "power_leakage_[string tolower $vt]vt_mw %.4f" [mw [dict get $leakage_vt $vt]]]
 }
@@ -487,9 +743,31 @@ puts [format "power_total_with_fixed_mw %.4f" [mw [expr {[total $all] + $fixed}]
 foreach {group values} [list clock_tree $clock_tree standard_cells $standard_cells memories $memory_values] {
   puts [format "share_%s_pct %.2f" $group [expr {100.0 * [total $values] / [total $all]}]]
 }
+foreach {goal value limit} $goals {
+  puts [format "goal_%s_mw %.4f at most %s: %s" $goal $value $limit [expr {$value > $limit ? "missed" : "met"}]]
+}
+puts [format "cycles %.1f in the power run, %d in memory-use" $run_cycles $use_cycles]
+foreach row $edge_rows {
+  lassign $row use_name edges enabled wider rate clock_internal gate_name buffer_count verdict
+  puts [format "edges %s %.1f enabled %d wider %d rate %.2f%% %s" $use_name $edges $enabled $wider $rate $verdict]
+}
 puts "table $report"
 
+set status 0
 if {[llength $failed]} {
-  fail sum "the groups do not add up within 0.1%: [join $failed {, }]"
+  puts "FAIL $label sum: the groups do not add up within 0.1%: [join $failed {, }]"
+  set status 1
 }
-puts "pass $label: groups add up to the timer's total of [format %.4f [mw $design_total]] mW"
+if {[llength $edge_failures]} {
+  puts "FAIL $label edges: [join $edge_failures {; }]"
+  set status 1
+}
+if {[llength $goal_failures]} {
+  puts "FAIL $label goals: [join $goal_failures {; }]"
+  set status 1
+}
+if {$status} {
+  exit 1
+}
+puts [format "pass %s: groups add up to the timer's total of %.4f mW, %d memories within their enabled cycles\
+  behind %d gates, goals met" $label [mw $design_total] [llength $edge_rows] $gate_count]

@@ -55,6 +55,20 @@ module lae_memory_use #(
 
   assign read = enable & ~write;
 
+  // gate enables
+  logic [MEMORIES-1:0] gate_open;
+
+  assign gate_open[STAGE0] = u_fetch.u_stage_mem0.clock_enable === 1'b1;
+  assign gate_open[STAGE1] = u_fetch.u_stage_mem1.clock_enable === 1'b1;
+  assign gate_open[BAND0] = u_prop.u_band_mem0.clock_enable === 1'b1;
+  assign gate_open[BAND0 + 1] = u_prop.u_band_mem1.clock_enable === 1'b1;
+  assign gate_open[BAND0 + 2] = u_prop.u_band_mem2.clock_enable === 1'b1;
+  assign gate_open[BAND0 + 3] = u_prop.u_band_mem3.clock_enable === 1'b1;
+  assign gate_open[COARSE] = u_sad.u_coarse_mem.clock_enable === 1'b1;
+  assign gate_open[CURRENT] = u_sad.u_cur_mem.clock_enable === 1'b1;
+  assign gate_open[WINDOW0] = u_sad.u_win_mem0.clock_enable === 1'b1;
+  assign gate_open[WINDOW0 + 1] = u_sad.u_win_mem1.clock_enable === 1'b1;
+
   logic [MEMORIES-1:0] read_q;
   logic [6:0]          stage_addr_q [2];
   logic                in_reset;
@@ -70,6 +84,7 @@ module lae_memory_use #(
 
   longint enabled [MEMORIES];
   longint writes [MEMORIES];
+  longint wider [MEMORIES];
   longint cycles;
 
   // The fault counts one idle cycle of the current memory as enabled.
@@ -78,6 +93,7 @@ module lae_memory_use #(
     for (int m = 0; m < MEMORIES; m++) begin
       enabled[m] <= enabled[m] + longint'(enable[m]);
       writes[m] <= writes[m] + longint'(write[m]);
+      wider[m] <= wider[m] + longint'(gate_open[m] && !enable[m]);
     end
     if (fault && !fault_done && !in_reset && !enable[CURRENT]) begin
       enabled[CURRENT] <= enabled[CURRENT] + 1;
@@ -338,6 +354,7 @@ module lae_memory_use #(
     for (int m = 0; m < MEMORIES; m++) begin
       enabled[m] = 0;
       writes[m] = 0;
+      wider[m] = 0;
     end
     for (int k = 0; k < 2; k++) begin
       stage_read_used[k] = 0;
@@ -379,6 +396,11 @@ module lae_memory_use #(
     for (int m = 0; m < MEMORIES; m++) begin
       $display("MEMORY %s enabled %0d read_used %0d write %0d wasted %0d", NAMES[m], enabled[m], read_used[m],
                write_used[m], enabled[m] - read_used[m] - write_used[m]);
+    end
+
+    // edges that the gate lets through beyond the enabled cycles
+    for (int m = 0; m < MEMORIES; m++) begin
+      $display("MEMORY_GATE %s enabled %0d wider %0d", NAMES[m], enabled[m], wider[m]);
     end
 
     // a capture without a read means that the probe has lost the read latency

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# A missing, malformed or mismatched activity file must make
-# scripts/report_power_groups.tcl fail on its own item before any power is
-# reported.
+# A missing, malformed or mismatched activity file or memory-use summary
+# must make scripts/report_power_groups.tcl fail on its own item, and a
+# memory gate's enable tied high must fail the edge check on that memory
+# alone.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -16,10 +17,12 @@ if [ ! -s "$activity" ]; then
   exit 1
 fi
 
-# run NAME ACTIVITY_FILE: the frozen database with that activity
+# run NAME ACTIVITY_FILE [VARIABLE=VALUE ...]: the frozen database with that activity
 run() {
-  DATABASE=frozen BUILD_DIR="$build" ACTIVITY="$2" REPORT="$work/$1.txt" THREADS="${THREADS:-4}" \
-    "$sta" -no_init -exit scripts/report_power_groups.tcl > "$work/$1.log" 2>&1
+  local name=$1 activity_file=$2
+  shift 2
+  env "$@" DATABASE=frozen BUILD_DIR="$build" ACTIVITY="$activity_file" REPORT="$work/$name.txt" THREADS="${THREADS:-4}" \
+    "$sta" -no_init -exit scripts/report_power_groups.tcl > "$work/$name.log" 2>&1
 }
 
 missed=0
@@ -49,6 +52,35 @@ awk '/^set "::so::activity\(/ { if (count++ % 2) sub(/activity\(/, "activity(ren
   > "$work/renamed.tcl"
 run renamed "$work/renamed.tcl"
 verdict renamed "activity: .* annotates [0-9.]+% of [0-9]+ nets, below 95%" $?
+
+# memory-use summaries that disagree with the power run: one cycle longer,
+# and one enabled cycle fewer than the current memory's clock-pin edges
+memory_use="${MEMORY_USE:-build/memuse/workload.txt}"
+if [ -s "$memory_use" ]; then
+  awk '/^MEMORY_USE cycles / { $3 += 1 } { print }' "$memory_use" > "$work/longer_use.txt"
+  run longer_use "$activity" MEMORY_USE="$work/longer_use.txt"
+  verdict longer_use "workload: the power run has [0-9.]+ cycles of [a-z_]+ .*, memory-use [0-9]+$" $?
+
+  awk '/^MEMORY_GATE u_sad.u_cur_mem / { $4 -= 1 } { print }' "$memory_use" > "$work/fewer_enabled.txt"
+  run fewer_enabled "$activity" MEMORY_USE="$work/fewer_enabled.txt"
+  verdict fewer_enabled "edges: u_sad\.u_cur_mem [0-9.]+ edges against [0-9]+ enabled and [0-9]+ wider of [0-9]+ cycles \(more than enabled and wider\)$" $?
+else
+  echo "missed memory-use cases: no summary at $memory_use; make report-power-test writes it"
+  missed=$((missed + 1))
+fi
+
+# one gate's enable tied high; the memory's clock pin then runs at the full rate
+tied_netlist="${TIED_NETLIST:-$work/tied/lae.v}"
+tied_signoff="${TIED_SIGNOFF:-$work/tied/signoff}"
+tied_memory="${TIED_MEMORY:-u_prop.u_band_mem0}"
+if [ -s "$tied_netlist" ] && [ -s "$tied_signoff/activity/activity.tcl" ]; then
+  run tied "$tied_signoff/activity/activity.tcl" NETLIST="$tied_netlist" SIGNOFF_REPORT="$tied_signoff/report.json"
+  verdict tied "edges: ${tied_memory//./\\.} [0-9.]+ edges against [0-9]+ enabled and [0-9]+ wider of [0-9]+ cycles \\(full clock rate\\)$" $?
+  grep '^edges ' "$work/tied.log" | sed 's/^/  /'
+else
+  echo "missed tied: no tied netlist or activity under $tied_netlist and $tied_signoff; make report-power-test builds them"
+  missed=$((missed + 1))
+fi
 
 echo "power groups test: $missed missed"
 [ "$missed" -eq 0 ]
