@@ -54,17 +54,18 @@ a chip router keeps only the plain spacing from them.
 
 M8 and M9 carry the power mesh. The block pins VDD and VSS are its M9
 straps, every 21.6 um, and the chip grid must feed each of them along its
-length. Fed that way, the static drop inside the block is 1.45% (10.2 mV)
-at the workload's power of 58.1 mW in all three databases (run signoff-11). The
-block's share of the specification's 3% per rail is therefore 1.5%, and
-the chip grid must keep its own drop to the block's pins within the other
-1.5%.
+length. Fed that way, the static drop inside the block is 0.69% (4.85 mV)
+at the workload's power of 39.8 mW in both databases (run signoff-12; 1.45%
+at 58.1 mW before the memories' clocks were gated). The block's share of
+the specification's 3% per rail stays 1.5%, and the chip grid must keep
+its own drop to the block's pins within the other 1.5%.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of each database, into
-``build/views/frozen/``, ``build/views/eco/`` and ``build/views/metal/``:
+``build/views/frozen/`` and ``build/views/eco/`` (and ``build/views/metal/``
+for a change on metal layers):
 
 ==================================  ==================================================
 File                                Contents
@@ -82,7 +83,7 @@ Each timing model is written in a session of its own corner, from the
 ``func`` constraints without the driving cell and the derates, so the chip
 applies its own derates to the arcs. The parasitics are extracted from the final DEF
 with the kit's via resistances, as sign-off extracts them, and the ECO's
-and the metal database's with the updated kit's extraction rules. The kit's rules hold one RC
+with the updated kit's extraction rules. The kit's rules hold one RC
 model, so the three SPEF files of one database hold the same parasitics.
 
 Each SDC stands alone. Its clocks are propagated, and every port delay
@@ -91,11 +92,12 @@ clock arrival of that database at all three corners (within 0.3 ps at
 each), so it reads no script and no variable of the flow. ``make
 check-view-sdc`` loads each SDC in a fresh timing session with only that
 database's netlist and SPEF views and the kit's Liberty (the updated
-copies for the ECO and metal databases), at SS, TT and FF in both modes,
+copies for the ECO database), at SS, TT and FF in both modes,
 and requires the
-worst setup and hold to lie within 2 ps of the sign-off run's. All 18
-comparisons agree to within 1.1 ps with the kit's Liberty (run
-signoff-11). Sign-off times the clock gates' ``CLK`` to ``GCLK`` arc from a
+worst setup and hold to lie within 2 ps of the sign-off run's. All 12
+comparisons agree to within 2 ps with the kit's Liberty (run signoff-12);
+the widest are the hold figures of mode ``shift`` at SS, +1.87 ps on the
+frozen database and +1.99 ps on the ECO one. Sign-off times the clock gates' ``CLK`` to ``GCLK`` arc from a
 copy of the Liberty without its condition, which gave release 1.2's
 layout 27.7 to 73.8 ps more setup slack in mode ``shift`` with the kit's
 Liberty; a comparison that misses with the kit's Liberty is timed again
@@ -106,22 +108,25 @@ Clock insertion
 
 The chip's clock tree must meet the block's at its clock pins with the
 insertion delays below, the mean arrival at the block's clock sinks from
-its pin (run signoff-11, own targets check). Neither the ECO nor the
-metal change touched a clock tree cell, and their figures lie within
-0.1 ps of these.
+its pin (run signoff-12, own targets check). The ECO touched no clock
+tree cell, and its figures lie within 0.1 ps of these.
 
 ========  ===========  ===========  ===========
 Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
-``clk``   223.1        161.2        125.8
-``pclk``  98.2         70.9         55.4
+``clk``   232.1        166.7        129.8
+``pclk``  64.9         46.8         36.2
 ========  ===========  ===========  ===========
 
-``clk`` reaches 13,761 registers and the 75 spare flops, which spread
-over 31.3 ps at SS, and the ten memories; ``pclk`` reaches 120 registers. The memories are clocked
-ahead of the register mean on purpose, each from the tree level whose
-arrival lies nearest 15 ps ahead at FF, because their inputs need 50 ps of
-hold. The chip's tree does not see this: it ends at the block's clock pin.
+``clk`` reaches 13,846 registers, the 75 spare flops among them, and the
+ten memories through their gates; ``pclk`` reaches 120 registers. The
+memories are clocked ahead of the register mean on purpose, because their
+inputs need 50 ps of hold: each memory's gate hangs on the lowest tree
+level that puts the memory at least 15 ps ahead at FF, or on the highest
+level that keeps the setup margins where none does. They lie 1.7 to
+32.6 ps ahead at FF, routed, and sign-off's clock skew of 52.8 ps at SS is
+mostly this lead. The chip's tree does not see this: it ends at the
+block's clock pin.
 
 Each memory's clock passes a clock gate of its own, ``u_clock_gate`` in its
 wrapper, and then a buffer beside the memory's clock pin (see the
@@ -243,10 +248,11 @@ has an anchor within 15 um (Manhattan), and a cluster whose anchor falls
 on a memory is moved beside it, up to 16.5 um. The goal is a spare of each
 kind within 25 um of every standard cell, and spares of 1 to 2% of the
 standard-cell area. The 75 clusters come to 143.25 um2, 1.39% of the
-standard-cell area of the frozen database, and every standard cell lies
-within 22.6 um of a spare of each kind (run signoff-10). The utilization
-(cells, taps and memories over the core) is 57.97% with the spares and
-57.52% without.
+standard-cell area of the frozen database in release 1.3 and 1.40% in
+release 1.4, and every standard cell lies within 22.14 um of a spare of
+each kind (run signoff-12; 22.6 um in run signoff-10). The utilization
+(cells, taps and memories over the core) is 57.86% with the spares and
+57.41% without (run signoff-12).
 
 Every input of a spare is tied low by its cluster's own tie cell, outputs
 are open, and every spare is placed FIXED and marked dont_touch, so that
@@ -271,16 +277,16 @@ gate, in all Vt flavours, and raises the wire capacitance of M2 to M7 by
 extraction rules and layer RC into ``build/eco/kit/`` at build time, and
 ``make eco`` closes the update on the frozen database:
 
-* The frozen database held 1,283 banned instances, all four-input AOI and
+* The frozen database held 1,278 banned instances, all four-input AOI and
   OAI gates (no SLVT flop, and no spare, since the spare plan uses none of
   the banned cells). Each was replaced by the non-inverting gate of the
   same inputs and an inverter placed beside it. None is left.
-* Every other cell stayed in place: 98.00% of the 64,099 frozen cells and
-  memories, the removed gates counting as moved. Every spare kept its
-  place and master.
+* Every other cell stayed in place: 97.98% of the 63,201 frozen cells and
+  memories, the removed gates counting as moved. Every spare and every
+  memory clock gate kept its place and master.
 * Timing was repaired with the banned cells excluded and the wires
-  extracted with the updated rules, and 4,914 nets were routed again
-  (run signoff-11). Setup at SS fell from +71.7 to +35.9 ps, since the
+  extracted with the updated rules, and 5,758 nets were routed again
+  (run signoff-12). Setup at SS fell from +73.7 to +65.2 ps, since the
   threshold stage leaves many paths near its 65 ps floor.
 * Ports, pins, pin order, outline and clock tree are unchanged, which the
   sign-off command's frozen check confirms.
@@ -333,4 +339,4 @@ Estimates
 The memories have one typical timing view, which serves every corner, and
 their power for the drop analysis is the specification's figure for each
 memory. Every timing arc and path through a memory, and the drop, are
-therefore estimates in all three databases.
+therefore estimates in both databases.

@@ -46,3 +46,6 @@ gate-2,76dfba2,routed layout,15,55774,,44.7,0.0,10.9,,,pin buffer BUFx8; 2135 ho
 gate-3,b4a06e7,routed layout,15,55774,,47.5,0.0,12.1,,,gate on its buffer's site as ICGx2 LVT; lowest level at the lead; few-cell setup repair at the tree; 2176 hold cells (373 on memory inputs)
 gate-4,ccab870,routed layout,15,55774,,90.8,0.0,12.0,,,highest level where none reaches the lead; port budgets with wires; setup margins 60/50; 1803 hold cells (150 on memory inputs)
 trace-1,b5c1511,hold-cell trace,15,55813,,,,,,,release 1.3's 2155 hold cells against signoff-10's 1727 by group and stage; see runs/trace-1.rst
+signoff-12,c7dcc98,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIGNOFF_JOBS=10 in a clean clone; memory clock gates; rounded QP step in the base; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 18 own scripts pass; 1803 hold cells; memories 4.871 mW; total 39.76 mW
+eco-6,c7dcc98,ECO sign-off,15,55774,,65.2,0.0,12.0,,0,1278 banned replaced; 97.98% of 63201 in place; 5758 nets rerouted; total 39.85 mW
+ci-14,c7dcc98,CI,15,55774,,,,,,,.ci/run with an empty HOME on a clean clone at SIGNOFF_JOBS=4 beside the record run: pass in 1016 s

@@ -13,20 +13,20 @@ lae-eco,bench_qp_load_pct,0.37
 lae-eco,bench_reads_outstanding_max,128
 lae-eco,bench_row_startup_cycles,342
 lae-eco,block_engine_cycles,1920
-lae-eco,cell_area_um2,10409.5
+lae-eco,cell_area_um2,10366
 lae-eco,core_area_um2,31341
 lae-eco,die_area_um2,31341
 lae-eco,excepted_endpoints,238
 lae-eco,exceptions,12
-lae-eco,frozen_cells_moved_share,0.020019
-lae-eco,hold_slack_ns,0.012405
+lae-eco,frozen_cells_moved_share,0.0202244
+lae-eco,hold_slack_ns,0.011979
 lae-eco,max_delays_ns,1.25
 lae-eco,period_ns,1.25
-lae-eco,power_mw,58.1354
-lae-eco,setup_slack_ns,0.035939
-lae-eco,synth_cells,55813
-lae-eco,timed_endpoints,58610
-lae-eco,wire_length_um,462640
+lae-eco,power_mw,39.8488
+lae-eco,setup_slack_ns,0.065157
+lae-eco,synth_cells,55774
+lae-eco,timed_endpoints,58628
+lae-eco,wire_length_um,474283
 lae-frozen,bench_block_cycles,128
 lae-frozen,bench_engines,15
 lae-frozen,bench_estimate_fixed_cycles,316
@@ -41,19 +41,19 @@ lae-frozen,bench_qp_load_pct,0.37
 lae-frozen,bench_reads_outstanding_max,128
 lae-frozen,bench_row_startup_cycles,342
 lae-frozen,block_engine_cycles,1920
-lae-frozen,cell_area_um2,10354
+lae-frozen,cell_area_um2,10266.2
 lae-frozen,core_area_um2,31341
 lae-frozen,die_area_um2,31341
 lae-frozen,excepted_endpoints,238
 lae-frozen,exceptions,12
-lae-frozen,hold_slack_ns,0.012389
+lae-frozen,hold_slack_ns,0.011974
 lae-frozen,max_delays_ns,1.25
 lae-frozen,period_ns,1.25
-lae-frozen,power_mw,58.0681
-lae-frozen,setup_slack_ns,0.071681
-lae-frozen,synth_cells,55813
-lae-frozen,timed_endpoints,58610
-lae-frozen,wire_length_um,461013
+lae-frozen,power_mw,39.756
+lae-frozen,setup_slack_ns,0.073727
+lae-frozen,synth_cells,55774
+lae-frozen,timed_endpoints,58628
+lae-frozen,wire_length_um,471133
 lae-metal,bench_block_cycles,128
 lae-metal,bench_engines,15
 lae-metal,bench_estimate_fixed_cycles,316
