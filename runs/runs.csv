@@ -49,3 +49,4 @@ trace-1,b5c1511,hold-cell trace,15,55813,,,,,,,release 1.3's 2155 hold cells aga
 signoff-12,c7dcc98,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIGNOFF_JOBS=10 in a clean clone; memory clock gates; rounded QP step in the base; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 18 own scripts pass; 1803 hold cells; memories 4.871 mW; total 39.76 mW
 eco-6,c7dcc98,ECO sign-off,15,55774,,65.2,0.0,12.0,,0,1278 banned replaced; 97.98% of 63201 in place; 5758 nets rerouted; total 39.85 mW
 ci-14,c7dcc98,CI,15,55774,,,,,,,.ci/run with an empty HOME on a clean clone at SIGNOFF_JOBS=4 beside the record run: pass in 1016 s
+release-5,8e9e61c,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=12 in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.4

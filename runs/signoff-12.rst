@@ -85,3 +85,15 @@ the total (39.76 mW, at most 42.5), and the goals of releases 1.2 and 1.3
 are kept. The rtl check leaves 437 of 43,120 compare points (frozen) and 439 (ECO) to random cycles.
 The view SDC check agrees with sign-off within 2 ps in all 12 comparisons
 with the kit's Liberty (widest +1.99 ps, ECO hold in mode shift at SS).
+
+Release run release-5
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone
+of commit 8e9e61c, which holds this run's record. Under the release bars::
+
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed on both, and every figure equals this run's; all
+18 own scripts passed.
