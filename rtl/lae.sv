@@ -1,5 +1,10 @@
+// the derivative's design file sets its engine count here, since the bench overrides no parameter
+`ifndef LAE_ENGINES
+`define LAE_ENGINES 15
+`endif
+
 module lae #(
-  parameter int ENGINES = 15
+  parameter int ENGINES = `LAE_ENGINES
 ) (
   input  logic         clk,
   input  logic         rst_n,
