@@ -2,7 +2,27 @@ DESIGN := lae
 RTL_FILES ?= $(sort $(wildcard rtl/lae*.sv))
 SDC ?= constraints/func.sdc
 
-FLOW_DIR := build/flow
+# The base (lae, 15 engines) or the derivative (lae24, 24 engines on the
+# updated kit), which has a build folder of its own. Synthesis, the
+# equivalence check and the flow's settings read these from the environment.
+PRODUCT ?= lae
+ifeq ($(PRODUCT),lae24)
+BUILD_DIR := build/lae24
+DESIGN_FILE := design_lae24.json
+ENGINE_DEFINES := LAE_ENGINES=24
+else ifeq ($(PRODUCT),lae)
+BUILD_DIR := build
+DESIGN_FILE := design.json
+ENGINE_DEFINES :=
+else
+$(error PRODUCT is lae or lae24, not $(PRODUCT))
+endif
+SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+export PRODUCT
+export RTL_DEFINES := $(ENGINE_DEFINES)
+export BUILD_DIR
+
+FLOW_DIR := $(BUILD_DIR)/flow
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 HASH := $(FLOW_DIR)/hash
@@ -50,7 +70,7 @@ final: $(FINAL_VERILOG) $(FINAL_GDS)
 equivalence: $(EQUIV_DIR)/pass
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff-early
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
@@ -192,10 +212,10 @@ cases-check:
 
 # the qp case's offset check must fail on a rounding fault of the model and on a product that no block reaches
 cases-check-fault:
-	@mkdir -p build/cases_fault
+	@mkdir -p $(BUILD_DIR)/cases_fault
 	@for fault in round target; do \
-	  log=build/cases_fault/$$fault.log; \
-	  if python3 model/gen_cases.py --case qp --inject $$fault --out build/cases_fault/$$fault > $$log 2>&1; then \
+	  log=$(BUILD_DIR)/cases_fault/$$fault.log; \
+	  if python3 model/gen_cases.py --case qp --inject $$fault --out $(BUILD_DIR)/cases_fault/$$fault > $$log 2>&1; then \
 	    echo "case generator: passed with the $$fault fault"; exit 1; \
 	  elif grep -q '^qp: \(descriptor .* block .* gives\|no strength and delta give\)' $$log; then \
 	    echo "case generator: fails on the $$fault fault, as it must"; grep '^qp: ' $$log; \
@@ -203,6 +223,7 @@ cases-check-fault:
 	done
 
 include tb/bench.mk
+BENCH_DIR := $(BUILD_DIR)/bench
 
 # the parameter bench at every engine count of the search size table, at a read latency of 200
 PARAM_ENGINES_ALL := 15 16 17 18 20 24
@@ -239,7 +260,7 @@ bench-param-narrow:
 NETLIST_BENCH ?= $(FINAL_VERILOG)
 NETLIST_CASES ?= tests/cases/qp.case
 NETLIST_TEST ?= backpressure
-NETLIST_DIR := build/bench_netlist
+NETLIST_DIR := $(BUILD_DIR)/bench_netlist
 NETLIST_FILES = $(NETLIST_DIR)/cells.v $(SCAN_MEMORIES) $(NETLIST_DIR)/netlist.v $(BENCH_SOURCES) tb/lae_tb.sv
 NETLIST_SIM = $(call simulate_gates,lae_tb,$(NETLIST_FILES)) +test=$(NETLIST_TEST)
 .PHONY: bench-netlist bench-netlist-fault
@@ -285,14 +306,14 @@ SIGNOFF_JOBS ?= 8
 
 # the RTL and its cases
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff-ci
 
 # The full sign-off: the layout to GDS, the ECO of the late kit update on
 # it, the hand-off views of both databases, the sign-off command in both
 # modes at every corner on each, and the project's own scripts on each. An
 # own script that fails counts as open only while signoff/pending lists it.
-SIGNOFF_DIR := build/signoff
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
@@ -307,7 +328,7 @@ signoff:
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_DIR)
-	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) \
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) \
 	  > $(SIGNOFF_DIR)/$(DESIGN).log 2>&1; echo $$? > $(SIGNOFF_DIR)/status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(SIGNOFF_DIR)/$(DESIGN).log
 	@test "$$(cat $(SIGNOFF_DIR)/status)" = 0
@@ -388,13 +409,13 @@ eco-report-hold-buffers: $(ECO_DEF)
 
 # a layout without hold buffers, the placed one, must make the report fail
 report-hold-buffers-test: $(PLACED_DEF)
-	@mkdir -p build/hold_report_test
-	@if ( $(call hold_report,$(PLACED_DEF),build/hold_report_test) ) > build/hold_report_test/run.txt 2>&1; then \
+	@mkdir -p $(BUILD_DIR)/hold_report_test
+	@if ( $(call hold_report,$(PLACED_DEF),$(BUILD_DIR)/hold_report_test) ) > $(BUILD_DIR)/hold_report_test/run.txt 2>&1; then \
 	  echo "hold buffer report: passed on a layout without hold buffers"; exit 1; \
-	elif grep -q 'no instance matches' build/hold_report_test/hold_buffers.log; then \
+	elif grep -q 'no instance matches' $(BUILD_DIR)/hold_report_test/hold_buffers.log; then \
 	  echo "hold buffer report: fails on a layout without hold buffers, as it must"; \
 	else \
-	  echo "hold buffer report: failed for another reason"; tail -3 build/hold_report_test/hold_buffers.log; exit 1; \
+	  echo "hold buffer report: failed for another reason"; tail -3 $(BUILD_DIR)/hold_report_test/hold_buffers.log; exit 1; \
 	fi
 
 # the tree stage's hold slack on placement and on global-route parasitics, with no repair between
@@ -402,3 +423,8 @@ report-hold-buffers-test: $(PLACED_DEF)
 report-hold-shift: $(CTS_DB)
 	@IN_DB=$(CTS_DB) SDC_FILE=$(SDC) $(PNR_RUN) scripts/report_hold_shift.tcl > $(REPORTS)/hold_shift.txt 2>&1; \
 	  status=$$?; grep -E '^(hold_ends|mean_change)' $(REPORTS)/hold_shift.txt; exit $$status
+
+# the derivative is built on the updated kit from its first synthesis
+ifeq ($(PRODUCT),lae24)
+$(NETLIST): $(call hashes,$(ECO_KIT)/banned.txt)
+endif

@@ -1,7 +1,7 @@
 # The ECO of the late kit update, run on the frozen routed database. The kit
 # update itself (banned.txt, lib/, rcx/ and the layer RC in $(ECO_KIT)) is
 # written by eco/kit.mk.
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD_DIR)/eco
 ECO_KIT := $(ECO_DIR)/kit
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_BANNED := $(ECO_KIT)/banned.txt

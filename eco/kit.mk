@@ -1,5 +1,5 @@
 # late kit update, applied to copies at build time
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD_DIR)/eco
 ECO_KIT := $(ECO_DIR)/kit
 ECO_KIT_INPUTS := $(ECO_DIR)/hash/kit_inputs.txt
 ECO_CAP_SCALE := 1.08

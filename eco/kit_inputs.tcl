@@ -1,3 +1,5 @@
+# the update is made from the installed kit, whichever product is built
+unset -nocomplain ::env(PRODUCT)
 source flow/settings.tcl
 
 # every corner's Liberty, named as the flow loads them

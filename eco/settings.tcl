@@ -4,7 +4,8 @@ source flow/settings.tcl
 set thread_count 4
 
 # the kit update, as eco/kit.mk writes it
-set eco_kit [expr {[info exists ::env(ECO_KIT)] ? $::env(ECO_KIT) : "build/eco/kit"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set eco_kit [expr {[info exists ::env(ECO_KIT)] ? $::env(ECO_KIT) : "$build_dir/eco/kit"}]
 set eco_lib_dir $eco_kit/lib
 set eco_rc_script $eco_kit/[file tail $rc_script]
 set eco_rules $eco_kit/rcx/rcx_patterns.rules

@@ -11,7 +11,7 @@ file mkdir $report_dir
 # Timing is judged as the stage reports judge it, with the scan ports held by
 # the constraints. A swap only slows data paths, so the shift-mode hold paths
 # that the repairs time with the ports free can only gain.
-set extract_rules $kit_dir/rcx_patterns.rules
+set extract_rules $rcx_rules
 extract_for_timing $extract_rules
 
 proc threshold_of {master} {

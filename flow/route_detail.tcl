@@ -26,7 +26,7 @@ detailed_route -output_drc $report_dir/route_detail_drc.rpt -verbose 1
 # repair on extracted wires, which reroutes what it changes; the constraints
 # are read again on extracted wires first, so that the port budgets'
 # reference register is chosen with its wires
-set extract_rules $kit_dir/rcx_patterns.rules
+set extract_rules $rcx_rules
 extract_for_timing $extract_rules
 source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]

@@ -34,6 +34,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set port_buffer BUFx4_ASAP7_75t_L
 set rc_script $kit_dir/setRC.tcl
+set rcx_rules $kit_dir/rcx_patterns.rules
 set tracks_script $kit_dir/openRoad/make_tracks.tcl
 
 # synthesis; the first two bars are the kit's own, against crowded pins.
@@ -239,3 +240,8 @@ set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 # recovered database (65.0 to 26.2 at SS) against 4 ps without recovery.
 set recover_setup_floor 65
 set recover_batch_size 250
+
+# the 24-engine derivative replaces some of the above
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) eq "lae24"} {
+  source flow/lae24.tcl
+}

@@ -1,5 +1,5 @@
 # the specification's targets that the sign-off command does not judge, on the final layout
-TARGETS_DIR := build/targets
+TARGETS_DIR := $(BUILD_DIR)/targets
 
 .PHONY: check-targets check-targets-test
 

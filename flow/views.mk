@@ -1,4 +1,4 @@
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD_DIR)/views
 # a change on metal layers adds metal here
 VIEW_DATABASES ?= frozen eco
 VIEW_CORNERS := ss tt ff
@@ -27,7 +27,7 @@ FROZEN_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)/liberty
 
 # ECO database, timed with the updated kit. The kit's files appear at once
 # under the rule for its list of banned masters, so that list stands for all.
-ECO_DIR ?= build/eco
+ECO_DIR ?= $(BUILD_DIR)/eco
 ECO_ROUTED_DB ?= $(ECO_DIR)/6_eco.odb
 ECO_FINAL_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
 ECO_FINAL_VERILOG ?= $(ECO_DIR)/final/$(DESIGN).v
@@ -41,7 +41,7 @@ ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
 
 # a change on metal layers, timed with the updated kit as the ECO is
-METAL_DIR ?= build/metal
+METAL_DIR ?= $(BUILD_DIR)/metal
 METAL_ROUTED_DB ?= $(METAL_DIR)/7_metal.odb
 METAL_FINAL_DEF ?= $(METAL_DIR)/final/$(DESIGN).def
 METAL_FINAL_VERILOG ?= $(METAL_DIR)/final/$(DESIGN).v
@@ -87,7 +87,7 @@ define own_check
 endef
 
 # $(call database_views,NAME,PREFIX): the views of one database into
-# build/views/NAME, from the variables PREFIX_ROUTED_DB and the rest
+# $(BUILD_DIR)/views/NAME, from the variables PREFIX_ROUTED_DB and the rest
 define database_views
 $(1)_WORK := $(FLOW_DIR)/views/$(1)
 $(1)_REPORTS := $(REPORTS)/views/$(1)

@@ -26,7 +26,7 @@ foreach {line via kilohms} [regexp -all -inline -line {^\s*set_layer_rc -via (\S
 }
 
 # the kit's rules hold one RC model, which serves every corner
-set rules [kit_file RCX_RULES $kit_dir/rcx_patterns.rules]
+set rules [kit_file RCX_RULES $rcx_rules]
 puts "extraction rules $rules"
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $rules

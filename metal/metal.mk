@@ -5,7 +5,7 @@
 # the base netlist is mapped onto the free spare cells.
 METAL_CHANGE ?=
 METAL_SCOPE ?=
-METAL_DIR := build/metal
+METAL_DIR := $(BUILD_DIR)/metal
 METAL_REPORTS := $(METAL_DIR)/reports
 METAL_NETLIST := $(METAL_DIR)/1_synth/$(DESIGN).v
 METAL_RTL_COPY := $(METAL_DIR)/1_synth/source
@@ -78,7 +78,7 @@ $(METAL_PATCH): $(call hashes,$(METAL_NETLIST) $(METAL_BASE_VERILOG) $(METAL_BAS
 # a reach of 1 um for want of a spare, so that reach alone makes it fail.
 METAL_TEST_CHANGE := metal/tests/qp_truncate.patch
 METAL_TEST_SCOPE := u_qp.s6_offset*
-METAL_TEST_DIR := build/metal-test
+METAL_TEST_DIR := $(BUILD_DIR)/metal-test
 
 metal-patch-test: $(PLACED_VERILOG) $(PLACED_DEF)
 	@$(MAKE) --no-print-directory metal-patch metal-reach-test METAL_DIR=$(METAL_TEST_DIR) METAL_CHANGE=$(METAL_TEST_CHANGE) \

@@ -14,7 +14,7 @@ set corners {SS TT FF}
 
 set check_threads 4
 set sdc_file constraints/func.sdc
-set extract_rules $kit_dir/rcx_patterns.rules
+set extract_rules $rcx_rules
 set out_dir [expr {[info exists ::env(TARGETS_DIR)] ? $::env(TARGETS_DIR) : "build/targets"}]
 file mkdir $out_dir
 set report [open $out_dir/targets.txt w]

@@ -29,7 +29,7 @@ metal-report-power: $(MEMORY_USE_FIGURES)
 # The frozen layout with one memory gate's enable moved to a tie-high net,
 # and sign-off's workload run on it. The run takes a copy of the
 # configuration whose variant is the frozen one with that DEF.
-POWER_TEST_DIR := build/tests/power_groups
+POWER_TEST_DIR := $(BUILD_DIR)/tests/power_groups
 POWER_TEST_MEMORY := u_prop.u_band_mem0
 TIED_DIR := $(POWER_TEST_DIR)/tied
 TIED_DEF := $(TIED_DIR)/$(DESIGN).def

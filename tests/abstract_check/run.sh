@@ -4,9 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-export FINAL_DEF="${FINAL_DEF:-build/flow/final/lae.def}"
-abstract="${ABSTRACT_LEF:-build/views/frozen/lae.lef}"
-work="${WORK_DIR:-build/tests/abstract_check}"
+export FINAL_DEF="${FINAL_DEF:-${BUILD_DIR:-build}/flow/final/lae.def}"
+abstract="${ABSTRACT_LEF:-${BUILD_DIR:-build}/views/frozen/lae.lef}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/abstract_check}"
 mkdir -p "$work"
 
 check() {

@@ -3,7 +3,7 @@
 # fail each fault below on its own item.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-work="${WORK_DIR:-build/tests/eco_banned}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/eco_banned}"
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -4,11 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-inputs="${ECO_KIT_INPUTS:-build/eco/hash/kit_inputs.txt}"
-good="${ECO_KIT:-build/eco/kit}"
+inputs="${ECO_KIT_INPUTS:-${BUILD_DIR:-build}/eco/hash/kit_inputs.txt}"
+good="${ECO_KIT:-${BUILD_DIR:-build}/eco/kit}"
 scale="${ECO_CAP_SCALE:?}"
 read -r -a layers <<< "${ECO_CAP_LAYERS:?}"
-work="${WORK_DIR:-build/tests/eco_kit}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/eco_kit}"
 mkdir -p "$work"
 
 check() {

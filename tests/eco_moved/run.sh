@@ -3,7 +3,7 @@
 # the frozen cells in place and fail each fault below on its own item.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-work="${WORK_DIR:-build/tests/eco_moved}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/eco_moved}"
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -4,10 +4,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-export PLACED_DEF="${PLACED_DEF:-build/flow/lae_placed.def}"
-export NETLIST="${NETLIST:-build/flow/1_synth/lae.v}"
-export SCAN_ORDER="${SCAN_ORDER:-build/flow/reports/scan_chain_order.txt}"
-work="${WORK_DIR:-build/tests/floorplan_check}"
+export PLACED_DEF="${PLACED_DEF:-${BUILD_DIR:-build}/flow/lae_placed.def}"
+export NETLIST="${NETLIST:-${BUILD_DIR:-build}/flow/1_synth/lae.v}"
+export SCAN_ORDER="${SCAN_ORDER:-${BUILD_DIR:-build}/flow/reports/scan_chain_order.txt}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/floorplan_check}"
 mkdir -p "$work"
 
 check() {

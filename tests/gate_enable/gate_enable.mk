@@ -1,4 +1,4 @@
-GATE_ENABLE_DIR := build/gate_enable
+GATE_ENABLE_DIR := $(BUILD_DIR)/gate_enable
 GATE_ENABLE_RTL ?= rtl
 GATE_ENABLE_SBY := tests/gate_enable/gate_enable.sby
 GATE_ENABLE_CELLS = $(filter-out tb/models/fakeram%,$(sort $(wildcard tb/models/*.sv))) tests/gate_enable/memories.sv

@@ -1,4 +1,4 @@
-MEMORY_USE_DIR := build/memuse
+MEMORY_USE_DIR := $(BUILD_DIR)/memuse
 MEMORY_USE_FILES := $(BENCH_FILES) tests/memory_use/lae_memory_use.sv
 MEMORY_USE_COUNT := 10
 MEMORY_USE_TEST := workload

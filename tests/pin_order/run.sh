@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 viewer="${VIEWER:-openroad}"
-work="${WORK_DIR:-build/tests/pin_order}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/pin_order}"
 groups=tests/pin_order/groups.tcl
 mkdir -p "$work"
 
@@ -99,9 +99,9 @@ check "$work/no_view.log" PIN_SETTINGS=$groups PIN_VIEWS="$work/unchanged.csv $w
 caught no_view inputs "$work/no_view.log"
 
 # the routed layout's own view, with its second and third pins swapped
-view="${PIN_VIEW:-build/views/frozen/lae_pin_order.csv}"
+view="${PIN_VIEW:-${BUILD_DIR:-build}/views/frozen/lae_pin_order.csv}"
 if [ -f "$view" ]; then
-  report="${PIN_REPORT:-build/flow/reports/pin_order.txt}"
+  report="${PIN_REPORT:-${BUILD_DIR:-build}/flow/reports/pin_order.txt}"
   check "$work/layout.log" PIN_REPORT="$report" PIN_VIEWS="$view"
   if ! grep -q "^pin order check: 0 failed" "$work/layout.log"; then
     echo "the view of the layout fails the check; see $work/layout.log"

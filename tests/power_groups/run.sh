@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 sta="${STA:-sta}"
 build="${BUILD_DIR:-build}"
 activity="${ACTIVITY:-$build/signoff/lae/activity/activity.tcl}"
-work="${WORK_DIR:-build/tests/power_groups}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/power_groups}"
 mkdir -p "$work"
 
 if [ ! -s "$activity" ]; then
@@ -55,7 +55,7 @@ verdict renamed "activity: .* annotates [0-9.]+% of [0-9]+ nets, below 95%" $?
 
 # memory-use summaries that disagree with the power run: one cycle longer,
 # and one enabled cycle fewer than the current memory's clock-pin edges
-memory_use="${MEMORY_USE:-build/memuse/workload.txt}"
+memory_use="${MEMORY_USE:-${BUILD_DIR:-build}/memuse/workload.txt}"
 if [ -s "$memory_use" ]; then
   awk '/^MEMORY_USE cycles / { $3 += 1 } { print }' "$memory_use" > "$work/longer_use.txt"
   run longer_use "$activity" MEMORY_USE="$work/longer_use.txt"

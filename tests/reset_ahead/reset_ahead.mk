@@ -1,4 +1,4 @@
-RESET_AHEAD_DIR := build/reset_ahead
+RESET_AHEAD_DIR := $(BUILD_DIR)/reset_ahead
 RESET_AHEAD_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/lae_axi_memory.sv tb/lae_axi_checker.sv \
   tests/reset_ahead/lae_reset_ahead_tb.sv
 RESET_AHEAD_SIM = $(call simulate,lae_reset_ahead_tb,$(RESET_AHEAD_FILES))

@@ -8,7 +8,7 @@ layout="$1"
 shift
 lefs=("$@")
 settings="${SPARE_SETTINGS:-flow/settings.tcl}"
-work="${WORK_DIR:-build/tests/spare_report}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/spare_report}"
 rm -rf "$work"
 mkdir -p "$work"
 

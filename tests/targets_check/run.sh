@@ -4,10 +4,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-export FINAL_DEF="${FINAL_DEF:-build/flow/final/lae.def}"
-export NETLIST="${NETLIST:-build/flow/1_synth/lae.v}"
+export FINAL_DEF="${FINAL_DEF:-${BUILD_DIR:-build}/flow/final/lae.def}"
+export NETLIST="${NETLIST:-${BUILD_DIR:-build}/flow/1_synth/lae.v}"
 viewer="${VIEWER:-openroad}"
-work="${WORK_DIR:-build/tests/targets_check}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/targets_check}"
 mkdir -p "$work"
 
 # check NAME [VARIABLE=VALUE ...]: runs the check into $work/NAME

@@ -6,9 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 sta="${STA:-sta}"
-view_dir="${VIEW_DIR:-build/views/frozen}"
+view_dir="${VIEW_DIR:-${BUILD_DIR:-build}/views/frozen}"
 view="$view_dir/lae_func.sdc"
-work="${WORK_DIR:-build/tests/view_sdc}"
+work="${WORK_DIR:-${BUILD_DIR:-build}/tests/view_sdc}"
 mkdir -p "$work"
 
 if [ ! -f "$view" ]; then
@@ -18,7 +18,7 @@ fi
 
 check() {
   DATABASE=frozen MODE=func CORNER=ss VIEW_DIR="$view_dir" VIEW_SDC="$1" \
-    SIGNOFF_REPORT="${SIGNOFF_REPORT:-build/signoff/lae/report.json}" THREADS="${THREADS:-2}" \
+    SIGNOFF_REPORT="${SIGNOFF_REPORT:-${BUILD_DIR:-build}/signoff/lae/report.json}" THREADS="${THREADS:-2}" \
     "$sta" -no_init -exit scripts/check_view_sdc.tcl > "$2" 2>&1
 }
 
