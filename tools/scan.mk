@@ -1,9 +1,9 @@
-SCAN_NETLIST ?= build/flow/final/lae.v
-SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
-SCAN_ORDER ?= build/flow/reports/scan_chain_order.txt
+SCAN_NETLIST ?= $(BUILD_DIR)/flow/final/lae.v
+SCAN_CHAINS ?= $(BUILD_DIR)/flow/reports/scan_chains.txt
+SCAN_ORDER ?= $(BUILD_DIR)/flow/reports/scan_chain_order.txt
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SEED ?= 1
-SCAN_DIR := build/scan_shift
+SCAN_DIR := $(BUILD_DIR)/scan_shift
 SCAN_MEMORIES := $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_128x64.sv)
 SCAN_SIM_FLAGS := --timescale 1ns/1ps --build-threads 4 --threads 4 -nospecify
 
