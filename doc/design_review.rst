@@ -552,3 +552,81 @@ it.
        release 1.3 at its commit and leaves ``make signoff`` and CI.
      - ``make metal-patch-test`` (in CI), which must still fail on reach
        for that change.
+
+Review of the 24-engine derivative
+----------------------------------
+
+The derivative (specification, 24-engine derivative) was reviewed before
+any of its runs by one reviewer who had no part in the section, with the
+requirements, the plan, the derivative's limits and the design as
+released at 1.4. The reviewer worked the schedule, the outline, the
+floorplan, the updated kit, the define that sets the engine count and
+the goals through it, and found three faults. The reviewer also found
+these cases sound: the search at N = 24 (C = 6, 216 candidates, every
+refinement row set with a start 0 or 1 pixel into a group), the coarse
+port (68 of 80 cycles), the window path (56 of 80), the current memory
+(54 of 80, with 349 cycles of lead for its fetch), 103 of the 128 reads in
+flight at ``L`` = 200, the width of the minimum select, the define through
+the design file and the bench's ``+cases=``, flops on LVT and AO22 in the
+spare mix on the updated kit, and the span of the south pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R40
+     - medium
+     - ``block_cycles`` is ``(D(40x2) - D(8x2)) / 64``, which leaves out
+       the row start-up only where a row of 8 blocks and one of 40 start
+       alike, as they do up to N = 17. At N = 24 and ``L`` = 10 the first
+       block of the 40-block row waits 8 cycles longer (233 against 225),
+       and 8 / 64 is the whole of 80.12. One cycle of start-up difference
+       reads 80.02 and fails the estimate goal. Changing the RTL to remove
+       the 8 cycles would re-open the released base for an effect of the
+       measurement.
+     - The 8 cycles are traced first. If they are row start-up, the
+       derivative's cases take ``block_cycles`` from rows whose widths are
+       multiples of 16 blocks, the specification's definition says so
+       from N = 20, and the 8x2 and 40x2 figures stay recorded beside it.
+       The RTL changes only for a cycle lost inside a row. The row
+       start-up has a goal of its own, at most 550 cycles at ``L`` = 200.
+     - The trace in run schedule-1; the derivative's workload at ``L`` =
+       10, 200 and drawn from 10 to 200 (``make PRODUCT=lae24
+       bench-workload-latencies``); the locked start-up goal. Still open,
+       not yet run.
+   * - R41
+     - medium
+     - The SAD column is the die width less the other memory columns and
+       channels (73.6 um in the base). At 52% the derivative is about
+       222.4 by 148.3 um, so the column gains 4.6 um (about 390 um2),
+       while the nine new engines need about 960 um2 placed, about
+       1,600 um2 at the flow's placement density of 0.60. The rest would
+       be placed in the south band beside the AXI read-data registers,
+       where the densest buses meet.
+     - The column's width is set from the array's placed area at that
+       density, and the other macros and channels are arranged around it
+       before the outline is fixed. The floorplan check fails when a cell
+       of the array lies outside its column or among the AXI read-data
+       registers.
+     - Run place24-1 (the array's fill of its column, the segment's net
+       lengths, congestion); ``make PRODUCT=lae24 check-floorplan`` and
+       its failure case ``make PRODUCT=lae24 check-floorplan-test``. Still
+       open, not yet run.
+   * - R42
+     - low
+     - The locked die area of 32,300 to 34,000 um2 admits 50.4% to 53.1%
+       utilization at any aspect ratio, and a frame budget of at most 100%
+       lets the row start-up grow from 507 to about 12,600 cycles, while
+       the base's outline is pinned within 1 um2.
+     - The aspect ratio (1.48 to 1.52) and the row start-up (at most 550
+       cycles) are added to the locked limits. The die area is narrowed to
+       the fixed outline once it is set.
+     - The goals ``die_aspect`` and ``bench_row_startup_cycles`` in the
+       derivative's sign-off (``make PRODUCT=lae24 signoff``); the die
+       area at the lock change of the fixed outline. Still open, not yet
+       run.

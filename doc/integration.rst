@@ -333,6 +333,41 @@ and 20, added 37 nets and 768 um of wire, and met setup by 122.0 ps and
 hold by 84.1 ps or more at every corner in mode ``func`` (run metal-1).
 Its metal database is rebuilt from release 1.3's commit, b5c1511.
 
+24-engine derivative
+--------------------
+
+The derivative ``lae24`` is the same block with 24 SAD engines in place of
+15 (specification, 24-engine derivative). It has the ports, registers,
+pin sides and pin order of the base, and the top module is still
+``lae``. A netlist or library set can therefore hold only one of the two
+blocks under that name. The derivative is built on the updated kit from
+its first synthesis, so its one database holds no banned cell and is
+extracted with the raised M2 to M7 capacitance. There is no ECO variant,
+and the chip must time the derivative with the updated kit.
+
+The outline follows the base's rule, a 3:2 rectangle with the long side
+east-west at 52% starting utilization, but of the derivative's own first
+synthesis. It is larger than the base's, near 33,000 um2 (about 222 by
+148 um), and is fixed when that synthesis is accepted. Until then its die
+area lies between 32,300 and 34,000 um2 with an aspect ratio from 1.48 to
+1.52. The fixed outline in um is given in :doc:`spec`, 24-engine
+derivative.
+
+Every pin keeps its edge and its place in the order of Outline and pins,
+and the groups are spread over edges that are longer than the base's. The
+pin positions therefore differ from the base's, and the chip must take them from the
+derivative's own ``lae_pin_order.csv``, which is read back from its final
+layout in the same form.
+
+``make PRODUCT=lae24 views`` builds the derivative's hand-off views into
+``build/lae24/views/``, with the same files as the base's (see Views):
+GDS, LEF with the reserved M7 tracks open, Liberty and SPEF at SS, TT and
+FF, the final netlist, a standalone SDC for each of the modes ``func`` and
+``shift``, and the pin order. The Liberty is timed and the SPEF extracted
+with the updated kit. The clock insertion delays, the static drop, the
+scan chain lengths and the spare-cell figures of this page are the base's,
+and are measured again on the derivative at its sign-off.
+
 Estimates
 ---------
 

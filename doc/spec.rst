@@ -830,3 +830,140 @@ again. It must leave no banned instance and at least 90% of the frozen
 instances at their placed locations. The ECO database has its own sign-off
 configuration, the variant ``eco``, which keeps ports, pins, pin order,
 outline and clock tree frozen. Its results are given in :doc:`integration`.
+
+24-engine derivative
+--------------------
+
+The derivative ``lae24`` is the same RTL with ``ENGINES`` = 24, the top of
+the accepted range, so the estimate pass scores a block every 80 cycles.
+The top module is still ``lae``, with the ports, registers and memories of
+:doc:`interface` and of this document. The derivative is a new tape-out
+after the late kit update. It is built on the updated kit from its first
+synthesis and has no ECO variant. The base (``ENGINES`` = 15, variants
+``frozen`` and ``eco``) stays as released.
+
+Engine count and cases
+  The testbench sets no parameter, so the top takes the default of
+  ``ENGINES`` from the define ``LAE_ENGINES``, which is 15 when it is not
+  set. The derivative's design file ``design_lae24.json`` is
+  ``design.json`` with ``LAE_ENGINES`` defined as 24, and its bench
+  plusargs name the derivative's cases. The bench reads case ``NAME`` from
+  ``tests/cases/NAME.case``, so ``+cases=lae24/workload`` reads
+  ``tests/cases/lae24/workload.case``. The cases in ``tests/cases/lae24/``
+  are written by the model at N = 24
+  (``python3 model/gen_cases.py --engines 24 --out tests/cases/lae24``).
+
+Build and sign-off
+  Every make target runs for the derivative as ``make PRODUCT=lae24
+  TARGET``, which selects the build folder ``build/lae24``, the design
+  file, the define and the sign-off configuration ``signoff/lae24.toml``
+  (run name ``lae24``). That configuration includes the derivative's locked
+  limits. ``make PRODUCT=lae24 signoff`` is its full sign-off.
+
+Updated kit
+  The banned cells (every SLVT flip-flop, and the four-input AOI and OAI
+  gates in every Vt flavor) are excluded from synthesis, placement, the
+  clock tree and every repair step. Every parasitic estimate in the flow
+  and every extraction at sign-off uses the M2 to M7 capacitance raised by
+  8%. The derivative's own banned-instance check must report zero
+  instances.
+
+Outline
+  The rule is the base's: a 3:2 rectangle, long side east-west, at 52%
+  starting utilization, taken from the derivative's first synthesis on the
+  updated kit. Nine engines more at the cost of run size-1 (about 89 um2
+  each) make a first estimate of about 61,000 cells and 9,400 um2 of
+  standard cells, which with the 7,745 um2 of macros gives a die near
+  33,000 um2 (about 222 by 148 um). Until the outline is fixed the limits
+  hold the die area between 32,300 and 34,000 um2 and the aspect ratio
+  between 1.48 and 1.52. Once that synthesis is accepted,
+  ``signoff/lae24.toml`` pins the width and height exactly and the limits
+  are narrowed to the fixed area. The first synthesis (run size24-1) gives
+  62,603 cells and 9,469.7 um2 of standard cells, so the outline is fixed
+  at 222.912 by 148.5 um (4,128 sites by 550 rows, 33,102.4 um2), a
+  utilization of 52.003% and an aspect ratio of 1.5011.
+  The limits set the ``cells`` ceiling (see Size) at 110,000.
+
+Floorplan
+  The data flow is the base's (see Floorplan), but the array has nine
+  engines more and the reference segment is 8 + 24 - 1 = 31 pixels
+  (248 bits, against 176 at N = 15). The window memories still stand on
+  either side of the engine column, on the south band, which keeps the
+  segment's nets and the minimum-select tree short and keeps the 248-bit
+  fan-out away from the AXI data at the south pins. The window columns hold
+  nothing else.
+
+  The column is the die width less the other memory columns and channels
+  (73.6 um in the base), so the outline alone adds only 5.1 um to it. Its
+  width is therefore checked against the array's placed area at the flow's
+  placement density of 0.60: an engine with its share of the select takes
+  about 107 um2 placed, and the rest of the array and the logic that the
+  base's column holds take 958 um2 (the base's column held 2,563 um2 after
+  placement at N = 15). At N = 24 that is 3,526 um2, which needs a column of
+  69.7 um over the 84.0 um between the south band and the north edge. With
+  the base's channels the column is 78.75 um, so no other macro or channel
+  has to move, and the floorplan script stops when a netlist's engines need
+  more than the column gives. The base's column was filled to 41% after
+  placement, not to the placement density, which is why the nine engines fit
+  where the plan's first estimate did not see room. The derivative's column
+  is filled to 48% after placement (run place24-1).
+
+  =================================  ==============================================
+  Macros and logic                   Place
+  =================================  ==============================================
+  SAD array                          column between the window memories
+  window memories 0 (MY) and 1 (R0)  either side of the array, on the south band
+  coarse and current memories        west edge
+  band memories                      two facing pairs on the east side, accumulators
+                                     in the channel between them
+  staging memories                   facing pair in the east end of the south band
+  AXI port and fetch registers       south band, full width, at least 40 um high
+  =================================  ==============================================
+
+  Pins keep the base's sides and order, spread over edges that are longer
+  than the base's, so their positions differ from the base's. The
+  floorplan check fails when a cell of the SAD array lies outside its
+  column or among the AXI read-data registers of the south band, and its
+  failure case (``make PRODUCT=lae24 check-floorplan-test``) must see it
+  fail.
+
+Schedule
+  A block takes C = 6 coarse row sets, the turnaround and three refinement
+  row sets, 48 + 8 + 24 = 80 cycles, and scores 216 candidates (see Search
+  size). Each refinement row set starts at most one pixel into a 16-pixel
+  group, so the 248-bit segment is one read of both window memories. A
+  coarse ring row takes four reads above N = 17, so the coarse memory's
+  port carries 13 row loads of four reads and 16 writes, 68 of the 80
+  cycles. The window path carries 24 reads and 32 writes, 56 of 80, and the
+  minimum select takes 24 candidates a cycle. The derivative's sign-off
+  holds ``block_cycles`` times ``engines`` to at most 1,920 with
+  ``engines`` exactly 24, the row start-up at ``L`` = 200 to at most 550
+  cycles, and ``frame_load_pct`` to at most 100. The measured figures are
+  given in Throughput.
+
+Carried over
+  The base's limits apply except those of the outline and the cell
+  ceiling above, and so do the rules below. Each is derived again for the
+  new outline by the scripts' queries, never copied as coordinates.
+
+  ==========================  ==================================================
+  Rule                        Derivative
+  ==========================  ==================================================
+  M7 reservation              one in three tracks over the whole block
+  Layers                      signals on M1 to M7, power mesh on M8 and M9
+  Power grid                  as in Power grid, fed at the M9 straps
+  Spare cells                 same grid and mix, 1 to 2% of the standard-cell
+                              area, a spare of each kind within 25 um of every
+                              standard cell
+  Memory clock gates          a gate in each wrapper, a buffer beside each
+                              memory's clock pin, and the gate's delay counted
+                              in the memory's clock lead (Clocks and modes)
+  Scan                        16 chains, balanced within 10%
+  Port registers              within 30 ps of the mean clock arrival
+  Hold cells                  at most 2,400
+  Standard-cell leakage       at most 93 uW
+  SLVT                        at most 35% of cells
+  ==========================  ==================================================
+
+  The goals on hold cells and leakage are the base's 2,184 and 84.8 uW
+  scaled by the cell count.
