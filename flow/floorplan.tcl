@@ -159,6 +159,24 @@ foreach {name gap} [list \
   set channel($name) $gap
 }
 
+# The column must hold the SAD array's placed area at the placement density.
+# The engines are counted by their registers in the netlist.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sad\.g_engine\\?\[(\d+)\\?\]} [$inst getName] -> index] && [lsearch -exact $engines $index] < 0} {
+    lappend engines $index
+  }
+}
+if {[llength $engines] == 0} {
+  error "no engine register (u_sad.g_engine\[*\]) in the netlist"
+}
+set column_height [expr {[um $height] - $south_band}]
+set array_area [expr {$fp_array_fixed_area + [llength $engines] * $fp_array_engine_area}]
+set sad_width_min [expr {$array_area / ($place_density * $column_height)}]
+if {$sad_width < $sad_width_min} {
+  error "SAD column is $sad_width um wide, under the [format %.2f $sad_width_min] um that [llength $engines] engines need"
+}
+
 foreach role [array names place] {
   lassign $place($role) x y orient
   place_macro -macro_name [$macro($role) getName] -location [list [um $x] [um $y]] -orientation $orient -exact
@@ -319,6 +337,9 @@ puts $file "macro_area_um2 [format %.3f $macro_area]"
 puts $file "core_area_um2 [format %.3f $core_area]"
 puts $file "utilization [format %.5f $utilization]"
 puts $file "south_band_um [format %.3f $south_band]"
+puts $file "engines [llength $engines]"
+puts $file "array_area_estimate_um2 [format %.1f $array_area]"
+puts $file "sad_column_um [format %.3f $sad_width] needed [format %.3f $sad_width_min]"
 foreach name [lsort [array names channel]] {
   puts $file "channel \"$name\" [format %.3f $channel($name)]"
 }

@@ -9,13 +9,19 @@ set rc_script $updated_kit/[file tail $rc_script]
 set rcx_rules $updated_kit/rcx/rcx_patterns.rules
 set banned_masters {}
 if {[file exists $updated_kit/banned.txt]} {
-  set channel [open $updated_kit/banned.txt]
-  foreach line [split [read $channel] "\n"] {
+  set banned_file [open $updated_kit/banned.txt]
+  foreach line [split [read $banned_file] "\n"] {
     if {[llength $line] == 2 && ![string match #* $line]} {
       lappend banned_masters [lindex $line 0]
     }
   }
-  close $channel
+  close $banned_file
 }
 lappend synth_dont_use {*}$banned_masters
 lappend layout_dont_use {*}$banned_masters
+
+# outline of the first synthesis on the updated kit (run size24-1): 62,603
+# cells, 9,469.7 um2 of cells and 7,744.7 um2 of macros at 52%, 4,128 sites
+# by 550 rows
+set fp_outline_width 222.912
+set fp_outline_height 148.5

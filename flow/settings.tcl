@@ -63,6 +63,11 @@ set fp_channel_accumulate 20.0
 set fp_channel_stage 18.5
 set fp_tap_distance 25.0
 set fp_macro_orients {R0 MY}
+# The SAD array's placed area: an engine with its share of the select
+# (89 um2 in synthesis by run size-1, about 107 placed), and the rest of what
+# the base's column held after placement (2,563 um2 at N = 15, run release-5)
+set fp_array_engine_area 107.0
+set fp_array_fixed_area 958.0
 
 # pins, in order from west to east and from south to north
 set pin_layer_horizontal M4
