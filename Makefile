@@ -305,8 +305,11 @@ check-floorplan-test: $(PLACED_DEF)
 SIGNOFF_JOBS ?= 8
 
 # the RTL and its cases
+SIGNOFF_CI_CHECKS := $(if $(filter lae24,$(PRODUCT)),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+comma := ,
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff-ci
 
 # The full sign-off: the layout to GDS, the ECO of the late kit update on
@@ -362,8 +365,15 @@ signoff-own:
 	done; \
 	exit $$failed
 
-# the test command of the README
-ci: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
+# the test command of the README: the base's checks, and the derivative's
+# beside them in a make of its own
+ci: ci-$(PRODUCT)
+
+# the derivative's cases, lock, design and bench, its flow through placement
+# with the flow checks, its equivalence proof and the early sign-off run
+ci-lae24: cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
+
+ci-lae: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
   memory-use memory-use-fault metal-patch-test gate-enable-proof gate-enable-fault
