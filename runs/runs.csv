@@ -50,3 +50,4 @@ signoff-12,c7dcc98,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIG
 eco-6,c7dcc98,ECO sign-off,15,55774,,65.2,0.0,12.0,,0,1278 banned replaced; 97.98% of 63201 in place; 5758 nets rerouted; total 39.85 mW
 ci-14,c7dcc98,CI,15,55774,,,,,,,.ci/run with an empty HOME on a clean clone at SIGNOFF_JOBS=4 beside the record run: pass in 1016 s
 release-5,8e9e61c,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=12 in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.4
+size24-1,6119755,synthesis,24,62603,9469.7,-208.9,-11081.0,,,,first synthesis of the derivative on the updated kit; no banned master; outline 222.912 x 148.5 um at 52.003%
