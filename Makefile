@@ -10,10 +10,16 @@ ifeq ($(PRODUCT),lae24)
 BUILD_DIR := build/lae24
 DESIGN_FILE := design_lae24.json
 ENGINE_DEFINES := LAE_ENGINES=24
+CASE_ENGINES := 24
+CASE_DIR := tests/cases/lae24
+CASE_PREFIX := lae24/
 else ifeq ($(PRODUCT),lae)
 BUILD_DIR := build
 DESIGN_FILE := design.json
 ENGINE_DEFINES :=
+CASE_ENGINES := 15
+CASE_DIR := tests/cases
+CASE_PREFIX :=
 else
 $(error PRODUCT is lae or lae24, not $(PRODUCT))
 endif
@@ -204,26 +210,31 @@ model-check:
 	  else echo "model self-test fails on the injected $$fault fault, as it must"; fi; \
 	done
 
-# the committed cases must be exactly what the generator writes
+# The committed cases must be exactly what the generator writes. The
+# derivative's cases stand in a folder of the base's, which its check leaves out.
 cases-check:
-	@rm -rf build/cases && mkdir -p build/cases
-	python3 model/gen_cases.py --out build/cases > build/cases/generate.log
-	diff -r -q -x generate.log build/cases tests/cases
+	@rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	python3 model/gen_cases.py --engines $(CASE_ENGINES) --out $(BUILD_DIR)/cases > $(BUILD_DIR)/cases/generate.log
+	diff -r -q -x generate.log -x lae24 $(BUILD_DIR)/cases $(CASE_DIR)
 
 # the qp case's offset check must fail on a rounding fault of the model and on a product that no block reaches
 cases-check-fault:
 	@mkdir -p $(BUILD_DIR)/cases_fault
 	@for fault in round target; do \
 	  log=$(BUILD_DIR)/cases_fault/$$fault.log; \
-	  if python3 model/gen_cases.py --case qp --inject $$fault --out $(BUILD_DIR)/cases_fault/$$fault > $$log 2>&1; then \
+	  if python3 model/gen_cases.py --engines $(CASE_ENGINES) --case qp --inject $$fault --out $(BUILD_DIR)/cases_fault/$$fault \
+	      > $$log 2>&1; then \
 	    echo "case generator: passed with the $$fault fault"; exit 1; \
 	  elif grep -q '^qp: \(descriptor .* block .* gives\|no strength and delta give\)' $$log; then \
 	    echo "case generator: fails on the $$fault fault, as it must"; grep '^qp: ' $$log; \
 	  else echo "case generator: failed on the $$fault fault for another reason"; tail -3 $$log; exit 1; fi; \
 	done
 
+# the bench's folder, its Verilator build included, follows the product's
+override BENCH_DIR := $(BUILD_DIR)/bench
 include tb/bench.mk
-BENCH_DIR := $(BUILD_DIR)/bench
+VERILATOR_FLAGS += $(addprefix +define+,$(ENGINE_DEFINES))
+include tests/lae24/bench.mk
 
 # the parameter bench at every engine count of the search size table, at a read latency of 200
 PARAM_ENGINES_ALL := 15 16 17 18 20 24
@@ -254,6 +265,74 @@ bench-param-narrow:
 	  else echo "narrow $$engines: FAIL (exit status $$status)"; grep -m 2 'ERROR' $$log; failed=1; fi; \
 	  grep '^FIGURE block_cycles' $$log | sed "s/^/  /"; \
 	done; exit $$failed
+
+# The workload at a read latency of 10, of 200 and drawn from 10 to 200 for
+# each read. The derivative's bars are block_cycles at most 80.00 at each
+# latency and the row start-up at most 550 cycles at 200. The base's figures
+# are recorded without bars, because with drawn latencies its 8x2 and 40x2
+# passes start apart (run schedule-1).
+WORKLOAD_DIR := $(BENCH_DIR)/latencies
+WORKLOAD_LATENCIES := 10 200 10:200
+WORKLOAD_STARTUP_LATENCY := 200
+ifeq ($(PRODUCT),lae24)
+WORKLOAD_BLOCK_MAX := 80.00
+WORKLOAD_STARTUP_MAX := 550
+endif
+.PHONY: bench-workload-latencies bench-workload-latencies-fault
+
+# $(call within,VALUE,MAX): a shell test that VALUE is a number no greater than MAX
+within = awk -v value="$(1)" -v max="$(2)" 'BEGIN { exit !(value ~ /^[0-9.]+$$/ && value + 0 <= max + 0) }'
+
+# $(call workload_latencies,FOLDER,CASES,LATENCIES,STARTUP_LATENCY): a workload run a latency, its
+# figures and a FAIL line for a failed run or a figure over its bar
+workload_latencies = mkdir -p $(1); failed=0; \
+  for latency in $(3); do \
+    log=$(1)/latency_$$(echo $$latency | tr : _).log; \
+    $(call simulate,lae_tb,$(BENCH_FILES)) +test=workload +cases=$(2) +latency=$$latency \
+      +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+    block=$$(sed -n 's/^FIGURE block_cycles //p' $$log); \
+    startup=$$(sed -n 's/^FIGURE row_startup_cycles //p' $$log); \
+    load=$$(sed -n 's/^FIGURE frame_load_pct //p' $$log); \
+    echo "latency $$latency: block_cycles $${block:-none}, row_startup_cycles $${startup:-none}, frame_load_pct $${load:-none}"; \
+    if [ $$status != 0 ] || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+      echo "  FAIL: the run failed (exit status $$status), see $$log"; failed=1; \
+    fi; \
+    if [ -n "$(WORKLOAD_BLOCK_MAX)" ] && ! $(call within,$$block,$(WORKLOAD_BLOCK_MAX)); then \
+      echo "  FAIL: block_cycles $${block:-none} over $(WORKLOAD_BLOCK_MAX)"; failed=1; \
+    fi; \
+    if [ -n "$(WORKLOAD_STARTUP_MAX)" ] && [ $$latency = $(4) ] && ! $(call within,$$startup,$(WORKLOAD_STARTUP_MAX)); then \
+      echo "  FAIL: row_startup_cycles $${startup:-none} over $(WORKLOAD_STARTUP_MAX)"; failed=1; \
+    fi; \
+  done; exit $$failed
+
+bench-workload-latencies:
+	@$(call workload_latencies,$(WORKLOAD_DIR),$(CASE_PREFIX)workload,$(WORKLOAD_LATENCIES),$(WORKLOAD_STARTUP_LATENCY))
+
+# The former measure rows of 8 and 40 blocks at latency 10 must fail the block
+# bar, and the derivative's own workload the start-up bar taken at 250.
+WORKLOAD_FAULT_DIR := $(WORKLOAD_DIR)/fault
+
+bench-workload-latencies-fault:
+	@test -n "$(WORKLOAD_BLOCK_MAX)" || { echo "workload latencies fault: $(PRODUCT) has no bars"; exit 1; }
+	@mkdir -p $(WORKLOAD_FAULT_DIR)
+	@python3 model/gen_cases.py --engines $(CASE_ENGINES) --case workload --estimate-widths 8,40 \
+	  --out $(WORKLOAD_FAULT_DIR)/rows > $(WORKLOAD_FAULT_DIR)/rows_cases.log
+	@report=$(WORKLOAD_FAULT_DIR)/rows.txt; \
+	if ( $(call workload_latencies,$(WORKLOAD_FAULT_DIR)/rows,$(WORKLOAD_FAULT_DIR)/rows/workload.case,10,200) ) > $$report 2>&1; then \
+	  echo "workload latencies fault: passed with rows of 8 and 40 blocks"; cat $$report; exit 1; \
+	elif grep -q '^  FAIL: block_cycles [0-9.]* over' $$report && ! grep -q 'run failed' $$report; then \
+	  echo "workload latencies fault: rows of 8 and 40 blocks fail the block bar, as they must"; cat $$report; \
+	else \
+	  echo "workload latencies fault: rows of 8 and 40 blocks failed for another reason"; cat $$report; exit 1; \
+	fi
+	@report=$(WORKLOAD_FAULT_DIR)/startup.txt; \
+	if ( $(call workload_latencies,$(WORKLOAD_FAULT_DIR)/startup,$(CASE_PREFIX)workload,250,250) ) > $$report 2>&1; then \
+	  echo "workload latencies fault: passed with the start-up taken at 250"; cat $$report; exit 1; \
+	elif grep -q '^  FAIL: row_startup_cycles [0-9.]* over' $$report && ! grep -q 'run failed' $$report; then \
+	  echo "workload latencies fault: the start-up at 250 fails its bar, as it must"; cat $$report; \
+	else \
+	  echo "workload latencies fault: the run at 250 failed for another reason"; cat $$report; exit 1; \
+	fi
 
 # The bench on a gate-level netlist, by default the final netlist of the base
 # layout, against its cases. The netlist is copied first.
@@ -306,7 +385,7 @@ SIGNOFF_JOBS ?= 8
 
 # the RTL and its cases
 SIGNOFF_CI_CHECKS := $(if $(filter lae24,$(PRODUCT)),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-comma := ,
+
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) \

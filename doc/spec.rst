@@ -513,8 +513,14 @@ The memory behind the AXI port is DRAM across the NoC, where a loaded read
 takes 150 to 250 ns. The design latency ``L`` is 200 cycles (250 ns) from
 the read address handshake to the first beat of the response, with every
 read answered that way at full bandwidth. The figures above hold at that
-latency, and the row start-up at that latency is given below. Any other
-latency gives the same results, and a longer one only slows the passes.
+latency, and the row start-up at that latency is given below. The results
+on the result port and in memory are the same at any latency. The
+throughput figures are not. At a fixed latency of 10 every block inside a
+row also takes ``T`` cycles and only the start-ups and fixed cycles are
+shorter, while a latency above 200 slows the passes. Where the latency
+varies from read to read, the first block of each pass and of each row
+waits for latencies of its own, so a figure taken as the difference of two
+passes moves with the draws (see the workload figures below).
 
 In the estimate pass a block needs these reads:
 
@@ -630,7 +636,7 @@ At 8 or 40 blocks a row the pair -2 and -1 is written before the row ends,
 and the start-up is 88 cycles at ``L`` = 10 and 278 at ``L`` = 200. From
 N = 18 on, blocks 0 and 1 also wait for group 2, and from N = 20 on for
 group -3. A row whose width is a multiple of 16 blocks then starts in 242
-cycles at N = 20 and 240 at N = 24 at ``L`` = 10, and in 507 at both at
+cycles at N = 20 and 24 at ``L`` = 10, and in 507 at both at
 ``L`` = 200. Below about 14 blocks a row a start reaches fewer groups,
 so from N = 20 on a row of 6 blocks starts sooner than one of 24 (441
 against 507 cycles at N = 20, ``L`` = 200). Each engine count's parameter
@@ -644,21 +650,43 @@ N              15      16      17      18      20     24
 ``L`` = 200    128.00  120.00  112.00  104.00  96.00  80.00
 =============  ======  ======  ======  ======  =====  =====
 
-At N = 24 the run takes 80.12 cycles a block at ``L`` = 10, because the
-first block of a row of 40 blocks waits 8 cycles longer than that of a row
-of 8 (233 against 225). The row's window groups are issued at the same
-cycles in both, and the cause of the 8 cycles has not been traced. With the
-latency drawn from 10 to 200 it takes 79.64 (``make bench-param-latency``).
+At N = 24 the run takes 80.12 cycles a block at ``L`` = 10 (run
+schedule-1). Every block inside a row takes 80 cycles, but the first block
+of the second row of the 40-block pass waits 8 cycles longer than that of
+the 8-block pass (233 against 225 cycles after the search of the block
+before it ends), and 8 cycles over 64 blocks is the whole 0.12. Block 0
+waits for pair -2 and -1, pair 0 and 1 and group -3, which are written in
+that order through the read data slots. A row of 8 or 40 blocks frees the
+slots of pair -2 and -1 early, so in both passes its reads are issued 130
+cycles before the row's last block starts. In the 40-block pass the fetch
+unit is then in its steady state, with all 128 bursts in flight, and the
+pair's beats wait behind those of the row's last group, which was written
+until 41 cycles before the last block started (118 cycles before it in the
+8-block pass). The pair's last word, and every job after it, is therefore
+written 8 cycles later. At ``L`` = 200 the start waits for the latency of
+pair 0 and 1 instead, and both passes start alike. With the latency drawn
+from 10 to 200 the run takes 79.64 (``make bench-param-latency``).
 
-The workload run (``test=workload``, N = 15, run estimate-1) answers every read after
-``L`` = 200 cycles and measures each figure from two passes of one kind
-that differ only in their number of blocks. A pass's duration ``D`` runs
-from its last descriptor word to its status word.
+In a row whose width is a multiple of 16 blocks the last block reads the
+slots of groups -2 to 1 of the next row, so both pairs are issued only when
+its refinement reads end, whatever the row's length, and the slot that the
+row's last groups leave free takes group 2 of the next row before the row
+ends. Such rows start alike, and from N = 20 on ``block_cycles`` is
+measured on rows of 16 and 48 blocks (the derivative's workload). Rows of
+16 against 32, 32 against 48 and 16 against 240 blocks give exactly 80.00 at
+N = 24, at ``L`` = 10 and 200. The base keeps its rows of 8 and 40 blocks.
+
+The workload run (``test=workload``, run estimate-1 at N = 15 and run
+schedule-1 at N = 24) answers every read after ``L`` = 200 cycles and
+measures each figure from two passes of one kind that differ only in their
+number of blocks. A pass's duration ``D`` runs from its last descriptor
+word to its status word.
 
 ==================================  ==============================================================
 Figure                              Definition
 ==================================  ==============================================================
-``block_cycles`` ``T``              ``(D(40x2) - D(8x2)) / 64``, estimate passes
+``block_cycles`` ``T``              ``(D(40x2) - D(8x2)) / 64``, estimate passes, below N = 20, and
+                                    ``(D(48x2) - D(16x2)) / 64`` from N = 20 on
 ``row_startup_cycles`` ``S``        ``(D(16x6) - D(16x2)) / 4 - 16 T``, the start-up of a row whose
                                     width is a multiple of 16 blocks, as at 240
 ``estimate_fixed_cycles``           ``D(16x2) - 2 (16 T + S)``, the pass's start and end
@@ -687,6 +715,39 @@ read draws its latency from 10 to 200 cycles (``+latency=10:200``, seed 1).
 Even at ``L`` = 10 all 128 reads are in flight while read data waits to
 enter the memories, so the interconnect must accept the full number at any
 latency.
+
+The derivative (N = 24, ``make PRODUCT=lae24 bench-workload-latencies``)
+gives the following. The last line is the parameter run's, on rows of 8 and
+40 blocks.
+
+==================================  ======  =======  =========
+Figure                              L = 10  L = 200  L 10-200
+==================================  ======  =======  =========
+``block_cycles``                    80.00   80.00    79.80
+``row_startup_cycles``              242.0   507.0    504.5
+``propagate_cycles_per_block``      1.70    1.71     1.72
+``qp_cycles_per_block``             1.50    1.50     1.56
+``estimate_fixed_cycles``           241     307      256
+``propagate_fixed_cycles``          85      275      200
+``qp_fixed_cycles``                 50      240      149
+``reads_outstanding_max``           118     128      128
+``frame_load_pct``                  62.32   63.15    63.03
+``block_cycles``, 8x2 and 40x2      80.12   80.00    79.64
+==================================  ======  =======  =========
+
+The row start-up counts in the frame budget only at ``L`` = 200. The make
+target fails when ``block_cycles`` is over 80.00 at any of the three
+latencies or the row start-up is over 550 cycles at ``L`` = 200.
+
+With drawn latencies no block inside a row waits in these runs, at N = 15
+or at N = 24, and the figure moves with the starts of the two passes. At
+N = 15 the 40-block pass's first block starts 9 cycles after the 8-block
+pass's and its second row 3 cycles after, which gives 128.19. At N = 24 the
+seeds 1 to 5 give 79.80, 79.78, 80.14, 79.58 and 80.34, and the
+derivative's target takes seed 1. On the parameter case alone at N = 24,
+seed 1, six blocks of the first row of the 40-block pass waited 39 cycles
+in all for window groups whose reads had waited for room among the 128
+bursts in flight (80.42).
 
 Frame budget
 ------------

@@ -282,11 +282,25 @@ def pan_pair(seed, width, height, shift_x, shift_y, noise=2):
     return current, reference
 
 
+# From N = 20 on a row shorter than about 16 blocks reaches fewer window groups at its
+# start than a longer one, so the estimate measure takes rows of 16 and 48 blocks there,
+# whose start-ups are those of any row a multiple of 16 blocks wide.
+MEASURE_ROWS_WIDE_FROM = 20
+MEASURE_WIDTHS = None
+
+
+def measure_widths(engines):
+    if MEASURE_WIDTHS:
+        return MEASURE_WIDTHS
+    return (16, 48) if engines >= MEASURE_ROWS_WIDE_FROM else (8, 40)
+
+
 def build_workload(engines):
+    narrow, wide = measure_widths(engines)
     case = Case("workload", engines, 0x00_4000_0000, [
         "sustained workload: two frames with a pan of (+5.4, -3.3) pixels, both estimates,",
         "propagate of frame 1 into frame 0 and the QP pass of frame 0, then two estimate",
-        "passes of 8x2 and 40x2 blocks and two propagate passes of 64x6 and 64x14 blocks",
+        f"passes of {narrow}x2 and {wide}x2 blocks and two propagate passes of 64x6 and 64x14 blocks",
         "with random vectors for the steady-state figures, an estimate of the first two block",
         "rows of frame 1, whose difference to the first pass gives the row start-up at 16",
         "blocks a row, and QP passes of 64x6 and 64x14 blocks",
@@ -305,14 +319,13 @@ def build_workload(engines):
     case.add(lae.KIND_PROPAGATE, bw, bh, records1, zero, propagate0, note="propagate frame 1 into frame 0")
     case.add(lae.KIND_QP, bw, bh, records0, propagate0, note="QP of frame 0")
 
-    wide = 40
     wide1, wide0 = pan_pair(12, 8 * wide, 16, 86, -53)
     wide_address0, wide_stride = case.frame(wide0)
     wide_address1, _ = case.frame(wide1)
-    first = case.add(lae.KIND_ESTIMATE, 8, 2, wide_address1, wide_address0, case.records(8, 2), wide_stride,
-                     note="estimate 8x2 blocks for the steady-state figure")
+    first = case.add(lae.KIND_ESTIMATE, narrow, 2, wide_address1, wide_address0, case.records(narrow, 2), wide_stride,
+                     note=f"estimate {narrow}x2 blocks for the steady-state figure")
     second = case.add(lae.KIND_ESTIMATE, wide, 2, wide_address1, wide_address0, case.records(wide, 2), wide_stride,
-                      note="estimate 40x2 blocks for the steady-state figure")
+                      note=f"estimate {wide}x2 blocks for the steady-state figure")
     case.measure("estimate", first, second)
 
     generator = random.Random(13)
@@ -935,15 +948,21 @@ def emit(builder, engines, directory):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("--out", default="tests/cases", help="output folder")
-    parser.add_argument("--engines", type=int, default=lae.ENGINES_DEFAULT, help="ENGINES of the main cases")
+    parser.add_argument("--engines", type=int, default=lae.ENGINES_DEFAULT,
+                        help="ENGINES of the main cases; the parameter cases come only with the default")
     parser.add_argument("--case", action="append", choices=sorted(BUILDERS), help="write only these cases")
     parser.add_argument("--truncate", action="store_true",
                         help="release 1.2's QP offsets, for a netlist of that step")
+    parser.add_argument("--estimate-widths", metavar="NARROW,WIDE",
+                        help="row widths of the workload's estimate measure in place of those for ENGINES")
     parser.add_argument("--inject", choices=("round", "target"),
                         help="a rounding fault in the model or a product that no block reaches, so that the qp case must fail")
     arguments = parser.parse_args()
     lae.search_size(arguments.engines)
     lae.QP_TRUNCATE = arguments.truncate
+    if arguments.estimate_widths:
+        global MEASURE_WIDTHS
+        MEASURE_WIDTHS = tuple(int(width) for width in arguments.estimate_widths.split(","))
     if arguments.inject == "round":
         lae.inject_fault("round")
     elif arguments.inject == "target":
@@ -952,7 +971,7 @@ def main():
     names = arguments.case or list(BUILDERS)
     for name in names:
         emit(BUILDERS[name], arguments.engines, arguments.out)
-    if arguments.case is None and not arguments.truncate:
+    if arguments.case is None and not arguments.truncate and arguments.engines == lae.ENGINES_DEFAULT:
         for engines in PARAMETER_ENGINES:
             for name, builder in PARAMETER_BUILDERS.items():
                 emit(builder, engines, os.path.join(arguments.out, f"n{engines}"))

@@ -1,10 +1,7 @@
 include = ["signoff/lae24.limits.toml"]
 name = "lae24"
 design = "design_lae24.json"
-# The rtl check's second solver pass takes about seven minutes on the base's
-# netlist when run alone and about twice that beside the other checks, and a
-# pass stopped at its two-minute time-out proves nothing, so every time-out
-# is raised eightfold.
+# every time-out raised eightfold, as for the base, on the same RTL with more engines
 patience = 8
 
 [[mode]]

@@ -8,10 +8,11 @@ GATE_ENABLE_JOBS := 4
 
 .PHONY: gate-enable-proof gate-enable-fault
 
-# $(call gate_enable_prove,RTL_DIR,OUT_DIR,TASKS): the reader's list of the RTL in RTL_DIR and the
-# cells, then the proof of TASKS (every memory when empty) under OUT_DIR
+# $(call gate_enable_prove,RTL_DIR,OUT_DIR,TASKS): the reader's list of the product's defines, the RTL
+# in RTL_DIR and the cells, then the proof of TASKS (every memory when empty) under OUT_DIR
 gate_enable_prove = mkdir -p $(2); \
-  for file in $$(ls $(1)/lae*.sv | sort) $(GATE_ENABLE_CELLS); do echo "$$(realpath $$file)"; done > $(2)/sources.f; \
+  ( for define in $(ENGINE_DEFINES); do echo "-D$$define"; done; \
+    for file in $$(ls $(1)/lae*.sv | sort) $(GATE_ENABLE_CELLS); do echo "$$(realpath $$file)"; done ) > $(2)/sources.f; \
   GATE_ENABLE_SOURCES=$(2)/sources.f sby -f -j $(GATE_ENABLE_JOBS) --prefix $(2)/gate_enable $(GATE_ENABLE_SBY) $(3) \
     > $(2)/sby.log 2>&1
 
@@ -68,7 +69,8 @@ gate-enable-fault:
 
 	@start=$$(date +%s%N); \
 	log=$(GATE_ENABLE_FAULT_DIR)/$(GATE_ENABLE_FAULT_TEST).log; \
-	$(call simulate,lae_tb,$(GATE_ENABLE_FAULT_FILES)) +test=$(GATE_ENABLE_FAULT_TEST) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	$(call simulate,lae_tb,$(GATE_ENABLE_FAULT_FILES)) +test=$(GATE_ENABLE_FAULT_TEST) \
+	  $(call bench_cases,$(GATE_ENABLE_FAULT_TEST)) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status != 0 ] && grep -m 1 -A 1 '^ERROR' $$log | grep -q 'dut\.$(GATE_ENABLE_FAULT_MEMORY)\.clock_enable_covers_ce$$'; then \
 	  echo "gate enable fault: the $(GATE_ENABLE_FAULT_TEST) run fails first on the assertion of $(GATE_ENABLE_FAULT_MEMORY) ($$((($$(date +%s%N) - start) / 1000000)) ms)"; \

@@ -9,7 +9,8 @@ MEMORY_USE_TEST := workload
 # then its MEMORY and MEMORY_GATE lines. Fails when the run fails, a memory or its gate is missing
 # from the report, the probe lost a read's latency, or any memory has a wasted enable.
 memory_use_check = mkdir -p $(MEMORY_USE_DIR); \
-  $(call simulate,lae_tb,$(MEMORY_USE_FILES)) +test=$(MEMORY_USE_TEST) +period_ns=$(BENCH_PERIOD_NS) $(2) \
+  $(call simulate,lae_tb,$(MEMORY_USE_FILES)) +test=$(MEMORY_USE_TEST) $(call bench_cases,$(MEMORY_USE_TEST)) \
+    +period_ns=$(BENCH_PERIOD_NS) $(2) \
     > $(MEMORY_USE_DIR)/$(1).log 2>&1; \
   status=$$?; \
   grep '^MEMORY' $(MEMORY_USE_DIR)/$(1).log; \

@@ -6,9 +6,9 @@ RESET_AHEAD_BIN := $(RESET_AHEAD_DIR)/verilator/lae_reset_ahead_tb
 
 # The random case runs a configuration other than the reset values, so a pass started before the
 # configuration is requested again gives wrong results. It is reset with a record write in flight,
-# the workload case with 128 reads in flight.
-RESET_AHEAD_RANDOM := +case=random +latency=200 +reset_block=5
-RESET_AHEAD_WORKLOAD := +case=workload +latency=200 +reset_block=17
+# the workload case with many reads in flight (128 in the base, 69 in the derivative).
+RESET_AHEAD_RANDOM := +case=$(CASE_PREFIX)random +latency=200 +reset_block=5
+RESET_AHEAD_WORKLOAD := +case=$(CASE_PREFIX)workload +latency=200 +reset_block=17
 
 .PHONY: bench-reset-ahead bench-reset-ahead-fault bench-reset-ahead-verilator
 
@@ -34,7 +34,7 @@ bench-reset-ahead:
 
 # bad inputs: an expected result word of the frame after the reset inverted, and a reset block
 # that the pass never reaches
-$(RESET_AHEAD_DIR)/flipped_random.case: tests/cases/random.case
+$(RESET_AHEAD_DIR)/flipped_random.case: $(CASE_DIR)/random.case
 	@mkdir -p $(@D)
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
 	index = next(n for n, line in enumerate(lines) if line.startswith("result ")); \
@@ -51,7 +51,7 @@ bench-reset-ahead-fault: $(RESET_AHEAD_DIR)/flipped_random.case
 	  echo "reset ahead fault: the test did not fail on the inverted result word"; exit 1; \
 	fi
 	@log=$(RESET_AHEAD_DIR)/fault_never.log; \
-	$(RESET_AHEAD_SIM) +case=random +reset_block=1000 > $$log 2>&1; \
+	$(RESET_AHEAD_SIM) +case=$(CASE_PREFIX)random +reset_block=1000 > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status != 0 ] && grep -q 'RESET AHEAD FAIL' $$log && grep -q 'ended without read_blocks reaching' $$log; then \
 	  echo "reset ahead fault, counts never ahead: failed as expected"; grep -m 1 '^ERROR' $$log; \

@@ -312,6 +312,7 @@ func.
 | `make picture` | the layout picture |
 | `make bench`, `bench-param`, `bench-fault` | the testbench in the project's simulator |
 | `make bench-param-all`, `bench-param-latency`, `bench-param-narrow` | the parameter run at N = 15, 16, 17, 18, 20 and 24; at N = 24 with the latency drawn from 10 to 200; the former 6x2 and 24x2 case |
+| `make bench-workload-latencies`, `bench-workload-latencies-fault` | the workload at a read latency of 10 and 200 and drawn from 10 to 200, against the derivative's bars with `PRODUCT=lae24`; its failure test takes rows of 8 and 40 blocks at 10 and the start-up at 250 |
 | `make bench-verilator`, `bench-random` | the testbench in Verilator, from reset and from random start states |
 | `make bench-netlist`, `bench-netlist-fault` | the testbench on a gate-level netlist (`NETLIST_BENCH`, by default the final netlist) against `NETLIST_CASES`, and its failure on the qp case of release 1.2's offset step, written by the model |
 | `make equivalence` | equivalence of the placed netlist and the RTL |
