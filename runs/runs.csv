@@ -51,3 +51,4 @@ eco-6,c7dcc98,ECO sign-off,15,55774,,65.2,0.0,12.0,,0,1278 banned replaced; 97.9
 ci-14,c7dcc98,CI,15,55774,,,,,,,.ci/run with an empty HOME on a clean clone at SIGNOFF_JOBS=4 beside the record run: pass in 1016 s
 release-5,8e9e61c,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=12 in a clean clone; frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.4
 size24-1,6119755,synthesis,24,62603,9469.7,-208.9,-11081.0,,,,first synthesis of the derivative on the updated kit; no banned master; outline 222.912 x 148.5 um at 52.003%
+schedule-1,6119755,bench,24,,,,,,,,the 8 cycles of R40 are row start-up (233 against 225 at the start of row 1); every block inside a row at 80; lae24 workload on 16x2 and 48x2 gives 80.00 at latency 10 and 200 and 79.80 drawn; row start-up 507.0 at 200; frame load 63.15%
