@@ -54,7 +54,7 @@ FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
 FINAL_VERILOG := $(FLOW_DIR)/final/$(DESIGN).v
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 MACRO_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
-PICTURE := doc/images/$(DESIGN)_placed.png
+PICTURE := doc/images/$(PRODUCT)_placed.png
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 
 SETTINGS := flow/settings.tcl flow/load.tcl tools/router.tcl

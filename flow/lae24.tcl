@@ -25,3 +25,10 @@ lappend layout_dont_use {*}$banned_masters
 # by 550 rows
 set fp_outline_width 222.912
 set fp_outline_height 148.5
+
+# Each read data bit's capture register came 26 ps after the budget's
+# reference at the fast corner on the tree's estimate (18 ps in the base),
+# and the read data took 879 hold cells, 1.7 a bit. An RVT delay cell as the
+# port buffer meets hold on all 512 captures with 14 ps to spare at FF and
+# leaves 429 ps of setup at SS (run hold24-1).
+set port_hold_buffers {m_axi_rdata* HB3xp67_ASAP7_75t_R}

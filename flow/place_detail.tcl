@@ -7,6 +7,34 @@ source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]
 
 buffer_ports -buffer_cell $port_buffer
+
+# Input ports whose buffer carries their hold: the minimum input delay of 0
+# is counted from the register mean, so a fast port buffer left each bit of
+# such a port one or two hold cells short. Their buffer is a delay cell,
+# kept from later resizing.
+set block [ord::get_db_block]
+foreach {pattern master_name} $port_hold_buffers {
+  set master [[ord::get_db] findMaster $master_name]
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $port_buffer} {
+        error "input [$bterm getName] drives [$inst getName] ([[$inst getMaster] getName]), not a port buffer"
+      }
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+      incr swapped
+    }
+  }
+  if {$swapped == 0} {
+    error "no input port buffer matches $pattern"
+  }
+  puts "$swapped port buffers of $pattern are $master_name"
+}
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -33,6 +33,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set port_buffer BUFx4_ASAP7_75t_L
+# input ports whose buffer is a delay cell: {pattern master ...}
+set port_hold_buffers {}
 set rc_script $kit_dir/setRC.tcl
 set rcx_rules $kit_dir/rcx_patterns.rules
 set tracks_script $kit_dir/openRoad/make_tracks.tcl
