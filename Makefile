@@ -24,6 +24,7 @@ else
 $(error PRODUCT is lae or lae24, not $(PRODUCT))
 endif
 SIGNOFF_CONFIG := signoff/$(PRODUCT).toml
+PRODUCT_SETTINGS := $(if $(filter lae24,$(PRODUCT)),flow/lae24.tcl)
 export PRODUCT
 export RTL_DEFINES := $(ENGINE_DEFINES)
 export BUILD_DIR
@@ -57,7 +58,7 @@ MACRO_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 PICTURE := doc/images/$(PRODUCT)_placed.png
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 
-SETTINGS := flow/settings.tcl flow/load.tcl tools/router.tcl
+SETTINGS := flow/settings.tcl flow/load.tcl tools/router.tcl $(PRODUCT_SETTINGS)
 CONSTRAINTS := $(SETTINGS) flow/constraints.tcl $(SDC)
 LATE_CONSTRAINTS := $(CONSTRAINTS) flow/load_corners.tcl flow/report_stage.tcl
 
@@ -115,7 +116,7 @@ endef
 RTL_COPY := $(FLOW_DIR)/1_synth/rtl
 RTL_COPIES = $(addprefix $(RTL_COPY)/,$(notdir $(RTL_FILES)))
 
-$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl) $(HASH)/rtl_files.txt
+$(NETLIST): $(call hashes,$(RTL_FILES) $(SDC) tools/synth.tcl flow/settings.tcl $(PRODUCT_SETTINGS)) $(HASH)/rtl_files.txt
 	@test -n "$(RTL_FILES)" || (echo "no RTL in rtl/"; exit 1)
 	@rm -rf $(RTL_COPY) && mkdir -p $(RTL_COPY) && cp $(RTL_FILES) $(RTL_COPY)/
 	$(call stage,1_synth,REPORT_DIR=$(REPORTS) $(SYNTH_RUN) $(@D) $(SDC) $(RTL_COPIES))

@@ -2,7 +2,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 
 # updated kit, as eco/kit.mk writes it: every Liberty, the layer RC and the
 # extraction rules are its copies, and its banned masters are never used
-set updated_kit $build_dir/eco/kit
+set updated_kit [file normalize $build_dir/eco/kit]
 set slow_libs [lmap lib $slow_libs {string cat $updated_kit/lib/ [file tail $lib]}]
 set macro_libs [lmap lib $macro_libs {string cat $updated_kit/lib/ [file tail $lib]}]
 set rc_script $updated_kit/[file tail $rc_script]

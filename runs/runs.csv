@@ -54,4 +54,4 @@ size24-1,6119755,synthesis,24,62603,9469.7,-208.9,-11081.0,,,,first synthesis of
 schedule-1,6119755,bench,24,,,,,,,,the 8 cycles of R40 are row start-up (233 against 225 at the start of row 1); every block inside a row at 80; lae24 workload on 16x2 and 48x2 gives 80.00 at latency 10 and 200 and 79.80 drawn; row start-up 507.0 at 200; frame load 63.15%
 place24-1,946d9c4,global route,24,62603,,74.6,0.0,0.1,8 tracks on 8 edges,not routed,derivative floorplan: SAD column 78.75 um (69.7 needed) filled to 48.1%; no array register outside its column or among the AXI read-data registers; placed SS +6.4 ps ideal clocks
 hold24-1,946d9c4,detailed route,24,62603,,87.3,0.0,12.4,,0,derivative's first full layout: 2797 hold cells (879 on m_axi_rdata)
-hold24-1,(next),detailed route,24,62603,,110.0,0.0,12.2,,0,read data port buffers HB3xp67 RVT: 1512 hold cells (235 on m_axi_rdata)
+hold24-1,5fd9c78,detailed route,24,62603,,110.0,0.0,12.2,,0,read data port buffers HB3xp67 RVT: 1512 hold cells (235 on m_axi_rdata)
