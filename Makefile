@@ -515,6 +515,8 @@ report-hold-shift: $(CTS_DB)
 	  status=$$?; grep -E '^(hold_ends|mean_change)' $(REPORTS)/hold_shift.txt; exit $$status
 
 # the derivative is built on the updated kit from its first synthesis
+# and its sign-off configuration names the kit's extraction rules
 ifeq ($(PRODUCT),lae24)
 $(NETLIST): $(call hashes,$(ECO_KIT)/banned.txt)
+signoff-ci signoff-run: $(ECO_KIT)/banned.txt
 endif
