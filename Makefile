@@ -394,20 +394,31 @@ signoff-ci:
 
 # The full sign-off: the layout to GDS, the ECO of the late kit update on
 # it, the hand-off views of both databases, the sign-off command in both
-# modes at every corner on each, and the project's own scripts on each. An
+# modes at every corner on each, and the project's own scripts on each. The
+# derivative has no ECO, so it has one database and one sign-off run. An
 # own script that fails counts as open only while signoff/pending lists it.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_FLAGS ?=
+ifeq ($(PRODUCT),lae24)
+SIGNOFF_BUILDS := final views
+SIGNOFF_RUNS := signoff-run
+OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
+  banned-check banned-check-test report-hold-buffers report-power report-spares
+else
+SIGNOFF_BUILDS := final eco views
+SIGNOFF_RUNS := signoff-run signoff-run-eco
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
   report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares
+endif
 
 .PHONY: signoff-run signoff-run-eco signoff-run-metal signoff-own
 signoff:
-	$(MAKE) final eco views
-	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+	$(MAKE) $(SIGNOFF_BUILDS)
+	@status=0; \
+	for run in $(SIGNOFF_RUNS) signoff-own; do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; exit $$status
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -486,7 +497,7 @@ HOLD_REPORT_RUN = $(VIEWER) -exit -no_init scripts/report_hold_buffers.tcl
 # $(call hold_report,DEF,REPORT_DIR): the report, its chains and its log in REPORT_DIR
 hold_report = IN_DEF=$(1) OUT_REPORT=$(2)/hold_buffers.txt OUT_CHAINS=$(2)/hold_chains.tsv \
   $(HOLD_REPORT_RUN) > $(2)/hold_buffers.log 2>&1; status=$$?; \
-  if [ $$status = 0 ]; then sed -n '/^class/,/^$$/p' $(2)/hold_buffers.txt; \
+  if [ $$status = 0 ]; then sed -n '/^class/,/^$$/p' $(2)/hold_buffers.txt; grep '^pass hold_cells' $(2)/hold_buffers.log; \
   else tail -3 $(2)/hold_buffers.log; echo "hold buffer report failed, see $(2)/hold_buffers.log"; fi; exit $$status
 
 report-hold-buffers: $(FINAL_DEF)

@@ -983,10 +983,15 @@ Floorplan
 
   Pins keep the base's sides and order, spread over edges that are longer
   than the base's, so their positions differ from the base's. The
-  floorplan check fails when a cell of the SAD array lies outside its
-  column or among the AXI read-data registers of the south band, and its
-  failure case (``make PRODUCT=lae24 check-floorplan-test``) must see it
-  fail.
+  floorplan check fails when a register of the SAD array
+  (``u_sad.g_engine*``, ``u_sad.segment*`` and ``u_sad.u_select*``) lies
+  outside its column in x, between the facing edges of the window
+  memories, or inside the bounding box of the AXI read-data registers
+  (``u_fetch.u_port.r_slot*``) of the south band. The column has no floor
+  of its own, so a register placed a few rows below the window memories
+  passes as long as it stays clear of that box. The rule holds for the base
+  as well, and its failure case (``make PRODUCT=lae24
+  check-floorplan-test``) must see each part fail.
 
 Schedule
   A block takes C = 6 coarse row sets, the turnaround and three refinement

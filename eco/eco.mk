@@ -58,6 +58,16 @@ eco-banned-check: $(ECO_DEF)
 eco-banned-check-test:
 	tests/eco_banned/run.sh
 
+# The derivative is built on the updated kit, so its final layout must hold
+# no banned master. The test swaps a flop and a gate of that layout.
+.PHONY: banned-check banned-check-test
+banned-check: $(FINAL_DEF) $(ECO_BANNED)
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_eco_banned.py $(FINAL_DEF) $(ECO_BANNED) $(REPORTS)/banned_check.txt
+
+banned-check-test: $(FINAL_DEF) $(ECO_BANNED)
+	FINAL_DEF=$(FINAL_DEF) BANNED=$(ECO_BANNED) WORK_DIR=$(BUILD_DIR)/tests/banned_final tests/banned_final/run.sh
+
 eco-moved-check: $(ECO_DEF) $(FINAL_DEF)
 	@mkdir -p $(ECO_REPORTS)
 	python3 scripts/check_eco_moved.py $(FINAL_DEF) $(ECO_DEF) --signoff $(ECO_SIGNOFF_REPORT) \

@@ -1,6 +1,11 @@
 VIEWS_DIR := $(BUILD_DIR)/views
-# a change on metal layers adds metal here
+# the derivative's only database goes by the base's first name; a change on
+# metal layers adds metal to the base's
+ifeq ($(PRODUCT),lae24)
+VIEW_DATABASES ?= frozen
+else
 VIEW_DATABASES ?= frozen eco
+endif
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_THREADS ?= 4
@@ -39,6 +44,14 @@ ECO_RC_SCRIPT ?= $(ECO_KIT)/setRC.tcl
 ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
+
+# the derivative is built on the updated kit from its first synthesis
+ifeq ($(PRODUCT),lae24)
+FROZEN_LIB_DIR := $(ECO_LIB_DIR)
+FROZEN_RCX_RULES := $(ECO_RCX_RULES)
+FROZEN_RC_SCRIPT := $(ECO_RC_SCRIPT)
+FROZEN_KIT_FILES := $(ECO_KIT_FILES)
+endif
 
 # a change on metal layers, timed with the updated kit as the ECO is
 METAL_DIR ?= $(BUILD_DIR)/metal

@@ -27,6 +27,9 @@ set apb_chain_clock pclk
 set chain_balance 0.10
 set latch_masters {DLL* DHL*}
 set lockup_masters {DLL*}
+set array_registers {u_sad.g_engine* u_sad.segment* u_sad.u_select*}
+set array_memories {*win_mem0* *win_mem1*}
+set read_data_registers {u_fetch.u_port.r_slot*}
 
 set failures 0
 proc result {name ok detail} {
@@ -240,6 +243,102 @@ foreach entry $boxes {
 }
 result macro_rows_beside [expr {[llength $narrow] == 0}] \
   [expr {[llength $narrow] ? [join $narrow "; "] : "every macro side abuts or has $rows_beside_min um of rows or more"}]
+
+# SAD array
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+set window_boxes {}
+foreach inst $macros {
+  if {[matches_any [$inst getName] $array_memories]} {
+    set box [$inst getBBox]
+    lappend window_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set array_insts {}
+set read_data_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set name [plain_name $inst]
+  if {[matches_any $name $array_registers]} {
+    lappend array_insts $inst
+  } elseif {[matches_any $name $read_data_registers]} {
+    set box [$inst getBBox]
+    if {$read_data_count == 0} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] rx1 ry1 rx2 ry2
+    } else {
+      set rx1 [expr {min($rx1, [$box xMin])}]
+      set ry1 [expr {min($ry1, [$box yMin])}]
+      set rx2 [expr {max($rx2, [$box xMax])}]
+      set ry2 [expr {max($ry2, [$box yMax])}]
+    }
+    incr read_data_count
+  }
+}
+
+# The column is bounded in x alone. Its south end is the window memories'
+# bottom edge, and a register placed a few rows below it is no fault as long
+# as it stays clear of the read-data registers' box.
+if {[llength $window_boxes] != 2 || [llength $array_insts] == 0 || $read_data_count == 0} {
+  set missing "[llength $window_boxes] window memories, [llength $array_insts] array registers and $read_data_count read-data registers in the layout"
+  result sad_column 0 $missing
+  result sad_read_data 0 $missing
+} else {
+  lassign [lsort -integer -index 0 $window_boxes] west east
+  set column_west [lindex $west 2]
+  set column_east [lindex $east 0]
+  set column_floor [expr {min([lindex $west 1], [lindex $east 1])}]
+  set outside {}
+  set among {}
+  set below 0
+  set lowest ""
+  set nearest ""
+  foreach inst $array_insts {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set where "[plain_name $inst] at ([format %.2f [um $x1]], [format %.2f [um $y1]])"
+    if {$x1 < $column_west || $x2 > $column_east} {
+      lappend outside $where
+    }
+    if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} {
+      lappend among $where
+    }
+    if {$y1 < $column_floor} {
+      incr below
+      if {$lowest eq "" || $y1 < $lowest} {
+        set lowest $y1
+      }
+    }
+    set dx [expr {max($rx1 - $x2, $x1 - $rx2, 0)}]
+    set dy [expr {max($ry1 - $y2, $y1 - $ry2, 0)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set span "x [format %.2f [um $column_west]] to [format %.2f [um $column_east]] um"
+  set under [expr {$below ? ", $below of them below the memories' bottom edge at [format %.2f [um $column_floor]] um, down to [format %.2f [um $lowest]] um" : ""}]
+  result sad_column [expr {[llength $outside] == 0}] \
+    [expr {[llength $outside] ? "[llength $outside] of [llength $array_insts] array registers outside $span: [join [lrange $outside 0 2] "; "]" \
+      : "[llength $array_insts] array registers within $span$under"}]
+  set read_box "x [format %.2f [um $rx1]] to [format %.2f [um $rx2]], y [format %.2f [um $ry1]] to [format %.2f [um $ry2]] um"
+  result sad_read_data [expr {[llength $among] == 0}] \
+    [expr {[llength $among] ? "[llength $among] array registers in the box of the $read_data_count read-data registers ($read_box): [join [lrange $among 0 2] "; "]" \
+      : "no array register in the box of the $read_data_count read-data registers ($read_box), the nearest [format %.2f [um $nearest]] um from it"}]
+}
 
 # pin sides
 set misplaced {}

@@ -11,7 +11,7 @@ POWER_THREADS ?= 4
 define power_groups
 @mkdir -p $(5)
 @DATABASE=$(1) NETLIST=$(2) VIEW_DIR=$(VIEWS_DIR)/$(1) ACTIVITY=$(3)/activity/activity.tcl SIGNOFF_REPORT=$(3)/report.json \
-  MEMORY_USE=$(MEMORY_USE_FIGURES) LIB_DIR=$(4) REPORT=$(5)/power_groups.txt THREADS=$(POWER_THREADS) \
+  MEMORY_USE=$(MEMORY_USE_FIGURES) LIMITS=signoff/$(PRODUCT).limits.toml LIB_DIR=$(4) REPORT=$(5)/power_groups.txt THREADS=$(POWER_THREADS) \
   $(STA) -no_init -exit scripts/report_power_groups.tcl > $(5)/power_groups.log 2>&1; \
   status=$$?; grep -E '^(power_|share_|hold_|gating_|goal_|cycles|edges|annotated|note|pass|FAIL)' $(5)/power_groups.log; \
   if [ $$status -ne 0 ] || ! grep -q '^pass ' $(5)/power_groups.log; then echo "see $(5)/power_groups.log"; exit 1; fi

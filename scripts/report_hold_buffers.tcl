@@ -16,6 +16,10 @@ if {![file exists $::env(IN_DEF)]} {
 }
 set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^hold[0-9]+$}}]
 
+# the specification's goal on hold cells, which scales with the cell count
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "lae"}]
+set hold_cells_max [dict get {lae 2184 lae24 2400} $product]
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -396,3 +400,8 @@ if {[info exists ::env(OUT_CHAINS)]} {
   close $file
 }
 puts "hold_buffers [llength $hold_insts]"
+if {[llength $hold_insts] > $hold_cells_max} {
+  puts "FAIL hold_cells: [llength $hold_insts] hold buffers, goal at most $hold_cells_max"
+  exit 1
+}
+puts "pass hold_cells: [llength $hold_insts] hold buffers, goal at most $hold_cells_max"

@@ -610,11 +610,19 @@ foreach {name entry} $memories {
 }
 set gate_count [llength [lsearch -all -not -index 6 -exact $edge_rows none]]
 
-# goals of the workload at TT in mW; the memories' own power leaves out the limits' fixed power
-set goals [list \
-  memories [mw [total $memory_values]] 6.9 \
-  standard_cells [mw [total $standard_cells]] 9.30 \
-  total_with_fixed [mw [expr {[total $all] + $fixed}]] 42.5]
+# Goals of the workload at TT in mW; the memories' own power leaves out the
+# limits' fixed power. The base's power goals hold for its 15 engines, so the
+# derivative has only the leakage goal, scaled by its cell count.
+set cell_leakage [mw [tcl::mathop::+ {*}[dict values $leakage_vt]]]
+if {[setting PRODUCT lae] eq "lae24"} {
+  set goals [list standard_cell_leakage $cell_leakage 0.093]
+} else {
+  set goals [list \
+    memories [mw [total $memory_values]] 6.9 \
+    standard_cells [mw [total $standard_cells]] 9.30 \
+    total_with_fixed [mw [expr {[total $all] + $fixed}]] 42.5 \
+    standard_cell_leakage $cell_leakage 0.0848]
+}
 set goal_failures {}
 foreach {goal value limit} $goals {
   if {$value > $limit} {

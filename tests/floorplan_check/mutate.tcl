@@ -31,6 +31,42 @@ proc next_flop {flop} {
   return $next
 }
 
+# registers whose names match a pattern, by name
+proc registers {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"
+        && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no register matches $pattern"
+  }
+  return [lmap item [lsort -index 0 $found] {lindex $item 1}]
+}
+
+# the window memories' facing edges, and the east memory's far edge
+proc sad_column {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *win_mem* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {[llength $boxes] != 2} {
+    error "[llength $boxes] window memories"
+  }
+  lassign [lsort -integer -index 0 $boxes] west east
+  return [list [lindex $west 1] [lindex $east 0] [lindex $east 1]]
+}
+
+proc snap {value grid} {
+  return [expr {($value / $grid) * $grid}]
+}
+
 proc lockup_ends {} {
   set lockup [$::block findInst $::scan_lockup_name]
   if {$lockup eq "NULL"} {
@@ -146,6 +182,32 @@ switch $::env(MUTATION) {
     [$first findITerm SI] disconnect
     [$after findITerm SI] disconnect
     [$after findITerm SI] connect $before
+  }
+  array_in_read_data {
+    # eight registers of engine 0 moved side by side into the part of the
+    # read-data registers' box that lies within the SAD column in x
+    set boxes [lmap inst [registers u_fetch.u_port.r_slot*] {$inst getBBox}]
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lassign [sad_column] column_west column_east
+    set site [[lindex [$block getRows] 0] getSite]
+    set x [snap [expr {(max($x1, $column_west) + min($x2, $column_east)) / 2}] [$site getWidth]]
+    set y [snap [expr {($y1 + $y2) / 2}] [$site getHeight]]
+    foreach inst [lrange [registers {u_sad.g_engine\[0\]*}] 0 7] {
+      $inst setLocation $x $y
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  array_east {
+    # an engine register moved east of the column, into the channel beyond
+    # the east window memory, at its own height
+    lassign [sad_column] column_west column_east east_edge
+    set inst [lindex [registers {u_sad.g_engine\[0\]*}] 0]
+    set site [[lindex [$block getRows] 0] getSite]
+    set x [snap [expr {$east_edge + round(2 * $fp_macro_halo * [$block getDbUnitsPerMicron])}] [$site getWidth]]
+    $inst setLocation $x [[$inst getBBox] yMin]
   }
   default {
     error "unknown mutation $::env(MUTATION)"

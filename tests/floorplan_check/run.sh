@@ -22,7 +22,8 @@ fi
 
 missed=0
 for case in "macro_r180 macro_orientation" "pin_north pin_sides" "track_freed reserved_tracks" "sync_tail scan_chains" \
-    "lockup_removed scan_clocks" "lockup_on_clk scan_clocks" "chain_cut scan_balance"; do
+    "lockup_removed scan_clocks" "lockup_on_clk scan_clocks" "chain_cut scan_balance" \
+    "array_in_read_data sad_read_data" "array_east sad_column"; do
   set -- $case
   mutation=$1
   item=$2

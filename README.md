@@ -307,8 +307,10 @@ func.
 | `make metal-scan-shift`, `metal-check-targets`, `metal-banned-check`, `metal-report-spares`, `metal-report-power` | the own scripts on the metal database of a change |
 | `make views` | hand-off views of the frozen and ECO databases in `build/views/frozen/` and `build/views/eco/` (and `build/views/metal/` with `VIEW_DATABASES="frozen eco metal"`): GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC by mode, pin order |
 | `make signoff` | the frozen and ECO databases to GDS, the views, the sign-off command on both variants and the own scripts on each |
+| `make PRODUCT=lae24 signoff` | the derivative's database to GDS, its views on the updated kit in `build/lae24/views/frozen/`, the sign-off command and its own scripts; it has no ECO |
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`, `check-pin-order-test`, `check-view-sdc-test`) |
 | `make eco-banned-check`, `eco-moved-check`, `eco-equivalence`, `eco-scan-shift`, `eco-check-targets` | the own scripts on the ECO database (tests `eco-banned-check-test`, `eco-moved-check-test`) |
+| `make PRODUCT=lae24 banned-check`, `banned-check-test` | the derivative's final layout against the updated kit's banned masters; the test swaps one flop and one gate of that layout for banned masters |
 | `make picture` | the layout picture |
 | `make bench`, `bench-param`, `bench-fault` | the testbench in the project's simulator |
 | `make bench-param-all`, `bench-param-latency`, `bench-param-narrow` | the parameter run at N = 15, 16, 17, 18, 20 and 24; at N = 24 with the latency drawn from 10 to 200; the former 6x2 and 24x2 case |
