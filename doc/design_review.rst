@@ -597,8 +597,12 @@ spare mix on the updated kit, and the span of the south pins.
        start-up has a goal of its own, at most 550 cycles at ``L`` = 200.
      - The trace in run schedule-1; the derivative's workload at ``L`` =
        10, 200 and drawn from 10 to 200 (``make PRODUCT=lae24
-       bench-workload-latencies``); the locked start-up goal. Still open,
-       not yet run.
+       bench-workload-latencies``); the locked start-up goal. Run
+       schedule-1 traced the 8 cycles to the start of block row 1 (no
+       block inside a row waits), and the derivative's workload on rows of
+       16 and 48 blocks reads 80.00 at ``L`` = 10 and 200 and 79.80 with
+       drawn latencies (seed 1; other seeds read up to 80.34, listed as
+       open), with a row start-up of 507 cycles at 200.
    * - R41
      - medium
      - The SAD column is the die width less the other memory columns and
@@ -615,8 +619,10 @@ spare mix on the updated kit, and the span of the south pins.
        registers.
      - Run place24-1 (the array's fill of its column, the segment's net
        lengths, congestion); ``make PRODUCT=lae24 check-floorplan`` and
-       its failure case ``make PRODUCT=lae24 check-floorplan-test``. Still
-       open, not yet run.
+       its failure case ``make PRODUCT=lae24 check-floorplan-test``. Run
+       place24-1: the column (78.75 um, 69.7 um needed) is filled to 48.1%
+       after placement, and every engine and segment register lies in it;
+       the check and both of its new failure cases pass.
    * - R42
      - low
      - The locked die area of 32,300 to 34,000 um2 admits 50.4% to 53.1%
@@ -628,5 +634,6 @@ spare mix on the updated kit, and the span of the south pins.
        the fixed outline once it is set.
      - The goals ``die_aspect`` and ``bench_row_startup_cycles`` in the
        derivative's sign-off (``make PRODUCT=lae24 signoff``); the die
-       area at the lock change of the fixed outline. Still open, not yet
-       run.
+       area at the lock change of the fixed outline. The goals pass in the
+       derivative's sign-off runs (aspect 1.5011, start-up 507 cycles); the
+       die area stays at the locked bounds until the lock is changed.
