@@ -347,11 +347,8 @@ and the chip must time the derivative with the updated kit.
 
 The outline follows the base's rule, a 3:2 rectangle with the long side
 east-west at 52% starting utilization, but of the derivative's own first
-synthesis. It is larger than the base's, near 33,000 um2 (about 222 by
-148 um), and is fixed when that synthesis is accepted. Until then its die
-area lies between 32,300 and 34,000 um2 with an aspect ratio from 1.48 to
-1.52. The fixed outline in um is given in :doc:`spec`, 24-engine
-derivative.
+synthesis, and is fixed at 222.912 by 148.5 um (33,102.4 um2, aspect
+1.5011), against 217.782 by 143.91 um for the base.
 
 Every pin keeps its edge and its place in the order of Outline and pins,
 and the groups are spread over edges that are longer than the base's. The
@@ -365,8 +362,24 @@ GDS, LEF with the reserved M7 tracks open, Liberty and SPEF at SS, TT and
 FF, the final netlist, a standalone SDC for each of the modes ``func`` and
 ``shift``, and the pin order. The Liberty is timed and the SPEF extracted
 with the updated kit. The clock insertion delays, the static drop, the
-scan chain lengths and the spare-cell figures of this page are the base's,
-and are measured again on the derivative at its sign-off.
+scan chain lengths and the spare-cell figures of this page are the base's.
+The derivative's own, from its sign-off run signoff-13:
+
+==============================  =========================================
+Figure                          lae24
+==============================  =========================================
+Insertion delay of ``clk``      241.6 / 173.4 / 134.8 ps at SS / TT / FF
+                                (mean over 15,000 registers)
+Insertion delay of ``pclk``     67.0 / 48.3 / 37.8 ps
+Static IR drop                  0.76% (5.35 mV)
+Scan chains                     16 chains, 15,035 flops
+Spare cells                     1.27% of the standard-cell area
+==============================  =========================================
+
+The read-data inputs ``m_axi_rdata`` are buffered by the kit's RVT delay
+cell HB3xp67 in place of the base's BUFx4, so that each bit carries its own
+hold against the minimum input delay of 0. Their pin capacitance is that
+cell's input, as the derivative's Liberty gives it.
 
 Estimates
 ---------

@@ -272,7 +272,14 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs the
+The test command is `.ci/run`, which runs `make ci` for the base and
+`make PRODUCT=lae24 ci` for the derivative side by side, each in its own
+build folder. The derivative's part checks its cases against the
+generator, runs `signoff run signoff/lae24.toml --only lock,design,bench`,
+takes its flow through detailed placement with the flow and floorplan
+checks and the floorplan check's failure test, proves its placed netlist
+equal to the RTL at N = 24 and runs `signoff run --early` on its placed
+layout. The base's part, `make ci`, runs the
 model's self-test, checks that the committed cases are what the generator
 writes and that the QP case's offset check fails on two faults, runs
 `signoff run signoff/lae.toml --only lock,design,bench,coverage,mutants`
