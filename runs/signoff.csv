@@ -81,3 +81,31 @@ lae-metal,setup_slack_ns,0.035939
 lae-metal,synth_cells,55797
 lae-metal,timed_endpoints,58608
 lae-metal,wire_length_um,463310
+lae24,bench_block_cycles,80
+lae24,bench_engines,24
+lae24,bench_estimate_fixed_cycles,307
+lae24,bench_estimate_load_pct,59.87
+lae24,bench_frame_load_pct,63.15
+lae24,bench_propagate_cycles_per_block,1.71
+lae24,bench_propagate_fixed_cycles,275.2
+lae24,bench_propagate_load_pct,2.91
+lae24,bench_qp_cycles_per_block,1.5
+lae24,bench_qp_fixed_cycles,240
+lae24,bench_qp_load_pct,0.37
+lae24,bench_reads_outstanding_max,128
+lae24,bench_row_startup_cycles,507
+lae24,block_engine_cycles,1920
+lae24,cell_area_um2,11294.5
+lae24,core_area_um2,33102.4
+lae24,die_area_um2,33102.4
+lae24,die_aspect,1.50109
+lae24,excepted_endpoints,238
+lae24,exceptions,12
+lae24,hold_slack_ns,0.012045
+lae24,max_delays_ns,1.25
+lae24,period_ns,1.25
+lae24,power_mw,42.7272
+lae24,setup_slack_ns,0.070363
+lae24,synth_cells,62603
+lae24,timed_endpoints,63284
+lae24,wire_length_um,500400
