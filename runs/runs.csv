@@ -55,3 +55,6 @@ schedule-1,6119755,bench,24,,,,,,,,the 8 cycles of R40 are row start-up (233 aga
 place24-1,946d9c4,global route,24,62603,,74.6,0.0,0.1,8 tracks on 8 edges,not routed,derivative floorplan: SAD column 78.75 um (69.7 needed) filled to 48.1%; no array register outside its column or among the AXI read-data registers; placed SS +6.4 ps ideal clocks
 hold24-1,946d9c4,detailed route,24,62603,,87.3,0.0,12.4,,0,derivative's first full layout: 2797 hold cells (879 on m_axi_rdata)
 hold24-1,5fd9c78,detailed route,24,62603,,110.0,0.0,12.2,,0,read data port buffers HB3xp67 RVT: 1512 hold cells (235 on m_axi_rdata)
+signoff-13,ea22374,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIGNOFF_JOBS=8 in a clean clone beside the derivative; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 18 own scripts pass; figures equal to signoff-12
+signoff-13,ea22374,sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=6 in the same clone; lae24 SIGNOFF PASS 28 checks; all 12 own scripts pass; 1512 hold cells; leakage 66.2 uW; SLVT 0.48%; 16.727 mW at TT (42.73 with the fixed memory power)
+ci-15,ed278f3,CI,24,62603,,,,,,,.ci/run with an empty HOME on a clean clone (base and derivative side by side) beside the record run: pass in 791 s
