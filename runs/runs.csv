@@ -58,3 +58,5 @@ hold24-1,5fd9c78,detailed route,24,62603,,110.0,0.0,12.2,,0,read data port buffe
 signoff-13,ea22374,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIGNOFF_JOBS=8 in a clean clone beside the derivative; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 18 own scripts pass; figures equal to signoff-12
 signoff-13,ea22374,sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=6 in the same clone; lae24 SIGNOFF PASS 28 checks; all 12 own scripts pass; 1512 hold cells; leakage 66.2 uW; SLVT 0.48%; 16.727 mW at TT (42.73 with the fixed memory power)
 ci-15,ed278f3,CI,24,62603,,,,,,,.ci/run with an empty HOME on a clean clone (base and derivative side by side) beside the record run: pass in 791 s
+release-6,cec1b1b,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=10 in the record's clone at cec1b1b (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.5
+release-6,cec1b1b,release sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=6 in the same clone; lae24 SIGNOFF PASS 29 checks; all 12 own scripts pass; release 1.5

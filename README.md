@@ -8,7 +8,9 @@ every 8x8 block, propagates dependency cost backward across an eight-frame
 window through an on-chip accumulator band, and returns a QP offset map and
 per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
 on ASAP7 at 800 MHz with ten SRAM macros, 55,774 standard cells from
-synthesis and 1,275 spare cells in its base layers.
+synthesis and 1,275 spare cells in its base layers. A second product, the
+derivative `lae24`, is the same RTL with 24 SAD engines, built on the late
+kit update, with 62,603 standard cells from synthesis.
 
 ![Placed layout](doc/images/lae_placed.png)
 
@@ -20,6 +22,92 @@ logic in the south band. The spare clusters are the short rows left
 standing in the gaps of a 15 um grid.
 
 ## Status
+
+**Release 1.5 is at commit cec1b1b.** It holds two products: the base
+`lae` of release 1.4 (15 engines, variants `frozen` and `eco`), unchanged
+in function and layout, and the 24-engine derivative `lae24`, a new
+tape-out on the updated kit. From one clean clone, run signoff-13 (`make
+signoff` and `make PRODUCT=lae24 signoff` side by side with
+`SIGNOFF_FLAGS=--record`, commit ea22374) and then run release-6 (the same
+two with `SIGNOFF_FLAGS=--release` at commit cec1b1b, which adds the
+recorded figures and documents, reusing the built layouts) gave SIGNOFF PASS for `lae-frozen`, `lae-eco` and
+`lae24`, with every own script passing (18 of the base, 12 of the derivative; run release-6 took 57 minutes for the base and 38 for the derivative).
+
+The derivative is the same RTL with `ENGINES` = 24, set by the define
+`LAE_ENGINES` in its design file `design_lae24.json`, with its cases at N
+= 24 written by the model in `tests/cases/lae24/`, its sign-off
+configuration `signoff/lae24.toml` with the locked `lae24.limits.toml`,
+and its build in `build/lae24/` (`make PRODUCT=lae24 ...`). A block is
+scored every 80 cycles. It is built on the updated kit from its first
+synthesis: the banned masters are never used (0 of 69,949 placed cells)
+and every estimate and extraction uses the raised M2 to M7 capacitance.
+Its outline, 222.912 by 148.5 um at 52.00%, comes from its first synthesis
+(run size24-1, 62,603 cells and 9,469.7 um2), and the SAD column between
+the window memories is 78.75 um wide, where the array's placed area needs
+69.7 um (run place24-1).
+
+The 8 cycles by which the parameter run at N = 24 read 80.12 at a read
+latency of 10 were traced to row start-up (run schedule-1): the first
+block of row 1 of the 40-block pass waits 8 cycles longer than that of the
+8-block pass, and no block inside a row loses a cycle, so the RTL is
+unchanged. From N = 20 on `block_cycles` is measured on rows of 16 and 48
+blocks, whose start-ups are equal (specification, Throughput).
+
+![Placed layout of the derivative](doc/images/lae24_placed.png)
+
+### The derivative against the base
+
+Run release-5 (the base, release 1.4, frozen database; the ECO's figures
+are in the table of release 1.4 below) against the derivative in run
+signoff-13 (equal in release-6). Power is at TT on each product's own
+workload run, by the own power report; the fixed memory figure of the
+limits (26.0 mW, for the drop analysis) is left out. Energy a block is
+that power times the block time (`block_cycles` x 1.25 ns), the estimate
+pass's steady state with the workload's mix of passes. Leads are each
+memory's clock arrival minus the register mean at FF on the routed stage's
+report.
+
+| Figure | lae (release-5) | lae24 (signoff-13) |
+|---|---|---|
+| Engines, `block_cycles` at L = 200 | 15, 128.00 | 24, 80.00 |
+| `block_cycles` at L = 10, drawn 10 to 200 | 128.00, 128.19 | 80.00, 79.80 |
+| Row start-up at L = 200, frame load at 2160p60 | 342 cycles, 97.64% | 507 cycles, 63.15% |
+| Cells and area from synthesis | 55,774, 8,563.2 um2 | 62,603, 9,469.7 um2 |
+| Placed cells, cell area | 63,191, 10,266.2 um2 | 69,949, 11,294.5 um2 |
+| Outline | 217.782 x 143.91 um (31,341.0 um2) | 222.912 x 148.5 um (33,102.4 um2) |
+| Utilization at the start, final (without spares) | 52.03%, 57.86% (57.41%) | 52.00%, 57.90% (57.47%) |
+| Setup SS / TT / FF, func | +73.7 / +326.2 / +415.9 ps | +70.4 / +315.4 / +409.2 ps |
+| Setup SS / TT / FF, shift | +1,080 / +1,136 / +1,166 ps | +1,066 / +1,127 / +1,160 ps |
+| Hold SS / TT / FF, both modes | +33.4 / +20.1 / +12.0 ps | +34.4 / +19.6 / +12.0 ps |
+| Hold cells | 1,803 | 1,512 (goal 2,400) |
+| Hold cells: memory inputs / input ports / scan inputs | 150 / 318 / 28 | 37 / 324 / 35 |
+| Hold cells: registers across a gate / across leaves | 566 / 242 | 437 / 197 |
+| Hold cells: scan across a gate / across leaves / one leaf | 117 / 378 / 4 | 124 / 351 / 7 |
+| Standard-cell leakage at TT | 62.4 uW (goal 84.8) | 66.2 uW (goal 93) |
+| SLVT share | 0.73% of 63,191 | 0.48% of 69,949 |
+| Spares: clusters, cells, area, share, worst reach | 75, 1,275, 143.25 um2, 1.40%, 22.14 um | 75, 1,275, 143.25 um2, 1.27%, 21.84 um |
+| Memory clock leads at FF: stage 0, 1 | -18.5, -19.3 ps | -26.3, -3.5 ps |
+| Memory clock leads at FF: band 0 to 3 | -7.7, -8.0, -2.2, -1.7 ps | -11.1, -11.3, -4.9, -5.7 ps |
+| Memory clock leads at FF: coarse, current, window 0, 1 | -32.6, -19.9, -21.0, -24.6 ps | -23.0, -18.9, -26.3, -29.4 ps |
+| Clock skew, clock-pin slew at TT, port skew (sign-off) | 52.8, 41.1, 31.9 ps | 45.8, 41.8, 25.8 ps |
+| Static IR drop | 0.69% (4.85 mV) | 0.76% (5.35 mV) |
+| Power: memories' own / clock tree / registers | 4.871 / 5.557 / 0.968 mW | 6.321 / 6.134 / 1.251 mW |
+| Power: combinational / hold cells / standard cells | 2.342 / 0.020 / 8.885 mW | 3.007 / 0.014 / 10.406 mW |
+| Power of the workload (with the fixed 26.0 mW) | 13.756 mW (39.76) | 16.727 mW (42.73) |
+| Energy a block | 2.20 nJ (13.756 mW x 160 ns) | 1.67 nJ (16.727 mW x 100 ns) |
+
+The derivative keeps every limit of the base that does not depend on N and
+meets its own goals: hold cells at most 2,400 (1,512), standard-cell
+leakage at most 93 uW (66.2), SLVT at most 35% (0.48%), zero banned
+instances, the estimate goal with `engines` exactly 24 (80.00 x 24 =
+1,920), row start-up at most 550 cycles (507) and the frame budget (63.15%).
+The specification sets no power goal in mW for it. Its read-data port
+buffers are the kit's RVT delay cell HB3xp67, which carries each bit's hold
+against the minimum input delay of 0: the first layout, with the base's
+BUFx4 there, took 2,797 hold cells, 879 of them on `m_axi_rdata` (run
+hold24-1).
+
+### Release 1.4
 
 **Release 1.4 is at commit 8e9e61c.** Its run, release-5 (`make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` on a clean clone of 8e9e61c),
@@ -136,6 +224,11 @@ estimated (3.7 ps early at FF on every clk port). Release 1.4 has 1,803.
 
 ## Targets and results
 
+The table below is the base's. The derivative's figures against its own
+goals and the base's are in the table of the derivative above; its limits
+are the locked `signoff/lae24.limits.toml` with its outline pinned in
+`signoff/lae24.toml`.
+
 Figures come from run release-5 at commit 8e9e61c (the sign-off command
 on both variants, the own scripts of `make signoff` and the bench),
 unless a row names another run. Runs are recorded in [runs/](runs/).
@@ -199,7 +292,11 @@ mode, the flow from synthesis to GDS with its checks and the spare
 clusters, the late kit update and its ECO, the flow for a change on metal
 layers and its derivation test, the hand-off views of both databases with
 standalone constraints, the hold, threshold and power recovery with their
-reports by class and group, and the trace of release 1.3's hold cells. The
+reports by class and group, and the trace of release 1.3's hold cells.
+For the derivative: its design file, cases and bench at N = 24 with every
+check of the base's RTL passing, its first synthesis and outline, its
+floorplan with the array's column rule, its layout on the updated kit with
+every own script, and its hand-off views. The
 design review findings and the run that covers each are in
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -233,10 +330,30 @@ Open:
   a long one, and the case counts that difference into the block time,
   which the plan excludes (run estimate-1). The steady-state case of 8 and
   40 blocks meets `T` at every N.
-- At N = 24 the parameter run takes 80.12 cycles a block at a read latency
-  of 10, because a 40-block row's first block waits 8 cycles longer than an
-  8-block row's; the cause was not traced. At a latency of 250 it takes
-  89.59, where 128 read bursts no longer cover the rate.
+- At N = 24 the parameter run's rows of 8 and 40 blocks take 80.12 cycles
+  a block at a read latency of 10, which is row start-up (run schedule-1),
+  and 89.59 at a latency of 250, where 128 read bursts no longer cover the
+  rate. With the latency drawn from 10 to 200 the derivative's workload
+  reads 79.80 with the seed of its target (`make PRODUCT=lae24
+  bench-workload-latencies`), but 79.78, 80.14, 79.58 and 80.34 with seeds
+  2 to 5: no block inside a row of 16 or 48 blocks waits, and the figure
+  follows how the two measured passes start. The goal of at most 80.00 with
+  drawn latencies therefore holds for one seed and is missed for two of
+  five. On the 8x2 and 40x2 parameter case with drawn latencies (80.42, seed
+  1) six blocks of the 40-block pass's first row waited 39 cycles in all,
+  their window reads waiting for room among 128 bursts in flight; this wait
+  inside a row was not traced further, and no row of 240 blocks was run
+  with drawn latencies.
+- The derivative's locked die area (32,300 to 34,000 um2) is not yet
+  narrowed to its fixed outline (review R42); its configuration pins the
+  width and height.
+- The derivative's floorplan check judges the array's registers only
+  (engines, segment, minimum select); its combinational cells carry no
+  name of their unit after synthesis. Its views stand in
+  `build/lae24/views/frozen/`, the name of the flow's database.
+- In the derivative one mutant survives in the control draw, the same
+  `select_valid` of the rate unit stuck at 1 (19 of 20); its coverage is
+  99.82% of lines and 99.63% of branches.
 - The rtl check leaves some registers' next states to random cycles
   (437 of 43,120 compare points on the frozen database and 439 on the ECO one), products and wide sums as in release 1.1 (runs equiv-1
   and signoff-8). The project's equivalence proof covers the placed netlist
@@ -346,6 +463,7 @@ the committed files.
 | `flow/`, `scripts/` | layout scripts, views, and the own layout checks |
 | `metal/` | the change on metal layers: patch derivation, router script, routing and path reports |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of the base (`lae.toml` with `frozen.toml` and `eco.toml`) and the derivative (`lae24.toml`), the specification's limits of each and the pending list |
+| `design.json`, `design_lae24.json` | the design files of the base and the derivative; the derivative's cases are in `tests/cases/lae24/`, its bench runs in `tests/lae24/` and its settings in `flow/lae24.tcl` |
 | `doc/` | specification, interface, unit interfaces, integration notes, design review |
 | `runs/` | run table, run records and the sign-off report excerpts |
