@@ -116,12 +116,12 @@ max = 100
 figure = "bench_row_startup_cycles"
 max = 550
 
-# outline: 3:2 at 52% of the first synthesis on the updated kit, near
-# 33,000 um2; narrowed to the fixed outline once it is set
+# outline fixed at the first synthesis on the updated kit: 222.912 x 148.5 um,
+# 3:2 at 52% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 32300.0
-max = 34000.0
+min = 33101.4
+max = 33103.4
 
 [[goal]]
 figure = "die_aspect"
