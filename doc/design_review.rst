@@ -637,3 +637,115 @@ spare mix on the updated kit, and the span of the south pins.
        area at the lock change of the fixed outline. The goals pass in the
        derivative's sign-off runs (aspect 1.5011, start-up 507 cycles); the
        die area stays at the locked bounds until the lock is changed.
+
+Review of the 1 GHz speed grade
+-------------------------------
+
+The speed grade (specification, 1 GHz speed grade) was reviewed before any
+of its runs, with the requirements, its section and the design as released
+at 1.5 (RTL, specification, run records, constraints and the testbench).
+Normal operation with ``clk`` at 1.0 ns, the resets and mode changes, and
+the budgets were worked through it, and four faults were shown, three of
+them high. These cases were found sound: the frame budget at 1 GHz
+(97.94% at ``L`` = 250 times 0.8 is 78.35%), 81 of the 128 reads in flight
+at ``L`` = 250, the propagate pass at ``L`` = 250 (1.76 cycles a block),
+the 463 and 403 ps left inside the block at the ports, the memory power
+for the drop analysis, the leakage goal against the SLVT share, the cell
+ceiling, the crossings' bound of 1.0 ns, the reset sweep's cover of the
+configuration handshake, the vector of block ``bx - 2``, scan shift and
+the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
+``+latency=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R43
+     - high
+     - A stage added in an engine or in the minimum select cannot hide in
+       the 8-cycle turnaround. At N = 15 the engines carry rows at front
+       counts 32 to 127 and back counts 8 to 31, and the chain from the
+       last coarse row to the first refinement row is already nine
+       registers (row sum, cost, two select levels, running best,
+       refinement start, window read, raw data, segment). One stage more
+       puts the last refinement row on the next block's first coarse row,
+       so ``T`` = 129 and 129 x 15 = 1,935, over 1,920 (81 x 24 = 1,944 at
+       N = 24). The propagation bank meets its 13-cycle commit bound with
+       no cycle to spare.
+     - ``T = 8C + 32`` at every N. A stage on that chain is paid for by
+       removing one on it. A stage in the propagation bank is paid for by
+       admitting one block fewer into its queue, and the propagate figure
+       is measured again at ``L`` = 250 (at most 2.0 cycles a block). The
+       parameter runs must still give 128.00 at N = 15 and 80.00 at
+       N = 24 (specification, 1 GHz speed grade).
+     - The parameter runs at N = 15 and 24 on the changed RTL (``make
+       bench-param-all``); the 13-cycle commit assertion of
+       ``lae_prop_bank``; the speed grade's workload at ``L`` = 250
+       (``make PRODUCT=lae1g bench-workload-latencies``), which must give
+       128.00 cycles a block.
+   * - R44
+     - high
+     - The base's outline does not take the speed grade. At 52.5%, the
+       floorplan's tolerance, it leaves 0.525 x 31,341 - 7,745 - 8,563.2 =
+       146 um2 for more cells, while registering the eight differences of
+       an engine takes 64 flops, about 280 um2 over the 15 engines
+       (52.93%). A synthesis at 1.0 ns is larger still, and every outline
+       is fixed at 52% of its own first synthesis. The same change in every
+       product moves the base to 52.93% and the derivative (164 um2 of
+       room, 448 um2 needed) to 53.4%, outside their fixed outlines.
+     - The speed grade's outline is a 3:2 rectangle at 52% of its own
+       first synthesis at 1.0 ns on the updated kit, with the base's pin
+       sides and order. Until it is fixed the limits bound the die area
+       to 31,300 to 34,600 um2 and the aspect to 1.48 to 1.52. A change
+       goes into every product only where the base and the derivative
+       stay within 52% plus or minus 0.5 points at the start on their
+       fixed outlines and sign off again. Otherwise it stands behind the
+       define ``LAE_1GHZ``, which ``design_lae1g.json`` sets, and the
+       testbench, the proofs, the gate-enable proof, mutants and coverage
+       run on both forms.
+     - Run size1g-1, the speed grade's first synthesis, and the outline
+       fixed from it; the goals ``die_area_um2`` and ``die_aspect`` in
+       ``make PRODUCT=lae1g signoff``; the starting utilization of the base
+       and the derivative in the release run.
+   * - R45
+     - high
+     - The band accumulate, which the requirements fix at one cycle, fails
+       at 1.0 ns and no cell mix repairs it. It starts at the band
+       memory's read data (218 ps, 240 ps with the derate of the
+       typical-only view), passes the lane select, the 16-bit saturating
+       add and the lane insert, and ends at the same memory's ``wd_in``
+       (50 ps setup), which carries a 138 ps hold cell (run gate-2). It
+       has 116.6 ps at SS at 1.25 ns (run gate-4), about -133 ps at 1.0 ns,
+       worse than the clock-gate enables. The staging memory inputs
+       (189.3 ps at 1.25 ns, about -61 ps) fail as well.
+     - The loop is worked first. Its hold is fixed at the cause,
+       by delaying the short branches ahead of the mux (the forwarding word
+       and the lane and select registers) and not the ``wd_in`` pin, and it
+       is timed against the remaining 673 ps on the base's routed database
+       before any other RTL change. Where one cycle does not fit, the band
+       read data is registered after the memory and forwarded across the
+       extra cycle within the 13-cycle commit bound. Where even that does
+       not fit at 1 GHz, the frequency that the loop allows is reported and
+       the target stays listed as pending.
+     - Run loop-1, the band loop timed with ``clk`` at 1.0 ns on the base's
+       routed database before the RTL changes; the speed grade's worst
+       paths by class after placement and after routing.
+   * - R46
+     - low
+     - The core reset's minimum of 8 ``clk`` cycles is 8 ns at 1 GHz,
+       shorter than one ``pclk`` period. The APB side takes the core's
+       reset on ``pclk`` (STATUS shows the core in reset and PASS_COUNT
+       clears), so in about 20% of phases a reset of minimum length is
+       never seen there. The testbench's sweep of minimum-length resets
+       reads no STATUS, so no run shows it.
+     - The minimum is given in both clocks for every product: ``rst_n``
+       low for at least 8 ``clk`` cycles and at least 2 ``pclk`` periods
+       (specification, Resets). A test reads STATUS during a core reset of
+       that length with ``clk`` at 1.0 ns and fails on a shorter pulse.
+     - ``make bench-reset-status`` and its failure case ``make
+       bench-reset-status-fault``, both in CI.

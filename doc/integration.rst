@@ -140,13 +140,13 @@ Clocks and resets
 
 ``clk`` (800 MHz) and ``pclk`` (100 MHz) are asynchronous and must both run
 while either reset is applied. ``rst_n`` must be low for at least 8 ``clk``
-cycles and ``presetn`` for at least 4 ``pclk`` cycles. Either can be
-applied alone. The NoC port of the block must be reset with ``rst_n``,
-because a core reset drops every outstanding AXI transaction on both sides.
-The NoC must discard every response to a transaction that it accepted
-before ``rst_n`` fell, also one that would arrive after ``rst_n`` rises.
-At the design latency up to 128 reads and 127 writes can be in flight
-when the reset comes.
+cycles and at least 2 ``pclk`` periods (20 ns), and ``presetn`` for at
+least 4 ``pclk`` cycles. Either can be applied alone. The NoC port of the
+block must be reset with ``rst_n``, because a core reset drops every
+outstanding AXI transaction on both sides. The NoC must discard every
+response to a transaction that it accepted before ``rst_n`` fell, also one
+that would arrive after ``rst_n`` rises. At the design latency up to 128
+reads and 127 writes can be in flight when the reset comes.
 
 Port timing
 -----------
@@ -380,6 +380,55 @@ The read-data inputs ``m_axi_rdata`` are buffered by the kit's RVT delay
 cell HB3xp67 in place of the base's BUFx4, so that each bit carries its own
 hold against the minimum input delay of 0. Their pin capacitance is that
 cell's input, as the derivative's Liberty gives it.
+
+1 GHz speed grade
+-----------------
+
+The speed grade ``lae1g`` is the base closed with ``clk`` at 1 GHz
+(specification, 1 GHz speed grade). It has the ports, registers, pin sides
+and pin order of the base, and the top module is still ``lae``, so a
+netlist or library set can hold only one of the three blocks under that
+name. The speed grade is built on the updated kit from its first
+synthesis, so its one database holds no banned cell and is extracted with
+the raised M2 to M7 capacitance. There is no ECO variant, and the chip
+must time the speed grade with the updated kit.
+
+The speed grade is not a drop-in for the base, and the chip must take its
+own abstract. Its outline follows the base's rule, a 3:2 rectangle with
+the long side east-west at 52% starting utilization, but of its own first
+synthesis with ``clk`` at 1.0 ns. The outline is pinned in
+``signoff/lae1g.toml`` as width and height goals. Every pin keeps its edge
+and its place in the order of Outline and pins, and the pin positions
+must be taken from the speed grade's ``lae_pin_order.csv``, which is read
+back from its final layout in the same form as the base's.
+
+========  =================  ==================
+Clock     Mode ``func``      Mode ``shift``
+========  =================  ==================
+``clk``   1.0 ns (1 GHz)     10 ns
+``pclk``  10 ns (100 MHz)    10 ns
+========  =================  ==================
+
+The port budgets are the base's absolute figures (see Port timing): 0.50 ns
+on AXI, 0.56 ns on the descriptor and result ports and 5 ns on APB,
+counted from the mean clock arrival at the block's registers. Every AXI,
+descriptor and result port is a register at the block's edge. ``rst_n``
+must be low for at least 8 ``clk`` cycles and at least 2 ``pclk`` periods,
+as for the base, and at 1 GHz the ``pclk`` periods set the length. The
+speed grade's throughput is measured at a read latency of 250 ``clk``
+cycles (250 ns), and the NoC must accept the same read bursts outstanding
+as for the base (see AXI traffic).
+
+``make PRODUCT=lae1g views`` builds the speed grade's hand-off views into
+``build/lae1g/views/frozen/``, with the same files as the base's (see
+Views): GDS, LEF with the reserved M7 tracks open, Liberty and SPEF at SS,
+TT and FF, the final netlist, a standalone SDC for each of the modes
+``func`` and ``shift``, and the pin order. The Liberty is timed and the
+SPEF extracted with the updated kit and with ``clk`` at 1.0 ns. The clock
+insertion delays, the static drop, the scan chain lengths and the
+spare-cell figures of this page are the base's. The speed grade's
+figures come from its own sign-off run, in the same form, and the chip's
+clock tree must meet its clock pins with those insertion delays.
 
 Estimates
 ---------

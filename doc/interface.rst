@@ -253,8 +253,8 @@ the pass. The interconnect port is reset with ``rst_n``: it must discard
 every response to a transaction that the block issued before ``rst_n``
 fell, also when the response would arrive after ``rst_n`` has risen (up to
 128 reads and 127 writes may be in flight). The block counts its
-outstanding transactions from zero after the reset. Minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
-``pclk`` cycles for ``presetn``. After the reset pin rises, the port reopens
+outstanding transactions from zero after the reset. Minimum reset lengths are 8 ``clk`` cycles and 2 ``pclk``
+periods for ``rst_n``, and 4 ``pclk`` cycles for ``presetn``. After the reset pin rises, the port reopens
 after three cycles of its clock, and ``desc_ready`` waits for the
 configuration. An APB access begun in the first cycles after ``presetn``
 rises waits until the port reopens, so it takes up to three wait states;

@@ -473,8 +473,13 @@ from the pin. ASAP7 scan flops have no asynchronous reset, so every register
 resets synchronously.
 
 Minimum lengths: ``rst_n`` must stay low for at least 8 ``clk`` cycles and
-``presetn`` for at least 4 ``pclk`` cycles, with both clocks running. After
-the pin rises the logic leaves reset three cycles later.
+at least 2 ``pclk`` periods, and ``presetn`` for at least 4 ``pclk``
+cycles, with both clocks running. The same minimums hold for every
+product. The APB side takes the core's reset state through a synchronizer
+on ``pclk`` for STATUS and PASS_COUNT, and with ``clk`` at 1 GHz eight
+``clk`` cycles are shorter than one ``pclk`` period, so a core reset of
+8 ``clk`` cycles alone could pass unseen there. After the pin rises the
+logic leaves reset three cycles later.
 
 Core reset alone
   All passes are abandoned and nothing is written after the logic reset.
@@ -1033,3 +1038,153 @@ Carried over
 
   The goals on hold cells and leakage are the base's 2,184 and 84.8 uW
   scaled by the cell count.
+
+1 GHz speed grade
+-----------------
+
+The speed grade ``lae1g`` is the base (``ENGINES`` = 15, top module
+``lae``, with the ports, registers, memories and function of
+:doc:`interface` and of this document) closed with ``clk`` at 1 GHz at SS
+(0.63 V, 100 C). At 800 MHz the base's workload takes about 97.6% of a
+2160p60 frame (see Frame budget), and the same cycles at 1 GHz take about
+78%, which leaves room for a slower DRAM or a busier NoC. The speed grade
+is a new tape-out after the late kit update. It is built on the updated
+kit from its first synthesis and has no ECO variant. The base (variants
+``frozen`` and ``eco``) and the derivative stay as released.
+
+Clock and workload
+  The design file ``design_lae1g.json`` sets ``clk`` to 1.0 ns, so the
+  testbench, the gate-level runs and the power run use that period. It
+  runs the workload at a read latency of 250 cycles (``+latency=250``),
+  which at 1 GHz is the 250 ns of a loaded read across the NoC (see
+  Throughput).
+
+Build and sign-off
+  Every make target runs for the speed grade as ``make PRODUCT=lae1g
+  TARGET``, which selects the build folder ``build/lae1g``, the design
+  file and the sign-off configuration ``signoff/lae1g.toml`` (run name
+  ``lae1g``). That configuration includes the speed grade's locked
+  limits. ``make PRODUCT=lae1g signoff`` is its full sign-off.
+
+Updated kit
+  As for the derivative, the banned cells are never used by synthesis,
+  placement, the clock tree or any repair step, and every parasitic
+  estimate in the flow and every extraction at sign-off uses the M2 to M7
+  capacitance raised by 8%. The speed grade's banned-instance check must
+  report zero instances.
+
+Clocks and budgets
+  ``clk`` runs at 1.0 ns in mode ``func``, and ``pclk`` and scan shift
+  stay at 10 ns. The uncertainty on ``clk`` (37 ps for setup and 8 ps for
+  hold) and the 5% OCV are the base's.
+
+  ===================================  ===================  ======================
+  Figure                               Base                 Speed grade
+  ===================================  ===================  ======================
+  ``clk`` period, mode ``func``        1.25 ns              1.0 ns
+  AXI ports, time left inside          713 ps               463 ps
+  Descriptor and result, left inside   653 ps               403 ps
+  Crossing bound (``set_max_delay``)   1.25 ns              1.0 ns
+  Port registers from mean arrival     62.5 ps              50 ps
+  Memory power for the drop (mW)       4, 2.5 and 1.5       5.0, 3.125 and 1.875
+  ===================================  ===================  ======================
+
+  The AXI ports keep the absolute budget of 0.50 ns outside the block and
+  the descriptor and result ports 0.56 ns, so what is left inside is the
+  period less that budget and the setup uncertainty. Every one of these
+  ports stays registered at the edge. The crossings are bounded by one
+  ``clk`` period. At sign-off the port registers must lie within 5% of the
+  period of the mean clock arrival, and the project's own check keeps
+  its 30 ps window. The memories' power for the drop analysis (256x128,
+  256x64 and 128x64) is the specification's figure scaled with the clock,
+  and the static IR drop stays within 3% a rail. The core reset's minimum
+  is given in Resets.
+
+Outline
+  The rule is the base's: a 3:2 rectangle, long side east-west, at 52%
+  starting utilization, taken from the speed grade's first synthesis with
+  ``clk`` at 1.0 ns on the updated kit, with the base's pin sides and
+  order. The base's outline cannot take the speed grade. At 52.5%, the top
+  of the floorplan's tolerance, its 31,341 um2 leave about 146 um2 beyond
+  the 7,745 um2 of macros and the 8,563.2 um2 of the base's standard cells
+  (run size24-1), less than one register stage across the engines. Until
+  the outline is fixed the limits hold the die area between 31,300 and
+  34,600 um2 (a synthesis of about 8,530 to 10,250 um2) and the aspect
+  ratio between 1.48 and 1.52. The outline is fixed at the first
+  synthesis, run size1g-1, once it is accepted. ``signoff/lae1g.toml``
+  then pins it as width and height goals, and the limits are narrowed to
+  the fixed area.
+
+Floorplan
+  The base's floorplan and scripts carry over and are derived again by
+  query for the speed grade's outline and settings. A macro or channel
+  moves only where a placed path or the congestion map gives the reason.
+  The M7 reservation, the layer use, the power grid, the spare-cell grid
+  and mix, the memory clock gates with their pin buffers and scan in 16
+  chains balanced within 10% are kept as in the base.
+
+Band accumulate
+  The accumulate of Band update and drain stays one cycle, from the band
+  memory's read data through the forwarding select, the saturating add
+  and the lane insert to the same memory's write data. Its hold is fixed
+  by delaying the short branches ahead of the mux (the forwarding word
+  and the lane and select registers), never at the memory's write-data
+  pin. If the loop cannot meet one cycle at 1 GHz, the band read data is
+  registered after the memory and forwarded across the extra cycle, so
+  each block's four updates are still written within 13 cycles of its
+  record entering the propagation pipeline.
+
+Schedule
+  The estimate pass keeps ``T = 8C + 32`` at every N. At N = 15
+  ``block_cycles`` times ``engines`` is exactly 1,920, which leaves no
+  cycle of margin. The turnaround's 8 cycles already hold the nine
+  registers from the last coarse row to the first refinement row (row
+  sum, cost, two select levels, running best, refinement start, window
+  read, raw data and segment). A stage added on that chain cannot overlap
+  the next block, so it must be paid for by removing one on the chain.
+  The propagation bank meets its 13-cycle commit bound exactly. A stage
+  added there is paid for by admitting one block fewer into its queue,
+  and the propagate figure is then measured again at ``L`` = 250, where
+  it must stay at most 2.0 cycles a block. After any such change the
+  parameter runs must give 128.00 at N = 15 and 80.00 at N = 24 (``make
+  bench-param-all``), the speed grade's workload must give 128.00 at
+  ``L`` = 250 (``make PRODUCT=lae1g bench-workload-latencies``), and the
+  results on every port must equal the model's at every N.
+
+RTL of the products
+  A change of the RTL for the speed grade goes into every product only
+  where the base and the derivative stay within 52% plus or minus 0.5
+  points at the start on their fixed outlines and both sign off again
+  with it. Any other change stands behind the define ``LAE_1GHZ``, which
+  ``design_lae1g.json`` sets in the way that ``LAE_ENGINES`` sets the
+  engine count. The testbench, the proofs, the gate-enable proof, the
+  mutants and coverage then run on both forms of the RTL. Either way the
+  base (frozen and ECO) and the derivative keep every goal of their
+  releases.
+
+Goals
+  ==================================  ==============================================
+  Goal                                Speed grade
+  ==================================  ==============================================
+  Sign-off                            SIGNOFF PASS under its limits: setup at SS in
+                                      both modes with ``clk`` at 1.0 ns, hold at SS,
+                                      TT and FF in both modes, and every limit of
+                                      the base that does not depend on the clock
+  ``block_cycles`` x ``engines``      at most 1,920, with ``engines`` exactly 15
+  ``propagate_cycles_per_block``      at most 2.0 at ``L`` = 250
+  Frame load at 1 GHz                 ``frame_load_pct`` x 0.8, at most 80%
+  Banned instances                    zero
+  SLVT                                at most 35% of cells
+  Hold cells                          at most 2,184
+  Standard-cell leakage at TT         at most 150 uW
+  Power on the workload at TT         by group and as energy a block, beside the
+                                      base's
+  ==================================  ==============================================
+
+  At 1 GHz a frame has 16,666,667 cycles. The testbench counts the load
+  against 800 MHz, so the load at 1 GHz is its ``frame_load_pct`` times
+  0.8. The base's workload at ``L`` = 250 gives 97.94%, which is 78.35% at
+  1 GHz. The leakage goal is 2.4 times the base's 62.4 uW (run
+  signoff-12), which allows about 13% of the cells on SLVT. Power is also
+  given as energy a block, because the speed grade does the same cycles
+  in less time.
