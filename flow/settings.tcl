@@ -248,7 +248,9 @@ set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 set recover_setup_floor 65
 set recover_batch_size 250
 
-# the 24-engine derivative replaces some of the above
-if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) eq "lae24"} {
-  source flow/lae24.tcl
+# the 24-engine derivative and the 1 GHz speed grade are built on the
+# updated kit and replace some of the above
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) in {lae24 lae1g}} {
+  source flow/updated_kit.tcl
+  source flow/$::env(PRODUCT).tcl
 }

@@ -1,7 +1,7 @@
 VIEWS_DIR := $(BUILD_DIR)/views
 # the derivative's only database goes by the base's first name; a change on
 # metal layers adds metal to the base's
-ifeq ($(PRODUCT),lae24)
+ifneq ($(NEW_KIT),)
 VIEW_DATABASES ?= frozen
 else
 VIEW_DATABASES ?= frozen eco
@@ -45,8 +45,8 @@ ECO_KIT_FILES ?= $(ECO_KIT)/banned.txt
 ECO_SIGNOFF_REPORT = $(SIGNOFF_DIR)/$(DESIGN)-eco/report.json
 ECO_SIGNOFF_LIBERTY = $(SIGNOFF_DIR)/$(DESIGN)-eco/liberty
 
-# the derivative is built on the updated kit from its first synthesis
-ifeq ($(PRODUCT),lae24)
+# the derivative and the speed grade are built on the updated kit from their first synthesis
+ifneq ($(NEW_KIT),)
 FROZEN_LIB_DIR := $(ECO_LIB_DIR)
 FROZEN_RCX_RULES := $(ECO_RCX_RULES)
 FROZEN_RC_SCRIPT := $(ECO_RC_SCRIPT)
@@ -83,10 +83,10 @@ $(REPORTS)/pin_order.txt: | $(FLOORPLAN_DB)
 # The driving cell of the inputs would add its delay to every arc of the
 # timing models, and the chip applies its own derates to them, so they are
 # written from a copy of the constraints without either.
-$(MODEL_SDC): $(call hashes,constraints/func.sdc)
+$(MODEL_SDC): $(call hashes,$(SDC))
 	@mkdir -p $(@D)
-	@echo "# constraints/func.sdc without set_driving_cell and set_timing_derate, written by flow/views.mk" > $@.new
-	grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate)' constraints/func.sdc >> $@.new
+	@echo "# $(SDC) without set_driving_cell and set_timing_derate, written by flow/views.mk" > $@.new
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate)' $(SDC) >> $@.new
 	mv $@.new $@
 
 # $(call own_check,COMMAND,SUMMARY): keeps the check's log as the target
@@ -137,10 +137,10 @@ $$($(1)_GDS): $($(2)_FINAL_GDS)
 # The reference pins of the port budgets are resolved in the viewer, whose
 # timer is sign-off's. Alone, sta counts the memories' clock pins into the
 # mean, and the router's timer picks other registers.
-$$($(1)_SDCS): $(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: $(call hashes,constraints/%.sdc flow/write_view_sdc.tcl flow/settings.tcl \
+$$($(1)_SDCS): $(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: $(call hashes,$(SDC_DIR)%.sdc flow/write_view_sdc.tcl flow/settings.tcl \
     $(VIEWS_DIR)/$(1)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(DESIGN)_$(corner).spef)) $($(2)_KIT_FILES)
 	@mkdir -p $$(@D)
-	$$(call stage,6_4_sdc_$(1)_$$*,THREADS=$$(VIEW_THREADS) MODE_SDC=constraints/$$*.sdc VIEW_DIR=$(VIEWS_DIR)/$(1) \
+	$$(call stage,6_4_sdc_$(1)_$$*,THREADS=$$(VIEW_THREADS) MODE_SDC=$(SDC_DIR)$$*.sdc VIEW_DIR=$(VIEWS_DIR)/$(1) \
 	  LIB_DIR=$($(2)_LIB_DIR) OUT_SDC=$$@ $$(VIEWER) -exit -no_init flow/write_view_sdc.tcl)
 
 # pins as the final DEF holds them, not as the floorplan reported them

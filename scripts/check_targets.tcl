@@ -13,7 +13,7 @@ set port_register_window 30.0
 set corners {SS TT FF}
 
 set check_threads 4
-set sdc_file constraints/func.sdc
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 set extract_rules $rcx_rules
 set out_dir [expr {[info exists ::env(TARGETS_DIR)] ? $::env(TARGETS_DIR) : "build/targets"}]
 file mkdir $out_dir

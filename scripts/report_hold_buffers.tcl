@@ -18,7 +18,7 @@ set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN)
 
 # the specification's goal on hold cells, which scales with the cell count
 set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "lae"}]
-set hold_cells_max [dict get {lae 2184 lae24 2400} $product]
+set hold_cells_max [dict get {lae 2184 lae24 2400 lae1g 2184} $product]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -33,7 +33,9 @@ foreach corner $corner_names {
 }
 read_def $::env(IN_DEF)
 
-set ::env(SDC_FILE) constraints/func.sdc
+if {![info exists ::env(SDC_FILE)]} {
+  set ::env(SDC_FILE) constraints/func.sdc
+}
 set ::clock_tree_built 1
 source flow/constraints.tcl
 unset_case_analysis [get_ports $place_free_ports]
