@@ -302,6 +302,11 @@ include tb/bench.mk
 VERILATOR_FLAGS += $(addprefix +define+,$(ENGINE_DEFINES))
 include tests/lae24/bench.mk
 
+# the speed grade's testbench runs clk at 1.0 ns
+ifeq ($(PRODUCT),lae1g)
+BENCH_PERIOD_NS := 1.0
+endif
+
 # the parameter bench at every engine count of the search size table, at a read latency of 200
 PARAM_ENGINES_ALL := 15 16 17 18 20 24
 .PHONY: bench-param-all bench-param-latency bench-param-narrow
