@@ -573,12 +573,28 @@ module lae_fetch #(
     end
   end
 
+`ifdef LAE_1GHZ
+  // The steps are summed from the register alone, because the last beat arrives late
+  // from the port. Kept nets stop synthesis from folding them back into one sum.
+  (* keep *) logic [7:0] reads_up;
+  (* keep *) logic [7:0] reads_down;
+
+  assign reads_up = reads_out + 8'd1;
+  assign reads_down = reads_out - 8'd1;
+
+`endif
   // a burst counts as outstanding from its grant until its last beat arrives at the port
   always_ff @(posedge clk) begin
     if (rst) begin
       reads_out <= 8'd0;
     end else begin
+`ifdef LAE_1GHZ
+      if (ar_push != r_burst_end) begin
+        reads_out <= ar_push ? reads_up : reads_down;
+      end
+`else
       reads_out <= reads_out + {7'd0, ar_push} - {7'd0, r_burst_end};
+`endif
     end
   end
 

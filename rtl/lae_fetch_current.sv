@@ -138,8 +138,15 @@ module lae_fetch_current (
   logic              row_step;
   logic              split;
   logic [23:0]       high;
+`ifdef LAE_1GHZ
+  // the increment and decrement stay nets of their own, or synthesis folds the
+  // carry's select back into one 24-bit adder behind the low sum
+  (* keep *) logic [23:0] high_up;
+  (* keep *) logic [23:0] high_down;
+`else
   logic [23:0]       high_up;
   logic [23:0]       high_down;
+`endif
   logic [23:0]       row_high;
   logic [23:0]       row_high_up;
   logic [11:0]       low_split;
@@ -165,8 +172,40 @@ module lae_fetch_current (
   // its carry picks bits 39:16 from the address, its increment or its
   // decrement, which keeps the 24-bit carry out of the walk's cycle.
   assign high = pair_addr[39:16];
+`ifdef LAE_1GHZ
+  // The increment and decrement take their carries from groups of six bits,
+  // because synthesis leaves the adders as ripple chains.
+  always_comb begin
+    logic [3:0] group_ones;
+    logic [3:0] group_zeros;
+    logic       ones_below;
+    logic       zeros_below;
+
+    for (int group = 0; group < 4; group++) begin
+      group_ones[group] = &high[6*group +: 6];
+      group_zeros[group] = ~|high[6*group +: 6];
+    end
+    for (int group = 0; group < 4; group++) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        ones_below = 1'b1;
+        zeros_below = 1'b1;
+        for (int lower = 0; lower < group; lower++) begin
+          ones_below = ones_below && group_ones[lower];
+          zeros_below = zeros_below && group_zeros[lower];
+        end
+        for (int lower = 0; lower < bit_index; lower++) begin
+          ones_below = ones_below && high[6*group + lower];
+          zeros_below = zeros_below && !high[6*group + lower];
+        end
+        high_up[6*group + bit_index] = high[6*group + bit_index] ^ ones_below;
+        high_down[6*group + bit_index] = high[6*group + bit_index] ^ zeros_below;
+      end
+    end
+  end
+`else
   assign high_up = high + 24'd1;
   assign high_down = high - 24'd1;
+`endif
   assign row_high = pair_row_addr[39:16];
   assign row_high_up = row_high + 24'd1;
 
@@ -176,11 +215,40 @@ module lae_fetch_current (
   assign low_back = {1'b0, pair_addr[15:5]} - 12'd1;
   assign row_low_down = {1'b0, pair_row_addr[15:5]} + {1'b0, stride_beats};
 
+`ifdef LAE_1GHZ
+  // high part select
+  logic        high_step_up;
+  logic        high_step_down;
+  logic [23:0] high_next;
+
+  always_comb begin
+    high_step_up = 1'b0;
+    high_step_down = 1'b0;
+    if (split) begin
+      high_step_up = low_split[11];
+    end else if (row_step && pair_part) begin
+      high_step_up = low_down_back[11] && !low_down_back[12];
+      high_step_down = low_down_back[12];
+    end else if (row_step) begin
+      high_step_up = low_down[11];
+    end else if (pair_part) begin
+      high_step_down = low_back[11];
+    end
+  end
+
+  assign high_next = high_step_up ? high_up : (high_step_down ? high_down : high);
+
+  assign addr_split = {high_next, low_split[10:0], pair_addr[4:0]};
+  assign addr_down = {high_next, low_down[10:0], pair_addr[4:0]};
+  assign addr_down_back = {high_next, low_down_back[10:0], pair_addr[4:0]};
+  assign addr_back = {high_next, low_back[10:0], pair_addr[4:0]};
+`else
   assign addr_split = {low_split[11] ? high_up : high, low_split[10:0], pair_addr[4:0]};
   assign addr_down = {low_down[11] ? high_up : high, low_down[10:0], pair_addr[4:0]};
   assign addr_down_back = {low_down_back[12] ? high_down : (low_down_back[11] ? high_up : high),
                            low_down_back[10:0], pair_addr[4:0]};
   assign addr_back = {low_back[11] ? high_down : high, low_back[10:0], pair_addr[4:0]};
+`endif
   assign row_addr_down = {row_low_down[11] ? row_high_up : row_high, row_low_down[10:0], pair_row_addr[4:0]};
 
   always_ff @(posedge clk) begin

@@ -98,6 +98,16 @@ module lae_fetch_record (
   logic [5:0]  ready_beats;
   logic [4:0]  burst_beats;
 
+`ifdef LAE_1GHZ
+  // page_carry is never set in two cycles running, so the carry out of the low
+  // half of the page can be taken from the page a cycle old
+  logic page_low_full;
+
+  always_ff @(posedge clk) begin
+    page_low_full <= (drain_page[13:0] == 14'h3fff);
+  end
+
+`endif
   assign row_beats = 6'((pass_bw + 8'd3) >> 2);
   assign last_lanes = {1'b0, pass_bw[1:0] - 2'd1} + 3'd1;
   assign page_left = 8'd128 - {1'b0, drain_beat};
@@ -137,7 +147,11 @@ module lae_fetch_record (
       read_lane <= drain_lane[1:0];
       page_carry <= (drain_state == DRAIN_READ) && (drain_lane == 3'd3) && (drain_beat == 7'h7f);
       if (page_carry) begin
+`ifdef LAE_1GHZ
+        drain_page <= {drain_page[27:14] + {13'd0, page_low_full}, drain_page[13:0] + 14'd1};
+`else
         drain_page <= drain_page + 28'd1;
+`endif
       end
       case (drain_state)
         DRAIN_IDLE: begin
@@ -204,6 +218,12 @@ module lae_fetch_record (
   end
 
   assign w_commit = read_valid && read_lane == 2'd3;
+`ifdef LAE_1GHZ
+  // the page's low half is full exactly when the flag of the cycle before says so
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) ||
+    !page_carry || page_low_full == (drain_page[13:0] == 14'h3fff));
+
+`endif
   assign w_commit_strb = beat_strb;
   assign w_commit_last = beat_last;
   assign done = fill_finished && (sent_beat == fill_beat) && (drain_state == DRAIN_IDLE);

@@ -430,6 +430,13 @@ module lae_fetch_stream (
         stage_wdata1 = r_data[64*word_next +: 64];
       end
     end
+`ifdef LAE_1GHZ
+
+    // Write data is chosen by the kind of beat alone, so that it does not wait for the
+    // feeder's request. A memory takes it only where the choice above writes.
+    stage_wdata0 = is_record ? r_data[64*even_lane +: 64] : r_data[64*word_next +: 64];
+    stage_wdata1 = is_record ? r_data[64*odd_lane +: 64] : r_data[64*word_next +: 64];
+`endif
   end
 
   // checks start once the reset has been low for three cycles. $past(!rst, 3)

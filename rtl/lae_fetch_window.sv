@@ -511,6 +511,34 @@ module lae_fetch_window #(
     end
   end
 
+`ifdef LAE_1GHZ
+  // The three sums are carried apart and the upper bits chosen by the carry out of the
+  // lower six, because a rippled sum from the window word does not reach staging memory 1
+  // in the cycle.
+  function automatic logic [7:0] coarse_pixel(input logic [9:0] held, input logic [7:0] first,
+                                               input logic [7:0] second);
+    logic [9:0] sum_bits;
+    logic [9:0] carry_bits;
+    logic [6:0] low;
+    logic [3:0] high;
+    logic [3:0] high_carried;
+
+    sum_bits = held ^ {2'd0, first} ^ {2'd0, second};
+    carry_bits = {(held[8:0] & {1'b0, first}) | (held[8:0] & {1'b0, second}) | {1'b0, first & second}, 1'b0};
+    low = {1'b0, sum_bits[5:0]} + {1'b0, carry_bits[5:0]};
+    high = sum_bits[9:6] + carry_bits[9:6];
+    high_carried = sum_bits[9:6] + carry_bits[9:6] + 4'd1;
+    return {low[6] ? high_carried : high, low[5:2]};
+  endfunction
+
+  always_comb begin
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      coarse_even[8*pixel +: 8] = coarse_pixel(even_sums[pixel], win_wr_data[16*pixel +: 8], win_wr_data[16*pixel+8 +: 8]);
+      coarse_odd[8*pixel +: 8] = coarse_pixel(even_sums[8 + pixel], win_wr_data[128 + 16*pixel +: 8],
+                                              win_wr_data[128 + 16*pixel+8 +: 8]);
+    end
+  end
+`else
   always_comb begin
     for (int pixel = 0; pixel < 8; pixel++) begin
       logic [9:0] total_even;
@@ -521,6 +549,7 @@ module lae_fetch_window #(
       coarse_odd[8*pixel +: 8] = total_odd[9:2];
     end
   end
+`endif
 
   // A pair gives two coarse words on its odd rows. The odd group's word is held for a cycle,
   // which the next odd row never needs, so the coarse words leave at one a cycle.

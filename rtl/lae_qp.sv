@@ -411,7 +411,22 @@ module lae_qp (
     .gated_clk   (budget_clk)
   );
 
+`ifdef LAE_1GHZ
+  // carry select on the upper half, because a ripple over 33 bits misses
+  // the 1 ns cycle. The set low bits of the carry one sum act as its carry in.
+  logic [31:0] budget_addend;
+  logic [16:0] budget_sum_low;
+  logic [16:0] budget_sum_carry_zero;
+  logic [17:0] budget_sum_carry_one;
+
+  assign budget_addend = budget_bits[0] ? sum_min : 32'd0;
+  assign budget_sum_low = {1'b0, budget_high[15:0]} + {1'b0, budget_addend[15:0]};
+  assign budget_sum_carry_zero = {1'b0, budget_high[31:16]} + {1'b0, budget_addend[31:16]};
+  assign budget_sum_carry_one = {1'b0, budget_high[31:16], 1'b1} + {1'b0, budget_addend[31:16], 1'b1};
+  assign budget_sum = {budget_sum_low[16] ? budget_sum_carry_one[17:1] : budget_sum_carry_zero, budget_sum_low[15:0]};
+`else
   assign budget_sum = {1'b0, budget_high} + (budget_bits[0] ? {1'b0, sum_min} : 33'd0);
+`endif
 
   always_ff @(posedge budget_clk) begin
     if (budget_begin) begin
