@@ -7,3 +7,14 @@ set fp_outline_height 144.99
 # the derivative's read-data port buffers, for the same tree on the same kit
 # (run hold24-1)
 set port_hold_buffers {m_axi_rdata* HB3xp67_ASAP7_75t_R}
+
+# The band memories' write data close the one-cycle accumulate on their own
+# read data. Their hold is taken ahead of the accumulate's mux, on the
+# forwarding word and the write register's read, forward and lane bits,
+# because the repair put 125 delay cells at the memories' write-data pins,
+# on the loop itself (run route1g-1).
+set hold_branch_registers {
+  {^u_prop\.g_bank\[[0-3]\]\.u_bank\.forward_word\[[0-9]+\]\$}
+  {^u_prop\.g_bank\[[0-3]\]\.u_bank\.current\[1[6-9]\]\$}
+}
+set hold_branch_margin 30

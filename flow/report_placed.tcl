@@ -29,3 +29,58 @@ foreach clock [all_clocks] {
   }
 }
 close $summary
+
+# failing endpoints by unit, with each path's register ends, cells and the
+# wires' share of its data delay
+proc unit_of {name} {
+  set parts [split [regsub {/[^/]*$} $name ""] .]
+  if {[llength $parts] < 3} {
+    return [lindex $parts 0]
+  }
+  return [join [lrange $parts 0 1] .]
+}
+
+set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set classes [dict create]
+set table [open $report_dir/placed_failing.txt w]
+puts $table "# failing endpoints at SS, ideal clocks: slack (ps), cells on the data path, wires' share of its delay, end and start"
+foreach path $failing {
+  set cells 0
+  set wire 0.0
+  set first ""
+  set last 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$first eq ""} {
+      set first $arrival
+    } elseif {[get_property $pin direction] eq "input"} {
+      set wire [expr {$wire + $arrival - $previous}]
+    } else {
+      incr cells
+    }
+    set previous $arrival
+    set last $arrival
+  }
+  set data [expr {$last - $first}]
+  set share [expr {$data > 0 ? 100.0 * $wire / $data : 0.0}]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  puts $table [format "%7.1f %4d %5.1f%%  %s <- %s" $slack $cells $share $end $start]
+  set class "[unit_of $end] <- [unit_of $start]"
+  if {![dict exists $classes $class]} {
+    dict set classes $class [list 0 $slack 0 0.0]
+  }
+  lassign [dict get $classes $class] count worst most_cells share_sum
+  dict set classes $class [list [incr count] [expr {min($worst, $slack)}] [expr {max($most_cells, $cells)}] \
+    [expr {$share_sum + $share}]]
+}
+puts $table ""
+puts $table "# by unit of the end and of the start: endpoints, worst slack (ps), most cells, mean wire share"
+dict for {class figures} $classes {
+  lassign $figures count worst most_cells share_sum
+  puts $table [format "%4d %7.1f %4d %5.1f%%  %s" $count $worst $most_cells [expr {$share_sum / $count}] $class]
+}
+close $table

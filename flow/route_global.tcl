@@ -33,6 +33,61 @@ unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -global_routing
 repair_effort_level $repair_effort
 global_route -start_incremental
+
+# Hold from the registers that hold_branch_registers names is taken at
+# their outputs, ahead of the muxes that they feed, so that no delay cell
+# sits on the long paths through those muxes. An output that misses the
+# branch margin gets one delay cell, upsized until it meets it.
+proc hold_slack_through {pin} {
+  set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set branch_outputs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $hold_branch_registers {
+    if {[regexp -- $pattern [string map {\\ ""} $name]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend branch_outputs "$name/[[$iterm getMTerm] getName]"
+        }
+      }
+      break
+    }
+  }
+}
+set branch_cells {}
+foreach pin_name $branch_outputs {
+  set slack [hold_slack_through [get_pins $pin_name]]
+  if {$slack >= $hold_branch_margin} {
+    continue
+  }
+  set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+  set cell [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [$net getName] \
+    -buffer_name hold_branch -net_name hold_branch_net]
+  set before $slack
+  foreach master [lrange $hold_delay_cells 1 end] {
+    set slack [hold_slack_through [get_pins $pin_name]]
+    if {$slack >= $hold_branch_margin} {
+      break
+    }
+    replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+  }
+  set slack [hold_slack_through [get_pins $pin_name]]
+  lappend branch_cells [list $pin_name [[$cell getMaster] getName] $before $slack]
+}
+set branch_report [open $report_dir/hold_branches.txt w]
+puts $branch_report "# output, delay cell, worst hold slack before and after (ps), all corners"
+foreach row $branch_cells {
+  puts $branch_report [format "%-60s %-22s %7.1f %7.1f" {*}$row]
+}
+close $branch_report
+puts "hold_branch_cells [llength $branch_cells] of [llength $branch_outputs] outputs"
+
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/route_global_congestion.rpt]

@@ -236,6 +236,10 @@ set route_layer_adjustment 0.25
 # came out at +47.5 ps on extracted wires (run gate-3).
 set route_setup_margin 60
 set route_hold_margin 10
+# registers whose short branches into a mux take their hold delay at their
+# own outputs, as regular expressions on instance names; none in the base
+set hold_branch_registers {}
+set hold_branch_margin 10
 
 # detailed route and finish
 set routed_setup_margin 50

@@ -14,7 +14,7 @@ foreach name {IN_DEF OUT_REPORT} {
 if {![file exists $::env(IN_DEF)]} {
   error "no layout $::env(IN_DEF)"
 }
-set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^hold[0-9]+$}}]
+set hold_pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^hold(_branch)?[0-9]*$}}]
 
 # the specification's goal on hold cells, which scales with the cell count
 set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "lae"}]

@@ -611,11 +611,14 @@ foreach {name entry} $memories {
 set gate_count [llength [lsearch -all -not -index 6 -exact $edge_rows none]]
 
 # Goals of the workload at TT in mW; the memories' own power leaves out the
-# limits' fixed power. The base's power goals hold for its 15 engines, so the
-# derivative has only the leakage goal, scaled by its cell count.
+# limits' fixed power. The base's power goals hold for its 15 engines at
+# 800 MHz, so the derivative has only the leakage goal, scaled by its cell
+# count, and the speed grade only its own leakage goal.
 set cell_leakage [mw [tcl::mathop::+ {*}[dict values $leakage_vt]]]
 if {[setting PRODUCT lae] eq "lae24"} {
   set goals [list standard_cell_leakage $cell_leakage 0.093]
+} elseif {[setting PRODUCT lae] eq "lae1g"} {
+  set goals [list standard_cell_leakage $cell_leakage 0.150]
 } else {
   set goals [list \
     memories [mw [total $memory_values]] 6.9 \

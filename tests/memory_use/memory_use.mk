@@ -2,6 +2,8 @@ MEMORY_USE_DIR := $(BUILD_DIR)/memuse
 MEMORY_USE_FILES := $(BENCH_FILES) tests/memory_use/lae_memory_use.sv
 MEMORY_USE_COUNT := 10
 MEMORY_USE_TEST := workload
+# the sign-off workload run's read latency, which the power report's edge counts follow
+MEMORY_USE_PLUSARGS := $(if $(filter lae1g,$(PRODUCT)),+latency=250)
 
 .PHONY: memory-use memory-use-fault
 
@@ -10,7 +12,7 @@ MEMORY_USE_TEST := workload
 # from the report, the probe lost a read's latency, or any memory has a wasted enable.
 memory_use_check = mkdir -p $(MEMORY_USE_DIR); \
   $(call simulate,lae_tb,$(MEMORY_USE_FILES)) +test=$(MEMORY_USE_TEST) $(call bench_cases,$(MEMORY_USE_TEST)) \
-    +period_ns=$(BENCH_PERIOD_NS) $(2) \
+    +period_ns=$(BENCH_PERIOD_NS) $(MEMORY_USE_PLUSARGS) $(2) \
     > $(MEMORY_USE_DIR)/$(1).log 2>&1; \
   status=$$?; \
   grep '^MEMORY' $(MEMORY_USE_DIR)/$(1).log; \
