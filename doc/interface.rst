@@ -216,8 +216,8 @@ values that the three registers show, and 0 from any such write, or an APB
 or core reset, until the core has applied them. A write that arrives during
 a handshake is sent in the next one.
 
-STATUS bit 1 follows the core's logic reset through a synchronizer, so a
-core reset shorter than two ``pclk`` cycles may not show. While it is 1,
+STATUS bit 1 follows the ``rst_n`` pin through a two-stage synchronizer on
+``pclk``, so a core reset shorter than two ``pclk`` periods may not show. While it is 1,
 PASS_COUNT reads 0 and STATUS bit 2 reads 0. PASS_COUNT counts every status
 word taken at the result port, rejected descriptors included. It is
 updated through the status handshake, so it can lag the result port by a

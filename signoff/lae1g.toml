@@ -129,3 +129,14 @@ rcx = "build/lae1g/eco/kit/rcx/rcx_patterns.rules"
 [[corner]]
 name = "FF"
 rcx = "build/lae1g/eco/kit/rcx/rcx_patterns.rules"
+
+# outline of the first synthesis at 1.0 ns on the updated kit (run size1g-1)
+[[goal]]
+figure = "die_width_um"
+min = 217.83
+max = 217.84
+
+[[goal]]
+figure = "die_height_um"
+min = 144.98
+max = 145.0
