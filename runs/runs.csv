@@ -60,3 +60,10 @@ signoff-13,ea22374,sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signof
 ci-15,ed278f3,CI,24,62603,,,,,,,.ci/run with an empty HOME on a clean clone (base and derivative side by side) beside the record run: pass in 791 s
 release-6,cec1b1b,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=10 in the record's clone at cec1b1b (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.5
 release-6,cec1b1b,release sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=6 in the same clone; lae24 SIGNOFF PASS 29 checks; all 12 own scripts pass; release 1.5
+loop-1,cec1b1b,routed layout,15,,,-171.4,,,,,band accumulate timed at clk 1.0 ns on the base's routed frozen views (ECO views -164.7); all 256 write-data bits miss; 14-full-adder ripple and a hold cell at the write-data pin
+size1g-1,fe78d06,synthesis,15,57779,8681,,,,,,speed grade at 1.0 ns on the updated kit; outline 217.836 x 144.99 um at 52.006%
+place1g-1,e88366d,detailed placement,15,57779,8681,-38.8,-234.8,16.4,not routed,not routed,SS ideal clocks; 11 failing endpoints: staging memory inputs; fetch address walk; QP budget; drain page
+place1g-1,0a091fa,detailed placement,15,57941,8778,9.7,0.0,20.3,not routed,not routed,RTL fixes behind LAE_1GHZ; utilization at the start 52.31%
+route1g-1,fe78d06,detailed route,15,57779,8681,47.3,0.0,11.4,1 track on 1 edge,0,first full layout; 2304 hold cells (484 memory inputs); 125 band write-data pins behind a delay cell
+route1g-1,fe78d06,detailed route,15,57779,8681,44.9,0.0,11.5,5 tracks on 5 edges,0,band hold on the short branches at a margin of 10 ps: 66 pins behind a delay cell
+route1g-1,b548bcf,detailed route,15,57941,8778,69.8,0.0,12.2,3 tracks on 3 edges,0,RTL fixes and branch margin 30 ps: 1647 hold cells; 27 band pins behind a delay cell; band loop +69.3 ps
