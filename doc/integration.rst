@@ -396,8 +396,9 @@ must time the speed grade with the updated kit.
 The speed grade is not a drop-in for the base, and the chip must take its
 own abstract. Its outline follows the base's rule, a 3:2 rectangle with
 the long side east-west at 52% starting utilization, but of its own first
-synthesis with ``clk`` at 1.0 ns. The outline is pinned in
-``signoff/lae1g.toml`` as width and height goals. Every pin keeps its edge
+synthesis with ``clk`` at 1.0 ns: 217.836 by 144.99 um (4,034 sites by
+537 rows, 31,584.0 um2, run size1g-1), pinned in ``signoff/lae1g.toml`` as
+width and height goals. Every pin keeps its edge
 and its place in the order of Outline and pins, and the pin positions
 must be taken from the speed grade's ``lae_pin_order.csv``, which is read
 back from its final layout in the same form as the base's.

@@ -1110,10 +1110,12 @@ Outline
   (run size24-1), less than one register stage across the engines. Until
   the outline is fixed the limits hold the die area between 31,300 and
   34,600 um2 (a synthesis of about 8,530 to 10,250 um2) and the aspect
-  ratio between 1.48 and 1.52. The outline is fixed at the first
-  synthesis, run size1g-1, once it is accepted. ``signoff/lae1g.toml``
-  then pins it as width and height goals, and the limits are narrowed to
-  the fixed area.
+  ratio between 1.48 and 1.52. The outline was fixed at the first
+  synthesis (run size1g-1) at 217.836 by 144.99 um, 4,034 sites by 537
+  rows: 31,584.0 um2, 52.006% and an aspect ratio of 1.5024.
+  ``signoff/lae1g.toml`` pins it as width and height goals, and the
+  limits' die area keeps its wider range until it is narrowed to the
+  fixed area.
 
 Floorplan
   The base's floorplan and scripts carry over and are derived again by
