@@ -543,7 +543,7 @@ ci-lae24: cases-check signoff-ci flow-ci place check-floorplan check-floorplan-t
 # the speed grade's as the derivative's, with its constraints checked against
 # the base's and the core reset's minimum seen on the APB side at 1 GHz
 ci-lae1g: constraints-check cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early \
-  constraints-check-fault bench-reset-status bench-reset-status-fault
+  constraints-check-fault rtl-forms-check rtl-forms-check-fault bench-reset-status bench-reset-status-fault
 
 ci-lae: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
@@ -566,6 +566,7 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/reset_status/reset_status.mk
+include tests/rtl_forms/rtl_forms.mk
 include tests/memory_use/memory_use.mk
 include tests/gate_enable/gate_enable.mk
 include scripts/power.mk

@@ -1,0 +1,69 @@
+RTL_FORMS_DIR := $(BUILD_DIR)/rtl_forms
+RTL_FORMS_MODULES := lae_qp lae_fetch_current lae_fetch_window lae_fetch lae_fetch_record lae_fetch_stream
+RTL_FORMS_TIMEOUT := 120
+
+.PHONY: rtl-forms-check rtl-forms-check-fault
+
+# $(call rtl_forms_prove,MODULE,SOURCE,OUT_DIR): the base form of rtl/MODULE.sv against the
+# LAE_1GHZ form of SOURCE, under OUT_DIR/MODULE. Prints a line with the verdict and the time,
+# and exits nonzero unless the proof finished and passed.
+rtl_forms_prove = out=$(3)/$(1); rm -rf $$out && mkdir -p $$out; \
+  { echo '`define LAE_1GHZ'; sed "s/^module $(1) /module $(1)_fast /" $(2); echo '`undef LAE_1GHZ'; } > $$out/$(1)_fast.sv; \
+  start=$$(date +%s%N); \
+  if [ $(1) = lae_fetch_record ]; then \
+    claim='from a reset cycle, by k-induction'; \
+    RTL_FORMS_RECORD_BASE=rtl/$(1).sv RTL_FORMS_RECORD_FAST=$$out/$(1)_fast.sv \
+      timeout $(RTL_FORMS_TIMEOUT) sby -f --prefix $$out/proof tests/rtl_forms/record.sby > $$out/proof.log 2>&1; \
+  else \
+    claim='from every state the forms share'; \
+    RTL_FORMS_MODULE=$(1) RTL_FORMS_FAST=$$out/$(1)_fast.sv RTL_FORMS_OUT=$$out \
+      timeout $(RTL_FORMS_TIMEOUT) yosys -q -c tests/rtl_forms/forms.tcl -l $$out/proof.log > /dev/null 2>&1; \
+  fi; \
+  status=$$?; \
+  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+  time=$$(printf '%d.%01d s' $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))); \
+  if [ $$status = 0 ]; then \
+    echo "$(1): proved equal $$claim ($$time)"; \
+  elif [ $$status = 124 ]; then \
+    echo "$(1): NOT PROVED, no answer in $(RTL_FORMS_TIMEOUT) s, see $$out/proof.log"; false; \
+  else \
+    echo "$(1): NOT PROVED (exit status $$status, $$time), see $$out/proof.log"; false; \
+  fi
+
+rtl-forms-check:
+	@mkdir -p $(RTL_FORMS_DIR)
+	@start=$$(date +%s); failed=0; \
+	for module in $(RTL_FORMS_MODULES); do \
+	  ( $(call rtl_forms_prove,$${module},rtl/$${module}.sv,$(RTL_FORMS_DIR)) ) || failed=1; \
+	done; \
+	echo "rtl forms: $$(($$(date +%s) - start)) s in all"; \
+	exit $$failed
+
+# The carry out of address bits 22 to 27 taken as always set in the increment of the
+# speed grade's fetch_current, on a copy, so that a step across a 4 MB boundary also
+# sets address bit 28. Its proof must end on unproven bits of the increment high_up and
+# on nothing else.
+RTL_FORMS_FAULT_DIR := $(RTL_FORMS_DIR)/fault
+RTL_FORMS_FAULT_MODULE := lae_fetch_current
+RTL_FORMS_FAULT_EDIT := s/^\( *ones_below = ones_below && \)group_ones\[lower\];$$/\1(group_ones[lower] || lower == 1);/
+
+rtl-forms-check-fault:
+	@rm -rf $(RTL_FORMS_FAULT_DIR) && mkdir -p $(RTL_FORMS_FAULT_DIR)
+	@source=$(RTL_FORMS_FAULT_DIR)/$(RTL_FORMS_FAULT_MODULE).sv; \
+	sed '$(RTL_FORMS_FAULT_EDIT)' rtl/$(RTL_FORMS_FAULT_MODULE).sv > $$source; \
+	changed=$$(diff rtl/$(RTL_FORMS_FAULT_MODULE).sv $$source | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "rtl forms fault: the edit changed $$changed lines of rtl/$(RTL_FORMS_FAULT_MODULE).sv, not one"; exit 1; \
+	fi; \
+	diff rtl/$(RTL_FORMS_FAULT_MODULE).sv $$source | grep '^>' | sed 's/^> */  mutant: /'; \
+	log=$(RTL_FORMS_FAULT_DIR)/$(RTL_FORMS_FAULT_MODULE)/proof.log; \
+	if ( $(call rtl_forms_prove,$(RTL_FORMS_FAULT_MODULE),$$source,$(RTL_FORMS_FAULT_DIR)) ); then \
+	  echo "rtl forms fault: the mutant was proved equal"; exit 1; \
+	fi; \
+	nets=$$(grep '^ *Unproven \$$equiv' $$log | sed 's/.*: \\\([^ ]*\)_gold .*/\1/' | sort -u); \
+	if [ "$$nets" = high_up ] && grep -q "^ERROR: Found [0-9]* unproven \$$equiv cells in 'equiv_status -assert'" $$log; then \
+	  bits=$$(grep '^ *Unproven \$$equiv' $$log | sed 's/.*_gold \[\([0-9]*\)\].*/\1/' | sort -n | tr '\n' ' ' | sed 's/ $$//'); \
+	  echo "rtl forms fault: the proof fails as it must, on high_up bits $$bits"; \
+	else \
+	  echo "rtl forms fault: the proof did not fail on high_up alone ($${nets:-no unproven comparison})"; exit 1; \
+	fi
