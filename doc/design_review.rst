@@ -684,10 +684,12 @@ the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
        parameter runs must still give 128.00 at N = 15 and 80.00 at
        N = 24 (specification, 1 GHz speed grade).
      - The parameter runs at N = 15 and 24 on the changed RTL (``make
-       bench-param-all``); the 13-cycle commit assertion of
-       ``lae_prop_bank``; the speed grade's workload at ``L`` = 250
-       (``make PRODUCT=lae1g bench-workload-latencies``), which must give
-       128.00 cycles a block.
+       PRODUCT=lae1g bench-param-all``: 128.00 and 80.00); the 13-cycle
+       commit assertion of ``lae_prop_bank``; the speed grade's workload
+       at ``L`` = 250 (``make PRODUCT=lae1g bench-workload-latencies``:
+       128.00 cycles a block, propagate 1.76). No RTL change of the speed
+       grade adds a stage (run place1g-1), and the band loop needed none
+       (run route1g-1).
    * - R44
      - high
      - The base's outline does not take the speed grade. At 52.5%, the
@@ -711,7 +713,11 @@ the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
      - Run size1g-1, the speed grade's first synthesis, and the outline
        fixed from it; the goals ``die_area_um2`` and ``die_aspect`` in
        ``make PRODUCT=lae1g signoff``; the starting utilization of the base
-       and the derivative in the release run.
+       and the derivative in the release run. Every RTL change of the
+       speed grade stands behind ``LAE_1GHZ`` (run place1g-1, 52.31% at
+       the start), the base's and the derivative's netlists are those of
+       release 1.5, and ``make PRODUCT=lae1g rtl-forms-check`` proves the
+       two forms equal in each changed module.
    * - R45
      - high
      - The band accumulate, which the requirements fix at one cycle, fails
@@ -733,8 +739,10 @@ the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
        not fit at 1 GHz, the frequency that the loop allows is reported and
        the target stays listed as pending.
      - Run loop-1, the band loop timed with ``clk`` at 1.0 ns on the base's
-       routed database before the RTL changes; the speed grade's worst
-       paths by class after placement and after routing.
+       routed database before the RTL changes (-124.6 to -171.4 ps); the
+       speed grade's worst paths by class after placement (run place1g-1)
+       and after routing, where the loop keeps +69.3 ps and 27 of the 256
+       write-data pins still carry a delay cell (run route1g-1).
    * - R46
      - low
      - The core reset's minimum of 8 ``clk`` cycles is 8 ns at 1 GHz,
@@ -747,5 +755,7 @@ the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
        low for at least 8 ``clk`` cycles and at least 2 ``pclk`` periods
        (specification, Resets). A test reads STATUS during a core reset of
        that length with ``clk`` at 1.0 ns and fails on a shorter pulse.
-     - ``make bench-reset-status`` and its failure case ``make
-       bench-reset-status-fault``, both in CI.
+     - ``make bench-reset-status`` (all 10 phases against ``pclk`` see the
+       core in reset) and its failure case ``make
+       bench-reset-status-fault`` (an 8 ns reset is missed in 2 of the 10
+       phases), both in CI.
