@@ -79,17 +79,23 @@ if {![string is double -strict $tolerance]} {
 
 # the kit's Liberty of this corner, or an updated kit's copies of it; the
 # memories keep their installed views. LIBERTY_COPIES names a folder that
-# mirrors the installed paths with sign-off's own copies, which take their
-# place where they exist.
+# mirrors the installed paths with sign-off's own copies, which take the
+# place of the library of the same file name, also where an updated kit's
+# copy stands in for the installed one.
 set lib_dir [setting LIB_DIR ""]
+set copies [dict create]
+if {[setting LIBERTY_COPIES ""] ne ""} {
+  foreach path [exec find [setting LIBERTY_COPIES ""] -type f -name *.lib] {
+    dict set copies [file tail $path] $path
+  }
+}
 set libraries {}
 foreach lib $slow_libs {
   set lib [string map [list _SS_ _${tag}_] $lib]
   set tail [file tail $lib]
   set plain [regsub {\.gz$} $tail ""]
-  set copy [setting LIBERTY_COPIES ""]/[string trimleft [regsub {\.gz$} $lib ""] /]
-  if {[setting LIBERTY_COPIES ""] ne "" && [file readable $copy]} {
-    lappend libraries $copy
+  if {[dict exists $copies $plain]} {
+    lappend libraries [dict get $copies $plain]
   } elseif {$lib_dir eq "" || $lib in $macro_libs} {
     lappend libraries [readable $lib]
   } elseif {[file readable $lib_dir/$tail]} {
