@@ -18,3 +18,9 @@ set hold_branch_registers {
   {^u_prop\.g_bank\[[0-3]\]\.u_bank\.current\[1[6-9]\]\$}
 }
 set hold_branch_margin 30
+
+# The speed grade takes no ECO, so its threshold floor carries only the
+# difference between the flow's timing and sign-off's, which read sign-off
+# 3.7 ps above the flow at SS on the first layout with these settings (run
+# route1g-1), and the spread between layouts of one netlist.
+set recover_setup_floor 25

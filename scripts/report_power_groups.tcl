@@ -365,8 +365,9 @@ foreach inst [sta::network_leaf_instances] {
         set group clock_buffers
       }
     }
-    # the hold repair names its buffers holdN
-    if {$group eq "combinational" && [$cell is_buffer] && [regexp {^hold\d+$} $name]} {
+    # the hold repair names its buffers holdN, and the routing stage's
+    # delay cells on short branches hold_branchN
+    if {$group eq "combinational" && [$cell is_buffer] && [regexp {^hold(_branch)?\d+$} $name]} {
       set group hold_buffers
     }
   } elseif {[string match TIE* $master]} {
