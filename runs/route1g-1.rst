@@ -80,3 +80,22 @@ memory, and the propagation bank, its queue and the 13-cycle commit
 bound are unchanged. The speed grade's workload at a read latency of 250
 gives ``propagate_cycles_per_block`` 1.76 (``make PRODUCT=lae1g
 bench-workload-latencies``).
+
+Threshold floor. The layouts above kept the base's floor of 65 ps, which
+carries the late kit update's ECO. The speed grade takes no ECO, so its
+floor is now 25 ps (commit 272a69d), for the difference between the flow's
+timing and sign-off's and the spread between layouts. On the same routed
+database:
+
+==============================  ===========  ===========
+Figure                          Floor 65 ps  Floor 25 ps
+==============================  ===========  ===========
+Setup at SS, flow               +65.0 ps     +25.0 ps
+Setup at SS, sign-off           +68.7 ps     +29.0 ps
+Hold at FF, sign-off            +11.9 ps     +11.9 ps
+SLVT share                      2.67%        1.03%
+Standard-cell leakage at TT     69.8 uW      62.5 uW
+==============================  ===========  ===========
+
+Sign-off here is ``signoff run signoff/lae1g.toml --only
+slack,clocks,electrical``, which passed all 65 items.

@@ -67,3 +67,4 @@ place1g-1,0a091fa,detailed placement,15,57941,8778,9.7,0.0,20.3,not routed,not r
 route1g-1,fe78d06,detailed route,15,57779,8681,47.3,0.0,11.4,1 track on 1 edge,0,first full layout; 2304 hold cells (484 memory inputs); 125 band write-data pins behind a delay cell
 route1g-1,fe78d06,detailed route,15,57779,8681,44.9,0.0,11.5,5 tracks on 5 edges,0,band hold on the short branches at a margin of 10 ps: 66 pins behind a delay cell
 route1g-1,b548bcf,detailed route,15,57941,8778,69.8,0.0,12.2,3 tracks on 3 edges,0,RTL fixes and branch margin 30 ps: 1647 hold cells; 27 band pins behind a delay cell; band loop +69.3 ps
+route1g-1,272a69d,detailed route,15,57941,8778,25.0,0.0,12.1,3 tracks on 3 edges,0,threshold floor 25 ps for a database without ECO: leakage 62.5 uW; SLVT 1.03%; sign-off setup SS +29.0 ps
