@@ -480,6 +480,10 @@ SIGNOFF_BUILDS := final views
 SIGNOFF_RUNS := signoff-run
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   banned-check banned-check-test report-hold-buffers report-power report-spares
+# the speed grade's RTL form against the base's
+ifeq ($(PRODUCT),lae1g)
+OWN_CHECKS += rtl-forms-check mutant-equivalence
+endif
 else
 SIGNOFF_BUILDS := final eco views
 SIGNOFF_RUNS := signoff-run signoff-run-eco
@@ -543,7 +547,8 @@ ci-lae24: cases-check signoff-ci flow-ci place check-floorplan check-floorplan-t
 # the speed grade's as the derivative's, with its constraints checked against
 # the base's and the core reset's minimum seen on the APB side at 1 GHz
 ci-lae1g: constraints-check cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early \
-  constraints-check-fault rtl-forms-check rtl-forms-check-fault bench-reset-status bench-reset-status-fault
+  constraints-check-fault rtl-forms-check rtl-forms-check-fault mutant-equivalence mutant-equivalence-fault \
+  bench-reset-status bench-reset-status-fault
 
 ci-lae: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \

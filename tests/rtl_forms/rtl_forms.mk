@@ -67,3 +67,75 @@ rtl-forms-check-fault:
 	else \
 	  echo "rtl forms fault: the proof did not fail on high_up alone ($${nets:-no unproven comparison})"; exit 1; \
 	fi
+
+# The sign-off mutation check's survivor in fetch_current, pair_part stuck at 0 in the split of
+# a two-beat row at a 4 KB line. A split leaves pair_addr at the start of a line, so the mutant
+# changes split only where it has no effect, and it must be proved equal in both forms.
+RTL_FORMS_MUTANT_DIR := $(RTL_FORMS_DIR)/mutant
+RTL_FORMS_MUTANT_FORMS := base lae1g:LAE_1GHZ
+RTL_FORMS_MUTANT_EDIT := s/^\(  assign split = pair_two && \)!pair_part\( && \)/\11\2/
+RTL_FORMS_MUTANT_FAULT_EDIT := s/^\(  assign split = \)pair_two\( && !pair_part && \)/\11\2/
+
+.PHONY: mutant-equivalence mutant-equivalence-fault
+
+# $(call rtl_forms_mutant_prove,EDIT,OUT_DIR): rtl/lae_fetch_current.sv with EDIT on one line, as
+# module lae_fetch_current_mutant, against the original in every form (a name, then its defines
+# after colons), under OUT_DIR/FORM. Prints a line a form with the verdict and the time, and
+# exits nonzero unless every proof finished and passed.
+rtl_forms_mutant_prove = rm -rf $(2) && mkdir -p $(2); \
+  sed '$(1)' rtl/lae_fetch_current.sv > $(2)/lae_fetch_current.sv; \
+  changed=$$(diff rtl/lae_fetch_current.sv $(2)/lae_fetch_current.sv | grep -c '^>'); \
+  if [ "$$changed" != 1 ]; then \
+    echo "mutant: the edit changed $$changed lines of rtl/lae_fetch_current.sv, not one"; exit 1; \
+  fi; \
+  diff rtl/lae_fetch_current.sv $(2)/lae_fetch_current.sv | grep '^>' | sed 's/^> */  mutant: /'; \
+  sed 's/^module lae_fetch_current /module lae_fetch_current_mutant /' $(2)/lae_fetch_current.sv \
+    > $(2)/lae_fetch_current_mutant.sv; \
+  failed=0; \
+  for form in $(RTL_FORMS_MUTANT_FORMS); do \
+    name=$${form%%:*}; out=$(2)/$$name; mkdir -p $$out; \
+    ( for define in $$(echo $$form: | cut -d : -f 2- | tr : ' '); do echo "-D$$define"; done; \
+      realpath rtl/lae_fetch_current.sv $(2)/lae_fetch_current_mutant.sv rtl/lae_clock_gate.sv \
+        tb/models/ICGx1_ASAP7_75t_R.sv tests/rtl_forms/lae_fetch_current_mutant_forms.sv ) > $$out/sources.f; \
+    start=$$(date +%s%N); \
+    MUTANT_SOURCES=$$out/sources.f timeout $(RTL_FORMS_TIMEOUT) sby -f --prefix $$out/proof \
+      tests/rtl_forms/mutant.sby > $$out/sby.log 2>&1; \
+    milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+    time=$$(printf '%d.%01d s' $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))); \
+    verdict=$$(cut -d ' ' -f 1 $$out/proof/status 2>/dev/null); \
+    if [ "$$verdict" = PASS ]; then \
+      echo "$$name form: proved equal from a reset cycle, by k-induction ($$time)"; \
+    else \
+      echo "$$name form: NOT PROVED ($${verdict:-no answer in $(RTL_FORMS_TIMEOUT) s}, $$time), see $$out/sby.log"; \
+      failed=1; \
+    fi; \
+  done; \
+  exit $$failed
+
+mutant-equivalence:
+	@$(call rtl_forms_mutant_prove,$(RTL_FORMS_MUTANT_EDIT),$(RTL_FORMS_MUTANT_DIR))
+
+# pair_two taken as always set, so that a single-beat row at the end of a line is split too. Each
+# form's proof must end on the comparisons of the two copies, and on nothing else.
+RTL_FORMS_MUTANT_FAULT_DIR := $(RTL_FORMS_MUTANT_DIR)/fault
+
+mutant-equivalence-fault:
+	@if ( $(call rtl_forms_mutant_prove,$(RTL_FORMS_MUTANT_FAULT_EDIT),$(RTL_FORMS_MUTANT_FAULT_DIR)) ); then \
+	  echo "mutant fault: the mutant was proved equal"; exit 1; \
+	fi; \
+	checks=tests/rtl_forms/lae_fetch_current_mutant_forms.sv; \
+	failed=0; \
+	for form in $(RTL_FORMS_MUTANT_FORMS); do \
+	  out=$(RTL_FORMS_MUTANT_FAULT_DIR)/$${form%%:*}; \
+	  verdict=$$(cut -d ' ' -f 1 $$out/proof/status 2>/dev/null); \
+	  lines=$$(grep 'summary: *failed assertion' $$out/sby.log | sed 's/.*_forms\.sv:\([0-9]*\)\..*/\1/' | sort -n -u); \
+	  names=$$(for line in $$lines; do sed -n "$${line}p" $$checks | grep -o '[a-z_]*_equal' | head -1; done | tr '\n' ' ' | sed 's/ $$//'); \
+	  if [ "$$verdict" != FAIL ] && [ "$$verdict" != UNKNOWN ]; then \
+	    echo "mutant fault: $${form%%:*} form ended in $${verdict:-no answer}, not in a failed proof"; failed=1; \
+	  elif [ -z "$$lines" ] || [ $$(echo "$$names" | wc -w) != $$(echo $$lines | wc -w) ]; then \
+	    echo "mutant fault: $${form%%:*} form did not fail on the comparisons alone (lines $$(echo $$lines))"; failed=1; \
+	  else \
+	    echo "mutant fault: $${form%%:*} form fails as it must ($$verdict), on $$names"; \
+	  fi; \
+	done; \
+	exit $$failed
