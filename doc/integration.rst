@@ -427,9 +427,26 @@ TT and FF, the final netlist, a standalone SDC for each of the modes
 ``func`` and ``shift``, and the pin order. The Liberty is timed and the
 SPEF extracted with the updated kit and with ``clk`` at 1.0 ns. The clock
 insertion delays, the static drop, the scan chain lengths and the
-spare-cell figures of this page are the base's. The speed grade's
-figures come from its own sign-off run, in the same form, and the chip's
-clock tree must meet its clock pins with those insertion delays.
+spare-cell figures elsewhere on this page are the base's. The speed
+grade's come from its own sign-off run (run signoff-14), and the chip's
+clock tree must meet its clock pins with these insertion delays:
+
+==========================================  ==========================
+Figure                                      Speed grade
+==========================================  ==========================
+``clk`` insertion, mean at SS / TT / FF     226.0 / 163.0 / 127.3 ps
+``clk`` insertion, registers' range at SS   179.2 to 259.5 ps
+``pclk`` insertion, mean at SS / TT / FF    67.9 / 48.8 / 38.0 ps
+Port registers from the mean, worst         16.9 ps at SS
+Static IR drop                              0.86% (5.99 mV)
+Scan                                        16 chains of 867 to 868 flops
+Spares                                      75 clusters, 1,275 cells
+==========================================  ==========================
+
+A core reset of the minimum length shows in STATUS bit 1 for two
+``pclk`` cycles, after ``rst_n`` has risen, so software that polls STATUS
+with back-to-back reads can miss it. STATUS bit 2 and PASS_COUNT show
+every such reset afterwards.
 
 Estimates
 ---------
