@@ -81,6 +81,35 @@ lae-metal,setup_slack_ns,0.035939
 lae-metal,synth_cells,55797
 lae-metal,timed_endpoints,58608
 lae-metal,wire_length_um,463310
+lae1g,bench_block_cycles,128
+lae1g,bench_engines,15
+lae1g,bench_estimate_fixed_cycles,366
+lae1g,bench_estimate_load_pct,94.51
+lae1g,bench_frame_load_pct,97.94
+lae1g,bench_propagate_cycles_per_block,1.76
+lae1g,bench_propagate_fixed_cycles,378.2
+lae1g,bench_propagate_load_pct,3.01
+lae1g,bench_qp_cycles_per_block,1.71
+lae1g,bench_qp_fixed_cycles,284.2
+lae1g,bench_qp_load_pct,0.42
+lae1g,bench_reads_outstanding_max,128
+lae1g,bench_row_startup_cycles,392
+lae1g,block_engine_cycles,1920
+lae1g,cell_area_um2,10585.6
+lae1g,core_area_um2,31584
+lae1g,die_area_um2,31584
+lae1g,die_aspect,1.50242
+lae1g,excepted_endpoints,238
+lae1g,exceptions,12
+lae1g,frame_load_1ghz_pct,78.352
+lae1g,hold_slack_ns,0.011884
+lae1g,max_delays_ns,1
+lae1g,period_ns,1
+lae1g,power_mw,49.5423
+lae1g,setup_slack_ns,0.029033
+lae1g,synth_cells,58827
+lae1g,timed_endpoints,58632
+lae1g,wire_length_um,467549
 lae24,bench_block_cycles,80
 lae24,bench_engines,24
 lae24,bench_estimate_fixed_cycles,307
