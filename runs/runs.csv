@@ -68,5 +68,10 @@ route1g-1,fe78d06,detailed route,15,57779,8681,47.3,0.0,11.4,1 track on 1 edge,0
 route1g-1,fe78d06,detailed route,15,57779,8681,44.9,0.0,11.5,5 tracks on 5 edges,0,band hold on the short branches at a margin of 10 ps: 66 pins behind a delay cell
 route1g-1,b548bcf,detailed route,15,57941,8778,69.8,0.0,12.2,3 tracks on 3 edges,0,RTL fixes and branch margin 30 ps: 1647 hold cells; 27 band pins behind a delay cell; band loop +69.3 ps
 route1g-1,272a69d,detailed route,15,57941,8778,25.0,0.0,12.1,3 tracks on 3 edges,0,threshold floor 25 ps for a database without ECO: leakage 62.5 uW; SLVT 1.03%; sign-off setup SS +29.0 ps
+signoff-14,c55ec7c,sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --record SIGNOFF_JOBS=6 in a clean clone beside the derivative and the speed grade; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 checks; all 18 own scripts pass; final layouts byte-equal to release 1.5's; figures unchanged
 signoff-14,c55ec7c,sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=4 in a clean clone beside the base and the speed grade; lae24 SIGNOFF PASS 28 checks; all 12 own scripts pass; figures equal to signoff-13
 signoff-14,c55ec7c,sign-off,15,57941,8778,29.0,0.0,11.9,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=5 in the same clone; lae1g SIGNOFF PASS 28 checks at clk 1.0 ns; all 14 own scripts pass; 1647 hold cells; leakage 67.8 uW; SLVT 1.03%; 17.042 mW at TT (49.54 with the fixed memory power); frame load at 1 GHz 78.35%
+ci-17,4adff23,CI,15,57941,,,,,,,.ci/run with an empty HOME on a clean clone (base; derivative and speed grade side by side) beside the release run: pass in 1022 s
+release-7,4adff23,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=6 in the record's clone at 4adff23 (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.6
+release-7,4adff23,release sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=4 in the same clone; lae24 SIGNOFF PASS 29 checks; all 12 own scripts pass; release 1.6
+release-7,4adff23,release sign-off,15,57941,8778,29.0,0.0,11.9,,0,make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=4 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; all 14 own scripts pass; release 1.6

@@ -10,7 +10,9 @@ per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
 on ASAP7 at 800 MHz with ten SRAM macros, 55,774 standard cells from
 synthesis and 1,275 spare cells in its base layers. A second product, the
 derivative `lae24`, is the same RTL with 24 SAD engines, built on the late
-kit update, with 62,603 standard cells from synthesis.
+kit update, with 62,603 standard cells from synthesis. A third, the speed
+grade `lae1g`, is the base's function closed at 1 GHz on the late kit
+update, with 57,941 standard cells from synthesis.
 
 ![Placed layout](doc/images/lae_placed.png)
 
@@ -23,7 +25,114 @@ standing in the gaps of a 15 um grid.
 
 ## Status
 
-**Release 1.5 is at commit cec1b1b.** It holds two products: the base
+**Release 1.6 is at commit 4adff23.** It holds three products: the base
+`lae` of releases 1.4 and 1.5 (15 engines, variants `frozen` and `eco`)
+and the 24-engine derivative `lae24` of release 1.5, both unchanged in
+function and layout, and the new 1 GHz speed grade `lae1g`, the base's
+function at N = 15 closed with `clk` at 1.0 ns at SS on the updated kit.
+From one clean clone, run signoff-14 (`make signoff`, `make PRODUCT=lae24
+signoff` and `make PRODUCT=lae1g signoff` side by side with
+`SIGNOFF_FLAGS=--record`, commit c55ec7c) and then run release-7 (the same
+three with `SIGNOFF_FLAGS=--release` at commit 4adff23, which adds the
+recorded figures, reusing the built layouts) gave SIGNOFF PASS for
+`lae-frozen`, `lae-eco`, `lae24` and `lae1g`, with every own script
+passing (18 of the base, 12 of the derivative, 14 of the speed grade).
+Run release-7 took 73 minutes for the base, 50 for the derivative and
+49 for the speed grade, side by side on the machine's 15 cores. The base's and the derivative's final layouts are byte-equal to
+those of release 1.5 and their recorded figures unchanged (utilization at
+the start 52.03% and 52.00% on their fixed outlines), so their tables
+below stand for release 1.6.
+
+The speed grade is the base's RTL with the define `LAE_1GHZ`, set in its
+design file `design_lae1g.json` with `clk` at 1.0 ns and the workload at a
+read latency of 250 cycles (the DRAM's 250 ns), its sign-off
+configuration `signoff/lae1g.toml` with the locked `lae1g.limits.toml`,
+its constraints in `constraints/lae1g/` (the base's with `clk` and the
+crossings' bound at 1.0 ns, written by `make constraints-lae1g`) and its
+build in `build/lae1g/` (`make PRODUCT=lae1g ...`). It is built on the
+updated kit from its first synthesis, with no ECO variant. Its outline,
+217.836 by 144.99 um, comes from its first synthesis at 1.0 ns (run
+size1g-1, 57,779 cells and 8,680.7 um2 at 52.006%), with the base's
+floorplan re-derived on it and the base's pin sides and order.
+
+The band accumulate, which misses by 124.6 to 171.4 ps at 1.0 ns on the
+base's routed database (run loop-1: a ripple add of 14 full adders and a
+hold cell at the memory's write-data pin), keeps one cycle: the 1.0 ns
+synthesis builds its add for speed, and the routing stage now takes the
+band memories' hold on the short branches ahead of the accumulate's mux
+(the forwarding word and the write register's read, forward and lane
+bits), so that 27 of the 256 write-data pins carry a delay cell instead of
+125; the loop keeps +69.3 ps at SS (run route1g-1). At placement the speed
+grade failed in four classes, each a carry chain built as a ripple; each
+was fixed in the RTL behind `LAE_1GHZ` without a stage (run place1g-1).
+Every change stands behind the define, because none was needed by the
+base or the derivative, whose netlists stay bit for bit those of release
+1.5. Each changed module is proved equal to the base's form (`make
+PRODUCT=lae1g rtl-forms-check`).
+
+![Placed layout of the speed grade](doc/images/lae1g_placed.png)
+
+The picture shows the speed grade's placed design of run signoff-14: the
+base's arrangement on its own outline, with the macros and pins on the same
+edges.
+
+### The speed grade against the base
+
+Run release-6 (the base, frozen database, whose figures equal release-5's)
+against the speed grade in run signoff-14 (equal in release-7). Power is at
+TT on each product's own workload run, by the own power report, without
+the limits' fixed memory power for the drop analysis (26.0 mW for the base,
+32.5 mW scaled to 1 GHz for the speed grade). Energy a block is that power
+times the block time (`block_cycles` x the period). Leads are each
+memory's clock arrival minus the register mean at FF on the routed stage's
+report; a positive figure is a memory clocked after the mean.
+
+| Figure | lae (release-6) | lae1g (signoff-14) |
+|---|---|---|
+| Clock `clk`, read latency of the workload | 1.25 ns, 200 cycles | 1.0 ns, 250 cycles |
+| Engines, `block_cycles`, propagate a block | 15, 128.00, 1.71 | 15, 128.00, 1.76 |
+| Row start-up, frame load at 2160p60 | 342 cycles, 97.64% | 392 cycles, 97.94% of 800 MHz cycles, 78.35% at 1 GHz |
+| Cells and area from synthesis | 55,774, 8,563.2 um2 | 57,941, 8,777.9 um2 (first synthesis 57,779, 8,680.7) |
+| Placed cells, cell area | 63,191, 10,266.2 um2 | 66,271, 10,585.6 um2 |
+| Outline | 217.782 x 143.91 um (31,341.0 um2) | 217.836 x 144.99 um (31,584.0 um2) |
+| Utilization at the start, final (without spares) | 52.03%, 57.86% (57.41%) | 52.31%, 58.43% (57.98%) |
+| Setup SS / TT / FF, func | +73.7 / +326.2 / +415.9 ps | +29.0 / +183.0 / +240.0 ps |
+| Setup SS / TT / FF, shift | +1,080 / +1,136 / +1,166 ps | +786.5 / +860.4 / +902.0 ps (crossings bounded by 1.0 ns) |
+| Hold SS / TT / FF, both modes | +33.4 / +20.1 / +12.0 ps | +32.5 / +19.2 / +11.9 ps |
+| Band accumulate at SS, 1.0 ns | -171.4 ps (run loop-1) | +69.3 ps (run route1g-1) |
+| Placed worst, staging memory 1 write data | | -38.8 ps before the RTL fixes, +62.3 ps after |
+| Placed worst, fetch address walk, QP budget, drain page | | -38.7, -16.7, -7.1 ps before; +84.4, over +96.7, over +96.7 ps after |
+| Placed worst of all, SS, ideal clocks | | -38.8 ps (11 ends) before, +9.7 ps after |
+| Hold cells | 1,803 | 1,647 (goal 2,184), 270 of them on the band's short branches |
+| Hold cells: memory inputs / input ports / scan inputs | 150 / 318 / 28 | 376 / 87 / 30 |
+| Hold cells: registers across a gate / across leaves | 566 / 242 | 402 / 175 |
+| Hold cells: scan across a gate / across leaves / one leaf | 117 / 378 / 4 | 129 / 380 / 68 |
+| Standard-cell leakage at TT | 62.4 uW (goal 84.8) | 67.8 uW (goal 150) |
+| SLVT share | 0.73% of 63,191 | 1.03% of 66,271 |
+| Threshold floor at SS | 65 ps (carries the ECO) | 25 ps (no ECO) |
+| Spares: clusters, cells, area, share, worst reach | 75, 1,275, 143.25 um2, 1.40%, 22.14 um | 75, 1,275, 143.25 um2, 1.35%, 23.14 um |
+| Memory clock leads at FF: stage 0, 1 | -18.5, -19.3 ps | +0.2, +17.6 ps |
+| Memory clock leads at FF: band 0 to 3 | -7.7, -8.0, -2.2, -1.7 ps | -30.2, -3.0, +1.7, +4.0 ps |
+| Memory clock leads at FF: coarse, current, window 0, 1 | -32.6, -19.9, -21.0, -24.6 ps | -24.1, -19.9, -28.1, -23.9 ps |
+| Clock skew, clock-pin slew at TT, port skew (sign-off) | 52.8, 41.1, 31.9 ps | 35.5, 43.2, 19.9 ps |
+| Static IR drop | 0.69% (4.85 mV) | 0.86% (5.99 mV) |
+| Power: memories' own / clock tree / registers | 4.871 / 5.557 / 0.968 mW | 5.596 / 7.251 / 1.218 mW |
+| Power: combinational / hold cells / standard cells | 2.342 / 0.020 / 8.885 mW | 2.967 / 0.010 / 11.446 mW |
+| Power of the workload (with the limits' fixed memory power) | 13.756 mW (39.76) | 17.042 mW (49.54) |
+| Energy a block | 2.20 nJ (13.756 mW x 160 ns) | 2.18 nJ (17.042 mW x 128 ns) |
+
+The speed grade meets every goal of its own: SIGNOFF PASS under its
+locked limits, zero banned instances, SLVT at most 35% (1.03%), hold cells
+at most 2,184 (1,647), standard-cell leakage at most 150 uW (67.8),
+`block_cycles` x `engines` = 1,920 with `engines` exactly 15, the
+propagate pass at most 2.0 cycles a block at a latency of 250 (1.76) and
+the frame load at 1 GHz at most 80% (78.35%). The same cycles at 1 GHz
+cost 24% more power but take 20% less time, so a block costs about the
+same energy.
+
+### Release 1.5
+
+**Release 1.5 is at commit cec1b1b** (README stating it: 86fe50c). It holds two products: the base
 `lae` of release 1.4 (15 engines, variants `frozen` and `eco`), unchanged
 in function and layout, and the 24-engine derivative `lae24`, a new
 tape-out on the updated kit. From one clean clone, run signoff-13 (`make
@@ -224,10 +333,11 @@ estimated (3.7 ps early at FF on every clk port). Release 1.4 has 1,803.
 
 ## Targets and results
 
-The table below is the base's. The derivative's figures against its own
-goals and the base's are in the table of the derivative above; its limits
-are the locked `signoff/lae24.limits.toml` with its outline pinned in
-`signoff/lae24.toml`.
+The table below is the base's. The speed grade's and the derivative's
+figures against their own goals and the base's are in their tables above;
+their limits are the locked `signoff/lae1g.limits.toml` and
+`signoff/lae24.limits.toml`, with each outline pinned in
+`signoff/lae1g.toml` and `signoff/lae24.toml`.
 
 Figures come from run release-5 at commit 8e9e61c (the sign-off command
 on both variants, the own scripts of `make signoff` and the bench),
@@ -296,7 +406,14 @@ reports by class and group, and the trace of release 1.3's hold cells.
 For the derivative: its design file, cases and bench at N = 24 with every
 check of the base's RTL passing, its first synthesis and outline, its
 floorplan with the array's column rule, its layout on the updated kit with
-every own script, and its hand-off views. The
+every own script, and its hand-off views. For the speed grade: its design
+file and constraints at 1.0 ns, its first synthesis and outline, the band
+accumulate timed on the base (run loop-1) and kept at one cycle, its four
+placed failing classes fixed in the RTL behind `LAE_1GHZ` with a proof of
+each changed module against the base's form, the band memories' hold taken
+on the short branches, its layout on the updated kit with a threshold
+floor for a database without ECO, every own script, its hand-off views,
+and the core reset's STATUS test at 1 GHz. The
 design review findings and the run that covers each are in
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -344,9 +461,45 @@ Open:
   their window reads waiting for room among 128 bursts in flight; this wait
   inside a row was not traced further, and no row of 240 blocks was run
   with drawn latencies.
-- The derivative's locked die area (32,300 to 34,000 um2) is not yet
-  narrowed to its fixed outline (review R42); its configuration pins the
-  width and height.
+- The speed grade's staging memories and band memories 2 and 3 are
+  clocked 0.2 to 17.6 ps after the register mean at FF: the tree stage
+  hangs a memory up the tree only while its inputs keep their setup margin
+  on the placement estimate, which at 1 GHz holds them on or near their
+  leaves. Its memory inputs took 376 hold cells (150 in the base). The
+  leads are chosen on the placement estimate, as in the base.
+- In the speed grade 27 of the band memories' 256 write-data pins still
+  carry a delay cell, where the extracted hold fell under the routing
+  stage's margin after the branch cells were placed, and the worst band
+  loop path passes one hold cell inside the lane insert; the loop keeps
+  +69.3 ps.
+- The speed grade's locked die area keeps its range of 31,300 to 34,600
+  um2 until it is narrowed to the fixed outline (31,584.0 um2); its
+  configuration pins the width and height.
+- In the speed grade's form one data mutant survives the sign-off
+  command's draw (29 of 30): `pair_part` stuck at 0 in the address walk's
+  split, which the command proves equivalent in the base's form but not
+  within its time limit in the speed grade's. `make PRODUCT=lae1g
+  mutant-equivalence` proves it equivalent in both forms, comparing the
+  read address while a read is requested, since a grant in the reset
+  cycle from a power-up request can move the two walks apart where no
+  read is requested. The control draw keeps the base's survivor (19 of
+  20).
+- The proof of the speed grade's RTL forms takes `lae_fetch` with its
+  submodules in the base's form on both sides, and each submodule on a
+  line of its own; the drain page's form is proved from a reset cycle
+  only.
+- Synthesis at 1.0 ns reports the clock missed by 133 ps on its own
+  estimate, on the core reset synchronizer's fanout, which layout buffers;
+  the speed grade's first synthesis came out 119 um2 under the plan's
+  range.
+- In mode shift the speed grade's crossings into scan flops' data pins
+  read 17.5 ps more slack with the kit's Liberty than with sign-off's
+  copies, which the chip's timing will see (the view SDC check passes with
+  the copies, as for the base).
+- A core reset of the minimum length shows in STATUS bit 1 for two `pclk`
+  cycles, after `rst_n` has risen; back-to-back reads of this block's
+  3-cycle APB transfer can miss it, so the test reads in three offset
+  streams. STATUS bit 2 and PASS_COUNT show every such reset afterwards.
 - The derivative's floorplan check judges the array's registers only
   (engines, segment, minimum select); its combinational cells carry no
   name of their unit after synthesis. Its views stand in
@@ -389,14 +542,21 @@ Open:
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci` for the base and
-`make PRODUCT=lae24 ci` for the derivative side by side, each in its own
-build folder. The derivative's part checks its cases against the
-generator, runs `signoff run signoff/lae24.toml --only lock,design,bench`,
-takes its flow through detailed placement with the flow and floorplan
-checks and the floorplan check's failure test, proves its placed netlist
-equal to the RTL at N = 24 and runs `signoff run --early` on its placed
-layout. The base's part, `make ci`, runs the
+The test command is `.ci/run`, which runs `make ci` for the base, `make
+PRODUCT=lae24 ci` for the derivative and `make PRODUCT=lae1g ci` for the
+speed grade side by side, each in its own build folder. The derivative's
+part checks its cases against the generator, runs `signoff run
+signoff/lae24.toml --only lock,design,bench`, takes its flow through
+detailed placement with the flow and floorplan checks and the floorplan
+check's failure test, proves its placed netlist equal to the RTL at N = 24
+and runs `signoff run --early` on its placed layout. The speed grade's
+part does the same for its own form of the RTL with `clk` at 1.0 ns, and
+also checks that its constraints are the base's at 1.0 ns (with a failure
+case), proves each RTL module that it changes equal to the base's form
+(`make rtl-forms-check`, with a mutant that must fail the proof), and reads
+STATUS during a core reset of the stated minimum at 1 GHz at ten phases
+against `pclk`, which must fail on an 8 ns reset (`make
+bench-reset-status`, `bench-reset-status-fault`). The base's part, `make ci`, runs the
 model's self-test, checks that the committed cases are what the generator
 writes and that the QP case's offset check fails on two faults, runs
 `signoff run signoff/lae.toml --only lock,design,bench,coverage,mutants`
@@ -432,6 +592,10 @@ func.
 | `make views` | hand-off views of the frozen and ECO databases in `build/views/frozen/` and `build/views/eco/` (and `build/views/metal/` with `VIEW_DATABASES="frozen eco metal"`): GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, standalone SDC by mode, pin order |
 | `make signoff` | the frozen and ECO databases to GDS, the views, the sign-off command on both variants and the own scripts on each |
 | `make PRODUCT=lae24 signoff` | the derivative's database to GDS, its views on the updated kit in `build/lae24/views/frozen/`, the sign-off command and its own scripts; it has no ECO |
+| `make PRODUCT=lae1g signoff` | the speed grade's database to GDS with `clk` at 1.0 ns, its views on the updated kit in `build/lae1g/views/frozen/`, the sign-off command and its own scripts; it has no ECO |
+| `make PRODUCT=lae1g rtl-forms-check`, `rtl-forms-check-fault`, `mutant-equivalence`, `mutant-equivalence-fault` | proofs that each module changed behind `LAE_1GHZ` equals the base's form, and that the speed grade's surviving mutant is equivalent, each with a failure case |
+| `make PRODUCT=lae1g constraints-check`, `constraints-check-fault`, `constraints-lae1g` | the speed grade's constraints against what `constraints-lae1g` writes from the base's |
+| `make bench-reset-status`, `bench-reset-status-fault` | STATUS read during a core reset of 8 `clk` cycles and 2 `pclk` periods at 1 GHz, and its failure on an 8 ns reset |
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc` | the own scripts, each with a failure test (`scan-shift-fault`, `fourstate-fault`, `check-targets-test`, `check-abstract-test`, `check-floorplan-test`, `check-pin-order-test`, `check-view-sdc-test`) |
 | `make eco-banned-check`, `eco-moved-check`, `eco-equivalence`, `eco-scan-shift`, `eco-check-targets` | the own scripts on the ECO database (tests `eco-banned-check-test`, `eco-moved-check-test`) |
 | `make PRODUCT=lae24 banned-check`, `banned-check-test` | the derivative's final layout against the updated kit's banned masters; the test swaps one flop and one gate of that layout for banned masters |
@@ -448,7 +612,7 @@ Required: the machine's `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), OpenROAD for pictures and the own
 layout checks, the parasitic and constraint views and their check, OpenSTA, KLayout's Python module for the GDS merge, Verilator, Yosys,
-SymbiYosys with z3 for the gate-enable proof, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+SymbiYosys with z3 and Yices for the gate-enable proof and the proofs of the speed grade's RTL forms and mutant, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 `build/` may be a link to a cache folder; everything in it is rebuilt from
 the committed files.
 
@@ -459,11 +623,11 @@ the committed files.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench, generated cases, parameter, four-state, scan shift and check failure tests |
 | `model/` | reference model and case generator |
-| `constraints/` | SDC for modes `func` and `shift` |
+| `constraints/` | SDC for modes `func` and `shift`, and the speed grade's copies at 1.0 ns |
 | `flow/`, `scripts/` | layout scripts, views, and the own layout checks |
 | `metal/` | the change on metal layers: patch derivation, router script, routing and path reports |
 | `tools/` | tool-specific scripts and command lines |
-| `signoff/` | sign-off configurations of the base (`lae.toml` with `frozen.toml` and `eco.toml`) and the derivative (`lae24.toml`), the specification's limits of each and the pending list |
-| `design.json`, `design_lae24.json` | the design files of the base and the derivative; the derivative's cases are in `tests/cases/lae24/`, its bench runs in `tests/lae24/` and its settings in `flow/lae24.tcl` |
+| `signoff/` | sign-off configurations of the base (`lae.toml` with `frozen.toml` and `eco.toml`), the derivative (`lae24.toml`) and the speed grade (`lae1g.toml`), the specification's limits of each and the pending list |
+| `design.json`, `design_lae24.json`, `design_lae1g.json` | the design files of the base, the derivative and the speed grade; the derivative's cases are in `tests/cases/lae24/` and its bench runs in `tests/lae24/`; the two products' settings are in `flow/updated_kit.tcl`, `flow/lae24.tcl` and `flow/lae1g.tcl`, and the speed grade's constraints, written from the base's, in `constraints/lae1g/` |
 | `doc/` | specification, interface, unit interfaces, integration notes, design review |
 | `runs/` | run table, run records and the sign-off report excerpts |
