@@ -109,3 +109,14 @@ Power of the speed grade at TT on its workload, by group (own report)::
 Not run here: the metal variant (release 1.3's rows stay), the gate-level
 bench on the speed grade's netlist outside the sign-off command, and the
 workload at latencies other than 250 on the speed grade.
+
+The release run release-7 (the same clone fast-forwarded to commit 4adff23,
+which adds these rows and records, with ``SIGNOFF_FLAGS=--release`` and
+SIGNOFF_JOBS 6, 4 and 4, reusing the built layouts) gave::
+
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae24: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with all 18, 12 and 14 own scripts passing, in 73, 50 and 49 minutes.
