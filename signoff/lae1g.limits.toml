@@ -117,12 +117,12 @@ figure = "frame_load_1ghz_pct"
 value = "bench_frame_load_pct * 0.8"
 max = 80
 
-# outline: 3:2 at 52% of the first synthesis at 1 GHz on the updated kit;
-# narrowed to the fixed outline once it is set
+# outline fixed at the first synthesis at 1 GHz on the updated kit:
+# 217.836 x 144.99 um, 3:2 at 52% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 31300.0
-max = 34600.0
+min = 31583.0
+max = 31585.0
 
 [[goal]]
 figure = "die_aspect"
