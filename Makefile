@@ -573,6 +573,7 @@ include tests/reset_ahead/reset_ahead.mk
 include tests/reset_status/reset_status.mk
 include tests/rtl_forms/rtl_forms.mk
 include tests/memory_use/memory_use.mk
+include tests/gate_use/gate_use.mk
 include tests/gate_enable/gate_enable.mk
 include scripts/power.mk
 include metal/metal.mk

@@ -1,0 +1,8 @@
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+endmodule
