@@ -75,3 +75,4 @@ ci-17,4adff23,CI,15,57941,,,,,,,.ci/run with an empty HOME on a clean clone (bas
 release-7,4adff23,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --release SIGNOFF_JOBS=6 in the record's clone at 4adff23 (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 18 own scripts pass; release 1.6
 release-7,4adff23,release sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=4 in the same clone; lae24 SIGNOFF PASS 29 checks; all 12 own scripts pass; release 1.6
 release-7,4adff23,release sign-off,15,57941,8778,29.0,0.0,11.9,,0,make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=4 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; all 14 own scripts pass; release 1.6
+clock-1,4adff23,measurement,15,55774,,,,,,,release 1.6 databases: clock groups frozen 5.557 / eco 5.597 / lae24 6.134 / lae1g 7.251 mW at TT; ungated bits 2344 of 14032 take 67.9% of clocked flop-cycles; ungated buffers 1.709 of 1.904 mW

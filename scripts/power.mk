@@ -61,3 +61,47 @@ $(TIED_SIGNOFF)/activity/activity.tcl: $(TIED_DEF) signoff/$(DESIGN).toml signof
 report-power-test: $(MEMORY_USE_FIGURES) $(TIED_SIGNOFF)/activity/activity.tcl
 	STA=$(STA) MEMORY_USE=$(MEMORY_USE_FIGURES) TIED_NETLIST=$(TIED_VERILOG) TIED_SIGNOFF=$(TIED_SIGNOFF) \
 	  TIED_MEMORY=$(POWER_TEST_MEMORY) tests/power_groups/run.sh
+
+# The register clock tree of a routed database at TT (with the workload's
+# activity), SS and FF, each corner in a timer run of its own.
+.PHONY: report-clock-tree eco-report-clock-tree report-clock-tree-fault
+
+# $(call clock_tree,DATABASE,NETLIST,SIGNOFF_RUN,LIB_DIR,REPORT_DIR[,SETTINGS])
+define clock_tree
+@mkdir -p $(5)
+@status=0; \
+for corner in tt ss ff; do \
+  activity=""; if [ $$corner = tt ]; then activity=$(3)/activity/activity.tcl; fi; \
+  env DATABASE=$(1) CORNER=$$corner NETLIST=$(2) SPEF=$(VIEWS_DIR)/$(1)/$(DESIGN)_$$corner.spef \
+    SDC=$(VIEWS_DIR)/$(1)/$(DESIGN)_func.sdc LIB_DIR=$(4) ACTIVITY=$$activity THREADS=$(POWER_THREADS) \
+    REPORT=$(5)/clock_tree_$$corner.txt $(6) $(STA) -no_init -exit scripts/report_clock_tree.tcl \
+    > $(5)/clock_tree_$$corner.log 2>&1; \
+  run=$$?; \
+  grep -E '^(tree_cap|clock_slew|insertion|memory|power|pass|FAIL)' $(5)/clock_tree_$$corner.log | sed "s/^/$$corner /"; \
+  if [ $$run -ne 0 ] || ! grep -q '^pass ' $(5)/clock_tree_$$corner.log; then \
+    echo "$$corner: see $(5)/clock_tree_$$corner.log"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+report-clock-tree:
+	$(call clock_tree,frozen,$(FINAL_VERILOG),$(SIGNOFF_DIR)/$(DESIGN),$(FROZEN_LIB_DIR),$(REPORTS))
+
+eco-report-clock-tree:
+	$(call clock_tree,eco,$(ECO_FINAL_VERILOG),$(SIGNOFF_DIR)/$(DESIGN)-eco,$(ECO_LIB_DIR),$(ECO_REPORTS))
+
+# The tree walked from clk alone: the pclk registers are left unreached,
+# and the report must fail on that.
+report-clock-tree-fault:
+	@mkdir -p $(REPORTS)/clock_tree_fault
+	@if env DATABASE=frozen CORNER=ss NETLIST=$(FINAL_VERILOG) SPEF=$(VIEWS_DIR)/frozen/$(DESIGN)_ss.spef \
+	    SDC=$(VIEWS_DIR)/frozen/$(DESIGN)_func.sdc LIB_DIR=$(FROZEN_LIB_DIR) CLOCK_PORTS=clk THREADS=$(POWER_THREADS) \
+	    REPORT=$(REPORTS)/clock_tree_fault/clock_tree_ss.txt $(STA) -no_init -exit scripts/report_clock_tree.tcl \
+	    > $(REPORTS)/clock_tree_fault/clock_tree_ss.log 2>&1; then \
+	  echo "clock tree fault: the report passed with the pclk root left out"; exit 1; \
+	elif grep -q '^FAIL clock tree frozen ss tree: the tree reaches .* register clock pins' $(REPORTS)/clock_tree_fault/clock_tree_ss.log; then \
+	  echo "clock tree fault: failed as expected"; grep '^FAIL' $(REPORTS)/clock_tree_fault/clock_tree_ss.log; \
+	else \
+	  echo "clock tree fault: the report failed for another reason"; tail -3 $(REPORTS)/clock_tree_fault/clock_tree_ss.log; exit 1; \
+	fi
