@@ -165,11 +165,11 @@ $(PLACED_DB): $(call hashes,$(STITCHED_DB) flow/place_detail.tcl $(CONSTRAINTS))
 $(PLACED_DEF) $(PLACED_VERILOG): $(PLACED_DB)
 
 # after placement; none of these is part of ci
-$(CTS_DB): $(call hashes,$(PLACED_DB) flow/cts.tcl flow/scan_reorder.tcl $(LATE_CONSTRAINTS))
+$(CTS_DB): $(call hashes,$(PLACED_DB) flow/cts.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(LATE_CONSTRAINTS))
 	$(call stage,4_cts,IN_DB=$(PLACED_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
 	  $(PNR_RUN) flow/cts.tcl)
 
-$(GROUTED_DB): $(call hashes,$(CTS_DB) flow/route_global.tcl $(LATE_CONSTRAINTS))
+$(GROUTED_DB): $(call hashes,$(CTS_DB) flow/route_global.tcl flow/macro_clock.tcl $(LATE_CONSTRAINTS))
 	$(call stage,5_1_route_global,IN_DB=$(CTS_DB) SDC_FILE=$(SDC) REPORT_DIR=$(REPORTS) OUT_DB=$@ \
 	  $(PNR_RUN) flow/route_global.tcl)
 
@@ -575,6 +575,7 @@ include tests/rtl_forms/rtl_forms.mk
 include tests/memory_use/memory_use.mk
 include tests/gate_use/gate_use.mk
 include tests/gate_enable/gate_enable.mk
+include tests/gate_proof/gate_proof.mk
 include scripts/power.mk
 include metal/metal.mk
 include scripts/spares.mk
