@@ -479,7 +479,7 @@ ifneq ($(NEW_KIT),)
 SIGNOFF_BUILDS := final views
 SIGNOFF_RUNS := signoff-run
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
-  banned-check banned-check-test report-hold-buffers report-power report-spares
+  banned-check banned-check-test report-hold-buffers report-power report-spares report-clock-tree gate-use gate-proof
 # the speed grade's RTL form against the base's
 ifeq ($(PRODUCT),lae1g)
 OWN_CHECKS += rtl-forms-check mutant-equivalence
@@ -489,7 +489,8 @@ SIGNOFF_BUILDS := final eco views
 SIGNOFF_RUNS := signoff-run signoff-run-eco
 OWN_CHECKS := scan-shift fourstate check-targets check-abstract check-floorplan check-pin-order check-view-sdc \
   eco-scan-shift eco-check-targets eco-equivalence eco-banned-check eco-moved-check \
-  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares
+  report-hold-buffers report-power eco-report-power report-power-test report-spares eco-report-spares \
+  report-clock-tree eco-report-clock-tree gate-use gate-proof
 endif
 
 .PHONY: signoff-run signoff-run-eco signoff-run-metal signoff-own
@@ -542,18 +543,19 @@ ci: ci-$(PRODUCT)
 
 # the derivative's cases, lock, design and bench, its flow through placement
 # with the flow checks, its equivalence proof and the early sign-off run
-ci-lae24: cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early
+ci-lae24: cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early gate-proof
 
 # the speed grade's as the derivative's, with its constraints checked against
 # the base's and the core reset's minimum seen on the APB side at 1 GHz
 ci-lae1g: constraints-check cases-check signoff-ci flow-ci place check-floorplan check-floorplan-test equivalence early \
   constraints-check-fault rtl-forms-check rtl-forms-check-fault mutant-equivalence mutant-equivalence-fault \
-  bench-reset-status bench-reset-status-fault
+  bench-reset-status bench-reset-status-fault gate-proof
 
 ci-lae: model-check cases-check cases-check-fault bench-fault fourstate fourstate-fault signoff-ci flow-ci place check-floorplan check-floorplan-test \
   scan-ci equivalence early check-pin-order-test eco-kit-check eco-kit-check-test \
   eco-banned-check-test eco-moved-check-test report-hold-buffers-test report-spares-test bench-reset-ahead bench-reset-ahead-fault \
-  memory-use memory-use-fault metal-patch-test gate-enable-proof gate-enable-fault
+  memory-use memory-use-fault metal-patch-test gate-enable-proof gate-enable-fault gate-use gate-use-fault \
+  gate-proof gate-proof-fault
 
 # scan shift through every chain of the placed netlist, and its fault cases
 .PHONY: scan-ci

@@ -1190,3 +1190,102 @@ Goals
   signoff-12), which allows about 13% of the cells on SLVT. Power is also
   given as energy a block, because the speed grade does the same cycles
   in less time.
+
+Clock power recovery (release 1.7)
+----------------------------------
+
+The clock tree is the largest share of the block's own power in every
+product: on the workload at TT the base spends 5.557 of its 13.756 mW in
+the power report's clock groups (register clock pins 3.270 mW, clock
+buffers 1.904, clock gates 0.352, memory gates and their pin buffers
+0.030), the derivative 6.134 of 16.727 mW and the speed grade 7.251 of
+17.042 mW, while the registers' own data power is about 1 mW. Release 1.7
+lowers the tree's power in all three products and keeps every goal of
+releases 1.2 to 1.6.
+
+Measurement
+  Where the power goes is measured on the databases of release 1.6 before
+  any change (run clock-1): ``make gate-use`` counts on the workload run of
+  the memory-use record, for each register clock gate, its enabled cycles
+  against the cycles in which any register behind it takes a new value,
+  and for each group of registers behind no gate the cycles in which it
+  takes a new value; ``make report-clock-tree`` (and ``eco-``) gives the
+  routed tree by level and by side of the gates with the wire and pin
+  capacitance, the registers' clock-pin slew and arrival at TT, SS and FF,
+  each memory's lead on the register mean, and at TT the tree's power by
+  part. In the base a sixth of the register bits (2,344 behind no gate)
+  took 68% of the clocked flop-cycles, and the buffers ahead of the gates
+  90% of the buffers' power.
+
+Register gates
+  A register that holds its value in most cycles and sits behind no gate
+  gets one, shared with the registers whose loads coincide. A change pays
+  for itself: at TT a flop clocked in every cycle costs about 0.84 fJ a
+  cycle in the tree's groups and a gate about 1.3 to 1.8 fJ, so a gate's
+  saving is its flops times the share of cycles that it is closed times
+  0.84 fJ, less 1.55 fJ (R53). Each enable is the load condition of its
+  registers, or covers it, built from registered state without an adder,
+  so that the gate's enable setup holds at 1.0 ns. Every register keeps the
+  released design's value in every cycle: ``make gate-proof`` proves the
+  RTL equal to release 1.6's at every register and port from any state
+  that the two share, each gate read as the enable of its flops, with
+  ``scan_en`` at 0; ``make gate-proof-fault`` narrows one gate's enable and
+  must fail on that gate's registers alone. A gate whose registers reload
+  a value that they already hold (the AXI read slots, 63% efficient) or
+  whose enable is wider than its loads by a few cycles (the band slot
+  gates) stays as it is, because a narrower enable costs more than its
+  wasted flop-cycles save.
+
+Area ledger
+  Every change enters the synthesized area of each product before it
+  lands, since each product's starting utilization must stay within 52%
+  plus or minus 0.5 points on its fixed outline (R52). The windows are
+  about 147 um2 up and 166 um2 down for the base, 166 both ways for the
+  derivative and 59 up and 257 down for the speed grade. A gate adds an
+  ``ICGx1`` (0.26 um2), and a register bit whose hold path the gate
+  replaces loses its hold mux (about 0.13 um2). A change that does not fit
+  a window stands behind a define that the products which take it set in
+  their design files, and the bench, proofs, mutants and coverage run on
+  each form.
+
+Tree
+  The tree's buffer list, slew target and clustering are set from the
+  measurement and the 60 ps limit at TT. The ECO's locked tree reads 1.7 to
+  2.4% more clock-pin slew than the frozen one on the updated kit, and the
+  ECO cannot resize the tree, so the frozen tree stays at or below 58.5 ps
+  at TT in sign-off (R51). A slower edge raises the flops' and gates'
+  internal power in the same groups (about 3% on the scan flop's clock pin
+  from 40 to 60 ps), which is weighed against the buffers saved.
+
+Memory leads
+  Each memory's clock lead on the register mean at FF is chosen again in
+  the global route stage on the routes, after the setup repair and before
+  the hold repair, among the feed of the register leaf nearest the memory
+  and up to three nets above it: the lowest net that puts the memory at
+  least ``macro_clock_lead`` (15 ps) ahead, or else the highest that keeps
+  the memory's input setup and its gate's enable setup at the product's
+  routed margin plus ``macro_setup_guard`` (the base and the derivative
+  60 ps, the routing stage's margin, which the base's goal of +50 ps at SS
+  needs; the speed grade 25 ps, its power recovery floor). The tree stage
+  still makes the first choice on the placement estimate. The memory-input
+  hold cells are counted by memory against release 1.6's (150 in the base,
+  376 in the speed grade).
+
+Goals
+  ==================================  ==============================================
+  Item                                Goal
+  ==================================  ==============================================
+  Clock groups at TT on the workload  at least 15% under release 1.6: frozen base
+                                      at most 4.72 mW, derivative at most 5.21,
+                                      speed grade at most 6.16
+  Every goal of releases 1.2 to 1.6   kept, with SIGNOFF PASS for ``lae-frozen``,
+                                      ``lae-eco``, ``lae24`` and ``lae1g``
+  Clock-pin slew at TT, frozen        at most 58.5 ps in sign-off
+  Power by group and energy a block   against release 1.6, in the README
+  ==================================  ==============================================
+
+  Each product's netlist is rebuilt and re-closed on its fixed outline; the
+  base's frozen database is re-closed and the late kit update applied to it
+  again as an ECO, as in release 1.4. Release 1.3's metal variant stays with
+  its commit, and the metal flow's failure test keeps passing on the new
+  base.

@@ -324,11 +324,26 @@ module lae_fetch #(
     .done         (current_done)
   );
 
-  always_ff @(posedge clk) begin
+  // the register is clocked only when the smaller count differs from it
+  logic fill_blocks_clk;
+  logic window_smaller;
+  logic fill_moved;
+
+  assign window_smaller = (window_fill < current_fill);
+  assign fill_moved = window_smaller ? (window_fill != fill_blocks) : (current_fill != fill_blocks);
+
+  lae_clock_gate u_fill_blocks_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || fill_moved),
+    .test_enable (scan_en),
+    .gated_clk   (fill_blocks_clk)
+  );
+
+  always_ff @(posedge fill_blocks_clk) begin
     if (rst || pass_start) begin
       fill_blocks <= 16'd0;
     end else begin
-      fill_blocks <= (window_fill < current_fill) ? window_fill : current_fill;
+      fill_blocks <= window_smaller ? window_fill : current_fill;
     end
   end
 
@@ -350,6 +365,7 @@ module lae_fetch #(
   lae_fetch_record u_record (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .active        (estimate),
     .pass_bw       (pass_bw),
@@ -614,8 +630,16 @@ module lae_fetch #(
   assign w_commit_last = estimate ? record_w_commit_last : 1'b1;
 
   logic [6:0] writes_out;
+  logic       writes_out_clk;
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_writes_out_gate (
+    .clk         (clk),
+    .enable      (rst || aw_load || b_done),
+    .test_enable (scan_en),
+    .gated_clk   (writes_out_clk)
+  );
+
+  always_ff @(posedge writes_out_clk) begin
     if (rst) begin
       writes_out <= 7'd0;
     end else begin

@@ -77,6 +77,7 @@ module lae_fetch_current (
 
   logic        pre_pass_end;
   logic signed [11:0] pre_y0;
+  logic        next_clk;
 
   assign next_first = (next_pair == 7'd0) ? 8'd0 : {next_pair, 1'b0} - 8'd1;
   assign next_last = ({next_pair, 1'b0} > bw - 8'd1) ? bw - 8'd1 : {next_pair, 1'b0};
@@ -84,16 +85,23 @@ module lae_fetch_current (
   assign first_column = (next_pair == 7'd0) ? 11'd0 : {next_first, 3'd0} - 11'd4;
   assign last_column = ({next_last, 3'd0} + 11'd11 > frame_last) ? frame_last : {next_last, 3'd0} + 11'd11;
 
+  assign pre_valid = (pre_age == 2'd2);
+
   // the prefetched values take two cycles to follow a new pair
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || pair_load || !pre_valid),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (rst || pass_start || pair_load) begin
       pre_age <= 2'd0;
-    end else if (pre_age != 2'd2) begin
+    end else begin
       pre_age <= pre_age + 2'd1;
     end
   end
-
-  assign pre_valid = (pre_age == 2'd2);
 
   // a pair may be written once the blocks six before it, which held its slots, have made their
   // last current-memory read, so read_count must reach its last block less five
@@ -107,7 +115,7 @@ module lae_fetch_current (
     pre_y0 <= $signed({1'b0, next_by, 3'd0}) - 12'sd4;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge next_clk) begin
     if (rst || pass_start) begin
       next_pair <= 7'd0;
       next_by <= 8'd0;
@@ -159,6 +167,8 @@ module lae_fetch_current (
   logic [39:0]       addr_down_back;
   logic [39:0]       addr_back;
   logic [39:0]       row_addr_down;
+  logic              pair_clk;
+  logic              top_clk;
 
   assign pair_load = active && !read_finished && !pair_active && pre_valid && (read_count >= pre_free_need);
   assign pair_top = pre_row_start ? next_top_addr : top_addr;
@@ -251,7 +261,14 @@ module lae_fetch_current (
 `endif
   assign row_addr_down = {row_low_down[11] ? row_high_up : row_high, row_low_down[10:0], pair_row_addr[4:0]};
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || pair_load || ar_grant),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (rst || pass_start) begin
       pair_active <= 1'b0;
     end else if (pair_load) begin
@@ -262,7 +279,14 @@ module lae_fetch_current (
   end
 
   // the walk passes row 8by + 4 at step 8, which starts the next block row
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || (pair_load && pre_row_start) || (pair_active && pair_row == 4'd8)),
+    .test_enable (scan_en),
+    .gated_clk   (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
     if (pass_start) begin
       top_addr <= pass_addr_a;
       next_top_addr <= pass_addr_a;
@@ -276,7 +300,7 @@ module lae_fetch_current (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     if (pair_load) begin
       pair_row <= 4'd0;
       pair_y <= pre_y0;
@@ -329,6 +353,7 @@ module lae_fetch_current (
   logic [10:0] advance_first_column;
   logic [10:0] advance_last_column;
   logic [2:0]  slot_step;
+  logic        write_clk;
 
   assign write_row_end = ({write_pair, 1'b1} >= bw);
   assign advance_pair = write_row_end ? 7'd0 : write_pair + 7'd1;
@@ -340,7 +365,14 @@ module lae_fetch_current (
                                : {advance_last, 3'd0} + 11'd11;
   assign slot_step = {2'd0, write_left} + {2'd0, write_right};
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || r_pop),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (rst || pass_start) begin
       write_pair <= 7'd0;
       write_by <= 8'd0;
@@ -355,25 +387,23 @@ module lae_fetch_current (
       write_row <= 4'd0;
       write_phase <= 1'b0;
       write_finished <= 1'b0;
-    end else if (r_pop) begin
-      if (write_two && !write_phase) begin
-        write_phase <= 1'b1;
-      end else begin
-        write_phase <= 1'b0;
-        write_row <= write_row + 4'd1;
-        if (pair_end) begin
-          write_finished <= write_pass_end;
-          write_pair <= advance_pair;
-          write_by <= advance_by;
-          write_slot <= (write_slot + slot_step >= 3'd6) ? write_slot + slot_step - 3'd6 : write_slot + slot_step;
-          write_left <= (advance_pair != 7'd0);
-          write_right <= ({advance_pair, 1'b0} <= bw - 8'd1);
-          write_two <= (advance_last_column[10:5] != advance_first_column[10:5]);
-          write_left_edge <= (advance_pair == 7'd0);
-          write_first_last <= ({advance_pair, 1'b0} > bw - 8'd1);
-          write_second_last <= ({advance_pair, 1'b0} == bw - 8'd1);
-          write_pass_end <= ({advance_pair, 1'b1} >= bw) && (advance_by == bh - 8'd1);
-        end
+    end else if (write_two && !write_phase) begin
+      write_phase <= 1'b1;
+    end else begin
+      write_phase <= 1'b0;
+      write_row <= write_row + 4'd1;
+      if (pair_end) begin
+        write_finished <= write_pass_end;
+        write_pair <= advance_pair;
+        write_by <= advance_by;
+        write_slot <= (write_slot + slot_step >= 3'd6) ? write_slot + slot_step - 3'd6 : write_slot + slot_step;
+        write_left <= (advance_pair != 7'd0);
+        write_right <= ({advance_pair, 1'b0} <= bw - 8'd1);
+        write_two <= (advance_last_column[10:5] != advance_first_column[10:5]);
+        write_left_edge <= (advance_pair == 7'd0);
+        write_first_last <= ({advance_pair, 1'b0} > bw - 8'd1);
+        write_second_last <= ({advance_pair, 1'b0} == bw - 8'd1);
+        write_pass_end <= ({advance_pair, 1'b1} >= bw) && (advance_by == bh - 8'd1);
       end
     end
   end
@@ -628,18 +658,30 @@ module lae_fetch_current (
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       word_valid <= 1'b0;
+    end else if (word_load) begin
+      word_valid <= 1'b1;
+    end else if (cur_wr_ready) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  // most words add no block, so the count is clocked only for those that do
+  logic fill_clk;
+
+  lae_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || (word_valid && cur_wr_ready && (word_blocks != 2'd0 || word_pass_end))),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (rst || pass_start) begin
       fill <= 16'd0;
       done <= 1'b0;
     end else begin
-      if (word_load) begin
-        word_valid <= 1'b1;
-      end else if (cur_wr_ready) begin
-        word_valid <= 1'b0;
-      end
-      if (word_valid && cur_wr_ready) begin
-        fill <= fill + {14'd0, word_blocks};
-      end
-      if (word_valid && cur_wr_ready && word_pass_end) begin
+      fill <= fill + {14'd0, word_blocks};
+      if (word_pass_end) begin
         done <= 1'b1;
       end
     end

@@ -63,23 +63,54 @@ module lae_fetch_drain (
   logic [8:0]  lanes_left;
   logic [4:0]  existing_slot;
 
-  always_ff @(posedge clk) begin
+  // pass constants and the page part of the address
+  logic page_clk;
+
+  lae_clock_gate u_gate_page (
+    .clk         (clk),
+    .enable      (rst || pass_start || page_carry),
+    .test_enable (scan_en),
+    .gated_clk   (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
     if (pass_start) begin
       row_beats <= 4'((pass_bw + 8'd15) >> 4);
       bh_last <= pass_bh - 8'd1;
     end
   end
 
+  // beat counts, beat address and strobes
+  logic take_clk;
+
+  lae_clock_gate u_gate_take (
+    .clk         (clk),
+    .enable      (rst || pass_start || state == STATE_TAKE),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
   assign lanes_left = {1'b0, pass_bw} - {1'b0, drain_beat, 4'd0};
+
+  always_ff @(posedge take_clk) begin
+    if (rst || pass_start) begin
+      beat_count <= 6'd0;
+      existing_slot <= EXISTING_FIRST;
+      finished <= 1'b0;
+    end else begin
+      beat_count <= beat_count + 6'd1;
+      existing_slot <= (existing_slot == EXISTING_LAST) ? EXISTING_FIRST : existing_slot + 5'd1;
+      if (last_beat) begin
+        finished <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       state <= STATE_IDLE;
-      beat_count <= 6'd0;
-      existing_slot <= EXISTING_FIRST;
       read_word <= 3'd0;
       data_valid <= 1'b0;
-      finished <= 1'b0;
     end else begin
       data_valid <= existing_read && existing_granted;
       data_word <= read_word[1:0];
@@ -100,12 +131,7 @@ module lae_fetch_drain (
           end
         end
         STATE_TAKE: begin
-          beat_count <= beat_count + 6'd1;
-          existing_slot <= (existing_slot == EXISTING_LAST) ? EXISTING_FIRST : existing_slot + 5'd1;
           state <= STATE_ADDRESS;
-          if (last_beat) begin
-            finished <= 1'b1;
-          end
         end
         STATE_ADDRESS: begin
           if (aw_free) begin
@@ -124,22 +150,30 @@ module lae_fetch_drain (
   // the page part of the address steps a cycle after the beat part wraps, long before the next beat
   always_ff @(posedge clk) begin
     if (pass_start) begin
-      addr_page <= pass_addr_c[39:12];
-      addr_beat <= pass_addr_c[11:5];
       page_carry <= 1'b0;
     end else begin
       page_carry <= (state == STATE_TAKE) && (addr_beat == 7'h7f);
-      if (state == STATE_TAKE) begin
-        addr_beat <= addr_beat + 7'd1;
-      end
-      if (page_carry) begin
-        addr_page <= addr_page + 28'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge take_clk) begin
+    if (pass_start) begin
+      addr_beat <= pass_addr_c[11:5];
+    end else if (state == STATE_TAKE) begin
+      addr_beat <= addr_beat + 7'd1;
+    end
+  end
+
+  always_ff @(posedge page_clk) begin
+    if (pass_start) begin
+      addr_page <= pass_addr_c[39:12];
+    end else if (page_carry) begin
+      addr_page <= addr_page + 28'd1;
     end
   end
 
   // lanes at or beyond bw keep their strobes low
-  always_ff @(posedge clk) begin
+  always_ff @(posedge take_clk) begin
     if (state == STATE_TAKE) begin
       for (int lane = 0; lane < 16; lane++) begin
         strb[2*lane +: 2] <= (lanes_left > 9'(lane)) ? 2'b11 : 2'b00;
@@ -203,7 +237,7 @@ module lae_fetch_drain (
   logic [7:0] expect_row;
   logic [3:0] expect_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge take_clk) begin
     if (rst || pass_start) begin
       expect_row <= 8'd0;
       expect_beat <= 4'd0;

@@ -3,6 +3,7 @@ module lae_fetch_linear #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         enable,
@@ -49,18 +50,23 @@ module lae_fetch_linear #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic grant_clk;
+
+  lae_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (rst || start || ar_grant),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     if (rst || start) begin
       running <= start && enable;
       row <= 8'd0;
       beat <= 6'd0;
       issued <= 6'd0;
-      length_valid <= 1'b0;
-      candidate_valid <= 1'b0;
-    end else if (ar_grant) begin
+    end else begin
       issued <= issued + {2'd0, length};
-      length_valid <= 1'b0;
-      candidate_valid <= 1'b0;
       if (beat + {2'd0, length} == row_beats) begin
         beat <= 6'd0;
         row <= row + 8'd1;
@@ -70,6 +76,13 @@ module lae_fetch_linear #(
       end else begin
         beat <= beat + {2'd0, length};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start || ar_grant) begin
+      length_valid <= 1'b0;
+      candidate_valid <= 1'b0;
     end else if (running && !length_valid) begin
       length <= length_next;
       length_valid <= 1'b1;
@@ -80,19 +93,36 @@ module lae_fetch_linear #(
 
   // a burst never crosses 4 KB, so the page part steps a cycle after the beat part wraps,
   // before the next candidate is ready
+  always_ff @(posedge grant_clk) begin
+    if (start) begin
+      addr_beat <= base[11:5];
+    end else if (ar_grant) begin
+      addr_beat <= addr_beat + {3'd0, length};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      addr_page <= base[39:12];
-      addr_beat <= base[11:5];
       page_carry <= 1'b0;
     end else begin
       page_carry <= ar_grant && ({1'b0, addr_beat} + {4'd0, length} == 8'd128);
-      if (ar_grant) begin
-        addr_beat <= addr_beat + {3'd0, length};
-      end
-      if (page_carry) begin
-        addr_page <= addr_page + 28'd1;
-      end
+    end
+  end
+
+  logic page_clk;
+
+  lae_clock_gate u_page_gate (
+    .clk         (clk),
+    .enable      (rst || start || page_carry),
+    .test_enable (scan_en),
+    .gated_clk   (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
+    if (start) begin
+      addr_page <= base[39:12];
+    end else if (page_carry) begin
+      addr_page <= addr_page + 28'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 module lae_fetch_record (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         pass_start,
   input  logic         active,
@@ -60,13 +61,22 @@ module lae_fetch_record (
   assign beat_end = (fill_bx[1:0] == 2'd3) || (fill_bx == pass_bw - 8'd1);
   assign pass_end = (fill_bx == pass_bw - 8'd1) && (fill_by == pass_bh - 8'd1);
 
-  always_ff @(posedge clk) begin
+  logic fill_clk;
+
+  lae_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || rec_take),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (rst || pass_start) begin
       fill_bx <= 8'd0;
       fill_by <= 8'd0;
       fill_beat <= 6'd0;
       fill_finished <= 1'b0;
-    end else if (rec_take) begin
+    end else begin
       if (fill_bx == pass_bw - 8'd1) begin
         fill_bx <= 8'd0;
         fill_by <= fill_by + 8'd1;
@@ -133,26 +143,36 @@ module lae_fetch_record (
   assign aw_addr = {drain_page, drain_beat, 5'd0};
   assign aw_len = 4'(burst_beats - 5'd1);
 
+  logic page_clk;
+
+  lae_clock_gate u_page_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || page_carry),
+    .test_enable (scan_en),
+    .gated_clk   (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
+    if (rst || pass_start) begin
+      drain_page <= pass_addr_c[39:12];
+    end else begin
+`ifdef LAE_1GHZ
+      drain_page <= {drain_page[27:14] + {13'd0, page_low_full}, drain_page[13:0] + 14'd1};
+`else
+      drain_page <= drain_page + 28'd1;
+`endif
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       drain_state <= DRAIN_IDLE;
-      drain_page <= pass_addr_c[39:12];
-      drain_beat <= pass_addr_c[11:5];
       page_carry <= 1'b0;
-      sent_beat <= 6'd0;
-      row_beat <= 6'd0;
       read_valid <= 1'b0;
     end else begin
       read_valid <= (drain_state == DRAIN_READ);
       read_lane <= drain_lane[1:0];
       page_carry <= (drain_state == DRAIN_READ) && (drain_lane == 3'd3) && (drain_beat == 7'h7f);
-      if (page_carry) begin
-`ifdef LAE_1GHZ
-        drain_page <= {drain_page[27:14] + {13'd0, page_low_full}, drain_page[13:0] + 14'd1};
-`else
-        drain_page <= drain_page + 28'd1;
-`endif
-      end
       case (drain_state)
         DRAIN_IDLE: begin
           if (aw_valid && aw_free) begin
@@ -182,9 +202,6 @@ module lae_fetch_record (
       endcase
       if (drain_state == DRAIN_READ && drain_lane == 3'd3) begin
         burst_left <= burst_left - 5'd1;
-        drain_beat <= drain_beat + 7'd1;
-        sent_beat <= sent_beat + 6'd1;
-        row_beat <= (row_beat == row_beats - 6'd1) ? 6'd0 : row_beat + 6'd1;
       end
     end
   end
@@ -192,8 +209,28 @@ module lae_fetch_record (
   // a beat is four reads of the ring, one lane of the write register each
   logic [31:0] beat_strb;
   logic        beat_last;
+  logic        beat_clk;
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || (drain_state == DRAIN_READ && drain_lane == 3'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (rst || pass_start) begin
+      drain_beat <= pass_addr_c[11:5];
+      sent_beat <= 6'd0;
+      row_beat <= 6'd0;
+    end else begin
+      drain_beat <= drain_beat + 7'd1;
+      sent_beat <= sent_beat + 6'd1;
+      row_beat <= (row_beat == row_beats - 6'd1) ? 6'd0 : row_beat + 6'd1;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
     if (drain_state == DRAIN_READ && drain_lane == 3'd3) begin
       beat_last <= (burst_left == 5'd1);
       if (row_beat == row_beats - 6'd1) begin

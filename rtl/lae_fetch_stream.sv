@@ -100,6 +100,7 @@ module lae_fetch_stream (
   ) u_record_reader (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .start     (pass_start),
     .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
     .base      (pass_addr_a),
@@ -120,6 +121,7 @@ module lae_fetch_stream (
   ) u_value_reader (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .start     (pass_start),
     .enable    (pass_kind == 2'd2 || pass_kind == 2'd3),
     .base      (pass_addr_b),
@@ -138,6 +140,7 @@ module lae_fetch_stream (
   ) u_existing_reader (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .start     (pass_start),
     .enable    (pass_kind == 2'd2 && pass_accumulate),
     .base      (pass_addr_c),
@@ -178,6 +181,28 @@ module lae_fetch_stream (
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= feed_issue;
+      read_memory <= feed_bx[0];
+      read_new_word <= feed_new_word;
+      read_lane <= feed_bx[1:0];
+    end
+  end
+
+  // the queue's room is left out of the enable, because it waits on the
+  // ready of the prop or the QP, which arrives late in the cycle
+  logic feed_clk;
+
+  lae_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || (active && !feed_finished && feed_available)),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    if (rst || pass_start) begin
       feed_bx <= 8'd0;
       feed_by <= 8'd0;
       feed_record_beat <= 6'd0;
@@ -185,28 +210,21 @@ module lae_fetch_stream (
       feed_record_slot <= 6'd0;
       feed_value_slot <= VALUE_FIRST;
       feed_finished <= 1'b0;
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= feed_issue;
-      read_memory <= feed_bx[0];
-      read_new_word <= feed_new_word;
-      read_lane <= feed_bx[1:0];
-      if (feed_issue) begin
-        feed_bx <= feed_row_end ? 8'd0 : feed_bx + 8'd1;
-        if (feed_row_end) begin
-          feed_by <= feed_by + 8'd1;
-          if (feed_by == bh_last) begin
-            feed_finished <= 1'b1;
-          end
+    end else if (feed_issue) begin
+      feed_bx <= feed_row_end ? 8'd0 : feed_bx + 8'd1;
+      if (feed_row_end) begin
+        feed_by <= feed_by + 8'd1;
+        if (feed_by == bh_last) begin
+          feed_finished <= 1'b1;
         end
-        if (feed_bx[1:0] == 2'd3 || feed_row_end) begin
-          feed_record_beat <= feed_record_beat + 6'd1;
-          feed_record_slot <= (feed_record_slot == RECORD_LAST) ? 6'd0 : feed_record_slot + 6'd1;
-        end
-        if (feed_bx[3:0] == 4'd15 || feed_row_end) begin
-          feed_value_beat <= feed_value_beat + 6'd1;
-          feed_value_slot <= (feed_value_slot == VALUE_LAST) ? VALUE_FIRST : feed_value_slot + 5'd1;
-        end
+      end
+      if (feed_bx[1:0] == 2'd3 || feed_row_end) begin
+        feed_record_beat <= feed_record_beat + 6'd1;
+        feed_record_slot <= (feed_record_slot == RECORD_LAST) ? 6'd0 : feed_record_slot + 6'd1;
+      end
+      if (feed_bx[3:0] == 4'd15 || feed_row_end) begin
+        feed_value_beat <= feed_value_beat + 6'd1;
+        feed_value_slot <= (feed_value_slot == VALUE_LAST) ? VALUE_FIRST : feed_value_slot + 5'd1;
       end
     end
   end
@@ -366,6 +384,23 @@ module lae_fetch_stream (
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       lanes_done <= 4'd0;
+    end else begin
+      lanes_done <= r_pop ? 4'd0 : (lanes_done | lanes_now);
+    end
+  end
+
+  // ring write counts and slots
+  logic written_clk;
+
+  lae_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || is_record || is_value || is_existing),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (rst || pass_start) begin
       record_written <= 6'd0;
       value_written <= 6'd0;
       existing_count <= 6'd0;
@@ -373,7 +408,6 @@ module lae_fetch_stream (
       value_slot <= VALUE_FIRST;
       existing_slot <= VALUE_FIRST;
     end else begin
-      lanes_done <= r_pop ? 4'd0 : (lanes_done | lanes_now);
       if (r_pop && is_record) begin
         record_written <= record_written + 6'd1;
         record_slot <= (record_slot == RECORD_LAST) ? 6'd0 : record_slot + 6'd1;

@@ -134,6 +134,7 @@ module lae_fetch_window #(
   ) u_order_read (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .restart           (pass_start),
     .advance           (job_load),
     .bw                (bw),
@@ -229,6 +230,9 @@ module lae_fetch_window #(
   logic              row_step;
   logic [39:0]       step_amount;
   logic              job_wrap;
+  logic              release_clk;
+  logic              job_clk;
+  logic              row_addr_clk;
 
   // the next job loads in the cycle its predecessor issues its last row
   assign job_load = active && !read_finished && (!job_active || (ar_grant && job_count == 6'd63)) && pre_valid
@@ -239,20 +243,33 @@ module lae_fetch_window #(
   assign step_amount = row_step ? {24'd0, stride} : 40'd0;
   assign job_wrap = (job_row == 6'd63);
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || job_load),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (rst || pass_start) begin
       for (int slot = 0; slot < 8; slot++) begin
         slot_release[slot] <= 16'd0;
       end
       read_finished <= 1'b0;
+    end else begin
+      slot_release[pre_slot] <= pre_row_base + {8'd0, pre_span};
+      if (pre_pair) begin
+        slot_release[pre_slot_odd] <= pre_row_base + {8'd0, pre_span_odd};
+      end
+      read_finished <= pre_pass_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
       job_active <= 1'b0;
     end else begin
       if (job_load) begin
-        slot_release[pre_slot] <= pre_row_base + {8'd0, pre_span};
-        if (pre_pair) begin
-          slot_release[pre_slot_odd] <= pre_row_base + {8'd0, pre_span_odd};
-        end
-        read_finished <= pre_pass_end;
         job_active <= 1'b1;
       end else if (ar_grant && job_count == 6'd63) begin
         job_active <= 1'b0;
@@ -262,7 +279,15 @@ module lae_fetch_window #(
 
   // The walk passes row 8by - 20 at row 8, which starts the next block row. The rotated pair
   // starts at row 14, which the row's first job has passed before it.
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_row_addr_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || (job_load && pre_row_start)
+                  || (job_active && (job_row == 6'd8 || job_row == 6'd14))),
+    .test_enable (scan_en),
+    .gated_clk   (row_addr_clk)
+  );
+
+  always_ff @(posedge row_addr_clk) begin
     if (pass_start) begin
       top_addr <= pass_addr_b;
       next_top_addr <= pass_addr_b;
@@ -276,14 +301,21 @@ module lae_fetch_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_addr_clk) begin
     if (job_active && job_row == 6'd14) begin
       middle_addr <= job_row_addr;
     end
   end
 
   // a rotated job starts at row 14 and wraps from row 63 to row 0, at column offset 0
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (rst || job_load || ar_grant),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (job_load) begin
       job_row <= pre_rotated ? 6'd14 : 6'd0;
       job_count <= 6'd0;
@@ -338,6 +370,7 @@ module lae_fetch_window #(
   ) u_order_write (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .restart           (pass_start),
     .advance           (write_job_end),
     .bw                (bw),
@@ -630,6 +663,7 @@ module lae_fetch_window #(
   logic [7:0]        read_addr;
   logic [1:0]        out_count;
   logic              coarse_pop;
+  logic              queue_clk;
 
   assign coarse_pop = crs_wr_valid && crs_wr_ready;
   assign coarse_direct = coarse_valid && (queue_count == 8'd0) && !queue_data_valid && read_param_valid
@@ -648,14 +682,18 @@ module lae_fetch_window #(
   assign stage_addr = coarse_push ? queue_write_addr : queue_read_addr;
   assign stage_wdata = coarse_word;
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || coarse_push || queue_read),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (rst || pass_start) begin
       queue_write_addr <= 7'd0;
       queue_read_addr <= 7'd0;
       queue_count <= 8'd0;
-      read_row <= 5'd0;
-      read_half <= 1'b0;
-      queue_data_valid <= 1'b0;
     end else begin
       if (coarse_push) begin
         queue_write_addr <= queue_write_addr + 7'd1;
@@ -663,6 +701,16 @@ module lae_fetch_window #(
       if (queue_read) begin
         queue_read_addr <= queue_read_addr + 7'd1;
       end
+      queue_count <= queue_count + {7'd0, coarse_push} - {7'd0, queue_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      read_row <= 5'd0;
+      read_half <= 1'b0;
+      queue_data_valid <= 1'b0;
+    end else begin
       if (read_job_end) begin
         read_row <= order_c_next_rotated ? 5'd7 : 5'd0;
         read_half <= 1'b0;
@@ -672,7 +720,6 @@ module lae_fetch_window #(
           read_row <= read_row + 5'd1;
         end
       end
-      queue_count <= queue_count + {7'd0, coarse_push} - {7'd0, queue_read};
       queue_data_valid <= queue_read;
     end
   end
@@ -689,6 +736,7 @@ module lae_fetch_window #(
   ) u_order_coarse (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .restart           (pass_start),
     .advance           (read_job_end),
     .bw                (bw),
@@ -843,6 +891,7 @@ module lae_fetch_window #(
   ) u_order_done (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .restart           (pass_start),
     .advance           (job_done),
     .bw                (bw),

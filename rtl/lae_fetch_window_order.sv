@@ -3,6 +3,7 @@ module lae_fetch_window_order #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              restart,
   input  logic              advance,
   input  logic [7:0]        bw,
@@ -25,6 +26,7 @@ module lae_fetch_window_order #(
 
   logic [7:0] later_position;
   logic [7:0] next_position;
+  logic       order_clk;
 
   // Job 0 of a row is the one at the prefetch position, then the rest in row order. The row
   // order is the pair of groups -2 and -1, the pair 0 and 1, group -3 when FAR_LEFT is set,
@@ -43,13 +45,20 @@ module lae_fetch_window_order #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (rst || restart || advance),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (rst || restart) begin
       index <= 8'd0;
       later_position <= 8'd0;
       row <= 8'd0;
       row_base <= 16'd0;
-    end else if (advance) begin
+    end else begin
       later_position <= next_position;
       if (row_end) begin
         index <= 8'd0;

@@ -43,7 +43,16 @@ module lae_prop (
   assign transfer = pin_valid && pin_ready;
 
   // input position
-  always_ff @(posedge clk) begin
+  logic in_clk;
+
+  lae_clock_gate u_gate_in (
+    .clk         (clk),
+    .enable      (transfer | start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     if (rst) begin
       in_active <= 1'b0;
       in_x <= 8'd0;
@@ -52,7 +61,7 @@ module lae_prop (
       in_active <= 1'b1;
       in_x <= 8'd0;
       in_y <= 8'd0;
-    end else if (transfer) begin
+    end else begin
       if (in_last) begin
         in_active <= 1'b0;
       end
@@ -162,12 +171,21 @@ module lae_prop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic final_clk;
+
+  lae_clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      (final_last_delay[5] | final_start_delay[4] | start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
     if (rst || start) begin
       final_rows <= 8'd0;
     end else if (final_last_delay[5]) begin
       final_rows <= pass_bh;
-    end else if (final_start_delay[4]) begin
+    end else begin
       final_rows <= final_rows + 8'd1;
     end
   end

@@ -34,15 +34,6 @@ module lae_prop_drain (
   logic [7:0] next_row;
   logic [7:0] next_base;
 
-  // beats a row
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beats <= 4'd1;
-    end else if (clear) begin
-      beats <= 4'((9'(frame_width) + 9'd15) >> 4);
-    end
-  end
-
   assign words = {beats, 1'b0};
   assign parity = read_row[0];
   assign row_open = read_row < final_rows;
@@ -86,13 +77,21 @@ module lae_prop_drain (
   assign bank_slot = read_row[3:1];
 
   // read pointers
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  lae_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (rst || clear || row_complete || want[0] || want[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst || clear) begin
       read_row <= 8'd0;
       for (int j = 0; j < 2; j++) begin
         pointer[j] <= 5'd0;
         address[j] <= 8'd0;
-        issued[j] <= 1'b0;
       end
     end else begin
       if (row_complete) begin
@@ -106,12 +105,21 @@ module lae_prop_drain (
           pointer[j] <= pointer[j] + 5'd1;
           address[j] <= address[j] + 8'd1;
         end
-        issued[j] <= go[j];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      if (rst || clear) begin
+        issued[j] <= 1'b0;
+      end else begin
+        issued[j] <= go[j];
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     for (int j = 0; j < 2; j++) begin
       if (go[j]) begin
         issued_zero[j] <= !word_valid[j];
@@ -160,17 +168,33 @@ module lae_prop_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beats a row and the beat on the port
+  logic beat_clk;
+
+  lae_clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (rst || clear || taken),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (rst) begin
+      beats <= 4'd1;
+    end else if (clear) begin
+      beats <= 4'((9'(frame_width) + 9'd15) >> 4);
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
     if (rst || clear) begin
       drain_row <= 8'd0;
       drain_beat <= 4'd0;
-    end else if (taken) begin
-      if (drain_beat == beats - 4'd1) begin
-        drain_row <= drain_row + 8'd1;
-        drain_beat <= 4'd0;
-      end else begin
-        drain_beat <= drain_beat + 4'd1;
-      end
+    end else if (drain_beat == beats - 4'd1) begin
+      drain_row <= drain_row + 8'd1;
+      drain_beat <= 4'd0;
+    end else begin
+      drain_beat <= drain_beat + 4'd1;
     end
   end
 

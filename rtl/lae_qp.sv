@@ -135,7 +135,16 @@ module lae_qp (
   assign qin_ready = phase == RUN && qp_mode && !in_done && advance;
   assign take = phase == RUN && !in_done && (qp_mode ? qin_valid && qin_ready : est_rec_valid);
 
-  always_ff @(posedge clk) begin
+  logic in_clk;
+
+  lae_clock_gate u_gate_in (
+    .clk         (clk),
+    .enable      (take | pass_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     if (rst) begin
       in_x <= 8'd0;
       in_y <= 8'd0;
@@ -144,7 +153,7 @@ module lae_qp (
       in_x <= 8'd0;
       in_y <= 8'd0;
       in_done <= 1'b0;
-    end else if (take) begin
+    end else begin
       if (in_last) begin
         in_done <= 1'b1;
       end

@@ -142,6 +142,9 @@ module lae_sad #(
   logic [15:0]               vector_count;
   logic [1:0]                outstanding;
   logic                      record_taken;
+  logic                      block_clk;
+  logic                      count_clk;
+  logic                      window_row_clk;
 
   // final vectors of the last two blocks, by block parity
   logic signed [6:0]         final_x [2];
@@ -361,14 +364,21 @@ module lae_sad #(
   assign blocks_left = pass_active & (next_by != pass_bh);
   assign record_taken = rec_valid & rec_ready;
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (front_start | pass_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (rst || pass_start) begin
       pass_active <= !rst && pass_kind == 2'd1;
       next_block <= '0;
       next_bx <= '0;
       next_by <= '0;
       next_slot <= '0;
-    end else if (front_start) begin
+    end else begin
       next_block <= next_block + 16'd1;
       if (next_bx == pass_bw - 8'd1) begin
         next_bx <= '0;
@@ -596,15 +606,20 @@ module lae_sad #(
   assign window_read_next = back_active_next & (back_count_next >= 6'(WINDOW_FIRST))
                           & (back_count_next <= 6'(WINDOW_LAST));
 
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_window_row_gate (
+    .clk         (clk),
+    .enable      ((back_active & (back_count == 6'(REFINE_SETUP))) | window_read),
+    .test_enable (scan_en),
+    .gated_clk   (window_row_clk)
+  );
+
+  always_ff @(posedge window_row_clk) begin
     if (back_active && back_count == 6'(REFINE_SETUP)) begin
       window_row <= {back_by_low, 3'b000} + 6'({coarse_best_y, 1'b0}) - 6'd1;
-    end else if (window_read) begin
-      if (3'(back_count - 6'(WINDOW_FIRST)) == 3'd7) begin
-        window_row <= window_row - 6'd6;
-      end else begin
-        window_row <= window_row + 6'd1;
-      end
+    end else if (3'(back_count - 6'(WINDOW_FIRST)) == 3'd7) begin
+      window_row <= window_row - 6'd6;
+    end else begin
+      window_row <= window_row + 6'd1;
     end
   end
 
@@ -1084,14 +1099,22 @@ module lae_sad #(
   end
 
   // final vectors for the prediction, and the block counts
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((front_active & (front_count == 7'(SURROUND_LAST)))
+                  | (back_active & (back_count == 6'(WINDOW_LAST))) | result_now | pass_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (result_now) begin
       final_x[back_block_parity] <= refine_x0 + 7'(best_index);
       final_y[back_block_parity] <= refine_dy + 6'(best_set);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst || pass_start) begin
       free_blocks <= '0;
       read_blocks <= '0;

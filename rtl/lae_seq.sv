@@ -477,13 +477,29 @@ module lae_seq #(
   logic        sts_load;
   logic        sts_req_q;
   logic        sts_start;
+  logic        count_clk;
+  logic        status_clk;
 
   assign sts_start = !sts_req_q && !sts_load && !sts_ack_sync && (sts_dirty || error_event) && !apb_in_reset && !rst;
 
   // counted a cycle late to keep res_ready off the adder
-  always_ff @(posedge clk) begin
+  lae_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (pass_done || rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       pass_count <= 16'd0;
+    end else begin
+      pass_count <= pass_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pass_done <= 1'b0;
       sts_dirty <= 1'b0;
       error_event <= 1'b0;
@@ -491,10 +507,6 @@ module lae_seq #(
       sts_req_q <= 1'b0;
     end else begin
       pass_done <= drain_done;
-
-      if (pass_done) begin
-        pass_count <= pass_count + 16'd1;
-      end
 
       // an apb reset clears the count there, so it is sent again
       if (pass_done || apb_in_reset) begin
@@ -519,14 +531,20 @@ module lae_seq #(
     end
   end
 
-  // The word has neither reset nor clock gate, so that a core reset never
-  // changes it while the APB side may still capture it. After a core reset it
-  // is loaded again only after a pass, and a pass waits for a configuration
-  // requested afresh, by which time the APB side has seen the request fall.
-  always_ff @(posedge clk) begin
-    if (sts_start) begin
-      sts_hold <= {error_event, pass_count};
-    end
+  // The word has no reset and its gate leaves rst out of the enable, so that a
+  // core reset never changes it while the APB side may still capture it. After
+  // a core reset it is loaded again only after a pass, and a pass waits for a
+  // configuration requested afresh, by which time the APB side has seen the
+  // request fall.
+  lae_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (sts_start),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    sts_hold <= {error_event, pass_count};
   end
 
   assign sts_req = sts_req_q;

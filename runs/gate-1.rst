@@ -1,79 +1,147 @@
-Runs gate-1 to gate-4: the memory clock gates in the tree stage
-===============================================================
+Run gate-1: register gates for the registers behind no gate, and the re-closure
+==================================================================================
 
-Each memory's clock now passes its own gate (specification, Clocks and
-modes). These runs built the layout from the gated RTL, `make final
-report-hold-buffers` in one build folder, each from the previous one's
-settings with the changes named below, before any sign-off (review
-finding R38). Figures are the flow's own: leads are a memory's clock
-arrival minus the mean arrival at the registers, at the tree stage on
-placement estimates (``cts_timing.txt``) and after detailed routing on
-extracted wires (``route_detail_timing.txt``), negative when the memory is
-ahead; hold cells are from the hold-buffer report.
+Run clock-1 found that in the base a sixth of the register bits, clocked
+straight from ``clk``, took 68% of the clocked flop-cycles. This run puts
+the ones that hold their value in most cycles behind new gates, proves the
+result equal to release 1.6's RTL, enters each change in the area ledger,
+and takes the three products through the flow on their fixed outlines.
 
-========  ===========================================  ========  ========  ======  =========
-Run       Change                                       Setup SS  Hold FF   Hold    Memory
-                                                       (ps)      (ps)      cells   inputs
-========  ===========================================  ========  ========  ======  =========
-gate-1    gate hung on the tree; the pin buffer takes  +109.9    +10.3     2,164   528
-          the master of the nearest leaf (BUFx4 at
-          seven memories)
-gate-2    pin buffer BUFx8                             +44.7     +10.9     2,135   450
-gate-3    gate on its buffer's site as LVT ICGx2;      +47.5     +12.1     2,176   373
-          lowest level at the lead; tree-stage setup
-          repair of failing paths with few cells
-gate-4    highest level where no level reaches the     +90.8     +12.0     1,803   150
-          lead; port budgets chosen with wires; route
-          setup margins 60 and 50 ps
-========  ===========================================  ========  ========  ======  =========
+Gates
+-----
 
-What each run showed:
+Each gate's enable is the load condition of its registers or covers it,
+from registered state. Enabled share and saving are from ``make gate-use``
+on the base's workload; the predicted saving is flops x (1 - enabled share)
+x 0.84 fJ - 1.55 fJ a cycle (specification, Clock power recovery). 38 gates
+cover 1,514 bits:
 
-* gate-1: the gate alone would drive the pin at about 203 ps at TT (R38),
-  so a buffer stands beside the pin; with the nearest leaf's BUFx4 the
-  routed clock slew at seven memory pins was 65 to 68 ps at SS. The band
-  memories 2 and 3 came 20.3 and 21.4 ps after the register mean at FF.
-* gate-2: BUFx8 brought the pin slew to 36 to 38 ps at SS. The legalizer
-  had put band memory 2's gate 15 um from its buffer, whose wire the weak
-  gate drove (35.4 ps for the gate at FF against 21.6 at band memory 0).
-  Worst setup at SS was a band memory's read-modify-write path into its own
-  ``wd_in``, behind a hold cell on that pin (HB3xp67, 138 ps).
-* gate-3: each gate 0.27 to 0.65 um from its buffer. The band memories'
-  candidate levels read the same on the placement estimate (level 1 +6.3 ps,
-  level 2 +6.6 ps at band memory 2), so the lowest was taken, and they came
-  +2 to +7.5 ps after the mean, routed: 301 of the 373 memory-input hold
-  cells. Worst setup: the 40-bit address adder into
-  ``u_fetch.u_current.pair_addr[39]``, +47.5 ps.
-* gate-4: the band memories hung on the higher level came 1.7 to 8.0 ps
-  ahead, routed; input-port hold cells fell from 568 to 318 once the port
-  budgets' reference register was chosen with wires.
+=================================================  =====  =========  ==========
+gate                                               flops  enabled %  fJ a cycle
+=================================================  =====  =========  ==========
+u_fetch.u_window.u_release_gate                    129    0.46       106.3
+u_fetch.u_window.u_row_addr_gate                   120    0.87       98.4
+u_fetch.u_current.u_pair_gate                      99     5.57       77.0
+u_fetch.u_window.u_job_gate                        104    22.80      65.9
+u_fetch.u_current.u_top_gate                       80     0.48       65.3
+u_sad.u_count_gate                                 74     1.83       59.5
+u_fetch.u_drain.u_gate_take                        63     0.26       51.2
+u_fetch.u_record.u_beat_gate                       52     0.25       42.0
+u_fetch.u_drain.u_gate_page                        40     0.11       32.0
+u_fetch.u_window.u_order_*.u_order_gate (4)        40     0.46       31.9 each
+u_prop.u_drain.u_gate_read                         40     1.82       31.4
+u_fetch.u_stream.u_feed_gate                       40     6.05       30.0
+u_sad.u_block_gate                                 36     0.68       28.5
+u_fetch.u_current.u_next_gate                      34     1.11       26.7
+u_fetch.u_stream.u_written_gate                    34     7.33       24.9
+u_fetch.u_current.u_write_gate                     31     6.99       22.7
+u_fetch.u_record.u_page_gate                       28     0.11       21.9
+u_fetch.u_stream.u_*_reader.u_grant_gate (3)       28     0.11-0.41  21.9 each
+u_fetch.u_stream.u_*_reader.u_page_gate (3)        28     0.11-0.12  21.9 each
+u_fetch.u_record.u_fill_gate                       23     0.68       17.6
+u_fetch.u_window.u_queue_gate                      22     2.98       16.4
+u_fetch.u_current.u_fill_gate                      17     0.43       12.7
+u_seq.u_gate_status                                17     0.02       12.7
+u_prop.u_gate_in                                   17     2.56       12.4
+u_qp.u_gate_in                                     17     3.15       12.3
+u_prop.u_drain.u_gate_beat                         16     0.25       11.9
+u_seq.u_gate_count                                 16     0.11       11.9
+u_fetch.u_fill_blocks_gate                         16     0.43       11.8
+u_prop.u_gate_final                                8      0.12       5.2
+u_fetch.u_writes_out_gate                          7      0.68       4.3
+u_sad.u_window_row_gate                            6      14.35      2.8
+=================================================  =====  =========  ==========
 
-gate-4 by memory (routed at SS and FF; slacks in ps on extracted wires;
-memory-input hold cells by memory from the hold-buffer report)::
+Predicted in all: 1,174.7 fJ a cycle in the base, 1,158.5 in ``lae24`` and
+1,176.2 in ``lae1g``. Clocked flop-cycles on the workload (``make
+gate-use``), release 1.6 against this RTL:
 
-  memory                 lead placement  lead routed   enable setup       enable  input   input   hold
-                         SS      FF      SS      FF    SS     TT     FF   hold FF setup SS hold FF cells
-  u_fetch.u_stage_mem0   -38.2   -14.3   -41.5   -18.5 225.6  512.6  671.4  181.3  189.3   31.3      0
-  u_fetch.u_stage_mem1   -39.0   -15.1   -42.4   -19.3 282.6  549.2  695.6  156.7  220.2   33.3      0
-  u_prop.u_band_mem0     -29.4    -5.6   -30.6    -7.7 245.7  543.6  715.1  155.8  116.6   20.5     13
-  u_prop.u_band_mem1     -29.6    -6.0   -30.9    -8.0 205.4  528.0  707.2  172.8  116.9   22.1     12
-  u_prop.u_band_mem2     -24.7    -1.2   -25.1    -2.2 253.6  550.3  713.4  141.0  146.5   20.5      9
-  u_prop.u_band_mem3     -23.7    -0.5   -24.3    -1.7 234.4  546.5  702.0  167.7  134.2   24.2     14
-  u_sad.u_coarse_mem     -55.0   -32.4   -55.0   -32.6 681.4  845.3  940.1  195.3  400.6   36.8      0
-  u_sad.u_cur_mem        -43.3   -21.0   -42.2   -19.9 690.7  855.2  949.1  155.4  316.8   20.2     35
-  u_sad.u_win_mem0       -45.3   -23.1   -43.2   -21.0 600.2  796.7  911.6  190.5  592.0   20.4     40
-  u_sad.u_win_mem1       -48.4   -26.0   -46.7   -24.6 598.0  795.5  911.3  191.4  593.5   21.2     27
+=======  ==============  ==============  =========
+product  release 1.6     gated           change
+=======  ==============  ==============  =========
+base     186,636,649     104,751,787     -43.9%
+lae24    167,644,810     100,557,692     -40.0%
+lae1g    191,764,875     106,513,436     -44.5%
+=======  ==============  ==============  =========
 
-All ten memories hang two levels up the tree, the stage's present stop, so
-none hangs higher than before. Every gate's enable keeps 205 ps of setup at
-SS or more: the enables are the memories' ``ce`` signals, whose paths end
-well ahead of the gate, and no enable had to be computed a cycle ahead.
-The memory clock pins' slew at TT is 24.7 to 26.0 ps (limit 60).
+The ungated bits fell from 2,344 to 830 (273 groups). Every gate of the
+three products shows its loads within its enabled cycles and no load
+behind a closed gate.
 
-Hold cells of gate-4 by class: memory inputs 150, input ports other than
-scan 318 (``m_axi_rdata`` 244, ``desc_data`` 48), scan inputs 28,
-registers across a clock gate 566, registers across leaves 242, scan
-across a gate 117, scan across leaves 378, scan on one leaf 4: 1,803.
+Left out, with the reason:
 
-Not done here: these are the flow's timers; sign-off's figures are in the
-record run of release 1.4. The gate-2 and gate-3 databases were not kept.
+- Gates tried and taken out because the proof from any shared state fails
+  on them: the fetch window's prefetched job values (81 bits), its write and
+  read job parameters (16 and 10 bits), the fetch walk's prefetched values
+  (58 bits) and the sequencer's block-area registers (40 bits). Each loads
+  in every cycle from registers that have stopped moving two cycles after
+  their own load, so the gated form equals the released one only in states
+  reachable from reset, which the proof does not assume
+  (``make gate-proof`` named exactly those registers). About 160 fJ a cycle
+  of predicted saving stays with them.
+- ``u_seq.res_data_q`` (64 bits): its load condition holds in 99.99% of
+  cycles; ``u_seq.desc_data_q`` (48 bits) loads from the port in every
+  cycle.
+- Small groups that change in most cycles or would need an enable flop
+  (the window's ``fill``, about 11 fJ a cycle after the flop's cost).
+- The gates of run clock-1 whose registers reload an equal value (the AXI
+  read slots, the read address entries, the window's even sums) or whose
+  enable is wider by a few cycles (the band slot gates, ``u_w_tail_gate``):
+  a narrower enable would not pay.
+
+Proof and tests
+---------------
+
+``make gate-proof`` (and ``PRODUCT=lae24``, ``PRODUCT=lae1g``): the RTL
+against release 1.6's, every register paired by name, each gate read as the
+enable of its flops, ``scan_en`` and ``test_mode`` at 0::
+
+  lae: PROVED equal, 13968 register bits paired and proven, clock gates read as enables: 254 released, 292 gated; unmatched registers: none in the released form, none in the gated form (17.1 s)
+  lae1g: PROVED equal, 13969 register bits paired and proven, clock gates read as enables: 254 released, 292 gated; ... (16.8 s)
+  lae24: PROVED equal, 15129 register bits paired and proven, clock gates read as enables: 280 released, 318 gated; ... (17.9 s)
+
+``make gate-proof-fault`` narrows ``u_fetch.u_port.u_ar_entry1_gate`` so
+that it stays closed on a push in a cycle that also takes an entry; the
+proof fails on ``u_fetch.u_port.ar_entry1`` (47 bits) alone. The bench
+passes its 12 runs in each product (``make bench``, ``make PRODUCT=lae24
+bench``, ``make PRODUCT=lae1g bench``); the speed grade's RTL forms proof
+and its mutant proof pass with their failure cases (the record writer's
+forms proof now runs with the clock gate models, since the module has
+gates). Coverage and mutants run in the sign-off.
+
+Area ledger
+-----------
+
+A gate adds one ``ICGx1`` (0.262 um2 in synthesis); a register bit whose
+hold path the gate takes over loses its hold mux (about 0.131 um2). A
+register whose gate is wider than its own load condition keeps its ``if``
+and its mux. Entered per change, then measured by synthesis:
+
+===========================================  =====  ========  ===========
+change                                       gates  mux bits  um2, each
+                                                              product
+===========================================  =====  ========  ===========
+fetch window and its order tracking          8      65        -6.4
+record writer, drain and stream readers,     18     130       -12.3
+propagation drain and input, QP input
+sequencer counters, SAD block counters       5      66        -7.3
+fetch walk, fill and write counts            7      19        -0.7
+all, entered                                 38     280       -26.7
+===========================================  =====  ========  ===========
+
+Measured by synthesis, standard-cell area and starting utilization on the
+fixed outline (window 52% plus or minus 0.5 points):
+
+=======  =======================  =======================  ==========
+product  release 1.6              gated RTL                change
+=======  =======================  =======================  ==========
+base     8,563.2 um2, 52.034%     8,538.4 um2, 51.955%     -24.8 um2
+lae24    9,469.7 um2, 52.003%     9,484.2 um2, 52.047%     +14.6 um2
+lae1g    8,777.9 um2, 52.313%     8,719.3 um2, 52.128%     -58.6 um2
+=======  =======================  =======================  ==========
+
+Every product stays inside its window (base -24.8 of -166 um2, derivative
++14.6 of +166, speed grade -58.6 of -257), so every change goes into every
+product and no define is needed. The derivative's synthesis came out
+14.6 um2 larger against the -26.7 um2 entered; the difference was not
+traced.

@@ -1,6 +1,7 @@
 module lae_fetch_record_forms (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         pass_start,
   input  logic         active,
   input  logic [7:0]   pass_bw,
