@@ -1258,18 +1258,16 @@ Tree
   from 40 to 60 ps), which is weighed against the buffers saved.
 
 Memory leads
-  Each memory's clock lead on the register mean at FF is chosen again in
-  the global route stage on the routes, after the setup repair and before
-  the hold repair, among the feed of the register leaf nearest the memory
-  and up to three nets above it: the lowest net that puts the memory at
-  least ``macro_clock_lead`` (15 ps) ahead, or else the highest that keeps
-  the memory's input setup and its gate's enable setup at the product's
-  routed margin plus ``macro_setup_guard`` (the base and the derivative
-  60 ps, the routing stage's margin, which the base's goal of +50 ps at SS
-  needs; the speed grade 25 ps, its power recovery floor). The tree stage
-  still makes the first choice on the placement estimate. The memory-input
-  hold cells are counted by memory against release 1.6's (150 in the base,
-  376 in the speed grade).
+  The tree stage chooses each memory's clock lead on the register mean at
+  FF on the placement estimate (see Memory clock gates). A second choice in the
+  global route stage, on the routes, after the setup repair and before the
+  hold repair, among the feed of the register leaf nearest the memory and
+  up to three nets above it, is in the flow behind ``macro_route_leads``
+  and kept off: a gate hung on an upper net after the tree is built loads
+  the registers below that net, and in run gate-1 it took the derivative's
+  register spread at FF from 34.8 to 50.5 ps and its hold cells over their
+  goal, while the base's memory-input hold cells fell from 150 to 97. The
+  memory-input hold cells are counted by memory in the hold report.
 
 Goals
   ==================================  ==============================================

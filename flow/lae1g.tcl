@@ -24,3 +24,7 @@ set hold_branch_margin 30
 # 3.7 ps above the flow at SS on the first layout with these settings (run
 # route1g-1), and the spread between layouts of one netlist.
 set recover_setup_floor 25
+# the routed memory leads, where chosen, keep the setup of the power
+# recovery's floor: the routing stage's 60 ps holds the band and staging
+# memories at the lowest level at 1 GHz (run gate-1)
+set macro_route_setup_margin $recover_setup_floor

@@ -1,4 +1,5 @@
 source flow/load_corners.tcl
+source flow/macro_clock.tcl
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -33,6 +34,45 @@ unset_case_analysis [get_ports $place_free_ports]
 estimate_parasitics -global_routing
 repair_effort_level $repair_effort
 global_route -start_incremental
+
+if {$macro_route_leads} {
+  repair_timing -setup -setup_margin $route_setup_margin
+
+  # Each memory's clock lead chosen again on the routes (R38): the gate tried
+  # on the feed of the register leaf nearest the memory and on the nets above
+  # it, as in the tree stage, with the routed wires of the tree. It follows
+  # the setup repair, since ahead of it the speed grade's staging memory 0
+  # read -71.5 ps of input setup at SS on every level (run gate-1), and comes
+  # before any hold repair, whose cells it is to spare. The margin is the
+  # product's (macro_route_setup_margin): a band memory of the base three
+  # levels up kept 36.5 ps of input setup, under its 50 ps goal (run clock-1).
+  # A net that the gate moves to keeps its old route, without the branch to
+  # the gate, until the incremental route below.
+  set leaf_nets [macro_leaf_nets]
+  set macro_branches {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set buffer [[macro_driver_of [[$inst findITerm $macro_clock_pin] getNet]] getInst]
+    set gate [[macro_driver_of [[$buffer findITerm A] getNet]] getInst]
+    if {![string match $macro_gate_masters [[$gate getMaster] getName]]} {
+      error "the clock of [$inst getName] is not driven by its gate through one buffer"
+    }
+    set root [macro_leaf_root [[$gate findITerm $macro_gate_clock_pin] getNet]]
+    if {$root eq "NULL"} {
+      error "the gate of [$inst getName] hangs on no net of the register tree"
+    }
+    lassign [macro_leaf_feed $inst $leaf_nets [$root getName]] leaf_buffer distance
+    lappend macro_branches $inst $gate [macro_levels [[$leaf_buffer findITerm A] getNet] $macro_clock_levels_up_routed]
+  }
+  set lead_report [open $report_dir/route_global_macro_leads.txt w]
+  foreach line [macro_choose_leads $macro_branches -global_routing $macro_route_setup_margin] {
+    puts $line
+    puts $lead_report $line
+  }
+  close $lead_report
+}
 
 # Hold from the registers that hold_branch_registers names is taken at
 # their outputs, ahead of the muxes that they feed, so that no delay cell
@@ -88,7 +128,11 @@ foreach row $branch_cells {
 close $branch_report
 puts "hold_branch_cells [llength $branch_cells] of [llength $branch_outputs] outputs"
 
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+if {$macro_route_leads} {
+  repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+} else {
+  repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+}
 detailed_placement
 tee -variable route_log [list global_route -end_incremental -congestion_report_file $report_dir/route_global_congestion.rpt]
 check_placement -verbose

@@ -222,6 +222,16 @@ set port_register_window 30
 # than the placement estimate said, so the search stops two levels up.
 set macro_clock_lead 15
 set macro_clock_levels_up 2
+# On the routes the estimate's error is gone, so the global route stage's
+# choice may take a memory a level higher (band memories 2 and 3 came
+# +7.2 and +8.3 ps after the mean two levels up, run clock-1).
+set macro_clock_levels_up_routed 3
+# Whether the global route stage chooses the leads again (1) or keeps the
+# tree stage's choice (0). Chosen again on the routes, a gate hung on a
+# net up to three levels above its leaf loaded the registers below it:
+# the derivative's register spread at FF rose from 34.8 to 50.5 ps and its
+# hold cells to 2,792, over the goal of 2,400 (run gate-1).
+set macro_route_leads 0
 set macro_setup_guard 20
 
 # repair after the tree; the hold margins of the routing stages cover the
@@ -235,6 +245,10 @@ set route_layer_adjustment 0.25
 # margins of 10 and 0 a 40-bit address adder (u_fetch.u_current.pair_addr)
 # came out at +47.5 ps on extracted wires (run gate-3).
 set route_setup_margin 60
+# the input and gate-enable setup that a memory's routed lead keeps, less
+# macro_setup_guard: the routing stage's margin, which the base's goal of
+# +50 ps at SS needs
+set macro_route_setup_margin $route_setup_margin
 set route_hold_margin 10
 # registers whose short branches into a mux take their hold delay at their
 # own outputs, as regular expressions on instance names; none in the base
