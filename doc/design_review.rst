@@ -759,3 +759,130 @@ the lockup latch at 10 ns, and the testbench's period, ``CLOCK_HZ`` and
        core in reset) and its failure case ``make
        bench-reset-status-fault`` (an 8 ns reset is missed in 2 of the 10
        phases), both in CI.
+
+Review of the area recovery by outline (withdrawn)
+--------------------------------------------------
+
+A plan for a compact derivative on a smaller die was reviewed before any
+of its runs, with the requirements, its section and the design as released
+at 1.6. One fault ended it, and the section is withdrawn; three more fall
+with it and are kept for the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R47
+     - high
+     - Every outline is a 3:2 rectangle at 52% starting utilization of its
+       own synthesis. A 52% outline of the base's synthesis on the updated
+       kit (about 8,600 um2 of cells and 7,744.7 um2 of memories) is about
+       31,432 um2, slightly over the base's die, so there is no area to
+       recover; the planned die would have started at about 61%, which the
+       floorplan and targets checks (52% plus or minus 0.5 points) fail.
+     - The compact derivative is withdrawn. Die area is recovered only
+       through a smaller synthesis at 52%; no product is built at another
+       utilization. R48 to R50 fall with it.
+     - No product. The floorplan check in CI holds every product to 52%
+       plus or minus 0.5 points; each product's starting utilization on
+       release 1.7's RTL is in run gate-1 (51.955%, 52.047%, 52.128%).
+   * - R48
+     - medium
+     - The south band would shrink by a quarter with its contents kept,
+       beyond the flow's placement density, where every earlier route
+       overflowed at the AXI write-data corner.
+     - Falls with R47.
+     - None.
+   * - R49
+     - low
+     - The compact product would have shared the base's design file, which
+       cannot carry a define for a later RTL change without changing the
+       base's netlist.
+     - Falls with R47; a product with its own RTL form keeps its own design
+       file.
+     - None.
+   * - R50
+     - low
+     - The planned outline in micrometres rounds on the site and row grid to
+       an area over the planned lock.
+     - Falls with R47; an outline is stated in sites and rows.
+     - None.
+
+Review of the clock power recovery
+----------------------------------
+
+The clock power recovery (specification, Clock power recovery (release
+1.7)) was reviewed before any of its runs, with the requirements, its
+section and the design as released at 1.6 (RTL clock gates, the tree stage
+and its settings, the power report's groups, the run records on gating,
+hold and sign-off). Three faults were shown. These cases were found sound:
+the power report counts register clock pins at their simulated activity,
+so gating lowers them; the three targets lie 15.0 to 15.1% under release
+1.6; enable setup at 1.0 ns and enable hold at FF; scan shift through new
+gates, whose test enable is ``scan_en``; resets and the first cycle after
+them; the synchronizers, which stay ungated; the port-register window; the
+memory gates' feeds; banned cells in enable logic; the frozen setup guard
+under a slower edge; and the hold-cell and leakage headroom.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R51
+     - medium
+     - A slew target tuned to the 60 ps limit on the frozen tree leaves no
+       room for the late kit update, which has raised the locked tree's
+       clock-pin slew by 1.7 to 2.4% in every release (41.9 against 41.1
+       ps in release 1.4) and cannot be undone by the ECO. A slower edge
+       also raises the flops' clock-pin energy (about 3% from 40 to 60 ps),
+       in the same groups as the buffers that it saves.
+     - The slew margin is taken from the ECO database: the frozen tree at
+       or below 58.5 ps at TT in sign-off. The record weighs the flops' and
+       gates' internal power against the buffers saved, with the frozen
+       and ECO slews side by side.
+     - Run clock-1 (slew by database and corner: frozen 41.1, ECO 41.9 ps
+       at TT); run gate-1's trial with the tree builder's target raised
+       from 60 to 75 ps at SS (TT slew 52.3 ps, 80 fewer buffers, clock
+       groups -0.024 mW, register spread at TT 33.2 to 49.1 ps, hold cells
+       over their goal), after which the target stays at 60; ``lae-eco``'s
+       clock-slew check in the release run.
+   * - R52
+     - medium
+     - The products' windows of 52 plus or minus 0.5 points are uneven
+       (about 147 / 166 / 59 um2 up and 166 / 166 / 257 um2 down for the
+       base, the derivative and the speed grade). Narrowing every gate with
+       an enable a cycle ahead adds about 89 um2 and puts the speed grade
+       outside its window, and the base has no define of its own to keep a
+       change out.
+     - An area ledger for every change and product before the RTL lands;
+       a change that does not fit a window stands behind a define that the
+       products which take it set; each form gets the bench, proofs,
+       mutants and coverage; the tree targets stay.
+     - Run gate-1's ledger (38 gates, 280 hold muxes removed, -26.7 um2
+       entered; measured -24.8, +14.6 and -58.6 um2; starting utilization
+       51.955%, 52.047%, 52.128%), so no define was needed; the floorplan
+       check in CI.
+   * - R53
+     - low
+     - Only new gates on ungated flops had to pay for themselves. Splitting
+       off 8 flops that load 15% less often saves about 1.0 fJ a cycle and
+       costs at least 1.3 fJ, and narrowing a 6-flop gate by 15% with an
+       enable flop saves 0.76 fJ against 0.84 fJ: both raise the figure
+       that the target counts.
+     - One payback rule for every change (flops x share saved x 0.84 fJ
+       against the added gates and flops), with each change's predicted
+       and measured effect in the record.
+     - The per-gate tables of runs clock-1 and gate-1 (38 new gates, 1,174.7
+       fJ a cycle predicted in the base; no narrowed enable, since none of
+       the inefficient gates paid); the power report by group on the
+       re-closed databases (run signoff-15).
