@@ -145,3 +145,57 @@ Every product stays inside its window (base -24.8 of -166 um2, derivative
 product and no define is needed. The derivative's synthesis came out
 14.6 um2 larger against the -26.7 um2 entered; the difference was not
 traced.
+
+Layout trials
+-------------
+
+The three products were taken through the flow on their fixed outlines
+with the gated RTL (``make final eco views``, ``make PRODUCT=lae24 final
+views``, ``make PRODUCT=lae1g final views``), and the workload's power run
+of the sign-off (``signoff run ... --only power``) with ``make
+report-power`` gave the first figures of the clock groups at TT: base
+(frozen) 3.830 mW against 5.557 in release 1.6, speed grade 4.969 against
+7.251.
+
+Memory leads on the routes (R38). The global route stage was given a
+second choice of each memory's lead on the routes (``flow/macro_clock.tcl``
+and ``flow/route_global.tcl``). Three forms were tried:
+
+- Before any repair, with the routing stage's 60 ps margin: in the speed
+  grade staging memory 0 read -71.5 to -217.3 ps of input setup on its four
+  levels before the setup repair, and no band memory kept 80 ps on any
+  level, so the choice fell to the lowest level (the band memories 14 to
+  37 ps after the mean).
+- After the setup repair and before the hold repair, up to three levels,
+  margin 60 ps (speed grade 25 ps): base hold cells 1,986 with 97 on memory
+  inputs (150 in release 1.6); derivative 2,792, over its goal of 2,400,
+  with the register spread at FF at 50.5 ps (34.8 in release 1.6) and its
+  own port-register gap at 33.8 ps at SS, over the 30 ps window; speed
+  grade 2,284, over its goal of 2,184.
+- The same, up to two levels: derivative 2,361 hold cells, 530 of them on
+  memory inputs, register spread at FF 38.8 ps.
+
+A memory gate hung on a net above its leaf after the tree is built loads
+that net, and the registers below it move later: in the derivative the
+propagation banks' gates came +28 ps from the register mean at FF against
++21 in release 1.6. The choice on the routes stays in the flow behind
+``macro_route_leads``, off in every product, and the tree stage's choice on
+the placement estimate stands: base 1,911 hold cells (124 on memory
+inputs), derivative 2,242 (469), speed grade 2,054 (574), each within its
+goal.
+
+Slew target (R51). With the tree builder's target raised from 60 to 75 ps
+(it binds at SS) on the base, with the routed lead choice then on: 471
+clock buffers against 551, clock groups 3.805 against 3.830 mW (-0.024),
+clock-pin slew at TT 52.3 against 42.8 ps, register spread at TT 49.1
+against 33.2 ps and 2,495 hold cells, over the goal of 2,184. The buffers
+saved are a sixth of a percent of the tree's power and the skew costs
+more than the goal allows, so the target stays at 60 ps at SS, which gives
+about 42 ps at TT on the frozen tree; the buffer list and clustering stay
+as they are for the same reason.
+
+The memory-input hold cells rose in the derivative (37 to 469, on the band
+memories) and the speed grade (376 to 574) with the gated RTL, with the
+memories' leads at the tree stage as close to the register mean as in
+release 1.6 (band memories -4 to -9 ps on the estimate); the cause was not
+traced further.

@@ -76,3 +76,14 @@ release-7,4adff23,release sign-off,15,55774,,73.7,0.0,12.0,,0,make signoff --rel
 release-7,4adff23,release sign-off,24,62603,,70.4,0.0,12.0,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=4 in the same clone; lae24 SIGNOFF PASS 29 checks; all 12 own scripts pass; release 1.6
 release-7,4adff23,release sign-off,15,57941,8778,29.0,0.0,11.9,,0,make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=4 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; all 14 own scripts pass; release 1.6
 clock-1,4adff23,measurement,15,55774,,,,,,,release 1.6 databases: clock groups frozen 5.557 / eco 5.597 / lae24 6.134 / lae1g 7.251 mW at TT; ungated bits 2344 of 14032 take 67.9% of clocked flop-cycles; ungated buffers 1.709 of 1.904 mW
+gate-1,2327eb0,synthesis,15,55473,8538,,,,,,38 new register gates; clocked flop-cycles -43.9%; gate proof equal; starting utilization 51.955%
+gate-1,2327eb0,synthesis,24,62784,9484,,,,,,lae24 with the same gates; clocked flop-cycles -40.0%; starting utilization 52.047%
+gate-1,2327eb0,synthesis,15,58041,8719,,,,,,lae1g with the same gates; clocked flop-cycles -44.5%; starting utilization 52.128%
+gate-1,2327eb0,detailed route,15,55473,8538,86.2,0.0,12.2,,0,routed memory lead choice (after setup repair; three levels) on: 1986 hold cells; 97 on memory inputs
+gate-1,2327eb0,detailed route,24,62784,9484,,,,,,routed memory lead choice on: 2792 hold cells over the 2400 goal; register spread at FF 50.5 ps; capped at two levels 2361 (530 on memory inputs)
+gate-1,2327eb0,detailed route,15,58041,8719,44.7,0.0,9.6,,0,lae1g routed memory lead choice on: 2284 hold cells over the 2184 goal; off: 2054
+gate-1,2327eb0,detailed route,15,55473,8538,81.0,0.0,12.4,,0,tree builder target 75 ps at SS (trial): 471 clock buffers; clock groups 3.805 mW; TT slew 52.3 ps; TT register spread 49.1 ps; 2495 hold cells over goal
+signoff-15,10b3fa7,sign-off,15,55473,8538,72.4,0.0,12.1,,0,make signoff --record SIGNOFF_JOBS=6 in a clean clone; frozen SIGNOFF PASS 28 checks; eco SIGNOFF PASS 29 (ECO setup +54.3); all 22 own scripts pass; clock groups 3.826 mW frozen / 3.857 eco at TT (5.557 / 5.597 in 1.6); 1911 / 1957 hold cells
+signoff-15,10b3fa7,sign-off,24,62784,9484,70.1,0.0,12.2,,0,make PRODUCT=lae24 signoff --record (second run at SIGNOFF_JOBS=3 after the first was ended by the out-of-memory killer); lae24 SIGNOFF PASS 28 checks; all 15 own scripts pass; clock groups 4.400 mW (6.134); 2242 hold cells
+signoff-15,10b3fa7,sign-off,15,58041,8719,31.5,0.0,12.0,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=5; lae1g SIGNOFF PASS 28 checks; all 17 own scripts pass; clock groups 4.969 mW (7.251); 2054 hold cells; leakage 76.9 uW; SLVT 1.89%
+ci-18,10b3fa7,CI,15,55473,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside the record run: pass in 774 s
