@@ -108,15 +108,20 @@ Clock insertion
 
 The chip's clock tree must meet the block's at its clock pins with the
 insertion delays below, the mean arrival at the block's clock sinks from
-its pin (run signoff-12, own targets check). The ECO touched no clock
-tree cell, and its figures lie within 0.1 ps of these.
+its pin (release 1.7, run signoff-15, own targets check). The ECO touched
+no clock tree cell, and its figures lie within 0.1 ps of these.
 
 ========  ===========  ===========  ===========
 Clock     SS (ps)      TT (ps)      FF (ps)
 ========  ===========  ===========  ===========
-``clk``   232.1        166.7        129.8
-``pclk``  64.9         46.8         36.2
+``clk``   231.8        167.9        131.2
+``pclk``  126.1        90.9         70.8
 ========  ===========  ===========  ===========
+
+Release 1.7's ``pclk`` insertion is about twice release 1.6's (64.9 ps at
+SS): on the placement of the gated RTL the tree builder gave ``pclk``'s
+120 registers 16 buffers on up to five levels, against 8 buffers before.
+The registers' spread on ``pclk`` is 7.4 ps at SS.
 
 ``clk`` reaches 13,846 registers, the 75 spare flops among them, and the
 ten memories through their gates; ``pclk`` reaches 120 registers. The
@@ -363,17 +368,17 @@ FF, the final netlist, a standalone SDC for each of the modes ``func`` and
 ``shift``, and the pin order. The Liberty is timed and the SPEF extracted
 with the updated kit. The clock insertion delays, the static drop, the
 scan chain lengths and the spare-cell figures of this page are the base's.
-The derivative's own, from its sign-off run signoff-13:
+The derivative's own, from its sign-off run signoff-15 (release 1.7):
 
 ==============================  =========================================
 Figure                          lae24
 ==============================  =========================================
-Insertion delay of ``clk``      241.6 / 173.4 / 134.8 ps at SS / TT / FF
+Insertion delay of ``clk``      242.6 / 176.0 / 137.8 ps at SS / TT / FF
                                 (mean over 15,000 registers)
-Insertion delay of ``pclk``     67.0 / 48.3 / 37.8 ps
+Insertion delay of ``pclk``     68.5 / 49.3 / 38.5 ps
 Static IR drop                  0.76% (5.35 mV)
 Scan chains                     16 chains, 15,035 flops
-Spare cells                     1.27% of the standard-cell area
+Spare cells                     1.26% of the standard-cell area
 ==============================  =========================================
 
 The read-data inputs ``m_axi_rdata`` are buffered by the kit's RVT delay
@@ -428,16 +433,16 @@ TT and FF, the final netlist, a standalone SDC for each of the modes
 SPEF extracted with the updated kit and with ``clk`` at 1.0 ns. The clock
 insertion delays, the static drop, the scan chain lengths and the
 spare-cell figures elsewhere on this page are the base's. The speed
-grade's come from its own sign-off run (run signoff-14), and the chip's
+grade's come from its own sign-off run (run signoff-15, release 1.7), and the chip's
 clock tree must meet its clock pins with these insertion delays:
 
 ==========================================  ==========================
 Figure                                      Speed grade
 ==========================================  ==========================
-``clk`` insertion, mean at SS / TT / FF     226.0 / 163.0 / 127.3 ps
-``clk`` insertion, registers' range at SS   179.2 to 259.5 ps
-``pclk`` insertion, mean at SS / TT / FF    67.9 / 48.8 / 38.0 ps
-Port registers from the mean, worst         16.9 ps at SS
+``clk`` insertion, mean at SS / TT / FF     238.3 / 172.2 / 135.1 ps
+``clk`` insertion, registers' range at SS   197.6 to 268.8 ps
+``pclk`` insertion, mean at SS / TT / FF    68.9 / 49.7 / 38.9 ps
+Port registers from the mean, worst         22.8 ps at SS
 Static IR drop                              0.86% (5.99 mV)
 Scan                                        16 chains of 867 to 868 flops
 Spares                                      75 clusters, 1,275 cells

@@ -57,21 +57,19 @@ and the prediction leaves out the buffers.
 Power and energy
 ----------------
 
-==============================  ==============  ==============  ==============  ==============
-mW at TT                        frozen          ECO             lae24           lae1g
-==============================  ==============  ==============  ==============  ==============
-memories                        4.8754 (4.8706) 4.8819 (4.877)  6.3188 (6.321)  5.6039 (5.596)
-clock groups                    3.8263 (5.5566) 3.8572 (5.5968) 4.4003 (6.1338) 4.9693 (7.2509)
-registers                       0.9735 (0.9677) 0.9725 (0.9668) 1.2712 (1.2507) 1.2236 (1.2183)
-combinational                   2.3556 (2.3415) 2.4172 (2.3888) 3.0480 (3.0074) 2.9925 (2.9670)
-hold cells                      0.0130 (0.0196) 0.0137 (0.0199) 0.0144 (0.0140) 0.0203 (0.0101)
-standard cells                  7.1684 (8.8854) 7.2607 (8.972)  8.7339 (10.406) 9.2057 (11.446)
-all                             12.0438         12.1426         15.0527         14.8095
-                                (13.7560)       (13.8488)       (16.727)        (17.042)
-with the limits' fixed power    38.04 (39.76)   38.14 (39.85)   41.05 (42.73)   47.31 (49.54)
-energy a block                  1.93 nJ         1.94 nJ         1.51 nJ         1.90 nJ
-                                (2.20)          (2.22)          (1.67)          (2.18)
-==============================  ==============  ==============  ==============  ==============
+============================  ================  ================  ================  ================
+mW at TT                      frozen            ECO               lae24             lae1g
+============================  ================  ================  ================  ================
+memories                      4.8754 (4.8706)   4.8819 (4.877)    6.3188 (6.321)    5.6039 (5.596) 
+clock groups                  3.8263 (5.5566)   3.8572 (5.5968)   4.4003 (6.1338)   4.9693 (7.2509)
+registers                     0.9735 (0.9677)   0.9725 (0.9668)   1.2712 (1.2507)   1.2236 (1.2183)
+combinational                 2.3556 (2.3415)   2.4172 (2.3888)   3.0480 (3.0074)   2.9925 (2.9670)
+hold cells                    0.0130 (0.0196)   0.0137 (0.0199)   0.0144 (0.0140)   0.0203 (0.0101)
+standard cells                7.1684 (8.8854)   7.2607 (8.972)    8.7339 (10.406)   9.2057 (11.446)
+all                           12.0438 (13.756)  12.1426 (13.849)  15.0527 (16.727)  14.8095 (17.042)
+with the limits' fixed power  38.04 (39.76)     38.14 (39.85)     41.05 (42.73)     47.31 (49.54)
+energy a block                1.93 nJ (2.20)    1.94 nJ (2.22)    1.51 nJ (1.67)    1.90 nJ (2.18)
+============================  ================  ================  ================  ================
 
 Energy a block is the block's own power times the time of a block on the
 workload: 128 cycles at 1.25 ns (160 ns) in the base, 80 at 1.25 ns (100
@@ -119,4 +117,16 @@ the logic of the drain state, in all three products), control mutant 102
 control mutant 108 (the reset term of ``u_sad.u_intra.u_cost_gate``'s
 enable inverted, which opens that gate in every cycle outside reset) and,
 in the derivative, data mutant 29 (``pair_part`` stuck at 0 in the walk's
-split, proved equivalent by the speed grade's own proof in its form).
+split, proved equivalent in both forms of the walk by ``make PRODUCT=lae1g
+mutant-equivalence``).
+
+Mutant 108 opens ``u_cost_gate`` in every cycle outside reset, so
+``u_sad.u_intra.cost`` follows ``minimum`` a cycle after each change where
+the released form loads it only after ``minimum_ready``. The SAD unit
+takes the cost into ``intra_hold`` only when ``done``, the cycle after
+``minimum_ready``, when both forms hold the finished block's value; they
+differ only in cycles that nothing samples and in reset, where ``cost`` has
+no defined value. That is an argument read from the RTL, not a test or a
+proof. Mutant 20 changes the drain state's next-state logic in the record
+writer's idle state, which this release did not change; it survived this
+draw of the sign-off and was not analysed further.
