@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+**Release 1.7 is at commit a3193c7.** It lowers the clock tree's power in
+the base, the derivative ``lae24`` and the speed grade ``lae1g`` and keeps
+every goal of releases 1.2 to 1.6 (specification, Clock power recovery
+(release 1.7)). From one clean clone, run signoff-15 (the three products
+side by side with ``SIGNOFF_FLAGS=--record`` at commit 10b3fa7) and then
+run release-8 (the same with ``SIGNOFF_FLAGS=--release`` at commit
+a3193c7, which adds the recorded rows, reusing the built layouts) gave
+SIGNOFF PASS for ``lae-frozen``, ``lae-eco``, ``lae24`` and ``lae1g``, with
+every own script passing (22 of the base, 15 of the derivative, 17 of the
+speed grade).
+
+Measurement (run clock-1). On release 1.6's databases a sixth of the
+base's register bits, 2,344 clocked straight from ``clk``, took 68% of the
+clocked flop-cycles on the workload, and the buffers ahead of the gates
+90% of the buffers' power; the existing gates were 94% efficient, their
+least efficient ones reloading an equal value or open a few cycles more
+than their loads, where a narrower enable would not pay.
+
+Registers (run gate-1). 38 new gates put 1,514 of those bits behind
+enables that are their load conditions: clocked flop-cycles -43.9% (base),
+-40.0% (derivative), -44.5% (speed grade). The RTL is proved equal to
+release 1.6's at every register and port in each product (``make
+gate-proof``, with a failure case). Five groups (205 bits) whose gated form
+equals the released one only from reset were left as they were. The area
+ledger kept every product inside its window (-24.8, +14.6 and -58.6 um2;
+starting utilization 51.95%, 52.05%, 52.13%), so the change is shared and
+needs no define.
+
+Tree (run gate-1). The tree builder's target (60 ps, binding at SS)
+stays: at 75 ps it saved 80 buffers and 0.024 mW but raised the register
+spread at TT from 33.2 to 49.1 ps and the hold cells over their goal. The
+frozen tree reads 40.4 ps of clock-pin slew at TT and the ECO's 41.4 ps,
+inside R51's 58.5 ps. The memories' leads stay chosen by the tree stage on
+the placement estimate: a second choice on the routes, tried in three
+forms, loaded the registers below the memory gates' new feeds and took the
+derivative's and the speed grade's hold cells over their goals; it stays
+in the flow behind ``macro_route_leads``, off.
+
+.. list-table:: Clock groups at TT on each product's workload (own power report), release 1.7 (run signoff-15) against release 1.6 (run release-7)
+   :header-rows: 1
+
+   * - mW
+     - frozen
+     - ECO
+     - lae24
+     - lae1g
+   * - register clock pins
+     - 1.862 (3.270)
+     - 1.863 (3.272)
+     - 2.141 (3.527)
+     - 2.306 (4.055)
+   * - clock buffers
+     - 1.570 (1.904)
+     - 1.595 (1.938)
+     - 1.743 (2.139)
+     - 2.181 (2.788)
+   * - clock gates
+     - 0.367 (0.352)
+     - 0.371 (0.357)
+     - 0.479 (0.430)
+     - 0.449 (0.374)
+   * - memory gates and buffers
+     - 0.027 (0.030)
+     - 0.028 (0.030)
+     - 0.037 (0.038)
+     - 0.035 (0.034)
+   * - clock groups
+     - 3.826 (5.557), -31.1%
+     - 3.857 (5.597), -31.1%
+     - 4.400 (6.134), -28.3%
+     - 4.969 (7.251), -31.5%
+   * - goal
+     - at most 4.72
+     -
+     - at most 5.21
+     - at most 6.16
+   * - all, the block's own
+     - 12.044 (13.756)
+     - 12.143 (13.849)
+     - 15.053 (16.727)
+     - 14.810 (17.042)
+   * - energy a block
+     - 1.93 nJ (2.20)
+     - 1.94 nJ (2.22)
+     - 1.51 nJ (1.67)
+     - 1.90 nJ (2.18)
+
+Every goal of releases 1.2 to 1.6 holds (run signoff-15): the base's
+frozen setup at SS +72.4 ps (at least +50), hold cells 1,911 / 1,957 (at
+most 2,184), leakage 64.8 / 71.7 uW (84.8), memories 4.875 mW (6.9),
+standard cells 7.168 mW (9.30), total 38.04 mW (42.5), the ECO's zero
+banned and 97.99% in place; the derivative's hold cells 2,242 (2,400),
+leakage 72.1 uW (93), row start-up 507 (550); the speed grade's hold cells
+2,054 (2,184), leakage 76.9 uW (150), SLVT 1.89% (35%), frame load at 1 GHz
+78.35% (80%). The base's own port-register check improved from 29.5 to
+23.2 ps and its clock skew from 52.8 to 43.5 ps. The full tables are in
+runs signoff-15 and gate-1.
+
+Open at release 1.7, beside those of release 1.6: the memory-input hold
+cells rose in the derivative (37 to 469) and the speed grade (376 to 574)
+with the gated RTL, cause not traced; the leads are not chosen on the
+routes (three attempts, above); two new mutant survivors (20 and 108 of
+the sign-off's draw); five register groups left ungated for the proof; the
+gate proof holds from any shared state with ``scan_en`` at 0 and needs the
+release 1.6 commit in the clone's history; the base's ``pclk`` insertion delay
+rose from 64.9 to 126.1 ps at SS (16 tree buffers against 8), which the
+integration notes give.
+
 Release 1.6
 -----------
 

@@ -87,3 +87,6 @@ signoff-15,10b3fa7,sign-off,15,55473,8538,72.4,0.0,12.1,,0,make signoff --record
 signoff-15,10b3fa7,sign-off,24,62784,9484,70.1,0.0,12.2,,0,make PRODUCT=lae24 signoff --record (second run at SIGNOFF_JOBS=3 after the first was ended by the out-of-memory killer); lae24 SIGNOFF PASS 28 checks; all 15 own scripts pass; clock groups 4.400 mW (6.134); 2242 hold cells
 signoff-15,10b3fa7,sign-off,15,58041,8719,31.5,0.0,12.0,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=5; lae1g SIGNOFF PASS 28 checks; all 17 own scripts pass; clock groups 4.969 mW (7.251); 2054 hold cells; leakage 76.9 uW; SLVT 1.89%
 ci-18,10b3fa7,CI,15,55473,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside the record run: pass in 774 s
+release-8,a3193c7,release sign-off,15,55473,8538,72.4,0.0,12.1,,0,make signoff --release SIGNOFF_JOBS=6 in the record's clone at a3193c7 (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 22 own scripts pass; release 1.7
+release-8,a3193c7,release sign-off,24,62784,9484,70.1,0.0,12.2,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=3 in the same clone; lae24 SIGNOFF PASS 29 checks; all 15 own scripts pass; release 1.7
+release-8,a3193c7,release sign-off,15,58041,8719,31.5,0.0,12.0,,0,make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=4 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; all 17 own scripts pass; release 1.7

@@ -130,3 +130,58 @@ no defined value. That is an argument read from the RTL, not a test or a
 proof. Mutant 20 changes the drain state's next-state logic in the record
 writer's idle state, which this release did not change; it survived this
 draw of the sign-off and was not analysed further.
+
+Release run
+-----------
+
+The same clone, fast-forwarded to commit a3193c7 (the recorded rows),
+ran release-8: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6``,
+``make PRODUCT=lae24 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3`` and
+``make PRODUCT=lae1g signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` side
+by side, reusing the built layouts::
+
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae24: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lae1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared every recorded figure (``PASS record 29 of 29
+items`` for ``lae-frozen``), and every own script passed again.
+
+The base's frozen release log, check by check (``build/signoff/lae.log``)::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 34 s
+  PASS  size         2 of 2 items passed, 46 s
+  PASS  grid         7 of 7 items passed, 50 s
+  PASS  structure    7 of 7 items passed, 56 s
+  PASS  coverage     3 of 3 items passed, 62 s
+  PASS  design       14 of 14 items passed, 66 s
+  PASS  crossings    6 of 6 items passed, 250 s
+  PASS  lvs          7 of 7 items passed, 288 s
+  PASS  equiv        6 of 6 items passed, 302 s
+  PASS  electrical   13 of 13 items passed, 488 s
+  PASS  parasitics   3 of 3 items passed, 491 s
+  PASS  slack        36 of 36 items passed, 492 s
+  PASS  corners      11 of 11 items passed, 492 s
+  PASS  power        4 of 4 items passed, 774 s
+  PASS  macros       15 of 15 items passed, 820 s
+  PASS  exceptions   3 of 3 items passed, 894 s
+  PASS  constrained  19 of 19 items passed, 895 s
+  PASS  clocks       16 of 16 items passed, 895 s
+  PASS  sdc          23 of 23 items passed, 896 s
+  PASS  bench        16 of 16 items passed, 913 s
+  PASS  routing      6 of 6 items passed, 952 s
+  PASS  rtl          7 of 7 items passed, 953 s
+  PASS  ir           2 of 2 items passed, 1096 s
+  PASS  drc          3 of 3 items passed, 1412 s
+  PASS  gatesim      24 of 24 items passed, 1441 s
+  PASS  mutants      2 of 2 items passed, 1541 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS lae-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

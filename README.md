@@ -7,19 +7,21 @@ engines) and an intra cost (four predictions scored by Hadamard SATD) for
 every 8x8 block, propagates dependency cost backward across an eight-frame
 window through an on-chip accumulator band, and returns a QP offset map and
 per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
-on ASAP7 at 800 MHz with ten SRAM macros, 55,774 standard cells from
+on ASAP7 at 800 MHz with ten SRAM macros, 55,473 standard cells from
 synthesis and 1,275 spare cells in its base layers. The same RTL gives two
 more products, the derivative `lae24` with 24 SAD engines and the speed
 grade `lae1g`, the base's function closed at 1 GHz.
 
-The figures in this README are those of release 1.6 at commit 4adff23,
-from runs signoff-14 and release-7, unless a figure names another run. Run
+The figures in this README are those of release 1.7 at commit a3193c7,
+from runs signoff-15 and release-8, unless a figure names another run.
+Release 1.7 lowered the clock tree's power at TT by 28 to 32% in every
+product (run signoff-15) with 38 new register clock gates. Run
 records are in [runs/](runs/), and the history of each release is in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Placed layout](doc/images/lae_placed.png)
 
-The placed base (run signoff-12, equal to release-5) has the coarse and
+The placed base of release 1.7 (`make picture`) has the coarse and
 current memories on the west edge, the window memories either side of the
 SAD array, the band memories as two facing pairs on the east side, and the
 staging memories and AXI logic in the south band. The spare clusters are
@@ -39,43 +41,43 @@ outlines and have no ECO variant.
 
 ## Targets and results
 
-The base's figures are those of run release-5 (release 1.4, commit
-8e9e61c), which runs signoff-14 and release-7 reproduced on byte-equal
-layouts. The derivative's come from run signoff-13 and the speed grade's
-from run signoff-14, both equal in release-7. A goal that differs from the
-base's is named with its product, and an empty cell has no recorded figure.
-Every target is met except the derivative's with drawn latencies.
+The figures are those of run signoff-15 (release 1.7's RTL and layouts,
+commit 10b3fa7), equal in run release-8, unless a row names another run.
+A goal that differs from the base's is named with its product, and an
+empty cell has no recorded figure. Every target is met except the
+derivative's with drawn latencies.
 
 | Target | Specification | Frozen | ECO | lae24 | lae1g |
 |---|---|---|---|---|---|
-| SIGNOFF verdict, release-7 | PASS | PASS, 29 checks | PASS, 30 | PASS, 29 | PASS, 29 |
-| Own scripts, release-7 | pass | 18 of 18 (both databases) | | 12 of 12 | 14 of 14 |
+| SIGNOFF verdict, release-8 | PASS | PASS, 29 checks | PASS, 30 | PASS, 29 | PASS, 29 |
+| Own scripts, release-8 | pass | 22 of 22 (both databases) | | 15 of 15 | 17 of 17 |
+| Clock groups at TT on the workload (release 1.7) | 15% under release 1.6: at most 4.72 mW (base), 5.21 (lae24), 6.16 (lae1g) | 3.826 mW (5.557 in 1.6, -31.1%) | 3.857 mW (5.597) | 4.400 mW (6.134, -28.3%) | 4.969 mW (7.251, -31.5%) |
 | Estimate, `block_cycles` x `engines` | at most 1,920 | 128 x 15 = 1,920 (reads at 200 cycles) | same RTL | 80.00 x 24 = 1,920 (`engines` exactly 24) | 128 x 15 = 1,920 (reads at 250, exactly 15) |
 | Estimate with read latencies drawn from 10 to 200 | lae24 at most 80.00 | 128.19 (reported) | same RTL | 79.80 (target's seed), missed for two of five seeds | |
 | Estimate at N = 15 to 24 (run estimate-1) | `T = 8C + 32`, at most 1,920 / N | `T` exactly at N = 15, 16, 17, 18, 20, 24 (80.00 at 24) | same RTL | | |
 | Propagate, cycles a block | at most 2.0 | 1.71 | same RTL | | 1.76 |
 | Frame budget at 2160p60 (`frame_load_pct`) | at most 100% | 97.64% (row start-up 342) | same RTL | 63.15% (start-up 507, at most 550) | 97.94% of 800 MHz cycles, 78.35% at 1 GHz (at most 80%) |
 | QP offset step (run round-1) | `-min(63, (strength * delta + 512) >> 10)` | in the RTL and the base, 55 edge blocks in `qp.case` | same RTL | | |
-| Clock gating | every idle register and memory gated | 254 register gates, a gate for each of the ten memories, memory clock pins at enabled cycles only | same | memory clock pins at enabled cycles only | memory clock pins at enabled cycles only |
-| Memories' own power at TT | at most 6.9 mW (base) | 4.871 mW | 4.877 mW | 6.321 mW | 5.596 mW |
-| Standard-cell power at TT | at most 9.30 mW (base) | 8.885 mW | 8.972 mW | 10.406 mW | 11.446 mW |
-| Power of the workload | at most 42.5 mW (base) | 39.76 mW | 39.85 mW | 42.73 mW | 49.54 mW |
-| Standard cells from synthesis | about 50,000 (ceiling 100,000) | 55,774 at N = 15 (N set by run size-1) | | 62,603 (run size24-1) | 57,941 (first, 57,779 in run size1g-1) |
-| Outline | 3:2 at 52% | 217.782 x 143.91 um, 52.03% at the start, fixed | same | 222.912 x 148.5 um, 52.00% | 217.836 x 144.99 um, 52.31% |
-| Spare cells | 1 to 2% of the standard-cell area | 1.40% (143.25 um2) | 1.38% | 1.27% | 1.35% |
-| Nearest spare of each kind | within 25 um of every standard cell | 22.14 um | 22.14 um | 21.84 um | 23.14 um |
-| Setup at SS, func and shift | 0 or better | +73.7 ps, +1,080 ps | +65.2 ps, +1,080 ps | +70.4 ps, +1,066 ps | +29.0 ps, +786.5 ps |
-| Hold at SS, TT and FF, both modes | 0 or better | +12.0 ps (FF) | +12.0 ps (FF) | +12.0 ps (FF) | +11.9 ps (FF) |
-| Setup at SS, func, frozen database | at least +50 ps (guard for a kit update) | +73.7 ps | | | |
-| Clock-pin slew at TT | at most 60 ps | 41.1 ps | 41.9 ps | 41.8 ps | 43.2 ps |
-| Port registers from the mean arrival (own check within 30 ps) | within 5% of the period (62.5 ps at 1.25 ns) | 31.9 ps (own check 29.5 ps) | 32.7 ps (29.3) | 25.8 ps (24.3) | 19.9 ps (16.9) |
-| Insertion delay of `clk` (mean) | reported | 232.1 / 166.7 / 129.8 ps at SS / TT / FF | within 0.2 ps | | |
-| SLVT share | at most 35% of cells | 0.73% of 63,191 | 1.18% of 64,996 | 0.48% of 69,949 | 1.03% of 66,271 |
+| Clock gating | every idle register and memory gated | 292 register gates (830 of 14,032 register bits behind none, clocked flop-cycles -43.9% against 1.6, run gate-1), a gate for each of the ten memories, memory clock pins at enabled cycles only | same | 318 gates, -40.0% | 292 gates, -44.5% |
+| Memories' own power at TT | at most 6.9 mW (base) | 4.875 mW | 4.882 mW | 6.319 mW | 5.604 mW |
+| Standard-cell power at TT | at most 9.30 mW (base) | 7.168 mW | 7.261 mW | 8.734 mW | 9.206 mW |
+| Power of the workload | at most 42.5 mW (base) | 38.04 mW | 38.14 mW | 41.05 mW | 47.31 mW |
+| Standard cells from synthesis | about 50,000 (ceiling 100,000) | 55,473 at N = 15 (N set by run size-1) | | 62,784 (62,603 in run size24-1) | 58,041 (first, 57,779 in run size1g-1) |
+| Outline | 3:2 at 52% | 217.782 x 143.91 um, 51.95% at the start, fixed | same | 222.912 x 148.5 um, 52.05% | 217.836 x 144.99 um, 52.13% |
+| Spare cells | 1 to 2% of the standard-cell area | 1.40% (143.25 um2) | 1.38% | 1.26% | 1.35% |
+| Nearest spare of each kind | within 25 um of every standard cell | 22.60 um | 22.60 um | 21.76 um | 22.87 um |
+| Setup at SS, func and shift | 0 or better | +72.4 ps, +1,088 ps | +54.3 ps, +1,078 ps | +70.1 ps, +964.7 ps | +31.5 ps, +788.3 ps |
+| Hold at SS, TT and FF, both modes | 0 or better | +12.1 ps (FF) | +12.1 ps (FF) | +12.2 ps (FF) | +12.0 ps (FF) |
+| Setup at SS, func, frozen database | at least +50 ps (guard for a kit update) | +72.4 ps | | | |
+| Clock-pin slew at TT | at most 60 ps; the frozen tree at most 58.5 ps (R51) | 40.4 ps | 41.4 ps | 41.7 ps | 41.2 ps |
+| Port registers from the mean arrival (own check within 30 ps) | within 5% of the period (62.5 ps at 1.25 ns) | 22.6 ps (own check 23.2 ps) | 22.3 ps (23.2) | 21.2 ps (20.4) | 24.4 ps (22.8) |
+| Insertion delay of `clk` (mean) | reported | 237.5 / 176.3 / 142.0 ps at SS / TT / FF | 243.5 / 180.7 / 145.3 ps | 249.2 / 185.1 / 149.5 ps | 244.3 / 180.7 / 145.8 ps |
+| SLVT share | at most 35% of cells | 0.76% of 62,973 | 1.41% of 64,997 | 0.80% of 70,809 | 1.89% of 66,913 |
 | Static IR drop | at most 3% a rail | 0.69% (4.85 mV) | 0.69% | 0.76% (5.35 mV) | 0.86% (5.99 mV) |
-| Hold cells | at most 2,184 (half of release 1.1's), lae24 2,400 | 1,803 | 1,814 | 1,512 | 1,647 |
-| Standard-cell leakage at TT | 30% below release 1.1 (121.1 uW), lae24 93 uW, lae1g 150 uW | 62.4 uW (-48.5%) | 68.5 uW (-43.4%) | 66.2 uW | 67.8 uW |
+| Hold cells | at most 2,184 (half of release 1.1's), lae24 2,400 | 1,911 | 1,957 | 2,242 | 2,054 |
+| Standard-cell leakage at TT | 30% below release 1.1 (121.1 uW), lae24 93 uW, lae1g 150 uW | 64.8 uW (-46.5%) | 71.7 uW (-40.8%) | 72.1 uW | 76.9 uW |
 | Banned instances | 0 after the ECO and on the updated kit | 1,278 before | 0 | 0 | 0 |
-| Frozen instances left in place | at least 90% | | 97.98% of 63,201 | | |
+| Frozen instances left in place | at least 90% | | 97.99% of 62,983 | | |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | pass | pass |
 | Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | pass | pass |
 | M7 reservation | one in three tracks free | open in both LEFs | | open | open |
@@ -84,9 +86,9 @@ Every target is met except the derivative's with drawn latencies.
 | Scan | 16 chains within 10% | 867 to 868 flops | same | | |
 | Scan shift through every chain | pass | 16 chains, 13,881 flops | pass | 16 chains, 15,035 flops | 16 chains, 13,882 flops |
 | No unknown control output after reset | pass | pass | same RTL | pass | pass |
-| Equivalence | proved | placed netlist against the RTL | ECO netlist | placed netlist | placed netlist, changed modules |
-| Coverage | 90% of lines and branches | 100% of 2,267 lines, 99.81% of 1,066 branches | same | 99.82%, 99.63% | 100%, 99.82% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | same | 19 of 20 in control | 29 of 30, 19 of 20 |
+| Equivalence | proved | placed netlist against the RTL; the RTL against release 1.6's at every register (`make gate-proof`) | ECO netlist | placed netlist; gate proof | placed netlist, changed modules; gate proof |
+| Coverage | 90% of lines and branches | 100% of lines, 99.72% of branches | same | 99.83%, 99.53% | 100%, 99.72% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | same | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
 Power is at TT on each product's own workload. The workload's power
 includes the limits' fixed memory power for the drop analysis (26.0 mW,
@@ -95,21 +97,77 @@ goal in mW for the derivative. The sign-off command holds clock-pin slew to
 60 ps at TT, because the SDC sets no slew limit on clock paths. The base's
 table with the check behind each figure is in the release notes.
 
+Power by group at TT on each product's workload, mW, release 1.7 (run
+signoff-15) against release 1.6 (run release-7), and energy a block (the
+block's own power times 160 ns in the base, 100 ns in `lae24`, 128 ns in
+`lae1g`):
+
+| Group | Frozen | ECO | lae24 | lae1g |
+|---|---|---|---|---|
+| Memories | 4.875 (4.871) | 4.882 (4.877) | 6.319 (6.321) | 5.604 (5.596) |
+| Register clock pins | 1.862 (3.270) | 1.863 (3.272) | 2.141 (3.527) | 2.306 (4.055) |
+| Clock buffers | 1.570 (1.904) | 1.595 (1.938) | 1.743 (2.139) | 2.181 (2.788) |
+| Clock gates | 0.367 (0.352) | 0.371 (0.357) | 0.479 (0.430) | 0.449 (0.374) |
+| Memory gates and their buffers | 0.027 (0.030) | 0.028 (0.030) | 0.037 (0.038) | 0.035 (0.034) |
+| Clock groups | 3.826 (5.557) | 3.857 (5.597) | 4.400 (6.134) | 4.969 (7.251) |
+| Registers' data | 0.974 (0.968) | 0.973 (0.967) | 1.271 (1.251) | 1.224 (1.218) |
+| Combinational | 2.356 (2.342) | 2.417 (2.389) | 3.048 (3.007) | 2.993 (2.967) |
+| Hold cells | 0.013 (0.020) | 0.014 (0.020) | 0.014 (0.014) | 0.020 (0.010) |
+| Standard cells | 7.168 (8.885) | 7.261 (8.972) | 8.734 (10.406) | 9.206 (11.446) |
+| All, the block's own | 12.044 (13.756) | 12.143 (13.849) | 15.053 (16.727) | 14.810 (17.042) |
+| Energy a block | 1.93 nJ (2.20) | 1.94 nJ (2.22) | 1.51 nJ (1.67) | 1.90 nJ (2.18) |
+
 ## Status
 
-Closed: release-7 gave SIGNOFF PASS for `lae-frozen`, `lae-eco`, `lae24`
-and `lae1g` under the release bars, with every own script passing. The
-design review findings and the run that covers each are in
-[doc/design_review.rst](doc/design_review.rst).
+Closed: release-8 gave SIGNOFF PASS for `lae-frozen`, `lae-eco`, `lae24`
+and `lae1g` under the release bars, with every own script passing, and
+release 1.7's clock-power goals are met in every product (clock groups
+-31.1%, -28.3% and -31.5% at TT, run signoff-15). The base's own
+port-register check, open at 29.5 of 30 ps since release 1.4, now passes
+at 23.2 ps. The design review findings and the run that covers each are
+in [doc/design_review.rst](doc/design_review.rst).
 
-Open, each in full in the release notes (Status at release 1.6):
+Open at release 1.7 (runs gate-1 and signoff-15):
 
-- Base memory clocks lead the register mean by 1.7 to 32.6 ps at FF,
-  chosen on the placement estimate, which raised sign-off's clock skew
-  from 29.7 to 52.8 ps (no limit applies).
-- The own port-register check passes at 29.5 of 30 ps (band `current`
-  registers 31 ps late), and the view SDC check at 1.99 of 2 ps, because
-  sign-off times the clock gates from its own Liberty copies.
+- Memory leads are still chosen on the placement estimate. A second
+  choice on the routes (R38) was tried in three forms; hanging a memory
+  gate on a higher net after the tree is built delays the registers below
+  it (the derivative's register spread at FF 34.8 to 50.5 ps), and the
+  derivative's and the speed grade's hold cells went over their goals
+  (2,792 of 2,400 and 2,284 of 2,184), while the base's memory-input hold
+  cells fell from 150 to 97. The choice stays in the flow, off.
+- The gated RTL raised the memory-input hold cells in `lae24` (37 to 469,
+  on the band memories) and `lae1g` (376 to 574; staging memories 21 ps
+  after the register mean at FF), and the total hold cells to 2,242 and
+  2,054, within their goals; the cause was not traced. The base's fell
+  from 150 to 124.
+- Five register groups (205 bits, about 160 fJ a cycle) stay behind no gate,
+  because their gated form equals the released one only from reset, which
+  the gate proof does not assume.
+- The gate proof holds from any state that the two forms share, with
+  `scan_en` at 0 and the RTL's x read as 0, and needs commit 4adff23 in the
+  clone's history (it fails without it).
+- New mutant survivors in this draw: data mutant 20 (the record writer's
+  `drain_state[0]` inverted, all products; not analysed) and control
+  mutant 108 (the reset term of `u_sad.u_intra.u_cost_gate`'s enable
+  inverted, which opens the gate in every cycle outside reset; argued from
+  the RTL to change nothing that the SAD unit samples, run signoff-15);
+  neither has a test or a proof.
+- The derivative's synthesis came out 14.6 um2 larger against the ledger's
+  -26.7 um2 (not traced).
+- The base's `pclk` insertion delay rose from 64.9 to 126.1 ps at SS: the
+  tree builder gave its 120 registers 16 buffers on up to five levels (8
+  before); their spread is 7.4 ps and the chip's tree must meet the new
+  figure (integration notes, Clock insertion). Not traced.
+
+Open since earlier releases (in full in the release notes, Status at
+release 1.6):
+
+- Base memory clocks lead the register mean by 10 to 31 ps at FF, chosen
+  on the placement estimate; sign-off's clock skew is 43.5 ps (52.8 at
+  release 1.6; no limit applies).
+- The view SDC check passes within 2 ps only with sign-off's Liberty
+  copies in mode shift, because sign-off times the clock gates from them.
 - `pclk`'s tree is uneven since release 1.3 (run trace-1), with capture
   registers up to 7 ps late.
 - Spare flops are off the scan chains, so 7,950 stuck-at faults (about
@@ -118,12 +176,14 @@ Open, each in full in the release notes (Status at release 1.6):
   cases hold it, and only its failure on reach is tested.
 - The rtl check leaves 437 of 43,120 compare points (439 on the ECO) on
   products and wide sums to random cycles (runs equiv-1, signoff-8).
-- Control mutant 105 (`select_valid` stuck at 1) survives in every
-  product, argued in run mutants-1 to change nothing at the ports.
+- Control mutant `select_valid` stuck at 1 (105 in earlier draws, 102 in
+  release 1.7's) survives in every product, argued in run mutants-1 to
+  change nothing at the ports.
 - Row start-up at a latency of 200 is 342 cycles at N = 15 and 507 at
   N = 20 and 24, because a row's last block reads the next row's window.
-- The threshold floor of 65 ps lost 8.5 ps to the kit update (+73.7 to
-  +65.2 ps), and the ECO can only add buffers and size new cells.
+- The threshold floor of 65 ps lost 18.1 ps to the kit update (+72.4 to
+  +54.3 ps at release 1.7), and the ECO can only add buffers and size new
+  cells.
 - Lanes past a row's end enable the staging memories (104 and 164 enables)
   with strobes off, because removing them changes unstrobed AXI bytes.
 - The interconnect must discard responses from before a core reset
@@ -139,13 +199,13 @@ Open, each in full in the release notes (Status at release 1.6):
   its target's seed (79.80) but misses for two of five seeds.
 - `lae24`'s floorplan check sees the array's registers only, because
   synthesis drops the unit names of combinational cells.
-- `lae1g`'s staging and band 2 and 3 memories are clocked 0.2 to 17.6 ps
-  late at FF to keep their setup, and its memory inputs took 376 hold cells
-  (150 in the base).
-- In `lae1g` 27 of 256 band write-data pins keep a delay cell, and the
-  loop keeps +69.3 ps.
-- `lae1g`'s data mutant `pair_part` (29 of 30) times out in the sign-off
-  proof and is proved by `make PRODUCT=lae1g mutant-equivalence`.
+- `lae1g`'s staging memories and band memory 2 are clocked 3.0 to 21.0 ps
+  after the register mean at FF to keep their setup (run signoff-15).
+- In `lae1g` 27 of 256 band write-data pins kept a delay cell, and the loop
+  +69.3 ps, at release 1.6 (run route1g-1; not measured again).
+- Data mutant `pair_part` (29 of 30) times out in the sign-off proof where
+  it is drawn (`lae1g` at 1.6, `lae24` at 1.7) and is proved equivalent in
+  both forms of the walk by `make PRODUCT=lae1g mutant-equivalence`.
 - `lae1g`'s RTL-form proof keeps `lae_fetch`'s submodules in the base's
   form, and proves the drain page from a reset cycle only.
 - Synthesis at 1.0 ns misses by 133 ps on the reset synchronizer's fanout,
@@ -170,7 +230,8 @@ ci` and `make PRODUCT=lae1g ci` side by side. Each checks its cases, runs
 for the base), takes the flow through detailed placement with its checks,
 proves the placed netlist equal to the RTL and runs `signoff run --early`.
 The base and the speed grade add the tests of the table below, each with
-its failure case.
+its failure case, and every product runs the gate proof (`make
+gate-proof`).
 
 | Target | What it does |
 |---|---|
@@ -180,6 +241,7 @@ its failure case.
 | `make metal-synth`, `metal-patch`, `metal-eco`, `metal-equivalence`, `metal-patch-test` | a change on metal layers (`METAL_CHANGE`, `METAL_SCOPE`), and a test that derives release 1.2's QP step (`metal/tests/qp_truncate.patch`) and fails it with a reach of 1 um |
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc`, `eco-banned-check`, `eco-moved-check`, `PRODUCT=lae24 banned-check` | the own scripts, each with a `-fault` or `-test` target |
 | `make report-hold-buffers`, `report-hold-shift`, `report-power`, `report-spares`, `memory-use` | hold cells, power, spares and memory enables, with `eco-` forms and `-test` or `-fault` targets |
+| `make gate-use`, `report-clock-tree`, `gate-proof` | each register gate's enabled cycles against its registers' loads on the workload, the routed tree by level with slew, insertion delay, memory leads and power by part (`eco-` form), and the RTL against release 1.6's at every register; each with a `-fault` target |
 | `make equivalence`, `gate-enable-proof`, `PRODUCT=lae1g rtl-forms-check`, `mutant-equivalence`, `constraints-check` | the placed netlist against the RTL, the memory gates, and the speed grade's RTL forms, mutant and constraints, all but the first with a `-fault` target (`gate-enable-fault`) |
 | `make bench`, `bench-param`, `bench-verilator`, `bench-random`, `bench-netlist`, `bench-param-all`, `bench-param-latency`, `bench-param-narrow`, `bench-workload-latencies`, `bench-reset-ahead`, `bench-reset-status` | the testbench runs, including a netlist (`NETLIST_BENCH`, `NETLIST_CASES`), N = 15, 16, 17, 18, 20 and 24, latencies drawn from 10 to 200, and STATUS during a reset of 8 `clk` cycles and 2 `pclk` periods at 1 GHz, with `-fault` targets |
 
@@ -187,6 +249,7 @@ its failure case.
 
 | Release | Commit | Runs | Products |
 |---|---|---|---|
+| 1.7 | a3193c7 | release-8, record signoff-15 at 10b3fa7 | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.6 | 4adff23 | release-7, record signoff-14 at c55ec7c | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.5 | cec1b1b | release-6, record signoff-13 at ea22374 | `lae-frozen`, `lae-eco`, `lae24` |
 | 1.4 | 8e9e61c | release-5, record signoff-12 at c7dcc98 | `lae-frozen`, `lae-eco` |
