@@ -151,6 +151,7 @@ module lae_fetch #(
   logic [39:0]  aw_load_addr;
   logic [3:0]   aw_load_len;
   logic         aw_free;
+  logic         write_room;
   logic [3:0]   w_lane_load;
   logic [255:0] w_lane_data;
   logic         w_commit;
@@ -383,6 +384,7 @@ module lae_fetch #(
     .aw_addr       (record_aw_addr),
     .aw_len        (record_aw_len),
     .aw_free       (aw_free),
+    .write_room    (write_room),
     .w_lane_load   (record_w_lane_load),
     .w_lane_data   (record_w_lane_data),
     .w_commit      (record_w_commit),
@@ -503,6 +505,7 @@ module lae_fetch #(
     .aw_valid           (drain_aw_valid),
     .aw_addr            (drain_aw_addr),
     .aw_free            (aw_free),
+    .write_room         (write_room),
     .w_lane_load        (drain_w_lane_load),
     .w_lane_data        (drain_w_lane_data),
     .w_commit           (drain_w_commit),
@@ -646,6 +649,9 @@ module lae_fetch #(
       writes_out <= writes_out + {6'd0, aw_load} - {6'd0, b_done};
     end
   end
+
+  // a writer starts a burst only below the limit of 127 unanswered bursts
+  assign write_room = (writes_out != 7'd127);
 
   // end of pass
   logic quiet;

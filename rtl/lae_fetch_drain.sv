@@ -26,6 +26,7 @@ module lae_fetch_drain (
   output logic         aw_valid,
   output logic [39:0]  aw_addr,
   input  logic         aw_free,
+  input  logic         write_room,
 
   output logic [3:0]   w_lane_load,
   output logic [255:0] w_lane_data,
@@ -116,7 +117,7 @@ module lae_fetch_drain (
       data_word <= read_word[1:0];
       case (state)
         STATE_IDLE: begin
-          if (active && !finished && drain_valid && aw_free && w_free
+          if (active && !finished && drain_valid && aw_free && w_free && write_room
               && (!pass_accumulate || existing_written != beat_count)) begin
             read_word <= 3'd0;
             state <= pass_accumulate ? STATE_READ : STATE_TAKE;

@@ -23,6 +23,7 @@ module lae_fetch_record (
   output logic [39:0]  aw_addr,
   output logic [3:0]   aw_len,
   input  logic         aw_free,
+  input  logic         write_room,
 
   output logic [3:0]   w_lane_load,
   output logic [255:0] w_lane_data,
@@ -139,7 +140,7 @@ module lae_fetch_record (
     end
   end
 
-  assign aw_valid = (drain_state == DRAIN_IDLE) && active && (burst_beats != 5'd0) && w_free;
+  assign aw_valid = (drain_state == DRAIN_IDLE) && active && (burst_beats != 5'd0) && w_free && write_room;
   assign aw_addr = {drain_page, drain_beat, 5'd0};
   assign aw_len = 4'(burst_beats - 5'd1);
 
