@@ -573,6 +573,9 @@ include eco/kit.mk
 include eco/eco.mk
 include tests/reset_ahead/reset_ahead.mk
 include tests/reset_status/reset_status.mk
+include tests/write_limit/write_limit.mk
+include tests/read_order/read_order.mk
+include tests/propagate_rate/propagate_rate.mk
 include tests/rtl_forms/rtl_forms.mk
 include tests/memory_use/memory_use.mk
 include tests/gate_use/gate_use.mk
