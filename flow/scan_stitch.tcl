@@ -163,10 +163,11 @@ if {$longest > (1.0 + $scan_balance) * $shortest} {
 
 # The lockup latch is clocked by pclk and open while it is low. The last pclk
 # flop's bit reaches the first clk flop half a period after its launch and
-# holds until the next falling edge, so a clk edge up to nearly half a period
-# before or after the launching pclk edge still takes the previous bit, and
-# the latch adds no shift stage. Without it, or with a latch open while pclk
-# is high, a clk edge that trails pclk would take the new bit a cycle early.
+# holds until the next falling edge, so a clk edge up to 4 ns before or after
+# the launching pclk edge takes the bit one shift cycle after its launch, and
+# the latch adds no shift stage. The shift constraints hold that window on the
+# latch's path. Without the latch, or with one open while pclk is high, a clk
+# edge that trails pclk would take the new bit a cycle early.
 set lockup_master [[ord::get_db] findMaster $scan_lockup_master]
 if {$lockup_master eq "NULL"} {
   error "no master $scan_lockup_master"

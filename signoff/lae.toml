@@ -64,7 +64,7 @@ reason = "no register has these bits, so they read as zero"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]
-reason = "lockup latch of scan chain 15, clocked by pclk and open while it is low, between the last pclk flop and the first clk flop. The clk flop then takes each bit one shift cycle after its launch whether clk leads or trails pclk by up to half a period. In functional use the latch feeds only a scan input."
+reason = "lockup latch of scan chain 15, clocked by pclk and open while it is low, between the last pclk flop and the first clk flop. The clk flop then takes each bit one shift cycle after its launch whether clk leads or trails pclk by up to 4 ns, a window that the shift constraints hold on the latch's path. In functional use the latch feeds only a scan input."
 
 [[allow]]
 what = "unread_input"

@@ -69,7 +69,7 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 
-# scan at 40% of the period, chain 15 entering on pclk and leaving on clk
+# scan at 50% of the period, chain 15 entering on pclk and leaving on clk
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

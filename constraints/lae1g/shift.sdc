@@ -78,17 +78,29 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 set_input_delay {*}$apb -max 4000 [get_ports presetn]
 
 # crossings
-# clk and pclk are asynchronous. Only lae_sync first stages, the
-# configuration and status words, held stable over their handshake, and the
-# first clk flop of chain 15, behind its lockup latch, are reached across
-# them, so setup from the registers is bounded by one functional core cycle,
-# as in mode func, and hold is not checked. The bound starts at the
-# registers, because rst_n and presetn are tester inputs here and their own
-# budget already leaves the other domain's synchronizer 6 ns of the shift
-# cycle. The lockup latch holds each bit for half a pclk period after the
-# rising edge that launched it, which covers hold into chain 15's clk flops
-# while the rising edges of the two clocks stay within 4 ns of each other.
+# clk and pclk are asynchronous. Only lae_sync first stages and the
+# configuration and status words, held stable over their handshake, are
+# reached across them from flops, so setup from the flops is bounded by one
+# functional core cycle, as in mode func, and hold is not checked. The bound
+# starts at the flops, because rst_n and presetn are tester inputs here and
+# their own budget already leaves the other domain's synchronizer 6 ns of the
+# shift cycle.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk -edge_triggered] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [concat [all_registers -clock pclk -edge_triggered] $apb_inputs [get_ports presetn]] \
+    -to [get_clocks clk]
+
+# lockup latch of chain 15
+# The tester keeps the rising edges of clk and pclk within 4 ns of each other.
+# The latch opens half a shift period after the pclk edge that launched its
+# bit, so with clk 4 ns ahead the bit has 1 ns from the opening edge to the
+# first clk flop's scan input. With clk 4 ns behind, that flop's edge comes
+# 1 ns before the opening edge and must still take the previous bit. Both
+# bounds count the clock latencies. The latch exists from the scan stitch on.
+set lockup_window 4000
+set lockup [get_cells -quiet scan_lockup_15]
+if {[llength $lockup] > 0} {
+    set_max_delay [expr {10000 / 2 - $lockup_window}] -from $lockup -to [get_clocks clk]
+    set_min_delay [expr {$lockup_window - 10000 / 2}] -from $lockup -to [get_clocks clk]
+}
