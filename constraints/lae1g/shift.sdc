@@ -101,6 +101,8 @@ set_false_path -hold -from [concat [all_registers -clock pclk -edge_triggered] $
 set lockup_window 4000
 set lockup [get_cells -quiet scan_lockup_15]
 if {[llength $lockup] > 0} {
+    # clk ahead by the window
     set_max_delay [expr {10000 / 2 - $lockup_window}] -from $lockup -to [get_clocks clk]
+    # clk behind by the window
     set_min_delay [expr {$lockup_window - 10000 / 2}] -from $lockup -to [get_clocks clk]
 }
