@@ -385,6 +385,31 @@ workload_latencies = mkdir -p $(1); failed=0; \
 bench-workload-latencies:
 	@$(call workload_latencies,$(WORKLOAD_DIR),$(CASE_PREFIX)workload,$(WORKLOAD_LATENCIES),$(WORKLOAD_STARTUP_LATENCY))
 
+# The propagate and QP rates on rows of other widths, from the workload's passes of 6 and 14
+# rows at a read latency of 200. Figures only: the specification states which widths keep
+# the rates.
+RATE_WIDTHS := 1 8 17 20 24 33 64 160 240
+RATE_DIR := $(BENCH_DIR)/rate_widths
+.PHONY: bench-rate-widths
+
+bench-rate-widths:
+	@mkdir -p $(RATE_DIR)
+	@failed=0; \
+	for width in $(RATE_WIDTHS); do \
+	  python3 model/gen_cases.py --engines $(CASE_ENGINES) --case workload --rate-width $$width \
+	    --out $(RATE_DIR)/w$$width > $(RATE_DIR)/w$$width.generate.log || { echo "width $$width: no case"; failed=1; continue; }; \
+	  log=$(RATE_DIR)/w$$width.log; \
+	  $(call simulate,lae_tb,$(BENCH_FILES)) +test=workload +cases=$(RATE_DIR)/w$$width/workload.case +latency=200 \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  propagate=$$(sed -n 's/^FIGURE propagate_cycles_per_block //p' $$log); \
+	  qp=$$(sed -n 's/^FIGURE qp_cycles_per_block //p' $$log); \
+	  if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -n "$$propagate" ] && [ -n "$$qp" ]; then \
+	    echo "width $$width: propagate_cycles_per_block $$propagate, qp_cycles_per_block $$qp"; \
+	  else \
+	    echo "width $$width: FAIL (exit status $$status), see $$log"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # The former measure rows of 8 and 40 blocks at latency 10 must fail the block
 # bar, and the derivative's own workload the start-up bar taken at 250.
 WORKLOAD_FAULT_DIR := $(WORKLOAD_DIR)/fault

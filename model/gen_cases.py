@@ -287,6 +287,7 @@ def pan_pair(seed, width, height, shift_x, shift_y, noise=2):
 # whose start-ups are those of any row a multiple of 16 blocks wide.
 MEASURE_ROWS_WIDE_FROM = 20
 MEASURE_WIDTHS = None
+RATE_WIDTH = 64
 
 
 def measure_widths(engines):
@@ -300,10 +301,10 @@ def build_workload(engines):
     case = Case("workload", engines, 0x00_4000_0000, [
         "sustained workload: two frames with a pan of (+5.4, -3.3) pixels, both estimates,",
         "propagate of frame 1 into frame 0 and the QP pass of frame 0, then two estimate",
-        f"passes of {narrow}x2 and {wide}x2 blocks and two propagate passes of 64x6 and 64x14 blocks",
+        f"passes of {narrow}x2 and {wide}x2 blocks and two propagate passes of {RATE_WIDTH}x6 and {RATE_WIDTH}x14 blocks",
         "with random vectors for the steady-state figures, an estimate of the first two block",
         "rows of frame 1, whose difference to the first pass gives the row start-up at 16",
-        "blocks a row, and QP passes of 64x6 and 64x14 blocks",
+        f"blocks a row, and QP passes of {RATE_WIDTH}x6 and {RATE_WIDTH}x14 blocks",
     ], 0x5100)
     bw, bh = 16, 6
     frame1, frame0 = pan_pair(11, 8 * bw, 8 * bh, 86, -53)
@@ -329,22 +330,22 @@ def build_workload(engines):
     case.measure("estimate", first, second)
 
     generator = random.Random(13)
-    pbw = 64
+    pbw = RATE_WIDTH
     records = random_records(generator, pbw, 14, lambda bx, by: (generator.randint(-48, 47), generator.randint(-25, 25)))
     source = case.records(pbw, 14, records)
     values = case.values(pbw, 14, [generator.randint(0, 2000) for _ in range(pbw * 14)])
     first = case.add(lae.KIND_PROPAGATE, pbw, 6, source, values, case.values(pbw, 6),
-                     note="propagate 64x6 random vectors for the steady-state figure")
+                     note=f"propagate {pbw}x6 random vectors for the steady-state figure")
     second = case.add(lae.KIND_PROPAGATE, pbw, 14, source, values, case.values(pbw, 14),
-                      note="propagate 64x14 random vectors for the steady-state figure")
+                      note=f"propagate {pbw}x14 random vectors for the steady-state figure")
     case.measure("propagate", first, second)
 
     # appended, so that the arrays and descriptors above keep their places
     two_rows = case.add(lae.KIND_ESTIMATE, bw, 2, address1, address0, case.records(bw, 2), stride,
                         note="estimate the first two block rows of frame 1 for the row start-up")
     case.measure("row", two_rows, full_rows)
-    first = case.add(lae.KIND_QP, pbw, 6, source, values, note="QP of 64x6 random records for the steady-state figure")
-    second = case.add(lae.KIND_QP, pbw, 14, source, values, note="QP of 64x14 random records for the steady-state figure")
+    first = case.add(lae.KIND_QP, pbw, 6, source, values, note=f"QP of {pbw}x6 random records for the steady-state figure")
+    second = case.add(lae.KIND_QP, pbw, 14, source, values, note=f"QP of {pbw}x14 random records for the steady-state figure")
     case.measure("qp", first, second)
     return case
 
@@ -946,6 +947,7 @@ def emit(builder, engines, directory):
 
 
 def main():
+    global RATE_WIDTH
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--engines", type=int, default=lae.ENGINES_DEFAULT,
@@ -955,6 +957,8 @@ def main():
                         help="release 1.2's QP offsets, for a netlist of that step")
     parser.add_argument("--estimate-widths", metavar="NARROW,WIDE",
                         help="row widths of the workload's estimate measure in place of those for ENGINES")
+    parser.add_argument("--rate-width", type=int, default=RATE_WIDTH,
+                        help="row width of the workload's propagate and QP measures")
     parser.add_argument("--inject", choices=("round", "target"),
                         help="a rounding fault in the model or a product that no block reaches, so that the qp case must fail")
     arguments = parser.parse_args()
@@ -963,6 +967,7 @@ def main():
     if arguments.estimate_widths:
         global MEASURE_WIDTHS
         MEASURE_WIDTHS = tuple(int(width) for width in arguments.estimate_widths.split(","))
+    RATE_WIDTH = arguments.rate_width
     if arguments.inject == "round":
         lae.inject_fault("round")
     elif arguments.inject == "target":
