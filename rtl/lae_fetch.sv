@@ -414,11 +414,9 @@ module lae_fetch #(
   logic [6:0]   stream_stage_addr1;
   logic [63:0]  stream_stage_wdata0;
   logic [63:0]  stream_stage_wdata1;
-  logic         existing_read;
-  logic [6:0]   existing_read_addr;
-  logic         existing_granted;
-  logic [5:0]   existing_written;
-  logic [5:0]   existing_retired;
+  logic         existing_valid;
+  logic [255:0] existing_values;
+  logic         existing_take;
   logic         stream_done;
   logic         drain_aw_valid;
   logic [39:0]  drain_aw_addr;
@@ -465,11 +463,9 @@ module lae_fetch #(
     .stage_wdata1       (stream_stage_wdata1),
     .stage_rdata0       (stage_rdata0),
     .stage_rdata1       (stage_rdata1),
-    .existing_read      (existing_read),
-    .existing_read_addr (existing_read_addr),
-    .existing_granted   (existing_granted),
-    .existing_written   (existing_written),
-    .existing_retired   (existing_retired),
+    .existing_valid     (existing_valid),
+    .existing_values    (existing_values),
+    .existing_take      (existing_take),
     .pin_valid          (pin_valid),
     .pin_ready          (pin_ready),
     .pin_record         (pin_record),
@@ -496,12 +492,9 @@ module lae_fetch #(
     .drain_row          (drain_row),
     .drain_beat         (drain_beat),
     .drain_data         (drain_data),
-    .existing_read      (existing_read),
-    .existing_read_addr (existing_read_addr),
-    .existing_granted   (existing_granted),
-    .existing_data      (stage_rdata0),
-    .existing_written   (existing_written),
-    .existing_retired   (existing_retired),
+    .existing_valid     (existing_valid),
+    .existing_values    (existing_values),
+    .existing_take      (existing_take),
     .aw_valid           (drain_aw_valid),
     .aw_addr            (drain_aw_addr),
     .aw_free            (aw_free),
@@ -553,8 +546,6 @@ module lae_fetch #(
   );
 
   // read address arbitration
-  // The surround goes ahead of the window. A group's 64 beats leave the port only while
-  // the refinement leaves the window memory free, and a pair behind them would wait for all.
   logic [7:0] reads_out;
   logic       read_room;
 

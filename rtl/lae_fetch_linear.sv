@@ -12,6 +12,7 @@ module lae_fetch_linear #(
   input  logic [7:0]   rows_last,
   input  logic [5:0]   capacity,
   input  logic [5:0]   retired,
+  input  logic         single,
 
   output logic         ar_valid,
   output logic [39:0]  ar_addr,
@@ -41,8 +42,8 @@ module lae_fetch_linear #(
   assign in_flight = issued - retired;
 
   always_comb begin
-    length_next = 4'(BURST);
-    if (row_left < 6'(BURST)) begin
+    length_next = single ? 4'd1 : 4'(BURST);
+    if (row_left < {2'd0, length_next}) begin
       length_next = row_left[3:0];
     end
     if (page_left < {4'd0, length_next}) begin

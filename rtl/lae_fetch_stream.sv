@@ -40,11 +40,9 @@ module lae_fetch_stream (
   input  logic [63:0]  stage_rdata0,
   input  logic [63:0]  stage_rdata1,
 
-  input  logic         existing_read,
-  input  logic [6:0]   existing_read_addr,
-  output logic         existing_granted,
-  output logic [5:0]   existing_written,
-  input  logic [5:0]   existing_retired,
+  output logic         existing_valid,
+  output logic [255:0] existing_values,
+  input  logic         existing_take,
 
   output logic         pin_valid,
   input  logic         pin_ready,
@@ -60,8 +58,8 @@ module lae_fetch_stream (
 
   // Staging map: 40 record beats in words 0 to 79 of both memories, lane parity picking the
   // memory, 12 propagate-in beats in words 80 to 127 of memory 1 and 12 existing beats in
-  // words 80 to 127 of memory 0. Ring counts are kept modulo 64, and each end of a ring
-  // keeps its slot as well.
+  // words 80 to 127 of memory 0, all 32 slots of memory 0 once the feeder has finished. Ring
+  // counts are kept modulo 64, and each end of a ring keeps its slot as well.
   localparam logic [5:0] RECORD_LAST = 6'd39;
   localparam logic [4:0] VALUE_FIRST = 5'd20;
   localparam logic [4:0] VALUE_LAST = 5'd31;
@@ -78,6 +76,7 @@ module lae_fetch_stream (
   logic [5:0]  value_written;
   logic [5:0]  record_retired;
   logic [5:0]  value_retired;
+  logic [5:0]  existing_retired;
 
   lae_clock_gate u_constant_gate (
     .clk         (clk),
@@ -108,14 +107,15 @@ module lae_fetch_stream (
     .rows_last (bh_last),
     .capacity  (6'd40),
     .retired   (record_retired),
+    .single    (1'b0),
     .ar_valid  (record_ar_valid),
     .ar_addr   (record_ar_addr),
     .ar_len    (record_ar_len),
     .ar_grant  (record_ar_grant)
   );
 
-  // value and existing reads are single beats, so that eleven of the twelve ring beats can be
-  // on their way at a time
+  // value reads are single beats, so that eleven of the twelve ring beats can be on their way
+  // at a time
   lae_fetch_linear #(
     .BURST (1)
   ) u_value_reader (
@@ -129,14 +129,28 @@ module lae_fetch_stream (
     .rows_last (bh_last),
     .capacity  (6'd12),
     .retired   (value_retired),
+    .single    (1'b0),
     .ar_valid  (value_ar_valid),
     .ar_addr   (value_ar_addr),
     .ar_len    (value_ar_len),
     .ar_grant  (value_ar_grant)
   );
 
+  // existing reads, single beats into slots 20 to 31 while the feeder runs, then bursts of two
+  // beats into all 32 slots
+  logic        existing_wide;
+  logic        existing_switch;
+  logic        existing_caught;
+  logic [5:0]  existing_first_wide;
+  logic [5:0]  reader_retired;
+  logic        reader_ar_valid;
+  logic [5:0]  existing_issued;
+  logic [11:0] existing_bursts_two;
+  logic [3:0]  existing_bursts;
+  logic        existing_second;
+
   lae_fetch_linear #(
-    .BURST (1)
+    .BURST (2)
   ) u_existing_reader (
     .clk       (clk),
     .rst       (rst),
@@ -146,13 +160,17 @@ module lae_fetch_stream (
     .base      (pass_addr_c),
     .row_beats (value_row_beats),
     .rows_last (bh_last),
-    .capacity  (6'd12),
-    .retired   (existing_retired),
-    .ar_valid  (existing_ar_valid),
+    .capacity  (!existing_wide ? 6'd12 : existing_caught ? 6'd32 : 6'd20),
+    .retired   (reader_retired),
+    .single    (!existing_wide),
+    .ar_valid  (reader_ar_valid),
     .ar_addr   (existing_ar_addr),
     .ar_len    (existing_ar_len),
     .ar_grant  (existing_ar_grant)
   );
+
+  // at most 12 bursts of ID 4 outstanding
+  assign existing_ar_valid = reader_ar_valid && !existing_switch && existing_bursts != 4'd12;
 
   // feeder: one block a read, in raster order
   logic [7:0]  feed_bx;
@@ -329,6 +347,15 @@ module lae_fetch_stream (
   logic [5:0]  record_slot;
   logic [4:0]  value_slot;
   logic [4:0]  existing_slot;
+  logic        existing_read;
+  logic        existing_granted;
+  logic        existing_direct;
+  logic        existing_last;
+  logic        existing_empty;
+  logic [4:0]  existing_read_slot;
+  logic [1:0]  existing_word;
+  logic        existing_data_valid;
+  logic [1:0]  existing_data_word;
 
   // word index of the next value or existing word
   logic [1:0] word_next;
@@ -369,6 +396,8 @@ module lae_fetch_stream (
       if (write1) begin
         lanes_now[odd_lane] = 1'b1;
       end
+    end else if (existing_direct) begin
+      lanes_now = 4'hf;
     end else if (is_existing) begin
       write0 = !use0_feed && !use0_existing;
       lanes_now[word_next] = write0;
@@ -406,7 +435,6 @@ module lae_fetch_stream (
       existing_count <= 6'd0;
       record_slot <= 6'd0;
       value_slot <= VALUE_FIRST;
-      existing_slot <= VALUE_FIRST;
     end else begin
       if (r_pop && is_record) begin
         record_written <= record_written + 6'd1;
@@ -418,12 +446,201 @@ module lae_fetch_stream (
       end
       if (r_pop && is_existing) begin
         existing_count <= existing_count + 6'd1;
-        existing_slot <= (existing_slot == VALUE_LAST) ? VALUE_FIRST : existing_slot + 5'd1;
       end
     end
   end
 
-  assign existing_written = existing_count;
+  // existing values of the next drain beat
+  // A beat that arrives while the ring is empty and the register is free is loaded directly,
+  // which saves four writes and four reads of staging memory 0. Its slot is skipped.
+  assign existing_empty = (existing_count == existing_retired);
+  assign existing_direct = is_existing && lanes_done == 4'd0 && existing_empty && !existing_valid;
+  assign existing_last = existing_data_valid && existing_data_word == 2'd3;
+  assign existing_read = !existing_valid && !existing_last && !existing_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      existing_word <= 2'd0;
+      existing_data_valid <= 1'b0;
+      existing_valid <= 1'b0;
+    end else begin
+      existing_data_valid <= existing_granted;
+      existing_data_word <= existing_word;
+      if (existing_granted) begin
+        existing_word <= existing_word + 2'd1;
+      end
+      if (existing_last || existing_direct) begin
+        existing_valid <= 1'b1;
+      end else if (existing_take) begin
+        existing_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic existing_retired_clk;
+
+  lae_clock_gate u_existing_retired_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || existing_last || existing_direct),
+    .test_enable (scan_en),
+    .gated_clk   (existing_retired_clk)
+  );
+
+  always_ff @(posedge existing_retired_clk) begin
+    if (rst || pass_start) begin
+      existing_retired <= 6'd0;
+    end else begin
+      existing_retired <= existing_retired + 6'd1;
+    end
+  end
+
+  // wide ring once the feeder has finished
+  // Slots 20 to 31 can still hold beats issued before the switch, so the first wide beats go to
+  // the 20 record slots alone until every earlier beat has left the ring.
+  logic [5:0] first_wide;
+  logic       wide_now;
+  logic       wide_clk;
+
+  assign existing_switch = feed_finished && !existing_wide;
+  assign wide_now = existing_wide || existing_switch;
+  assign first_wide = existing_wide ? existing_first_wide : existing_issued;
+  assign reader_retired = (!existing_wide || existing_caught) ? existing_retired : existing_first_wide;
+
+  lae_clock_gate u_wide_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || existing_ar_grant || existing_switch || (existing_wide && !existing_caught)),
+    .test_enable (scan_en),
+    .gated_clk   (wide_clk)
+  );
+
+  always_ff @(posedge wide_clk) begin
+    if (rst || pass_start) begin
+      existing_wide <= 1'b0;
+      existing_caught <= 1'b0;
+      existing_issued <= 6'd0;
+    end else begin
+      if (existing_switch) begin
+        existing_wide <= 1'b1;
+        existing_first_wide <= existing_issued;
+      end
+      if (existing_wide && existing_retired == existing_first_wide) begin
+        existing_caught <= 1'b1;
+      end
+      if (existing_ar_grant) begin
+        existing_issued <= existing_issued + {2'd0, existing_ar_len} + 6'd1;
+      end
+    end
+  end
+
+  // ring slots of the writer and the reader
+  // The pop settles late, so it only picks between two slots worked out ahead of it.
+  logic       writer_advance;
+  logic       writer_at;
+  logic       writer_before;
+  logic [4:0] writer_stay;
+  logic [4:0] writer_step;
+  logic       reader_advance;
+  logic       reader_at;
+  logic       reader_before;
+  logic [4:0] reader_stay;
+  logic [4:0] reader_step;
+  logic       writer_wide;
+  logic       reader_wide;
+  logic       slots_clk;
+
+  assign writer_advance = r_pop && is_existing;
+  assign writer_at = wide_now && !writer_wide && existing_count == first_wide;
+  assign writer_before = wide_now && !writer_wide && existing_count + 6'd1 == first_wide;
+  assign writer_stay = writer_at ? 5'd0 : existing_slot;
+  assign writer_step = writer_before ? 5'd0
+                       : (existing_slot == VALUE_LAST) ? (writer_wide ? 5'd0 : VALUE_FIRST) : existing_slot + 5'd1;
+  assign reader_advance = existing_last || existing_direct;
+  assign reader_at = wide_now && !reader_wide && existing_retired == first_wide;
+  assign reader_before = wide_now && !reader_wide && existing_retired + 6'd1 == first_wide;
+  assign reader_stay = reader_at ? 5'd0 : existing_read_slot;
+  assign reader_step = reader_before ? 5'd0
+                       : (existing_read_slot == VALUE_LAST) ? (reader_wide ? 5'd0 : VALUE_FIRST) : existing_read_slot + 5'd1;
+
+  lae_clock_gate u_slots_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || writer_advance || reader_advance || existing_switch),
+    .test_enable (scan_en),
+    .gated_clk   (slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    if (rst || pass_start) begin
+      existing_slot <= VALUE_FIRST;
+      existing_read_slot <= VALUE_FIRST;
+      writer_wide <= 1'b0;
+      reader_wide <= 1'b0;
+    end else begin
+      existing_slot <= writer_advance ? writer_step : writer_stay;
+      writer_wide <= writer_wide || (writer_advance ? writer_before : writer_at);
+      existing_read_slot <= reader_advance ? reader_step : reader_stay;
+      reader_wide <= reader_wide || (reader_advance ? reader_before : reader_at);
+    end
+  end
+
+  // outstanding bursts, two-beat ones marked, the oldest in bit 0
+  // A burst stays counted for a cycle after its last beat leaves the read data slot, so that
+  // the late pop only sets a register.
+  logic        existing_popped;
+  logic        existing_burst_end;
+  logic [11:0] bursts_two_left;
+  logic [3:0]  bursts_left;
+  logic        bursts_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      existing_popped <= 1'b0;
+    end else begin
+      existing_popped <= r_pop && is_existing;
+    end
+  end
+
+  assign existing_burst_end = existing_popped && (!existing_bursts_two[0] || existing_second);
+  assign bursts_two_left = existing_burst_end ? existing_bursts_two >> 1 : existing_bursts_two;
+  assign bursts_left = existing_burst_end ? existing_bursts - 4'd1 : existing_bursts;
+
+  lae_clock_gate u_bursts_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || existing_ar_grant || existing_popped),
+    .test_enable (scan_en),
+    .gated_clk   (bursts_clk)
+  );
+
+  always_ff @(posedge bursts_clk) begin
+    if (rst || pass_start) begin
+      existing_bursts_two <= 12'd0;
+      existing_bursts <= 4'd0;
+      existing_second <= 1'b0;
+    end else begin
+      for (int burst = 0; burst < 12; burst++) begin
+        existing_bursts_two[burst] <= (existing_ar_grant && bursts_left == 4'(burst)) ? existing_ar_len[0]
+                                      : bursts_two_left[burst];
+      end
+      existing_bursts <= bursts_left + {3'd0, existing_ar_grant};
+      if (existing_popped) begin
+        existing_second <= !existing_burst_end;
+      end
+    end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_existing
+    logic word_clk;
+
+    lae_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (rst || existing_direct || (existing_data_valid && existing_data_word == 2'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      existing_values[64*word +: 64] <= existing_direct ? r_data[64*word +: 64] : stage_rdata0;
+    end
+  end
 
   always_comb begin
     stage_ce = 2'b00;
@@ -437,7 +654,7 @@ module lae_fetch_stream (
       stage_ce[0] = 1'b1;
     end else if (use0_existing) begin
       stage_ce[0] = 1'b1;
-      stage_addr0 = existing_read_addr;
+      stage_addr0 = {existing_read_slot, existing_word};
     end else if (write0) begin
       stage_ce[0] = 1'b1;
       stage_we[0] = 1'b1;

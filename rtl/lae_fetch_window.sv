@@ -437,13 +437,79 @@ module lae_fetch_window #(
                                     : order_w_pass_end;
   end
 
+  // Beat buffer. The refinement holds the window memory for 24 cycles a block, and the
+  // interconnect keeps a refused window beat ahead of every other ID's, so window beats are
+  // taken at full rate meanwhile. Of 24 beats the word register and one read data slot of
+  // the port hold two, and 22 entries hold the rest.
+  localparam int BUFFER_BEATS = 22;
+
+  logic [255:0]            buffer_data [BUFFER_BEATS];
+  logic [4:0]              buffer_write;
+  logic [BUFFER_BEATS-1:0] buffer_read;
+  logic [4:0]              buffer_count;
+  logic                    buffer_empty;
+  logic                    buffer_push;
+  logic                    buffer_pop;
+  logic [255:0]            buffer_head;
+  logic                    beat_valid;
+  logic [255:0]            beat_data;
+  logic                    beat_take;
+
+  // an empty buffer passes the port's beat straight on
+  assign buffer_empty = (buffer_count == 5'd0);
+  assign r_pop = r_valid && active && (buffer_count != 5'(BUFFER_BEATS));
+  assign buffer_push = r_pop && !(buffer_empty && beat_take);
+  assign buffer_pop = beat_take && !buffer_empty;
+
+  for (genvar entry = 0; entry < BUFFER_BEATS; entry++) begin : g_buffer
+    logic entry_clk;
+
+    lae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || (buffer_push && buffer_write == 5'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_data[entry] <= r_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      buffer_write <= 5'd0;
+      buffer_read <= BUFFER_BEATS'(1);
+      buffer_count <= 5'd0;
+    end else begin
+      if (buffer_push) begin
+        buffer_write <= (buffer_write == 5'(BUFFER_BEATS - 1)) ? 5'd0 : buffer_write + 5'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read <= {buffer_read[BUFFER_BEATS-2:0], buffer_read[BUFFER_BEATS-1]};
+      end
+      buffer_count <= buffer_count + {4'd0, buffer_push} - {4'd0, buffer_pop};
+    end
+  end
+
+  // the read pointer is one-hot, so the head's select comes straight from a register
+  always_comb begin
+    buffer_head = '0;
+    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+      buffer_head = buffer_head | (buffer_data[entry] & {256{buffer_read[entry]}});
+    end
+  end
+
+  assign beat_valid = buffer_empty ? r_valid : 1'b1;
+  assign beat_data = buffer_empty ? r_data : buffer_head;
+
   // window words: both halves of the beat, with out-of-frame pixels replaced
   logic [7:0]   left_pixel;
   logic [7:0]   right_pixel;
   logic [255:0] window_word;
 
-  assign left_pixel = r_data[7:0];
-  assign right_pixel = r_data[{edge_lane, 3'd7, 3'd0} +: 8];
+  assign left_pixel = beat_data[7:0];
+  assign right_pixel = beat_data[{edge_lane, 3'd7, 3'd0} +: 8];
 
   always_comb begin
     for (int pixel = 0; pixel < 16; pixel++) begin
@@ -452,14 +518,14 @@ module lae_fetch_window #(
       end else if (param_mode_even == MODE_RIGHT || (param_mode_even == MODE_PARTIAL && pixel >= 8)) begin
         window_word[8*pixel +: 8] = right_pixel;
       end else begin
-        window_word[8*pixel +: 8] = r_data[8*pixel +: 8];
+        window_word[8*pixel +: 8] = beat_data[8*pixel +: 8];
       end
       if (param_mode_odd == MODE_LEFT) begin
         window_word[128 + 8*pixel +: 8] = left_pixel;
       end else if (param_mode_odd == MODE_RIGHT || (param_mode_odd == MODE_PARTIAL && pixel >= 8)) begin
         window_word[128 + 8*pixel +: 8] = right_pixel;
       end else begin
-        window_word[128 + 8*pixel +: 8] = r_data[128 + 8*pixel +: 8];
+        window_word[128 + 8*pixel +: 8] = beat_data[128 + 8*pixel +: 8];
       end
     end
   end
@@ -478,13 +544,13 @@ module lae_fetch_window #(
   // an odd row adds one coarse word, or two for a pair, and a held word may still be on its way
   assign queue_demand = {1'b0, queue_count} + {8'd0, coarse_held} + ((param_mask == 2'b11) ? 9'd2 : 9'd1);
   assign word_accept = word_valid && win_wr_ready;
-  assign r_pop = r_valid && active && !write_finished && param_valid && (!word_valid || win_wr_ready)
-                 && (!write_row[0] || queue_demand <= 9'd128);
-  assign write_job_end = r_pop && (write_row == (param_rotated ? 6'd13 : 6'd63));
+  assign beat_take = beat_valid && active && !write_finished && param_valid && (!word_valid || win_wr_ready)
+                     && (!write_row[0] || queue_demand <= 9'd128);
+  assign write_job_end = beat_take && (write_row == (param_rotated ? 6'd13 : 6'd63));
 
   lae_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (rst || r_pop),
+    .enable      (rst || beat_take),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -506,8 +572,8 @@ module lae_fetch_window #(
       write_row <= 6'd0;
       write_finished <= 1'b0;
     end else begin
-      word_fresh <= r_pop;
-      if (r_pop) begin
+      word_fresh <= beat_take;
+      if (beat_take) begin
         word_valid <= 1'b1;
         if (write_job_end) begin
           write_row <= order_w_next_rotated ? 6'd14 : 6'd0;
@@ -960,5 +1026,6 @@ module lae_fetch_window #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (!coarse_push || queue_count != 8'd128));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (window_jobs < 3'd6 && coarse_jobs < 3'd2));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || !(coarse_new && coarse_held));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(!rst, 3) || (buffer_count <= 5'(BUFFER_BEATS) && buffer_read != '0 && (buffer_read & (buffer_read - 1'b1)) == '0));
 
 endmodule

@@ -112,8 +112,9 @@ module lae_memory_use #(
   // - memory 0, estimate pass: the record writer loads it into a lane of the AXI write
   //   register in the next cycle, and that beat is committed with the lane's strobes on
   // - memory 0, propagate and QP passes: the feeder loads it into its output queue in the
-  //   next cycle as the record of an even block, or the accumulating drain loads it into
-  //   a lane of the write register in the next cycle, committed with strobes on
+  //   next cycle as the record of an even block, or the stream loads it into its register
+  //   of existing values in the next cycle, and the drain beat that takes the register
+  //   loads it into a lane of the write register, committed with strobes on
   // - memory 1, estimate pass: the coarse queue loads it into its output queue in the next
   //   cycle
   // - memory 1, propagate and QP passes: the feeder loads it into its output queue in the
@@ -121,6 +122,8 @@ module lae_memory_use #(
   logic [127:0] live [2];
   logic         lane_pending [4];
   logic [6:0]   lane_addr [4];
+  logic         existing_pending [4];
+  logic [6:0]   existing_addr [4];
   longint       stage_read_used [2];
   longint       stage_write_used [2];
   longint       stage_orphan;
@@ -134,10 +137,10 @@ module lae_memory_use #(
 
   assign feed_capture = u_fetch.u_stream.read_valid === 1'b1;
   assign record_capture = u_fetch.u_record.read_valid === 1'b1;
-  assign existing_capture = u_fetch.u_drain.data_valid === 1'b1;
+  assign existing_capture = u_fetch.u_stream.existing_data_valid === 1'b1;
   assign queue_capture = u_fetch.u_window.queue_data_valid === 1'b1;
-  assign lane_capture_valid = record_capture || existing_capture;
-  assign lane_capture = record_capture ? u_fetch.u_record.read_lane : u_fetch.u_drain.data_word;
+  assign lane_capture_valid = record_capture;
+  assign lane_capture = u_fetch.u_record.read_lane;
 
   always @(posedge clk) begin
     if (pass_start === 1'b1) begin
@@ -145,11 +148,13 @@ module lae_memory_use #(
       live[1] <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         lane_pending[lane] <= 1'b0;
+        existing_pending[lane] <= 1'b0;
       end
     end else begin
       automatic logic [127:0] live0 = live[0];
       automatic logic [127:0] live1 = live[1];
       automatic logic         pending [4] = lane_pending;
+      automatic logic         held [4] = existing_pending;
       automatic longint       used0 = 0;
       automatic longint       used1 = 0;
       automatic longint       orphans = 0;
@@ -169,6 +174,23 @@ module lae_memory_use #(
         end else begin
           pending[lane_capture] = 1'b1;
           lane_addr[lane_capture] <= stage_addr_q[0];
+        end
+      end
+      if (existing_capture) begin
+        if (!read_q[STAGE0]) begin
+          orphans++;
+        end else begin
+          held[u_fetch.u_stream.existing_data_word] = 1'b1;
+          existing_addr[u_fetch.u_stream.existing_data_word] <= stage_addr_q[0];
+        end
+      end
+
+      // an accumulating drain beat takes the register of existing values into the lanes
+      if (u_fetch.u_drain.existing_take === 1'b1) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          pending[lane] = held[lane];
+          lane_addr[lane] <= existing_addr[lane];
+          held[lane] = 1'b0;
         end
       end
 
@@ -212,6 +234,7 @@ module lae_memory_use #(
       live[0] <= live0;
       live[1] <= live1;
       lane_pending <= pending;
+      existing_pending <= held;
     end
   end
 

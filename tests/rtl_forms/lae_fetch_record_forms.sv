@@ -11,6 +11,7 @@ module lae_fetch_record_forms (
   input  logic [63:0]  rec_data,
   input  logic [63:0]  stage_rdata,
   input  logic         aw_free,
+  input  logic         write_room,
   input  logic         w_free
 );
 
