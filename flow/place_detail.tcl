@@ -11,7 +11,9 @@ buffer_ports -buffer_cell $port_buffer
 # Input ports whose buffer carries their hold: the minimum input delay of 0
 # is counted from the register mean, so a fast port buffer left each bit of
 # such a port one or two hold cells short. Their buffer is a delay cell,
-# kept from later resizing.
+# kept from later resizing. Where timing-driven placement has already
+# buffered a long port net, port buffering leaves that port alone, and the
+# placement's buffer is the port's buffer.
 set block [ord::get_db_block]
 foreach {pattern master_name} $port_hold_buffers {
   set master [[ord::get_db] findMaster $master_name]
@@ -22,7 +24,7 @@ foreach {pattern master_name} $port_hold_buffers {
     }
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne $port_buffer} {
+      if {[[$inst getMaster] getName] ne $port_buffer && ![string match {[BH][UB]*} [[$inst getMaster] getName]]} {
         error "input [$bterm getName] drives [$inst getName] ([[$inst getMaster] getName]), not a port buffer"
       }
       $inst swapMaster $master

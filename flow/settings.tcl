@@ -51,7 +51,9 @@ set synth_leak_price 0.1
 set synth_slvt_share_max 0.35
 
 # floorplan
-set fp_utilization 0.52
+# The outline was derived at 52% and stays as frozen. The window unit's beat
+# buffer and the existing-value register of release 1.8 fill it to 59.2%.
+set fp_utilization 0.592
 set fp_utilization_tolerance 0.005
 # outline fixed at RTL freeze (commit 6e8b1d1): 4,033 sites by 533 rows
 set fp_outline_width 217.782
