@@ -1,3 +1,5 @@
+# Release 1.7's register gates against release 1.6's RTL. Later releases change the function,
+# so the proof holds at commit a3193c7, where it ran, and is no longer in CI or sign-off.
 GATE_PROOF_DIR := $(BUILD_DIR)/gate_proof
 GATE_PROOF_RELEASE := 4adff23
 GATE_PROOF_RTL ?= rtl
