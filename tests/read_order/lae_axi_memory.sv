@@ -296,6 +296,8 @@ module lae_axi_memory (
         chosen = i;
       end else if (read_order == "oldest") begin
         if (read_due[i] < read_due[chosen]) chosen = i;
+      end else if (read_order == "newest") begin
+        if (read_due[i] > read_due[chosen]) chosen = i;
       end else if (order_rank(i) < order_rank(chosen)) begin
         chosen = i;
       end
@@ -383,7 +385,7 @@ module lae_axi_memory (
     m_axi_bid = 0;
     m_axi_bresp = 0;
     if (!$value$plusargs("read_order=%s", read_order)) read_order = "";
-    if (read_order != "" && read_order != "id0" && read_order != "id1" && read_order != "oldest") begin
+    if (read_order != "" && read_order != "id0" && read_order != "id1" && read_order != "oldest" && read_order != "newest") begin
       $fatal(1, "+read_order=%s is not id0, id1 or oldest", read_order);
     end
   end

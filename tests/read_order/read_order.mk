@@ -12,7 +12,7 @@ READ_ORDER_BLOCK_CYCLES := $(if $(filter 24,$(CASE_ENGINES)),80.00,128.00)
 READ_ORDER_FIXED := id0 id1 oldest
 READ_ORDER_SEEDS := 1 2 3 4
 
-.PHONY: bench-read-order bench-read-order-fault
+.PHONY: bench-read-order bench-read-order-fault bench-read-order-drawn
 
 $(READ_ORDER_CASE): tests/read_order/gen_read_order.py model/gen_cases.py model/lae_model.py
 	@mkdir -p $(@D)
@@ -71,3 +71,17 @@ bench-read-order-fault: $(READ_ORDER_CASE)
 	else \
 	  echo "read order fault: the run failed for another reason"; cat $(READ_ORDER_DIR)/fault.txt; exit 1; \
 	fi
+
+# Drawn latencies under the other orders: ID 0's beats first, ID 1's first and the newest due
+# beat first, seeds 1 to 6. Not part of CI or sign-off: at N = 24 one block inside a row
+# waits with ID 0 first at seed 5 (2 cycles), ID 1 first at seed 3 (39) and the newest first at
+# seed 2 (1), so the target fails there (run order-1).
+READ_ORDER_DRAWN_ORDERS := id0 id1 newest
+READ_ORDER_DRAWN_SEEDS := 1 2 3 4 5 6
+
+bench-read-order-drawn: $(READ_ORDER_CASE)
+	@mkdir -p $(READ_ORDER_DIR)
+	@failed=0; \
+	$(foreach order,$(READ_ORDER_DRAWN_ORDERS),$(foreach seed,$(READ_ORDER_DRAWN_SEEDS),\
+	  $(call read_order_run,drawn_$(order)_seed$(seed),+read_order=$(order) +latency=10:200 +seed=$(seed),) || failed=1;)) \
+	exit $$failed
