@@ -467,8 +467,9 @@ bench-netlist-fault:
 	fi
 
 # floorplan, pin, chain and track rules on the placed layout
+UTILIZATION_TARGET := $(if $(filter lae24,$(PRODUCT)),0.587,0.592)
 check-floorplan: $(PLACED_DEF)
-	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt \
+	PLACED_DEF=$(PLACED_DEF) NETLIST=$(NETLIST) SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	  $(VIEWER) -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|floorplan check)' $(REPORTS)/check_floorplan.txt; exit $$status
 
