@@ -177,24 +177,19 @@ if {$sad_width < $sad_width_min} {
   error "SAD column is $sad_width um wide, under the [format %.2f $sad_width_min] um that [llength $engines] engines need"
 }
 
-# The SAD array is fenced into the top of its column, as tall as its area
-# at the placement density needs. The window beat buffer, which takes the
-# read data slots' beats in the south band and writes both window memories,
-# then takes the column's foot, and cannot push the engines out of it.
+# The engines, the segment and the minimum select are fenced into the foot
+# of their column, beside the window memories' read data pins (the lower 37
+# um of each memory), as tall as the array's area at the placement density
+# needs. The window beat buffer, which writes the memories' data pins above
+# them, then takes the column's upper part and cannot push the engines out.
 set array_height [expr {$array_area / ($place_density * $sad_width)}]
 if {$array_height > $column_height} {
   error "the SAD array needs [format %.2f $array_height] um of its column, which is $column_height um tall"
 }
+set array_bottom [dbu $south_band]
 set array_region [odb::dbRegion_create $block sad_array]
-odb::dbBox_create $array_region $sad_left [dbu [expr {[um $height] - $array_height}]] $x_win1 $height
+odb::dbBox_create $array_region $sad_left $array_bottom $x_win1 [expr {$array_bottom + [dbu $array_height]}]
 set array_group [odb::dbGroup_create $array_region sad_array]
-set array_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_sad.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-    $array_group addInst $inst
-    incr array_count
-  }
-}
 
 foreach role [array names place] {
   lassign $place($role) x y orient
@@ -359,7 +354,7 @@ puts $file "south_band_um [format %.3f $south_band]"
 puts $file "engines [llength $engines]"
 puts $file "array_area_estimate_um2 [format %.1f $array_area]"
 puts $file "sad_column_um [format %.3f $sad_width] needed [format %.3f $sad_width_min]"
-puts $file "sad_array_fence_um [format %.3f $sad_width] x [format %.3f $array_height] cells $array_count"
+puts $file "sad_array_fence_um [format %.3f $sad_width] x [format %.3f $array_height] from y $south_band"
 foreach name [lsort [array names channel]] {
   puts $file "channel \"$name\" [format %.3f $channel($name)]"
 }

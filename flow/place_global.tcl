@@ -6,21 +6,23 @@ source flow/constraints.tcl
 # tree and the shift paths are timed; the reports hold them as the constraints do.
 unset_case_analysis [get_ports $place_free_ports]
 
-# The SAD array's fence comes from the floorplan. Scan insertion replaces the
-# flops, so every cell of the array joins the fence's group here.
+# the SAD array's cells join the fence of the floorplan, after scan insertion
 set block [ord::get_db_block]
 set array_group [$block findGroup sad_array]
 if {$array_group eq "NULL"} {
   error "no group sad_array from the floorplan"
 }
-set joined 0
 foreach inst [$block getInsts] {
-  if {[string match u_sad.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL"} {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE" && ([string match u_sad.g_engine* $name]
+      || [string match u_sad.segment* $name] || [string match u_sad.u_select.* $name])} {
     $array_group addInst $inst
-    incr joined
   }
 }
-puts "SAD array fence: $joined cells joined, [llength [$array_group getInsts]] in all"
+puts "SAD array fence: [llength [$array_group getInsts]] cells"
+if {[llength [$array_group getInsts]] == 0} {
+  error "no SAD array cell in the fence"
+}
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 global_connect
