@@ -886,3 +886,137 @@ under a slower edge; and the hold-cell and leakage headroom.
        fJ a cycle predicted in the base; no narrowed enable, since none of
        the inefficient gates paid); the power report by group on the
        re-closed databases (run signoff-15).
+
+Review of the port and rate mends (release 1.8)
+-----------------------------------------------
+
+The four mends of release 1.8 (the write limit, the read data order
+between IDs, the accumulating propagate rate and the scan lockup window)
+were reviewed after their RTL and constraints were written and before the
+layout, by a reviewer who had the documents, the change and the released
+design. Rows R54 to R57 are the faults that the mends answer, each with the
+case that showed it. Rows R58 to R62 are what the review showed in the
+mends. These were found sound: the write limit against a response in the
+same cycle as an address and against reset mid-burst (responses held 300
+to 600 and 1,000 to 1,400 cycles); the window buffer's bypass, push and
+pop in one cycle, pointer and reset, with no beat lost or repeated in about
+30 runs; the existing ring's switch from 12 to 32 slots, its direct loads
+and its 12-burst count over 25 accumulating and plain passes of 1 to 240
+blocks a row and 1 to 60 rows at latencies of 1, 10 and 200, with ID 4
+slowed and under the stress, backpressure and AXI error runs; the APB
+bounds of the interface, each recomputed at or below its stated figure;
+and the shift constraints, whose narrowed crossing exceptions drop only the
+latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R54
+     - high
+     - A propagate pass of 240 x 25 blocks whose write responses stop for
+       40,000 cycles after the pass's first 2,000: the writers start a
+       128th burst, 374 bursts are unanswered at the peak, and the status
+       word leaves with 251 unanswered, so the next pass can read data not
+       yet written. The estimate pass's record writer shares the count.
+     - The record writer and the propagate drain start a burst only while
+       fewer than 127 are unanswered; the data side stays on the port's
+       free flags.
+     - ``make bench-write-limit`` (propagate 240 x 25 and estimate 1 x 135
+       with responses held; peak 127 in every product) and its fault
+       target (a limit of 100 fails); CI in every product.
+   * - R55
+     - medium
+     - At N = 24, estimate passes of 16 x 2 and 48 x 2 blocks at
+       ``L`` = 200 with the interconnect giving ID 0's due beats first:
+       ``block_cycles`` 84.09 and 514 cycles of waiting inside rows (85.50
+       and 612 with ID 1 first). Two shared read data slots fill with
+       window beats while the refinement holds the window memory, and the
+       pair's beats wait behind the group.
+     - A buffer of 22 window beats in the window unit (specification,
+       Throughput).
+     - ``make bench-read-order`` (ID 0 first, ID 1 first, oldest first at
+       ``L`` = 200 and drawn latencies oldest first, seeds 1 to 4; 80.00
+       and no wait) and its fault target; CI in the derivative and the
+       base.
+   * - R56
+     - medium
+     - An accumulating propagate pass of 240 x 135 blocks with random
+       vectors at ``L`` = 200 takes 2.21 cycles a block (2.15 from the
+       difference to 240 x 67). The drain read its existing words one at a
+       time from staging memory 0, and the 12-beat ring of existing values
+       made every row wait for a read latency.
+     - The stream unit reads a beat's existing values into a register
+       ahead of its drain beat, or loads it there straight from the port;
+       after the feeder ends, the ring takes all 32 slots of memory 0 with
+       two-beat bursts, 12 bursts of ID 4 at most.
+     - ``make bench-propagate-rate`` (1.94 and 1.91 in every product, bar
+       2.00) and its fault target; CI in every product.
+   * - R57
+     - medium
+     - Scan chain 15 with ``clk`` 4 ns ahead of ``pclk`` in shift: the
+       latch opens 5 ns after the launching edge and the capturing ``clk``
+       edge comes 1 ns later, but the only bound on the latch's path was
+       the 1.25 ns crossing bound without latencies, and the allow reason
+       claimed half a period.
+     - The shift constraints bound the latch to ``clk`` at 1 ns and -1 ns
+       with latencies counted (integration notes, Test); the allow reason
+       and the stitch comment state 4 ns.
+     - Sign-off's slack check in mode ``shift`` at every corner, and its
+       sdc, constrained and exceptions checks.
+   * - R58
+     - medium
+     - The buffer's size of 22 was argued from the 24 cycles of a hold,
+       but beats keep arriving while earlier ones drain: with ID 0 first
+       at ``L`` = 200 the buffer is full in 102 cycles and both slots hold
+       window beats for 52, while buffers of 24 and 30 beats let one block
+       inside a row wait 2 and 3 cycles.
+     - None in the RTL: the specification states the size as measured, not
+       as a bound, with the figures.
+     - Run order-1; ``make bench-read-order``.
+   * - R59
+     - medium
+     - At N = 24 with each read's latency drawn from 10 to 200 and other
+       orders than the oldest first, one block inside a row waits in three
+       of 18 runs (ID 0 first seed 5: 2 cycles; ID 1 first seed 3: 39;
+       newest first seed 2: 1). The base has no wait in all 18.
+     - None: listed open. A current-beat buffer of about a pair would take
+       the window beats' wait behind a pair away, at about 6,000 more
+       flops.
+     - ``make bench-read-order-drawn``, which fails, outside CI.
+   * - R60
+     - low
+     - With ID 0 first at a fixed latency under 200, block 1 of a pass's
+       first row waits 127 cycles at ``L`` = 10 (146 in release 1.7), 61 at
+       50 and 67 at 100.
+     - None: it is the row start-up, which the figures take at ``L`` = 200.
+     - Run order-1.
+   * - R61
+     - medium
+     - The buffer and the existing-value register add about 2,200 um2 of
+       cells to outlines locked at 52%: the base is filled to 59.2%, and
+       placement pushed 688 of the base's 1,047 array registers out of
+       the SAD column (449 of 1,620 in the derivative), because the window
+       unit's buffer took the column between the window memories.
+     - The outlines stay; the utilization setting follows the netlist
+       (59.2%, derivative 58.7%); the engines, segment and minimum select
+       are fenced into the foot of their column beside the window memories'
+       read data pins, as tall as the array's area at the placement density
+       needs, and the buffer takes the upper part beside the write data
+       pins. A fence at the top of the column, with every cell of the SAD
+       unit, left 7,139 nets to cross its edge over 4,132 tracks, and
+       global routing failed (run floor-1).
+     - The floorplan check in CI (utilization, SAD column); each product's
+       routed run (run floor-1, no overflow, 0 DRC markers).
+   * - R62
+     - low
+     - The derivative's settings still called its outline's fill 52% beside
+       the new figure.
+     - The comment states both.
+     - None.
+

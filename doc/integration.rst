@@ -144,7 +144,8 @@ Clocks and resets
 -----------------
 
 ``clk`` (800 MHz) and ``pclk`` (100 MHz) are asynchronous and must both run
-while either reset is applied. ``rst_n`` must be low for at least 8 ``clk``
+while either reset is applied. Both clocks run without stopping in
+functional use. ``rst_n`` must be low for at least 8 ``clk``
 cycles and at least 2 ``pclk`` periods (20 ns), and ``presetn`` for at
 least 4 ``pclk`` cycles. Either can be applied alone. The NoC port of the
 block must be reset with ``rst_n``, because a core reset drops every
@@ -185,9 +186,11 @@ all                                         128
 ======  ==================================  =========================
 
 Read data of one ID must return in order, and the IDs may interleave in
-any order. The block takes read data at up to one beat a cycle. It tracks
-up to 127 write bursts outstanding and issues at most one write burst every
-four cycles, so write responses may take up to 500 cycles.
+any order. The block takes read data at up to one beat a cycle. It keeps at
+most 127 write bursts unanswered and issues at most one write burst every
+four cycles, so write responses within 500 cycles of their burst cost no
+throughput. A later response only slows the block, which waits while 127
+write bursts are unanswered.
 
 Test
 ----
@@ -196,7 +199,12 @@ In scan mode (``scan_en`` and ``test_mode`` at 1) sixteen chains shift at
 100 MHz on both clocks. Chains 0 to 14 run on ``clk``. Chain 15 enters on
 ``pclk`` and passes to ``clk`` through a lockup latch, so the tester must
 drive both clocks at the same frequency with their rising edges within 4 ns
-of each other. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
+of each other. The latch opens half a shift period (5 ns) after the
+``pclk`` edge that launched its bit. With ``clk`` 4 ns ahead, the bit has
+1 ns from the latch's opening edge to the first ``clk`` flop, and with
+``clk`` 4 ns behind, that flop's edge comes 1 ns before the latch opens.
+The shift constraints bound the latch's path both ways with the clock
+latencies counted, and sign-off times it at every corner. ``scan_in[15]`` is timed on ``pclk`` and every ``scan_out``
 on ``clk``. The chain order and lengths are written by the flow
 (``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` flushes
 every chain of the final netlist in simulation. Every chain holds 867 or

@@ -99,7 +99,9 @@ is read.
 Software must give a stride of at least ``8 bw``, arrays that end below
 2^40, and a written array that overlaps none of the arrays that the same
 pass reads, the array at C of an accumulating propagate pass aside. The block does not check these rules, and its results are
-undefined when they are broken.
+undefined when they are broken. The block reads a frame of an estimate
+pass only inside ``[A, A + 8 bh * stride)`` (and the same from B), its
+stride padding included.
 
 ========  =========================  ==================================  ================================
 Kind      A (read)                   B (read)                            C
@@ -167,7 +169,8 @@ ID      Channel             Requester                                     Outsta
 2       read                records (propagate, QP)                       40
 3       read                propagate-in values (propagate, QP)           12
 4       read                existing reference propagate-in (accumulate)  12
-0, 1    write               records (estimate), propagate-in rows         127
+0       write               records (estimate)                            127 for IDs 0 and 1 together
+1       write               propagate-in rows (propagate)
 ======  ==================  ============================================  ===========================
 
 No more than 128 read bursts are outstanding in total.
@@ -212,25 +215,32 @@ Offset   Name              Access  Reset       Fields
 A write to LAMBDA, STRENGTH or BITS_PER_COST takes effect in the register at
 once and reaches the core through the configuration handshake. The core
 applies it between passes. STATUS bit 2 is 1 when the core holds exactly the
-values that the three registers show, and 0 from any such write, or an APB
-or core reset, until the core has applied them. A write that arrives during
-a handshake is sent in the next one.
+values that the three registers show, and 0 from any write to them, also of
+the value already held, or an APB or core reset, until the core has applied
+them. While no pass runs and the core is out of reset, it rises within 16
+``pclk`` cycles of the last write to LAMBDA, STRENGTH or BITS_PER_COST. A
+write that arrives during a handshake is sent in the next one.
 
 STATUS bit 1 follows the ``rst_n`` pin through a two-stage synchronizer on
 ``pclk``, so a core reset shorter than two ``pclk`` periods may not show. While it is 1,
 PASS_COUNT reads 0 and STATUS bit 2 reads 0. PASS_COUNT counts every status
 word taken at the result port, rejected descriptors included. It is
-updated through the status handshake, so it can lag the result port by a
-few ``pclk`` cycles, and after an APB reset it reads 0 until the core has
-sent its count again. Writes to STATUS bits 1 and 2 are ignored without an
-error.
+updated through the status handshake, so it lags the status word on the
+result port by at most 14 ``pclk`` cycles. After an APB reset it reads 0
+until the core has sent its count again, which the core does within 15
+``pclk`` cycles of ``presetn`` rising, without waiting for a pass. Writes to
+STATUS bits 1 and 2 are ignored without an error.
 
 A configuration applied while descriptor words 0 to 2 arrive is the one
 used: the configuration in force when the pass starts holds for the whole
 pass. A configuration request that is still up when the core leaves reset
 is acknowledged but not applied, and a fresh one follows.
 
-An AXI error of a pass sets STATUS bit 0 through the status handshake. A
+An AXI error of a pass sets STATUS bit 0 through the status handshake. The
+event is sent as the block takes the response, not at the end of the pass,
+so bit 0 can be set while the pass still runs: within 14 ``pclk`` cycles of
+a write response, or of a read beat leaving the block's read data slots,
+where a beat waits only while its unit is busy. A
 write of 1 to bit 0 in the same ``pclk`` cycle as a new error event leaves
 the bit set. An error event that is still in the status handshake when a
 core reset arrives can be lost. The status word of a rejected descriptor
@@ -243,7 +253,7 @@ Reset at the ports
 Port                 Core reset (``rst_n``)             APB reset (``presetn``)
 ===================  =================================  ======================================
 AXI valids, readies  low within 2 ``clk`` cycles        unchanged
-``desc_ready``       low within 2 ``clk`` cycles        low from when the core sees the reset until the new configuration is applied
+``desc_ready``       low within 2 ``clk`` cycles        low within 4 ``clk`` cycles of ``presetn`` falling until the new configuration is applied
 ``res_valid``        low within 2 ``clk`` cycles        unchanged
 ``apb_pready``       unchanged                          low within 2 ``pclk`` cycles
 ===================  =================================  ======================================

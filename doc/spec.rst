@@ -155,7 +155,9 @@ Intra estimate
 Outputs
   One record is written for each block. The pass then returns a sums word
   (``sum intra`` and ``sum min(inter, intra)``, which cannot exceed 2^32 - 1 for a legal frame)
-  and its status word (:doc:`interface`).
+  and its status word (:doc:`interface`). The sums word can leave before
+  the last record is written; only the status word follows every write
+  response.
 
 Every cost includes a rate term of at least 1. A flat black frame, whose
 SATDs and SADs are all 0, therefore gives ``intra = 1 + (lambda >> 2)`` and
@@ -341,11 +343,23 @@ Cost and vector staging
   Records              0 to 79 of both memories     40     4
   Propagate-in values  80 to 127 of memory 1        12     1
   Existing values      80 to 127 of memory 0        12     1
+  Existing, last rows  0 to 127 of memory 0         32     2
   ===================  ===========================  =====  ===========
 
   Record ``k`` of a beat goes to memory ``k & 1`` at word
   ``2 s + (k >> 1)``, where ``s`` is the beat's slot in its ring. A value
-  or existing beat takes words ``80 + 4 s`` to ``83 + 4 s`` of its memory.
+  or existing beat takes words ``4 s`` to ``4 s + 3`` of its memory, slots
+  20 to 31 while the feeder runs.
+
+  The oldest existing beat is read from the ring into a register of four
+  words ahead of its drain beat, after the feeder in priority, and leaves
+  the ring when its last word is read. A beat that arrives while the ring
+  is empty and the register is free is loaded into the register directly
+  and is never written to memory 0. Once the feeder has taken the last
+  block of the pass, the record slots of memory 0 are free, and the ring of
+  existing values takes all 32 slots of the memory with bursts of up to two
+  beats. The first beat issued after that goes to slot 0, and slots 20 to 31
+  are reused only when every beat issued before it has left the ring.
 
 Band update and drain
 ---------------------
@@ -372,8 +386,9 @@ word that is not valid drains as zeros without a read. The valid flags of
 a row are cleared when its drain completes. A drain beat can leave at most
 every four cycles, and the fetch unit must take drain beats without waiting
 for the input to progress, or the stall below could never end. The drained row goes to the AXI writer in beats of
-16 values. When the accumulate flag is set, the writer reads the row's
-existing values first and adds them, saturating, as the row is written.
+16 values. When the accumulate flag is set, the writer adds each beat's
+existing values, saturating, from the register of Cost and vector staging,
+and takes a beat only once its existing values are in the register.
 
 Row ``r + 16`` shares its words with row ``r`` and is first targeted by
 source row ``r + 12``. The propagation engine therefore accepts the first
@@ -507,10 +522,12 @@ Throughput
 ----------
 
 Within a block row the estimate pass takes ``T`` cycles a block (128 at
-N = 15), so ``T * N`` is at most 1,920. The propagate pass sustains one
-block every two cycles. The QP pass takes 1.5 cycles a block, because staging
-memory 1 takes 1.5 accesses a block in it (0.75 reads and 0.75 writes)
-through its single port. Row start-up, from the last block of one row to
+N = 15), so ``T * N`` is at most 1,920. On rows whose width is a multiple
+of 16 blocks, as at 240, the propagate pass sustains one block every two
+cycles and the QP pass takes 1.5 cycles a block, because staging memory 1
+takes 1.5 accesses a block in it (0.75 reads and 0.75 writes) through its
+single port. Other widths are bounded by the ring of propagate-in values,
+below. Row start-up, from the last block of one row to
 the first of the next, adds a number of cycles that depends on the row
 width and on the read latency.
 
@@ -569,13 +586,21 @@ so they do not limit the rate.
 
 The fetch unit grants one read address a cycle. The surround reads come
 first, then the window, the records, the existing values and the
-propagate-in values. Read data returns in order through the two read data
-slots, and a window group's 64 beats leave them only while the refinement
-leaves the window memory free (56 of 80 cycles at N = 24). A pair queued
-behind a group would wait for all of its beats, which cost every second
-block 11 cycles at N = 24 when the window came first. With the surround
-first, a group waits behind at most the pairs already released, three
-pairs (48 bursts, 72 beats) while the SAD array waits on the window.
+propagate-in values. The interconnect may return beats of different IDs in
+any order, and a beat that the port does not take holds every beat behind
+it. The window memory is written only while the refinement leaves it free
+(56 of 80 cycles at N = 24), and the refinement holds it for 24 cycles in
+a row every block. The window unit therefore takes window beats into a
+buffer of 22 beats while the memory is held, so that the surround beats of
+a pair wait behind fewer window beats. Beats can arrive at one a cycle and
+leave only in the memory's free cycles, so the buffer still fills. With ID
+0's beats first at ``L`` = 200 it is full in 102 cycles of the 16 x 2 and
+48 x 2 passes at N = 24, and both read data slots then hold window beats
+for 52 cycles in all, which the pairs' margin of ``5 T - 51`` cycles
+absorbs (run order-1). The size was taken from the 24 cycles of a hold
+and is not a bound: buffers of 24 and 30 beats let one block inside a row
+wait 2 and 3 cycles in the same case, so the figure rests on the measured
+orders below, not on a derivation.
 
 In the propagate and QP passes each input stream is read ahead into its
 ring in the staging memories (see Cost and vector staging). A burst is
@@ -600,14 +625,50 @@ block at ``L`` = 200. A beat of records takes two cycles to enter the ring,
 so the last beat of a burst lands 6 cycles after the first, but it was
 also issued 3 beats further ahead of its use, so the first beat of a burst
 sets the rate. A value beat covers 16 blocks only where the row is a
-multiple of 16 blocks wide. At 20 blocks a row it covers 10, and the values
-ring then allows 11 * 10 / 208, or 1.9 cycles a block, at ``L`` = 200.
+multiple of 16 blocks wide, and the row's last beat covers the rest. The
+values ring keeps 11 beats in flight over 208 cycles, so both passes take
+at least 208 cycles over the fewest blocks that 11 consecutive beats of
+the frame cover. At 20 blocks a row the beats cover 16 and 4 blocks in
+turn, 11 of them at least 5 * 16 + 6 * 4 = 104, which gives 2.0 cycles a
+block. The passes of 6 and 14 rows of the workload give (``make
+bench-rate-widths``, ``L`` = 200, run rates-1):
 
-The ring of existing values holds 12 beats, fewer than the 15 beats of a
-row of 240 blocks, so the drain of such a row waits once for a read. Row
-``r`` is drained once source row ``r + 5`` starts, and the stall of Band
-update and drain comes only if it is not drained when source row ``r + 12``
-starts, about 2,900 cycles later at 240 blocks a row.
+=============  ===========  ===========  ===========
+Blocks a row   Ring bound   Propagate    QP
+=============  ===========  ===========  ===========
+64, 160, 240   1.18         1.71, 1.81,  1.50
+                            1.77
+33             1.79         1.80         1.75
+24             1.63         1.63         1.60
+20             2.00         2.01         2.02
+17             2.42         2.52         2.43
+8              2.36         2.47         2.50
+1              18.91        22.62        22.62
+=============  ===========  ===========  ===========
+
+The requirement's two cycles a block concerns the 2160p60 frame, whose rows
+of 240 blocks keep it.
+
+The ring of existing values holds 12 beats while the feeder runs and the
+register one more, fewer than the 15 beats of a row of 240 blocks. A drain
+that has caught up with the final rows waits once a row for a read, but
+only when its band reads would take beats faster than the ring's 12 in 208
+cycles, which happens while the input is stalled. Row ``r`` is drained once
+source row ``r + 5`` starts, and the stall of Band update and drain comes
+only if it is not drained when source row ``r + 12`` starts, about 2,900
+cycles later at 240 blocks a row. The rows left after the last source
+block take their existing values from the wide ring, where the interface's
+12 bursts of two beats give 24 beats in 208 cycles.
+
+An accumulating pass also writes and reads most existing beats in staging
+memory 0, and the read data slots take beats in order, so records reach
+their ring later than in a pass without the flag and the feeder waits for
+them more often. The pass still keeps below two cycles a block. With
+records drawn as intra log-uniformly from 1 to 16,384, inter from 0 to 1.5
+times intra and vectors over the whole clamp range, and random
+propagate-in and existing values, a 240 x 135 pass takes 1.94 cycles a
+block at ``L`` = 200 and 1.91 from its difference to a 240 x 67 pass
+(``make bench-propagate-rate``, which fails above 2.00).
 
 A block's window counts as written once every group that it can reach is
 written (see Reference window), and blocks 0 and 1 of a row wait only for
@@ -655,22 +716,14 @@ N              15      16      17      18      20     24
 ``L`` = 200    128.00  120.00  112.00  104.00  96.00  80.00
 =============  ======  ======  ======  ======  =====  =====
 
-At N = 24 the run takes 80.12 cycles a block at ``L`` = 10 (run
-schedule-1). Every block inside a row takes 80 cycles, but the first block
-of the second row of the 40-block pass waits 8 cycles longer than that of
-the 8-block pass (233 against 225 cycles after the search of the block
-before it ends), and 8 cycles over 64 blocks is the whole 0.12. Block 0
-waits for pair -2 and -1, pair 0 and 1 and group -3, which are written in
-that order through the read data slots. A row of 8 or 40 blocks frees the
-slots of pair -2 and -1 early, so in both passes its reads are issued 130
-cycles before the row's last block starts. In the 40-block pass the fetch
-unit is then in its steady state, with all 128 bursts in flight, and the
-pair's beats wait behind those of the row's last group, which was written
-until 41 cycles before the last block started (118 cycles before it in the
-8-block pass). The pair's last word, and every job after it, is therefore
-written 8 cycles later. At ``L`` = 200 the start waits for the latency of
-pair 0 and 1 instead, and both passes start alike. With the latency drawn
-from 10 to 200 the run takes 79.64 (``make bench-param-latency``).
+At N = 24 the run takes 80.00 cycles a block at ``L`` = 10 as well. Block
+0 of a row waits for pair -2 and -1, pair 0 and 1 and group -3, and a row
+of 8 or 40 blocks frees the slots of pair -2 and -1 early, so in both
+passes its reads are issued 130 cycles before the row's last block starts.
+The window beat buffer takes the row's last group at full rate, so the
+pair's beats no longer wait behind that group in the 40-block pass, and
+both passes start alike. With the latency drawn from 10 to 200 the run
+takes 79.75 (``make bench-param-latency``).
 
 In a row whose width is a multiple of 16 blocks the last block reads the
 slots of groups -2 to 1 of the next row, so both pairs are issued only when
@@ -685,7 +738,11 @@ The workload run (``test=workload``, run estimate-1 at N = 15 and run
 schedule-1 at N = 24) answers every read after ``L`` = 200 cycles and
 measures each figure from two passes of one kind that differ only in their
 number of blocks. A pass's duration ``D`` runs from its last descriptor
-word to its status word.
+word to its status word. Because bursts split at 4 KB boundaries, the two
+passes' start-ups, and so ``block_cycles``, can move with where the arrays
+lie, while every block inside a row takes ``T``. Placing the measure's two
+frames 1 to 113 lines apart in twelve ways gave 128.00 at ``L`` = 200 and
+250 (run placement-1).
 
 ==================================  ==============================================================
 Figure                              Definition
@@ -704,15 +761,15 @@ Figure                              Definition
 =================================  ======  =======  =========  =======
 Figure                             L = 10  L = 200  L 10-200   L = 250
 =================================  ======  =======  =========  =======
-``block_cycles``                   128.00  128.00   128.19     128.00
-``row_startup_cycles``             152.0   342.0    342.2      392.0
-``propagate_cycles_per_block``     1.70    1.71     1.70       1.76
-``qp_cycles_per_block``            1.50    1.50     1.44       1.71
+``block_cycles``                   128.00  128.00   128.17     128.00
+``row_startup_cycles``             152.0   342.0    343.8      392.0
+``propagate_cycles_per_block``     1.70    1.71     1.71       1.76
+``qp_cycles_per_block``            1.50    1.50     1.52       1.71
 ``estimate_fixed_cycles``          241     316      279        366
-``propagate_fixed_cycles``         85      275      253        378
-``qp_fixed_cycles``                50      240      248        284
+``propagate_fixed_cycles``         85      275      227        378
+``qp_fixed_cycles``                50      240      205        284
 ``reads_outstanding_max``          128     128      128        128
-``frame_load_pct``                 97.04   97.64    97.75      97.94
+``frame_load_pct``                 97.04   97.64    97.78      97.94
 =================================  ======  =======  =========  =======
 
 The ``L = 200`` column is the sign-off run. In the ``L 10-200`` column each
@@ -728,31 +785,36 @@ gives the following. The last line is the parameter run's, on rows of 8 and
 ==================================  ======  =======  =========
 Figure                              L = 10  L = 200  L 10-200
 ==================================  ======  =======  =========
-``block_cycles``                    80.00   80.00    79.80
-``row_startup_cycles``              242.0   507.0    504.5
-``propagate_cycles_per_block``      1.70    1.71     1.72
-``qp_cycles_per_block``             1.50    1.50     1.56
-``estimate_fixed_cycles``           241     307      256
-``propagate_fixed_cycles``          85      275      200
-``qp_fixed_cycles``                 50      240      149
-``reads_outstanding_max``           118     128      128
-``frame_load_pct``                  62.32   63.15    63.03
-``block_cycles``, 8x2 and 40x2      80.12   80.00    79.64
+``block_cycles``                    80.00   80.00    80.16
+``row_startup_cycles``              242.0   507.0    494.5
+``propagate_cycles_per_block``      1.70    1.71     1.78
+``qp_cycles_per_block``             1.50    1.50     1.42
+``estimate_fixed_cycles``           241     307      252
+``propagate_fixed_cycles``          85      275      155
+``qp_fixed_cycles``                 50      240      269
+``reads_outstanding_max``           107     128      128
+``frame_load_pct``                  62.32   63.15    63.32
+``block_cycles``, 8x2 and 40x2      80.00   80.00    80.28
 ==================================  ======  =======  =========
 
 The row start-up counts in the frame budget only at ``L`` = 200. The make
-target fails when ``block_cycles`` is over 80.00 at any of the three
-latencies or the row start-up is over 550 cycles at ``L`` = 200.
+target fails when ``block_cycles`` is over 80.00 at ``L`` = 10 or 200 or
+the row start-up is over 550 cycles at ``L`` = 200.
 
-With drawn latencies no block inside a row waits in these runs, at N = 15
-or at N = 24, and the figure moves with the starts of the two passes. At
-N = 15 the 40-block pass's first block starts 9 cycles after the 8-block
-pass's and its second row 3 cycles after, which gives 128.19. At N = 24 the
-seeds 1 to 5 give 79.80, 79.78, 80.14, 79.58 and 80.34, and the
-derivative's target takes seed 1. On the parameter case alone at N = 24,
-seed 1, six blocks of the first row of the 40-block pass waited 39 cycles
-in all for window groups whose reads had waited for room among the 128
-bursts in flight (80.42).
+With drawn latencies the figure moves with the starts of the two passes,
+while no block inside a row waits. At N = 24 the seeds 1 to 5 give 80.16,
+80.16, 79.77, 79.44 and 79.80, so that figure has no bar. ``make
+bench-read-order`` holds the blocks inside a row to ``T`` in passes of
+16 x 2 and 48 x 2 blocks of the panning pair under these orders between
+IDs: with ID 0's beats first, with ID 1's first and with the oldest due
+beat first at ``L`` = 200, and with each read's latency drawn from 10 to
+200 (oldest due beat first, seeds 1 to 4). It fails when any block inside
+a row starts more than ``T`` cycles after the block before it. Drawn
+latencies under the other orders (``make bench-read-order-drawn``, ID 0
+first, ID 1 first and the newest due beat first, seeds 1 to 6) leave the
+base without a wait, but at N = 24 one block inside a row waits in three
+of the 18 runs: 2 cycles with ID 0 first (seed 5), 39 with ID 1 first
+(seed 3) and 1 with the newest first (seed 2).
 
 Frame budget
 ------------
@@ -828,7 +890,10 @@ The floorplan script takes it from the settings and stops when a netlist
 fills it by more than 0.5 points beyond 52%. The fetch change of review
 C1 brought the netlist to 55,573 cells of 8,557 um2, 52.01%, and the change
 of the estimate's fetch schedule (R21 to R27) to 55,674 cells of 8,556 um2,
-52.01% (run signoff-8). The core is the whole die.
+52.01% (run signoff-8). The core is the whole die. The window beat buffer
+and the existing-value register of release 1.8 fill the same outline to
+59.2% (10,797 um2 of cells), and the script's figure moved with them
+(58.7% in the derivative's outline, run floor-1).
 
 The memories stand on the M4 track grid, because their pins are on M4.
 Stacked pairs are five M4 pitches (0.24 um) apart, and the columns hang
@@ -836,7 +901,12 @@ from the north edge:
 
 * the coarse and current memories on the west edge, orientation MY;
 * window memory 0 (MY) and window memory 1 (R0) on either side of the SAD
-  array, both standing on the south band (58.8 um high);
+  array, both standing on the south band (58.8 um high). The engines, the
+  segment registers and the minimum select are fenced into the foot of the
+  column between them, beside the memories' read data pins (the lower
+  37 um of each memory), as tall as the array's estimated area at the
+  placement density of 0.6 needs (58.0 um in the base). The window beat
+  buffer takes the part above, beside the write data pins;
 * the band memories as two facing pairs on the east side, with a 20 um
   accumulator channel between them;
 * the staging memories as a facing pair inside the east end of the south
