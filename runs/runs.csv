@@ -90,3 +90,12 @@ ci-18,10b3fa7,CI,15,55473,,,,,,,.ci/run with an empty HOME on a clean clone (thr
 release-8,a3193c7,release sign-off,15,55473,8538,72.4,0.0,12.1,,0,make signoff --release SIGNOFF_JOBS=6 in the record's clone at a3193c7 (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; all 22 own scripts pass; release 1.7
 release-8,a3193c7,release sign-off,24,62784,9484,70.1,0.0,12.2,,0,make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=3 in the same clone; lae24 SIGNOFF PASS 29 checks; all 15 own scripts pass; release 1.7
 release-8,a3193c7,release sign-off,15,58041,8719,31.5,0.0,12.0,,0,make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=4 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; all 17 own scripts pass; release 1.7
+limit-1,c84f2df,simulation,15,,,,,,,,make bench-write-limit in all three products: peak 127 unanswered write bursts in a propagate 240x25 and an estimate 1x135 pass with responses held 40000 cycles (137 and 129 on release 1.7's RTL)
+order-1,b83aacf,simulation,24,,,,,,,,make PRODUCT=lae24 bench-read-order: block_cycles 80.00 and no wait inside rows with ID 0 first / ID 1 first / oldest first (84.09 / 85.50 / 80.00 before); bench-read-order-drawn misses 3 of 18 runs (waits of 2 / 39 / 1 cycles)
+accum-1,b83aacf,simulation,15,,,,,,,,make bench-propagate-rate: accumulating 240x135 at L 200 1.94 cycles a block and 1.91 from the difference to 240x67 (2.21 and 2.15 before)
+lockup-1,2555780,sign-off checks,15,,,1035.7,,843.6,,,signoff run --only slack and --only sdc/constrained/exceptions on a routed base: scan_lockup_15 to clk at SS in mode shift with 1000/-1000 ps bounds; all pass
+floor-1,6dd7daa,route,15,65649,10797,65.0,0.0,11.1,0,0,make final: SAD array fenced at the column's foot; utilization 59.16%; floorplan check pass (the fence at the column's top failed global routing)
+floor-1,6dd7daa,route,24,72379,11696,65.0,0.0,13.1,0,0,make PRODUCT=lae24 final: fence at the column's foot; utilization 58.73%; floorplan check pass
+floor-1,6dd7daa,route,15,68132,10963,25.0,0.0,10.5,0,0,make PRODUCT=lae1g final at clk 1.0 ns: fence at the column's foot; utilization 59.23%; floorplan check pass
+placement-1,b83aacf,simulation,15,,,,,,,,workload case with the measure's frames placed 1 to 113 lines apart in twelve ways and the case moved 0 to 3.5 KB: block_cycles 128.00 at L 200 and 250 in every placement
+rates-1,b83aacf,simulation,15,,,,,,,,make bench-rate-widths: propagate / QP cycles a block at 1 to 240 blocks a row at L 200; rows a multiple of 16 wide keep 2.0 / 1.5
