@@ -474,7 +474,7 @@ check-floorplan: $(PLACED_DEF)
 	  status=$$?; grep -E '^(FAIL|floorplan check)' $(REPORTS)/check_floorplan.txt; exit $$status
 
 check-floorplan-test: $(PLACED_DEF)
-	SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt tests/floorplan_check/run.sh
+	SCAN_ORDER=$(REPORTS)/placed_scan_chain_order.txt UTILIZATION_TARGET=$(UTILIZATION_TARGET) tests/floorplan_check/run.sh
 
 SIGNOFF_JOBS ?= 8
 

@@ -158,7 +158,9 @@ switch $::env(MUTATION) {
     [$lockup findITerm CLK] connect [[$after findITerm CLK] getNet]
   }
   chain_cut {
-    # 100 flops of chain 3 cut out from position 200, the rest joined up
+    # 200 flops of chain 3 cut out from position 200, the rest joined up,
+    # which leaves it more than 10% short in every product (1,036 of 1,236
+    # flops in the base)
     set order [open $::env(SCAN_ORDER)]
     set first NULL
     while {[gets $order line] >= 0} {
@@ -171,7 +173,7 @@ switch $::env(MUTATION) {
       error "no flop at position 200 of chain 3"
     }
     set last $first
-    for {set count 1} {$count < 100} {incr count} {
+    for {set count 1} {$count < 200} {incr count} {
       set last [next_flop $last]
       if {$last eq "NULL"} {
         error "chain 3 is not joined directly flop to flop after position 200"
