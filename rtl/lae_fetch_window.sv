@@ -439,11 +439,9 @@ module lae_fetch_window #(
 
   // Beat buffer. The refinement holds the window memory for 24 cycles a block, and the
   // interconnect keeps a refused window beat ahead of every other ID's, so window beats are
-  // taken at full rate meanwhile. Of 24 beats the word register and one read data slot of
-  // the port hold two, and 22 entries hold the rest.
+  // taken while the memory is held, into 22 entries.
   localparam int BUFFER_BEATS = 22;
 
-  logic [255:0]            buffer_data [BUFFER_BEATS];
   logic [4:0]              buffer_write;
   logic [BUFFER_BEATS-1:0] buffer_read;
   logic [4:0]              buffer_count;
@@ -461,8 +459,13 @@ module lae_fetch_window #(
   assign buffer_push = r_pop && !(buffer_empty && beat_take);
   assign buffer_pop = beat_take && !buffer_empty;
 
+  // each entry a register of its own, selected onto the head by the one-hot read pointer,
+  // which comes straight from a register
+  logic [BUFFER_BEATS-1:0][255:0] entry_head;
+
   for (genvar entry = 0; entry < BUFFER_BEATS; entry++) begin : g_buffer
-    logic entry_clk;
+    logic         entry_clk;
+    logic [255:0] data_q;
 
     lae_clock_gate u_gate (
       .clk         (clk),
@@ -472,7 +475,13 @@ module lae_fetch_window #(
     );
 
     always_ff @(posedge entry_clk) begin
-      buffer_data[entry] <= r_data;
+      data_q <= r_data;
+    end
+
+    if (entry == 0) begin : g_first
+      assign entry_head[entry] = data_q & {256{buffer_read[entry]}};
+    end else begin : g_next
+      assign entry_head[entry] = entry_head[entry - 1] | (data_q & {256{buffer_read[entry]}});
     end
   end
 
@@ -492,13 +501,7 @@ module lae_fetch_window #(
     end
   end
 
-  // the read pointer is one-hot, so the head's select comes straight from a register
-  always_comb begin
-    buffer_head = '0;
-    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
-      buffer_head = buffer_head | (buffer_data[entry] & {256{buffer_read[entry]}});
-    end
-  end
+  assign buffer_head = entry_head[BUFFER_BEATS - 1];
 
   assign beat_valid = buffer_empty ? r_valid : 1'b1;
   assign beat_data = buffer_empty ? r_data : buffer_head;
