@@ -524,7 +524,8 @@ proc scan_input_net {name} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  # the port's buffer, or the delay cell that hold repair may have made of it
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   return $net
