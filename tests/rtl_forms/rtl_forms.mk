@@ -1,6 +1,8 @@
 RTL_FORMS_DIR := $(BUILD_DIR)/rtl_forms
 RTL_FORMS_MODULES := lae_qp lae_fetch_current lae_fetch_window lae_fetch lae_fetch_record lae_fetch_stream
-RTL_FORMS_TIMEOUT := 120
+# The window beat buffer took the window unit's proof from 15 to 41 s on an idle machine
+# and to 114 s beside three sign-off runs, so each proof has ten minutes.
+RTL_FORMS_TIMEOUT := 600
 
 .PHONY: rtl-forms-check rtl-forms-check-fault
 
