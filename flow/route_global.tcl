@@ -35,6 +35,12 @@ estimate_parasitics -global_routing
 repair_effort_level $repair_effort
 global_route -start_incremental
 
+# Design rules on the routes, with a margin: the base's scan chain 14 ends in
+# a band register whose output reaches scan_out[14] across the block, and
+# sign-off's extraction read its slew 5 to 9% over the limit where the
+# estimate read it under (run signoff-16).
+repair_design -slew_margin 15 -cap_margin 15
+
 if {$macro_route_leads} {
   repair_timing -setup -setup_margin $route_setup_margin
 

@@ -5,7 +5,9 @@ source flow/settings.tcl
 
 # targets
 set slvt_share_max 0.35
-set utilization_target 0.52
+# the outline of 52% holds the window beat buffer of release 1.8 at 59.2%
+# (58.7% in the 24-engine derivative)
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 0.592}]
 set utilization_tolerance 0.005
 set aspect_target 1.5
 set aspect_tolerance 0.01
