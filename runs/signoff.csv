@@ -13,20 +13,20 @@ lae-eco,bench_qp_load_pct,0.37
 lae-eco,bench_reads_outstanding_max,128
 lae-eco,bench_row_startup_cycles,342
 lae-eco,block_engine_cycles,1920
-lae-eco,cell_area_um2,10380.6
+lae-eco,cell_area_um2,13310.9
 lae-eco,core_area_um2,31341
 lae-eco,die_area_um2,31341
 lae-eco,excepted_endpoints,238
-lae-eco,exceptions,12
-lae-eco,frozen_cells_moved_share,0.0201515
-lae-eco,hold_slack_ns,0.012094
-lae-eco,max_delays_ns,1.25
+lae-eco,exceptions,14
+lae-eco,frozen_cells_moved_share,0.0142074
+lae-eco,hold_slack_ns,0.009975
+lae-eco,max_delays_ns,2.25
 lae-eco,period_ns,1.25
-lae-eco,power_mw,38.1426
-lae-eco,setup_slack_ns,0.054261
-lae-eco,synth_cells,55473
-lae-eco,timed_endpoints,58704
-lae-eco,wire_length_um,474984
+lae-eco,power_mw,39.3999
+lae-eco,setup_slack_ns,0.061963
+lae-eco,synth_cells,65649
+lae-eco,timed_endpoints,82318
+lae-eco,wire_length_um,637725
 lae-frozen,bench_block_cycles,128
 lae-frozen,bench_engines,15
 lae-frozen,bench_estimate_fixed_cycles,316
@@ -41,19 +41,19 @@ lae-frozen,bench_qp_load_pct,0.37
 lae-frozen,bench_reads_outstanding_max,128
 lae-frozen,bench_row_startup_cycles,342
 lae-frozen,block_engine_cycles,1920
-lae-frozen,cell_area_um2,10266.7
+lae-frozen,cell_area_um2,13207.5
 lae-frozen,core_area_um2,31341
 lae-frozen,die_area_um2,31341
 lae-frozen,excepted_endpoints,238
-lae-frozen,exceptions,12
-lae-frozen,hold_slack_ns,0.012083
-lae-frozen,max_delays_ns,1.25
+lae-frozen,exceptions,14
+lae-frozen,hold_slack_ns,0.010025
+lae-frozen,max_delays_ns,2.25
 lae-frozen,period_ns,1.25
-lae-frozen,power_mw,38.0438
-lae-frozen,setup_slack_ns,0.072419
-lae-frozen,synth_cells,55473
-lae-frozen,timed_endpoints,58704
-lae-frozen,wire_length_um,471641
+lae-frozen,power_mw,39.2718
+lae-frozen,setup_slack_ns,0.070646
+lae-frozen,synth_cells,65649
+lae-frozen,timed_endpoints,82318
+lae-frozen,wire_length_um,634438
 lae-metal,bench_block_cycles,128
 lae-metal,bench_engines,15
 lae-metal,bench_estimate_fixed_cycles,316
@@ -95,21 +95,21 @@ lae1g,bench_qp_load_pct,0.42
 lae1g,bench_reads_outstanding_max,128
 lae1g,bench_row_startup_cycles,392
 lae1g,block_engine_cycles,1920
-lae1g,cell_area_um2,10615.6
+lae1g,cell_area_um2,13536
 lae1g,core_area_um2,31584
 lae1g,die_area_um2,31584
 lae1g,die_aspect,1.50242
 lae1g,excepted_endpoints,238
-lae1g,exceptions,12
+lae1g,exceptions,14
 lae1g,frame_load_1ghz_pct,78.352
-lae1g,hold_slack_ns,0.011967
+lae1g,hold_slack_ns,0.009632
 lae1g,max_delays_ns,1
 lae1g,period_ns,1
-lae1g,power_mw,47.3094
-lae1g,setup_slack_ns,0.031456
-lae1g,synth_cells,58041
-lae1g,timed_endpoints,58708
-lae1g,wire_length_um,470265
+lae1g,power_mw,48.4227
+lae1g,setup_slack_ns,0.021954
+lae1g,synth_cells,68132
+lae1g,timed_endpoints,82322
+lae1g,wire_length_um,615882
 lae24,bench_block_cycles,80
 lae24,bench_engines,24
 lae24,bench_estimate_fixed_cycles,307
@@ -124,17 +124,17 @@ lae24,bench_qp_load_pct,0.37
 lae24,bench_reads_outstanding_max,128
 lae24,bench_row_startup_cycles,507
 lae24,block_engine_cycles,1920
-lae24,cell_area_um2,11383
+lae24,cell_area_um2,14309
 lae24,core_area_um2,33102.4
 lae24,die_area_um2,33102.4
 lae24,die_aspect,1.50109
 lae24,excepted_endpoints,238
-lae24,exceptions,12
-lae24,hold_slack_ns,0.012227
-lae24,max_delays_ns,1.25
+lae24,exceptions,14
+lae24,hold_slack_ns,0.012118
+lae24,max_delays_ns,2.25
 lae24,period_ns,1.25
-lae24,power_mw,41.0527
-lae24,setup_slack_ns,0.07013
-lae24,synth_cells,62784
-lae24,timed_endpoints,63360
-lae24,wire_length_um,508503
+lae24,power_mw,42.8812
+lae24,setup_slack_ns,0.061723
+lae24,synth_cells,72379
+lae24,timed_endpoints,86974
+lae24,wire_length_um,714790
