@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+**Release 1.8 is not signed off yet; its record run is at commit df10ad5.** It mends four faults found at the
+ports and in the constraints, in the base, the derivative ``lae24`` and
+the speed grade ``lae1g``, and lays out and signs off all three products
+again, with the late kit update applied to the base again as its ECO. From
+one clean clone at commit df10ad5, run signoff-16 (the three products side
+by side with ``SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS for ``lae24`` and ``lae1g`` (28 checks
+each) and SIGNOFF FAIL for ``lae-frozen`` and ``lae-eco`` on the
+electrical check alone: the slew of the net that drives ``scan_out[14]``'s
+port buffer read 325.1 ps at SS (348.6 ps after the kit update's ECO)
+against 320. Scan reorder ends chain 14 in a band register across the
+block from the pin, and no design repair follows the reorder. Commit
+b321a7e repairs design rules on the routes with a 15% margin, and sign-off's
+electrical check then passes on both rebuilt base databases; the products
+are to be signed off again at that commit, and the release run that
+compares the recorded rows was not run.
+
+Write limit (run limit-1, R54). The record writer and the propagate drain
+started a write burst whenever the address register was free, and nothing
+read the count of unanswered bursts, so with responses held the count
+wrapped past 127 and a pass could end before its last response. Both
+writers now start a burst only while fewer than 127 are unanswered. With
+responses held for 40,000 cycles, the peak is 127 in a propagate and an
+estimate pass in every product (137 and 129 before); ``make
+bench-write-limit``.
+
+Read data order (run order-1, R55, R58, R59). The port's two read data
+slots are shared by every ID, and window beats stayed in both while the
+refinement held the window memory, so with the interconnect giving ID 0's
+due beats first a pair's beats waited behind the group: at N = 24
+``block_cycles`` was 84.09 with 514 cycles of waiting inside rows (85.50
+and 612 with ID 1 first). A buffer of 22 window beats in the window unit
+takes them while the memory is held: 80.00 and no wait under ID 0 first,
+ID 1 first and the oldest first at ``L`` = 200, and no wait with drawn
+latencies, oldest first (``make bench-read-order``). Drawn latencies under
+the other orders still let one block inside a row wait in three of 18 runs
+at N = 24 (``make bench-read-order-drawn``), and the buffer's size is
+measured, not a bound. The buffer adds 5,632 flops.
+
+Accumulating propagate rate (run accum-1, R56). The drain read a beat's
+existing values one word at a time from staging memory 0, and the 12-beat
+ring made every row wait for a read. The stream unit now reads them ahead
+into a register (or loads a beat straight from the port into it), and after
+the feeder ends the ring takes all of memory 0 with two-beat bursts: the
+accumulating 240 x 135 pass takes 1.94 cycles a block at ``L`` = 200 (1.91
+from the difference to 240 x 67) against 2.21 and 2.15 (``make
+bench-propagate-rate``).
+
+Scan lockup window (run lockup-1, R57). The shift constraints bound chain
+15's lockup latch to ``clk`` at 1 ns and -1 ns with the latencies counted,
+which is the stated 4 ns between the clocks' edges; the allow reason and
+the stitch comment state 4 ns, and the speed grade's constraints say scan at
+50% of its period. In run signoff-16 the latch's path has +1,049 ps of
+setup and +821 ps of hold at SS in the base (+1,084 / +783 in ``lae24``,
++1,066 / +806 in ``lae1g``).
+
+Layout (run floor-1, R61). The added cells fill the locked outlines to
+59.2% (58.7% in ``lae24``), and without a fence the window buffer took the
+SAD column and pushed 688 of the base's 1,047 array registers out of it.
+The engines, segment and minimum select are fenced into the foot of their
+column, beside the window memories' read data pins, and the buffer takes
+the part above, beside the write data pins. A fence at the column's top
+failed global routing. The read data ports' hold buffer takes over a
+buffer that timing-driven placement put on a long port net, scan reorder
+takes the port buffer also where hold repair made it a delay cell, and the
+window buffer's entries are registers of their own so that sign-off's RTL
+reader finds no memory.
+
+Results (run signoff-16). Setup at SS in mode func +70.6 ps (frozen),
++61.7 (``lae24``), +22.0 (``lae1g``); hold +10.0, +12.1, +9.6 ps; cells
+from synthesis 65,649, 72,379 and 68,132; workload power with the limits'
+fixed share 39.27, 42.88 and 48.42 mW (38.04, 41.05, 47.31 at release
+1.7); clock groups at TT 4.935 mW (``lae24``) and 5.286 mW (``lae1g``).
+Own scripts missed: the targets checks' port-register window in ``lae24``
+(56.9 ps) and ``lae1g`` (34.8 ps) and their old utilization item, hold
+cells in the frozen base (2,507) and ``lae1g`` (3,413, goal 2,184),
+``lae24``'s view SDC (2.43 ps) and leakage (104.0 uW, goal 93), and
+``lae1g``'s RTL-form proofs at 120 s. Each stands in signoff/pending.
+
+Documents. The specification's Throughput states the rates on rows whose
+width is not a multiple of 16 blocks with the values ring's bound (run
+rates-1), the placement of the arrays (run placement-1) and the workload
+tables of this RTL; the interface bounds the status handshake and
+``desc_ready`` on an APB reset and splits the write IDs; the integration
+notes state that both clocks run without stopping and what a late write
+response costs. Review rows R54 to R62 are in the design review.
+
+Tests. CI adds ``bench-write-limit``, ``bench-read-order`` and
+``bench-propagate-rate`` with their fault targets in every product, and
+drops the gate proof of release 1.7, which holds at a3193c7. The memory
+gate proof takes the window buffer's head word as free data, the RTL-form
+proofs get ten minutes a module, and the derivative's drawn-latency
+``block_cycles`` has no bar, since it moves with the passes' starts while
+the read order test holds every block inside a row to ``T``.
+
 Release 1.7
 -----------
 

@@ -7,25 +7,31 @@ engines) and an intra cost (four predictions scored by Hadamard SATD) for
 every 8x8 block, propagates dependency cost backward across an eight-frame
 window through an on-chip accumulator band, and returns a QP offset map and
 per-frame sums and bit budgets to rate control. It is one hard block, `lae`,
-on ASAP7 at 800 MHz with ten SRAM macros, 55,473 standard cells from
+on ASAP7 at 800 MHz with ten SRAM macros, 65,649 standard cells from
 synthesis and 1,275 spare cells in its base layers. The same RTL gives two
 more products, the derivative `lae24` with 24 SAD engines and the speed
 grade `lae1g`, the base's function closed at 1 GHz.
 
-The figures in this README are those of release 1.7 at commit a3193c7,
-from runs signoff-15 and release-8, unless a figure names another run.
-Release 1.7 lowered the clock tree's power at TT by 28 to 32% in every
-product (run signoff-15) with 38 new register clock gates. Run
-records are in [runs/](runs/), and the history of each release is in
-[doc/release_notes.rst](doc/release_notes.rst).
+The last signed-off release is 1.7 at commit a3193c7 (runs signoff-15 and
+release-8), and the targets table gives its figures. Release 1.8 mends four
+faults at the ports and in the constraints: a 128th unanswered write burst
+that could end a pass early, read data of one ID waiting behind another's
+at N = 24, accumulating propagate passes over two cycles a block, and the
+scan lockup window that no constraint held. Its run signoff-16 (commit
+df10ad5) gave SIGNOFF PASS for `lae24` and `lae1g` and failed the base's
+`lae-frozen` and `lae-eco` on one slew limit, which commit b321a7e mends
+without a new sign-off yet; its figures are in the section Release 1.8
+below. Run records are in [runs/](runs/), and the history of each release
+is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Placed layout](doc/images/lae_placed.png)
 
-The placed base of release 1.7 (`make picture`) has the coarse and
+The placed base of run signoff-16 (`make picture`) has the coarse and
 current memories on the west edge, the window memories either side of the
-SAD array, the band memories as two facing pairs on the east side, and the
-staging memories and AXI logic in the south band. The spare clusters are
-the short rows in the gaps of a 15 um grid.
+SAD array, which is fenced into the foot of its column (the shaded box)
+with the window beat buffer above it, the band memories as two facing pairs
+on the east side, and the staging memories and AXI logic in the south band.
+The spare clusters are the short rows in the gaps of a 15 um grid.
 
 ## Products
 
@@ -39,7 +45,29 @@ Each configuration has its locked limits beside it (`lae.limits.toml`,
 `lae24.limits.toml`, `lae1g.limits.toml`). The two newer products pin their
 outlines and have no ECO variant.
 
-## Targets and results
+## Release 1.8 (run signoff-16, commit df10ad5)
+
+| Target | Specification | Frozen | ECO | lae24 | lae1g |
+|---|---|---|---|---|---|
+| SIGNOFF verdict, record run | PASS | FAIL: electrical, `scan_out[14]` slew 325.1 ps at SS (limit 320) | FAIL: electrical, 7 pins, 348.6 ps | PASS, 28 checks | PASS, 28 checks |
+| Write bursts unanswered (`make bench-write-limit`) | at most 127 | 127 (137 on release 1.7's RTL) | same RTL | 127 | 127 |
+| `block_cycles` at `L` = 200, ID 0 / ID 1 / oldest first (`make bench-read-order`) | `T`, no block inside a row waiting | 128.00, no wait | same RTL | 80.00, no wait (84.09 and 85.50 before) | 128.00, no wait |
+| Same with latencies drawn from 10 to 200 | no block inside a row waiting | none in 4 + 18 runs | same RTL | oldest first none in 4; other orders 3 of 18 runs wait (2, 39, 1 cycles) | none |
+| Accumulating propagate 240 x 135 at `L` = 200 (`make bench-propagate-rate`) | at most 2.0 cycles a block | 1.94 (1.91 by difference; 2.21 before) | same RTL | 1.94 | 1.94 |
+| Lockup latch to chain 15's first `clk` flop, shift, SS | 4 ns window: +1 ns / -1 ns with latencies | setup +1,049 ps, hold +821 ps | | +1,084 / +783 ps | +1,066 / +806 ps |
+| Setup at SS, func; hold | 0 or better | +70.6 ps; +10.0 ps | | +61.7; +12.1 ps | +22.0; +9.6 ps |
+| Starting utilization | the outline's (locked) | 59.16% | same | 58.73% | 59.23% |
+| Own scripts | pass | check-targets on the old 52% item, report-hold-buffers (2,507) | eco-check-targets, the same | check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) | check-targets (34.8 ps), report-hold-buffers (3,413), rtl-forms-check (120 s) |
+| Clock groups at TT | lae1g at most 6.16 mW | | | 4.935 mW | 5.286 mW |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same | | 27 of 30, 19 of 20 |
+
+Each miss stands in [signoff/pending](signoff/pending) and in the run
+record. Commit b321a7e repairs design rules on the routes with a 15%
+margin, and on the base rebuilt at that commit sign-off's electrical check
+passes on both databases; the full sign-off of that commit and the release
+run are still to come.
+
+## Targets and results (release 1.7)
 
 The figures are those of run signoff-15 (release 1.7's RTL and layouts,
 commit 10b3fa7), equal in run release-8, unless a row names another run.
@@ -119,7 +147,48 @@ block's own power times 160 ns in the base, 100 ns in `lae24`, 128 ns in
 
 ## Status
 
-Closed: release-8 gave SIGNOFF PASS for `lae-frozen`, `lae-eco`, `lae24`
+Closed at release 1.8 (runs limit-1, order-1, accum-1, lockup-1,
+signoff-16): the write limit of 127 unanswered bursts holds in every
+product; at N = 24 no block inside a row waits at `L` = 200 with ID 0's,
+ID 1's or the oldest due beat first, or with drawn latencies oldest first;
+the accumulating propagate pass takes 1.94 cycles a block; the shift
+constraints hold the 4 ns lockup window with about 1 ns to spare;
+`lae24` and `lae1g` gave SIGNOFF PASS. The documents bound the status
+handshake and state the propagate and QP rates by row width (run rates-1).
+
+Open at release 1.8:
+
+- `lae-frozen` and `lae-eco` failed sign-off's electrical check on the
+  slew of `scan_out[14]`'s net (325.1 and 348.6 ps at SS against 320). The
+  margin of commit b321a7e clears it on both rebuilt databases (electrical
+  check only); the four products are to be signed off again at that commit,
+  and the release run has not been run.
+- Own scripts in [signoff/pending](signoff/pending): port registers 56.9 ps
+  (`lae24`) and 34.8 ps (`lae1g`) from the mean against the 30 ps window;
+  `lae24`'s view SDC 2.43 ps from sign-off; hold cells 2,507 in the
+  frozen base and 3,413 in `lae1g` (goal 2,184; 1,182 on `lae1g`'s memory
+  inputs); `lae24`'s leakage 104.0 uW (goal
+  93); `lae1g`'s RTL-form proofs ran out of 120 s beside three sign-off
+  runs (600 s from commit 5e1b1cf); the utilization items of the targets
+  checks, mended in b321a7e.
+- Drawn latencies under other orders than the oldest first let one block
+  inside a row wait in three of 18 runs at N = 24 (`make PRODUCT=lae24
+  bench-read-order-drawn`, outside CI), and the window beat buffer's 22
+  entries are a measured size, not a bound (R58, R59). With ID 0 first at
+  a latency of 10, block 1 of a pass's first row waits 127 cycles (R60).
+- The window beat buffer and the existing-value register fill the locked
+  outlines to 59.2% (58.7% in `lae24`), with the SAD array fenced into the
+  foot of its column (run floor-1); power and leakage rose with them.
+- The accumulating 160-block pair reaches 1.98 cycles a block on two of
+  five seeds (run accum-1).
+- The memory gate proof takes the window buffer's head word as free data.
+  The status handshake bounds of the interface are derived, not tested. A
+  spread of `block_cycles` with the arrays' placement was not reproduced
+  (run placement-1). Data mutant 28 (the existing read's valid reset) is
+  argued equivalent, with no test.
+- The gate proof of release 1.7 holds at a3193c7 and is no longer run.
+
+Closed at release 1.7: release-8 gave SIGNOFF PASS for `lae-frozen`, `lae-eco`, `lae24`
 and `lae1g` under the release bars, with every own script passing, and
 release 1.7's clock-power goals are met in every product (clock groups
 -31.1%, -28.3% and -31.5% at TT, run signoff-15). The base's own
@@ -194,9 +263,9 @@ release 1.6):
   typical view.
 - The former 6x2 and 24x2 case fails at N = 20 (96.92) and 24 (80.47),
   because it counts a short row's earlier start (run estimate-1).
-- `lae24` takes 80.12 cycles a block at a latency of 10 (row start-up, run
-  schedule-1) and 89.59 at 250, and with drawn latencies meets 80.00 for
-  its target's seed (79.80) but misses for two of five seeds.
+- `lae24` takes 89.59 cycles a block at a latency of 250, and with drawn
+  latencies its `block_cycles` moves with the passes' starts (79.44 to
+  80.16 over five seeds at release 1.8; 80.00 at 10 and 200).
 - `lae24`'s floorplan check sees the array's registers only, because
   synthesis drops the unit names of combinational cells.
 - `lae1g`'s staging memories and band memory 2 are clocked 3.0 to 21.0 ps
@@ -230,8 +299,8 @@ ci` and `make PRODUCT=lae1g ci` side by side. Each checks its cases, runs
 for the base), takes the flow through detailed placement with its checks,
 proves the placed netlist equal to the RTL and runs `signoff run --early`.
 The base and the speed grade add the tests of the table below, each with
-its failure case, and every product runs the gate proof (`make
-gate-proof`).
+its failure case, and every product runs the write limit, read order and
+propagate rate tests.
 
 | Target | What it does |
 |---|---|
@@ -241,7 +310,8 @@ gate-proof`).
 | `make metal-synth`, `metal-patch`, `metal-eco`, `metal-equivalence`, `metal-patch-test` | a change on metal layers (`METAL_CHANGE`, `METAL_SCOPE`), and a test that derives release 1.2's QP step (`metal/tests/qp_truncate.patch`) and fails it with a reach of 1 um |
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc`, `eco-banned-check`, `eco-moved-check`, `PRODUCT=lae24 banned-check` | the own scripts, each with a `-fault` or `-test` target |
 | `make report-hold-buffers`, `report-hold-shift`, `report-power`, `report-spares`, `memory-use` | hold cells, power, spares and memory enables, with `eco-` forms and `-test` or `-fault` targets |
-| `make gate-use`, `report-clock-tree`, `gate-proof` | each register gate's enabled cycles against its registers' loads on the workload, the routed tree by level with slew, insertion delay, memory leads and power by part (`eco-` form), and the RTL against release 1.6's at every register; each with a `-fault` target |
+| `make gate-use`, `report-clock-tree`, `gate-proof` | each register gate's enabled cycles against its registers' loads on the workload, the routed tree by level with slew, insertion delay, memory leads and power by part (`eco-` form), and release 1.7's RTL against release 1.6's at every register (holds at a3193c7 only); each with a `-fault` target |
+| `make bench-write-limit`, `bench-read-order`, `bench-propagate-rate`, `bench-read-order-drawn`, `bench-rate-widths` | write responses held 40,000 cycles (at most 127 unanswered), estimate passes under ID 0 first, ID 1 first, oldest first and drawn latencies (no block inside a row waiting), the accumulating 240 x 135 pass (at most 2.0 cycles a block), each with a `-fault` target; the other orders with drawn latencies (fails at N = 24); the rates by row width |
 | `make equivalence`, `gate-enable-proof`, `PRODUCT=lae1g rtl-forms-check`, `mutant-equivalence`, `constraints-check` | the placed netlist against the RTL, the memory gates, and the speed grade's RTL forms, mutant and constraints, all but the first with a `-fault` target (`gate-enable-fault`) |
 | `make bench`, `bench-param`, `bench-verilator`, `bench-random`, `bench-netlist`, `bench-param-all`, `bench-param-latency`, `bench-param-narrow`, `bench-workload-latencies`, `bench-reset-ahead`, `bench-reset-status` | the testbench runs, including a netlist (`NETLIST_BENCH`, `NETLIST_CASES`), N = 15, 16, 17, 18, 20 and 24, latencies drawn from 10 to 200, and STATUS during a reset of 8 `clk` cycles and 2 `pclk` periods at 1 GHz, with `-fault` targets |
 
@@ -249,6 +319,7 @@ gate-proof`).
 
 | Release | Commit | Runs | Products |
 |---|---|---|---|
+| 1.8 (not signed off) | df10ad5 | record signoff-16 | `lae24`, `lae1g` PASS; `lae-frozen`, `lae-eco` FAIL electrical |
 | 1.7 | a3193c7 | release-8, record signoff-15 at 10b3fa7 | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.6 | 4adff23 | release-7, record signoff-14 at c55ec7c | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.5 | cec1b1b | release-6, record signoff-13 at ea22374 | `lae-frozen`, `lae-eco`, `lae24` |
