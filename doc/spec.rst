@@ -1297,9 +1297,10 @@ Register gates
   registers, or covers it, built from registered state without an adder,
   so that the gate's enable setup holds at 1.0 ns. Every register keeps the
   released design's value in every cycle: ``make gate-proof`` proves the
-  RTL equal to release 1.6's at every register and port from any state
-  that the two share, each gate read as the enable of its flops, with
-  ``scan_en`` at 0; ``make gate-proof-fault`` narrows one gate's enable and
+  RTL of release 1.7 (commit a3193c7, where it holds) equal to release
+  1.6's at every register and port from any state that the two share,
+  each gate read as the enable of its flops, with ``scan_en`` at 0;
+  ``make gate-proof-fault`` narrows one gate's enable and
   must fail on that gate's registers alone. A gate whose registers reload
   a value that they already hold (the AXI read slots, 63% efficient) or
   whose enable is wider than its loads by a few cycles (the band slot
