@@ -103,3 +103,4 @@ signoff-16,df10ad5,sign-off,15,65649,10797,70.6,0.0,10.0,,0,make signoff --recor
 signoff-16,df10ad5,sign-off,24,72379,11696,61.7,0.0,12.1,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=3; lae24 SIGNOFF PASS 28 checks; own scripts: check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) fail
 signoff-16,df10ad5,sign-off,15,68132,10963,22.0,0.0,9.6,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (34.8 ps), report-hold-buffers (3413), rtl-forms-check (120 s limit) fail
 fix-1,b321a7e,route,15,65649,,65.1,0.0,13.0,,0,make final and make eco in the working build with repair_design -slew_margin 15 -cap_margin 15 on the routes: signoff run --only electrical passes on lae-frozen and lae-eco
+ci-20,b321a7e,CI,15,65649,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside the record run's own scripts: pass
