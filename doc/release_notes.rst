@@ -75,11 +75,13 @@ Results (run signoff-16). Setup at SS in mode func +70.6 ps (frozen),
 +61.7 (``lae24``), +22.0 (``lae1g``); hold +10.0, +12.1, +9.6 ps; cells
 from synthesis 65,649, 72,379 and 68,132; workload power with the limits'
 fixed share 39.27, 42.88 and 48.42 mW (38.04, 41.05, 47.31 at release
-1.7); clock groups at TT 4.935 mW (``lae24``) and 5.286 mW (``lae1g``).
+1.7); clock groups at TT 4.364 mW (frozen), 4.935 mW (``lae24``) and 5.286 mW
+(``lae1g``).
 Own scripts missed: the targets checks' port-register window in ``lae24``
 (56.9 ps) and ``lae1g`` (34.8 ps) and their old utilization item, hold
 cells in the frozen base (2,507) and ``lae1g`` (3,413, goal 2,184),
-``lae24``'s view SDC (2.43 ps) and leakage (104.0 uW, goal 93), and
+``lae24``'s view SDC (2.43 ps), leakage in the frozen base (87.4 uW, goal
+84.8) and ``lae24`` (104.0 uW, goal 93), and
 ``lae1g``'s RTL-form proofs at 120 s. Each stands in signoff/pending.
 
 Documents. The specification's Throughput states the rates on rows whose

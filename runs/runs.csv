@@ -99,7 +99,7 @@ floor-1,6dd7daa,route,24,72379,11696,65.0,0.0,13.1,0,0,make PRODUCT=lae24 final:
 floor-1,6dd7daa,route,15,68132,10963,25.0,0.0,10.5,0,0,make PRODUCT=lae1g final at clk 1.0 ns: fence at the column's foot; utilization 59.23%; floorplan check pass
 placement-1,b83aacf,simulation,15,,,,,,,,workload case with the measure's frames placed 1 to 113 lines apart in twelve ways and the case moved 0 to 3.5 KB: block_cycles 128.00 at L 200 and 250 in every placement
 rates-1,b83aacf,simulation,15,,,,,,,,make bench-rate-widths: propagate / QP cycles a block at 1 to 240 blocks a row at L 200; rows a multiple of 16 wide keep 2.0 / 1.5
-signoff-16,df10ad5,sign-off,15,65649,10797,70.6,0.0,10.0,,0,make signoff --record SIGNOFF_JOBS=6; lae-frozen SIGNOFF FAIL electrical (scan_out[14] slew 325.1 ps at SS against 320); lae-eco SIGNOFF FAIL electrical (348.6 ps); own scripts: check-targets and eco-check-targets fail on the old 52% utilization item, report-hold-buffers 2507 (goal 2184)
+signoff-16,df10ad5,sign-off,15,65649,10797,70.6,0.0,10.0,,0,make signoff --record SIGNOFF_JOBS=6; lae-frozen SIGNOFF FAIL electrical (scan_out[14] slew 325.1 ps at SS against 320); lae-eco SIGNOFF FAIL electrical (348.6 ps); own scripts: check-targets and eco-check-targets fail on the old 52% utilization item, report-hold-buffers 2507 (goal 2184), report-power leakage 87.4 uW (goal 84.8); clock groups 4.364 mW
 signoff-16,df10ad5,sign-off,24,72379,11696,61.7,0.0,12.1,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=3; lae24 SIGNOFF PASS 28 checks; own scripts: check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) fail
 signoff-16,df10ad5,sign-off,15,68132,10963,22.0,0.0,9.6,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (34.8 ps), report-hold-buffers (3413), rtl-forms-check (120 s limit) fail
 fix-1,b321a7e,route,15,65649,,65.1,0.0,13.0,,0,make final and make eco in the working build with repair_design -slew_margin 15 -cap_margin 15 on the routes: signoff run --only electrical passes on lae-frozen and lae-eco
