@@ -80,7 +80,7 @@ fixed share 39.27, 42.88 and 48.42 mW (38.04, 41.05, 47.31 at release
 Own scripts missed: the targets checks' port-register window in ``lae24``
 (56.9 ps) and ``lae1g`` (34.8 ps) and their old utilization item, hold
 cells in the frozen base (2,507) and ``lae1g`` (3,413, goal 2,184),
-``lae24``'s view SDC (2.43 ps), leakage in the frozen base (87.4 uW, goal
+``lae24``'s view SDC (2.43 ps), leakage in the frozen base (87.4 uW) and its ECO (96.6 uW, goal
 84.8) and ``lae24`` (104.0 uW, goal 93), and
 ``lae1g``'s RTL-form proofs at 120 s. Each stands in signoff/pending.
 

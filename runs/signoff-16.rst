@@ -49,6 +49,7 @@ report-hold-buffers  lae1g      3,413 hold cells (goal 2,184), 1,182 on
 report-hold-buffers  frozen     2,507 hold cells, 635 between scan leaves
 report-power         lae24      leakage 104.0 uW (goal 93)
 report-power         frozen     leakage 87.4 uW (goal 84.8)
+eco-report-power     base ECO   leakage 96.6 uW (goal 84.8)
 rtl-forms-check      lae1g      two modules without an answer in 120 s
 ===================  =========  ============================================
 

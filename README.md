@@ -57,7 +57,7 @@ outlines and have no ECO variant.
 | Lockup latch to chain 15's first `clk` flop, shift, SS | 4 ns window: +1 ns / -1 ns with latencies | setup +1,049 ps, hold +821 ps | | +1,084 / +783 ps | +1,066 / +806 ps |
 | Setup at SS, func; hold | 0 or better | +70.6 ps; +10.0 ps | | +61.7; +12.1 ps | +22.0; +9.6 ps |
 | Starting utilization | the outline's (locked) | 59.16% | same | 58.73% | 59.23% |
-| Own scripts | pass | check-targets on the old 52% item, report-hold-buffers (2,507), report-power (leakage 87.4 uW, goal 84.8) | eco-check-targets, the same | check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) | check-targets (34.8 ps), report-hold-buffers (3,413), rtl-forms-check (120 s) |
+| Own scripts | pass | check-targets on the old 52% item, report-hold-buffers (2,507), report-power (leakage 87.4 uW, goal 84.8) | eco-check-targets, the same; eco-report-power (leakage 96.6 uW) | check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) | check-targets (34.8 ps), report-hold-buffers (3,413), rtl-forms-check (120 s) |
 | Clock groups at TT | at most 4.72 (base), 5.21 (lae24), 6.16 mW (lae1g) | 4.364 mW | | 4.935 mW | 5.286 mW |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same | | 27 of 30, 19 of 20 |
 
@@ -167,7 +167,7 @@ Open at release 1.8:
   (`lae24`) and 34.8 ps (`lae1g`) from the mean against the 30 ps window;
   `lae24`'s view SDC 2.43 ps from sign-off; hold cells 2,507 in the
   frozen base and 3,413 in `lae1g` (goal 2,184; 1,182 on `lae1g`'s memory
-  inputs); leakage 87.4 uW in the frozen base (goal 84.8) and 104.0 uW in
+  inputs); leakage 87.4 uW in the frozen base and 96.6 uW in its ECO (goal 84.8) and 104.0 uW in
   `lae24` (goal 93); `lae1g`'s RTL-form proofs ran out of 120 s beside three sign-off
   runs (600 s from commit 5e1b1cf); the utilization items of the targets
   checks, mended in b321a7e.
