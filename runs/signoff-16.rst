@@ -53,6 +53,12 @@ eco-report-power     base ECO   leakage 96.6 uW (goal 84.8)
 rtl-forms-check      lae1g      two modules without an answer in 120 s
 ===================  =========  ============================================
 
+The base's own scripts after ``eco-report-power`` (``report-power-test``,
+the spare and clock-tree reports of both databases, ``gate-use`` and the
+three new tests) had not finished when this record was written, so they
+are not reported here; the same tests passed in the other products' runs
+and in CI.
+
 The port registers outside the window in the derivative and the speed
 grade are SAD registers that the fence and the added cells moved against
 the tree; the tree stage's window was not re-derived for the fence (not

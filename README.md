@@ -62,7 +62,8 @@ outlines and have no ECO variant.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same | | 27 of 30, 19 of 20 |
 
 Each miss stands in [signoff/pending](signoff/pending) and in the run
-record. Commit b321a7e repairs design rules on the routes with a 15%
+record. The base's own scripts after `eco-report-power` had not finished
+when the record was written, and are not reported. Commit b321a7e repairs design rules on the routes with a 15%
 margin, and on the base rebuilt at that commit sign-off's electrical check
 passes on both databases; the full sign-off of that commit and the release
 run are still to come.
