@@ -13,20 +13,20 @@ lae-eco,bench_qp_load_pct,0.37
 lae-eco,bench_reads_outstanding_max,128
 lae-eco,bench_row_startup_cycles,342
 lae-eco,block_engine_cycles,1920
-lae-eco,cell_area_um2,13310.9
+lae-eco,cell_area_um2,13309.5
 lae-eco,core_area_um2,31341
 lae-eco,die_area_um2,31341
 lae-eco,excepted_endpoints,238
 lae-eco,exceptions,14
-lae-eco,frozen_cells_moved_share,0.0142074
-lae-eco,hold_slack_ns,0.009975
+lae-eco,frozen_cells_moved_share,0.0141966
+lae-eco,hold_slack_ns,0.011044
 lae-eco,max_delays_ns,2.25
 lae-eco,period_ns,1.25
-lae-eco,power_mw,39.3999
-lae-eco,setup_slack_ns,0.061963
+lae-eco,power_mw,39.3959
+lae-eco,setup_slack_ns,0.06132
 lae-eco,synth_cells,65649
 lae-eco,timed_endpoints,82318
-lae-eco,wire_length_um,637725
+lae-eco,wire_length_um,637270
 lae-frozen,bench_block_cycles,128
 lae-frozen,bench_engines,15
 lae-frozen,bench_estimate_fixed_cycles,316
@@ -41,19 +41,19 @@ lae-frozen,bench_qp_load_pct,0.37
 lae-frozen,bench_reads_outstanding_max,128
 lae-frozen,bench_row_startup_cycles,342
 lae-frozen,block_engine_cycles,1920
-lae-frozen,cell_area_um2,13207.5
+lae-frozen,cell_area_um2,13214.5
 lae-frozen,core_area_um2,31341
 lae-frozen,die_area_um2,31341
 lae-frozen,excepted_endpoints,238
 lae-frozen,exceptions,14
-lae-frozen,hold_slack_ns,0.010025
+lae-frozen,hold_slack_ns,0.011068
 lae-frozen,max_delays_ns,2.25
 lae-frozen,period_ns,1.25
-lae-frozen,power_mw,39.2718
-lae-frozen,setup_slack_ns,0.070646
+lae-frozen,power_mw,39.2755
+lae-frozen,setup_slack_ns,0.069574
 lae-frozen,synth_cells,65649
 lae-frozen,timed_endpoints,82318
-lae-frozen,wire_length_um,634438
+lae-frozen,wire_length_um,634038
 lae-metal,bench_block_cycles,128
 lae-metal,bench_engines,15
 lae-metal,bench_estimate_fixed_cycles,316
@@ -95,21 +95,21 @@ lae1g,bench_qp_load_pct,0.42
 lae1g,bench_reads_outstanding_max,128
 lae1g,bench_row_startup_cycles,392
 lae1g,block_engine_cycles,1920
-lae1g,cell_area_um2,13536
+lae1g,cell_area_um2,13555.2
 lae1g,core_area_um2,31584
 lae1g,die_area_um2,31584
 lae1g,die_aspect,1.50242
 lae1g,excepted_endpoints,238
 lae1g,exceptions,14
 lae1g,frame_load_1ghz_pct,78.352
-lae1g,hold_slack_ns,0.009632
+lae1g,hold_slack_ns,0.009993
 lae1g,max_delays_ns,1
 lae1g,period_ns,1
-lae1g,power_mw,48.4227
-lae1g,setup_slack_ns,0.021954
+lae1g,power_mw,48.4315
+lae1g,setup_slack_ns,0.026598
 lae1g,synth_cells,68132
 lae1g,timed_endpoints,82322
-lae1g,wire_length_um,615882
+lae1g,wire_length_um,616779
 lae24,bench_block_cycles,80
 lae24,bench_engines,24
 lae24,bench_estimate_fixed_cycles,307
@@ -124,17 +124,17 @@ lae24,bench_qp_load_pct,0.37
 lae24,bench_reads_outstanding_max,128
 lae24,bench_row_startup_cycles,507
 lae24,block_engine_cycles,1920
-lae24,cell_area_um2,14309
+lae24,cell_area_um2,14336.8
 lae24,core_area_um2,33102.4
 lae24,die_area_um2,33102.4
 lae24,die_aspect,1.50109
 lae24,excepted_endpoints,238
 lae24,exceptions,14
-lae24,hold_slack_ns,0.012118
+lae24,hold_slack_ns,0.010335
 lae24,max_delays_ns,2.25
 lae24,period_ns,1.25
-lae24,power_mw,42.8812
-lae24,setup_slack_ns,0.061723
+lae24,power_mw,42.8219
+lae24,setup_slack_ns,0.070647
 lae24,synth_cells,72379
 lae24,timed_endpoints,86974
-lae24,wire_length_um,714790
+lae24,wire_length_um,710142
