@@ -11,6 +11,16 @@ set hop_skew_free 3.0
 set hop_skew_price 1.5
 set hop_corner fast
 
+# The first and last flop of a chain are port registers, held to
+# port_register_window of the mean arrival. The SAD array's leaves came up
+# to 57 ps late at SS (run signoff-16), so a window here, in ps, makes each
+# chain end on a leaf within it at the slow and the fast corner. A third of
+# the port window left the routed derivative's ends 15.3 ps off the mean,
+# half of it at the slow corner alone 19.9 ps (run ends-1). Empty keeps
+# the ends chosen by place alone, as release 1.8 was laid out.
+set end_corner slow
+set end_window {}
+
 proc is_synchronizer {name} {
   foreach pattern $::scan_sync_patterns {
     if {[string match $pattern $name]} {
@@ -69,8 +79,8 @@ proc tree_path {net} {
 }
 
 # early and late arrival of the rising clock edge at a pin
-proc clock_edge {pin} {
-  with_output_to_variable text [list report_arrival -scene $::hop_corner -digits 3 $pin]
+proc clock_edge {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   foreach line [split $text "\n"] {
     if {[regexp {^\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} {
       return [list $early $late]
@@ -92,7 +102,7 @@ proc shared_credit {net_name} {
       set driver [driver_of $net]
       set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     }
-    lassign [clock_edge $pin] early late
+    lassign [clock_edge $pin $::hop_corner] early late
     set credit($net_name) [expr {$late - $early}]
   }
   return $credit($net_name)
@@ -150,14 +160,38 @@ foreach inst [$block getInsts] {
 foreach leaf [concat $apb_leaves $core_leaves] {
   set early_sum 0.0
   set late_sum 0.0
+  set middle_sum 0.0
   foreach inst $members($leaf) {
-    lassign [clock_edge [get_pins "[$inst getName]/CLK"]] early late
+    set pin [get_pins "[$inst getName]/CLK"]
+    lassign [clock_edge $pin $hop_corner] early late
     set early_sum [expr {$early_sum + $early}]
     set late_sum [expr {$late_sum + $late}]
+    lassign [clock_edge $pin $end_corner] early late
+    set middle_sum [expr {$middle_sum + ($early + $late) / 2.0}]
   }
   set count [llength $members($leaf)]
   set early_of($leaf) [expr {$early_sum / $count}]
   set late_of($leaf) [expr {$late_sum / $count}]
+  set middle_of($leaf) [expr {$middle_sum / $count}]
+}
+
+# each leaf against the mean of its clock's flops, the larger gap of the two corners
+foreach leaves [list $apb_leaves $core_leaves] {
+  set end_sum 0.0
+  set hop_sum 0.0
+  set count 0
+  foreach leaf $leaves {
+    set weight [llength $members($leaf)]
+    set end_sum [expr {$end_sum + $middle_of($leaf) * $weight}]
+    set hop_sum [expr {$hop_sum + ($early_of($leaf) + $late_of($leaf)) / 2.0 * $weight}]
+    incr count $weight
+  }
+  set end_mean [expr {$end_sum / $count}]
+  set hop_mean [expr {$hop_sum / $count}]
+  foreach leaf $leaves {
+    set hop_gap [expr {($early_of($leaf) + $late_of($leaf)) / 2.0 - $hop_mean}]
+    set gap_of($leaf) [expr {max(abs($middle_of($leaf) - $end_mean), abs($hop_gap))}]
+  }
 }
 
 # A unit is a leaf's share of one chain: {leaf flops x y}, at the flops' centroid.
@@ -257,11 +291,13 @@ proc edge_cost {from to} {
   return [expr {$length + $::hop_skew_price * max(0.0, [hop_skew $leaf_a $leaf_b] - $::hop_skew_free)}]
 }
 
+proc anchor {place} {
+  return [list "" {} {*}$place]
+}
+
 # Units are moved one at a time to the place in the walk where they cost
-# least, until no move gains.
-proc improve_walk {units start end} {
-  set start_unit [list "" {} {*}$start]
-  set end_unit [list "" {} {*}$end]
+# least, until no move gains. The walk holds start_unit and end_unit.
+proc improve_walk {units start_unit end_unit} {
   for {set round 0} {$round < 50} {incr round} {
     set gained 0
     for {set index 0} {$index < [llength $units]} {incr index} {
@@ -386,6 +422,77 @@ proc settle_tail {order} {
   return $order
 }
 
+# the unit nearest a chain end among those whose leaf lies within end_window
+# of the mean, or the one nearest the mean where none does; a tail needs a
+# flop that is no synchronizer
+proc end_unit {units place tail} {
+  set near -1
+  set near_distance 0
+  set close -1
+  set close_gap 0.0
+  for {set index 0} {$index < [llength $units]} {incr index} {
+    set unit [lindex $units $index]
+    lassign $unit leaf flops
+    if {$tail} {
+      set plain 0
+      foreach inst $flops {
+        if {![is_synchronizer [$inst getName]]} {
+          set plain 1
+          break
+        }
+      }
+      if {!$plain} {
+        continue
+      }
+    }
+    set gap $::gap_of($leaf)
+    if {$close < 0 || $gap < $close_gap} {
+      set close $index
+      set close_gap $gap
+    }
+    if {$gap <= $::end_window} {
+      set step [distance $place [unit_place $unit]]
+      if {$near < 0 || $step < $near_distance} {
+        set near $index
+        set near_distance $step
+      }
+    }
+  }
+  return [expr {$near >= 0 ? $near : $close}]
+}
+
+# a walk from start to end whose named ends (head, tail) sit on leaves near
+# the mean arrival
+proc end_walk {units start end ends} {
+  if {$::end_window eq ""} {
+    return [improve_walk [strip_walk $units] [anchor $start] [anchor $end]]
+  }
+  set head {}
+  set tail {}
+  if {"head" in $ends} {
+    set index [end_unit $units $start 0]
+    set head [lindex $units $index]
+    set units [lreplace $units $index $index]
+  }
+  if {"tail" in $ends} {
+    set index [end_unit $units $end 1]
+    if {$index >= 0} {
+      set tail [lindex $units $index]
+      set units [lreplace $units $index $index]
+    }
+  }
+  set first [expr {[llength $head] ? $head : [anchor $start]}]
+  set last [expr {[llength $tail] ? $tail : [anchor $end]}]
+  set walk [improve_walk [strip_walk $units] $first $last]
+  if {[llength $head]} {
+    set walk [linsert $walk 0 $head]
+  }
+  if {[llength $tail]} {
+    lappend walk $tail
+  }
+  return $walk
+}
+
 proc port_place {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -464,7 +571,7 @@ proc leaf_units {leaves} {
 # the clk leaves nearest the latch
 set apb_start [port_place "scan_in\[$scan_apb_chain\]"]
 set apb_end [port_place "scan_out\[$scan_apb_chain\]"]
-set apb_units [improve_walk [strip_walk [leaf_units $apb_leaves]] $apb_start $lockup_place]
+set apb_units [end_walk [leaf_units $apb_leaves] $apb_start $lockup_place head]
 set apb_order [settle_tail [walk_flops $apb_units $apb_start $lockup_place]]
 set lockup_position [llength $apb_order]
 set core_share [expr {$size($scan_apb_chain) - $lockup_position}]
@@ -484,7 +591,7 @@ foreach item [lsort -real -index 1 $ranked] {
   lappend near_units [lindex $item 0]
 }
 lassign [take_units $near_units $core_share from_lockup] near_units core_units
-set near_units [improve_walk [strip_walk $near_units] $lockup_place $apb_end]
+set near_units [end_walk $near_units $lockup_place $apb_end tail]
 set chains($scan_apb_chain) [concat $apb_order [settle_tail [walk_flops $near_units $lockup_place $apb_end]]]
 
 # the other chains take strips of whole leaves from west to east, and the
@@ -497,7 +604,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lassign [take_units $core_units $size($chain) flop_x] strip core_units
   set start [port_place "scan_in\[$chain\]"]
   set end [port_place "scan_out\[$chain\]"]
-  set strip [improve_walk [strip_walk $strip] $start $end]
+  set strip [end_walk $strip $start $end {head tail}]
   set chains($chain) [settle_tail [walk_flops $strip $start $end]]
 }
 
@@ -514,6 +621,19 @@ if {[tcl::mathop::+ {*}$lengths] != $total} {
   error "the chains hold [tcl::mathop::+ {*}$lengths] of $total scan flops"
 }
 set after [link_figures]
+
+# chain ends against their clock's mean
+set end_gap_max 0.0
+set ends_outside 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach inst [list [lindex $chains($chain) 0] [lindex $chains($chain) end]] {
+    set gap $gap_of($leaf_of($inst))
+    set end_gap_max [expr {max($end_gap_max, $gap)}]
+    if {$end_window ne "" && $gap > $end_window} {
+      incr ends_outside
+    }
+  }
+}
 
 # restitch; the nets that lose a scan load are kept to clear what fed only them
 proc scan_input_net {name} {
@@ -640,5 +760,9 @@ foreach {stage values} [list placed $before restitched $after] {
 puts $figures "chain_length_min $shortest"
 puts $figures "chain_length_max $longest"
 puts $figures "buffers_removed $removed"
+puts $figures "end_gap_max_ps [format %.1f $end_gap_max]"
+if {$end_window ne ""} {
+  puts $figures "ends_outside_[format %g $end_window]_ps $ends_outside"
+}
 close $figures
-puts "scan chains restitched by clock leaf: [lindex $after 1] of [lindex $after 0] links within a leaf (before [lindex $before 1]), [lindex $after 2] skewed hops (before [lindex $before 2]), scan wire [format %.0f [lindex $after 3]] um (before [format %.0f [lindex $before 3]]), $removed buffers removed"
+puts "scan chains restitched by clock leaf: [lindex $after 1] of [lindex $after 0] links within a leaf (before [lindex $before 1]), [lindex $after 2] skewed hops (before [lindex $before 2]), scan wire [format %.0f [lindex $after 3]] um (before [format %.0f [lindex $before 3]]), $removed buffers removed, chain ends [format %.1f $end_gap_max] ps at most from the mean at $end_corner and $hop_corner"

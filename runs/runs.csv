@@ -104,3 +104,5 @@ signoff-16,df10ad5,sign-off,24,72379,11696,61.7,0.0,12.1,,0,make PRODUCT=lae24 s
 signoff-16,df10ad5,sign-off,15,68132,10963,22.0,0.0,9.6,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (34.8 ps), report-hold-buffers (3413), rtl-forms-check (120 s limit) fail
 fix-1,b321a7e,route,15,65649,,65.1,0.0,13.0,,0,make final and make eco in the working build with repair_design -slew_margin 15 -cap_margin 15 on the routes: signoff run --only electrical passes on lae-frozen and lae-eco
 ci-20,b321a7e,CI,15,65649,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside the record run's own scripts: pass
+ends-1,4b73d23,cts,24,72379,,63.8,0.0,10.2,,,scan reorder with end_window 10 ps at two threads: lae24 port registers 20.7 ps at SS (57.2 before), 1989 hold cells; lae1g 9.4 ps but setup -5.4 ps; base 13.6 ps; window left off
+hold-7,4b73d23,route,15,65649,,65.0,0.0,11.4,,,hold cell causes at two threads: base read data 761 cells (slot registers 77 um from their pins); port_hold_buffers on m_axi_rdata gave 0-61 read data cells but totals 1737-2666 with the tree; lae1g macro_clock_levels_up 3 gave 3102 (3307); neither adopted
