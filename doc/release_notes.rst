@@ -4,21 +4,22 @@ Release notes
 Release 1.8
 -----------
 
-**Release 1.8 is not signed off yet; its record run is at commit df10ad5.** It mends four faults found at the
+**Release 1.8 is at commit 9e882a6.** It mends four faults found at the
 ports and in the constraints, in the base, the derivative ``lae24`` and
 the speed grade ``lae1g``, and lays out and signs off all three products
 again, with the late kit update applied to the base again as its ECO. From
-one clean clone at commit df10ad5, run signoff-16 (the three products side
-by side with ``SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS for ``lae24`` and ``lae1g`` (28 checks
-each) and SIGNOFF FAIL for ``lae-frozen`` and ``lae-eco`` on the
-electrical check alone: the slew of the net that drives ``scan_out[14]``'s
-port buffer read 325.1 ps at SS (348.6 ps after the kit update's ECO)
-against 320. Scan reorder ends chain 14 in a band register across the
-block from the pin, and no design repair follows the reorder. Commit
-b321a7e repairs design rules on the routes with a 15% margin, and sign-off's
-electrical check then passes on both rebuilt base databases; the products
-are to be signed off again at that commit, and the release run that
-compares the recorded rows was not run.
+one clean clone, run signoff-17 (the three products side by side with
+``SIGNOFF_FLAGS=--record`` at commit 4b73d23) and then run release-9 (the
+same with ``SIGNOFF_FLAGS=--release`` at 9e882a6, the layouts reused) gave
+SIGNOFF PASS for ``lae-frozen``, ``lae-eco``, ``lae24`` and ``lae1g``.
+Own scripts miss nine goals, and ``lae24``'s spare share is 0.999% against
+the specification's 1% (below). The first record, run signoff-16 at
+df10ad5, failed the base's two databases on the electrical check alone:
+the slew of the net that drives ``scan_out[14]``'s port buffer read 325.1
+ps at SS (348.6 ps after the ECO) against 320, because scan reorder ends
+chain 14 in a band register across the block and no design repair followed
+the reorder. Commit b321a7e repairs design rules on the routes with a 15%
+margin.
 
 Write limit (run limit-1, R54). The record writer and the propagate drain
 started a write burst whenever the address register was free, and nothing
@@ -71,18 +72,42 @@ takes the port buffer also where hold repair made it a delay cell, and the
 window buffer's entries are registers of their own so that sign-off's RTL
 reader finds no memory.
 
-Results (run signoff-16). Setup at SS in mode func +70.6 ps (frozen),
-+61.7 (``lae24``), +22.0 (``lae1g``); hold +10.0, +12.1, +9.6 ps; cells
-from synthesis 65,649, 72,379 and 68,132; workload power with the limits'
-fixed share 39.27, 42.88 and 48.42 mW (38.04, 41.05, 47.31 at release
-1.7); clock groups at TT 4.364 mW (frozen), 4.935 mW (``lae24``) and 5.286 mW
-(``lae1g``).
-Own scripts missed: the targets checks' port-register window in ``lae24``
-(56.9 ps) and ``lae1g`` (34.8 ps) and their old utilization item, hold
-cells in the frozen base (2,507) and ``lae1g`` (3,413, goal 2,184),
-``lae24``'s view SDC (2.43 ps), leakage in the frozen base (87.4 uW) and its ECO (96.6 uW, goal
-84.8) and ``lae24`` (104.0 uW, goal 93), and
-``lae1g``'s RTL-form proofs at 120 s. Each stands in signoff/pending.
+Results (run signoff-17, equal in run release-9). Setup at SS in mode
+func +69.6 ps (frozen), +61.3 (ECO), +70.6 (``lae24``), +26.6 (``lae1g``);
+hold +11.1, +11.0, +10.3 and +10.0 ps; cells from synthesis 65,649, 72,379
+and 68,132; workload power with the limits' fixed share 39.28, 39.40,
+42.82 and 48.43 mW (38.04, 38.14, 41.05 and 47.31 at release 1.7); clock
+groups at TT 4.368, 4.405, 4.934 and 5.293 mW, within release 1.7's goals.
+
+Own scripts missed, each in signoff/pending:
+
+- Port registers from the mean arrival (own window 30 ps): ``lae24``
+  57.2 ps at SS, ``lae1g`` 35.2 ps. Each register outside is a scan
+  chain's first or last flop in the SAD array, whose leaves arrive 40 to
+  57 ps late since the array was fenced. Scan reorder can now end each
+  chain on a leaf near the mean (``end_window``, empty in this release);
+  with 10 ps the check passed in all three products but ``lae1g`` lost its
+  setup margin on that build (run ends-1).
+- Hold cells: 2,500 in the frozen base and 3,307 in ``lae1g`` (goal
+  2,184), 2,758 in ``lae24`` (goal 2,400). In the base the window beat
+  buffer draws the read data slot registers 77 um from their pins, where
+  their clock comes after the input budget's reference, and each slot is
+  padded on its own (761 cells on ``m_axi_rdata``). In ``lae1g`` the tree
+  has 19,726 sinks against 13,837, so two levels above the SAD memories'
+  leaf no longer puts them ahead of the registers (1,143 cells on memory
+  inputs). Delay-cell port buffers on the read data and a higher memory
+  level were tried and not adopted (run hold-7).
+- Standard-cell leakage at TT: 87.5 uW in the frozen base and 96.1 uW in
+  its ECO (goal 84.8), 96.6 uW in ``lae24`` (goal 93). The added flops keep
+  the first threshold, and sequential cells take 55.1 of the base's 80.4 uW
+  in the flow's estimate after power recovery.
+- ``lae24``'s view SDC: frozen func TT setup 3.41 ps from sign-off's
+  (bound 2 ps). Sign-off's worst path at TT runs from the input port
+  ``m_axi_rvalid`` to ``u_fetch.reads_out[7]``, so the difference lies in
+  the view's input budget; not traced further.
+- ``lae24``'s spare share: 143.25 um2 of spares against 14,336.85 um2 of
+  standard cells, 0.999%, under the specification's 1%. The routes'
+  design rule repair added 28 um2 (1.001% in run signoff-16).
 
 Documents. The specification's Throughput states the rates on rows whose
 width is not a multiple of 16 blocks with the values ring's bound (run

@@ -1,5 +1,5 @@
 Run ends-1: scan chain ends near the mean clock arrival (trial)
-==============================================================
+===============================================================
 
 The targets check holds every port register to 30 ps of the mean clock
 arrival. In run signoff-17 it failed in ``lae24`` (57.2 ps at SS, seven

@@ -99,10 +99,17 @@ floor-1,6dd7daa,route,24,72379,11696,65.0,0.0,13.1,0,0,make PRODUCT=lae24 final:
 floor-1,6dd7daa,route,15,68132,10963,25.0,0.0,10.5,0,0,make PRODUCT=lae1g final at clk 1.0 ns: fence at the column's foot; utilization 59.23%; floorplan check pass
 placement-1,b83aacf,simulation,15,,,,,,,,workload case with the measure's frames placed 1 to 113 lines apart in twelve ways and the case moved 0 to 3.5 KB: block_cycles 128.00 at L 200 and 250 in every placement
 rates-1,b83aacf,simulation,15,,,,,,,,make bench-rate-widths: propagate / QP cycles a block at 1 to 240 blocks a row at L 200; rows a multiple of 16 wide keep 2.0 / 1.5
-signoff-16,df10ad5,sign-off,15,65649,10797,70.6,0.0,10.0,,0,make signoff --record SIGNOFF_JOBS=6; lae-frozen SIGNOFF FAIL electrical (scan_out[14] slew 325.1 ps at SS against 320); lae-eco SIGNOFF FAIL electrical (348.6 ps); own scripts: check-targets and eco-check-targets fail on the old 52% utilization item, report-hold-buffers 2507 (goal 2184), report-power leakage 87.4 uW (goal 84.8); clock groups 4.364 mW
-signoff-16,df10ad5,sign-off,24,72379,11696,61.7,0.0,12.1,,0,make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=3; lae24 SIGNOFF PASS 28 checks; own scripts: check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) fail
-signoff-16,df10ad5,sign-off,15,68132,10963,22.0,0.0,9.6,,0,make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (34.8 ps), report-hold-buffers (3413), rtl-forms-check (120 s limit) fail
+signoff-16,df10ad5,sign-off,15,65649,10797,70.6,0.0,10.0,,0,"make signoff --record SIGNOFF_JOBS=6; lae-frozen SIGNOFF FAIL electrical (scan_out[14] slew 325.1 ps at SS against 320); lae-eco SIGNOFF FAIL electrical (348.6 ps); own scripts: check-targets and eco-check-targets fail on the old 52% utilization item, report-hold-buffers 2507 (goal 2184), report-power leakage 87.4 uW (goal 84.8); clock groups 4.364 mW"
+signoff-16,df10ad5,sign-off,24,72379,11696,61.7,0.0,12.1,,0,"make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=3; lae24 SIGNOFF PASS 28 checks; own scripts: check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) fail"
+signoff-16,df10ad5,sign-off,15,68132,10963,22.0,0.0,9.6,,0,"make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (34.8 ps), report-hold-buffers (3413), rtl-forms-check (120 s limit) fail"
 fix-1,b321a7e,route,15,65649,,65.1,0.0,13.0,,0,make final and make eco in the working build with repair_design -slew_margin 15 -cap_margin 15 on the routes: signoff run --only electrical passes on lae-frozen and lae-eco
 ci-20,b321a7e,CI,15,65649,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside the record run's own scripts: pass
-ends-1,4b73d23,cts,24,72379,,63.8,0.0,10.2,,,scan reorder with end_window 10 ps at two threads: lae24 port registers 20.7 ps at SS (57.2 before), 1989 hold cells; lae1g 9.4 ps but setup -5.4 ps; base 13.6 ps; window left off
+ends-1,4b73d23,cts,24,72379,,63.8,0.0,10.2,,,"scan reorder with end_window 10 ps at two threads: lae24 port registers 20.7 ps at SS (57.2 before), 1989 hold cells; lae1g 9.4 ps but setup -5.4 ps; base 13.6 ps; window left off"
 hold-7,4b73d23,route,15,65649,,65.0,0.0,11.4,,,hold cell causes at two threads: base read data 761 cells (slot registers 77 um from their pins); port_hold_buffers on m_axi_rdata gave 0-61 read data cells but totals 1737-2666 with the tree; lae1g macro_clock_levels_up 3 gave 3102 (3307); neither adopted
+signoff-17,4b73d23,sign-off,15,65649,10797,69.6,0.0,11.1,,0,"make signoff --record SIGNOFF_JOBS=6 in a clean clone; lae-frozen SIGNOFF PASS 28 checks; lae-eco SIGNOFF PASS 29 (setup +61.3 ps); own scripts: report-hold-buffers 2500 (goal 2184), report-power leakage 87.5 uW, eco-report-power 96.1 uW; the rest stopped after eco-report-power for release-9"
+signoff-17,4b73d23,sign-off,24,72379,11696,70.6,0.0,10.3,,0,"make PRODUCT=lae24 signoff --record SIGNOFF_JOBS=3; lae24 SIGNOFF PASS 28 checks; own scripts: check-targets (57.2 ps), check-view-sdc (3.41 ps at TT), report-hold-buffers (2758), report-power (leakage 96.6 uW), report-spares (share 0.999%) fail"
+signoff-17,4b73d23,sign-off,15,68132,10963,26.6,0.0,10.0,,0,"make PRODUCT=lae1g signoff --record SIGNOFF_JOBS=4 at clk 1.0 ns; lae1g SIGNOFF PASS 28 checks; own scripts: check-targets (35.2 ps), report-hold-buffers (3307) fail; rtl-forms-check passes"
+release-9,9e882a6,release sign-off,15,65649,10797,69.6,0.0,11.1,,0,make signoff --release SIGNOFF_JOBS=6 in the record's clone at 9e882a6 (layouts reused); frozen SIGNOFF PASS 29 checks; eco SIGNOFF PASS 30; release 1.8
+release-9,9e882a6,release sign-off,24,72379,11696,70.6,0.0,10.3,,0,"make PRODUCT=lae24 signoff --release SIGNOFF_JOBS=4 in the same clone; lae24 SIGNOFF PASS 29 checks; own scripts 12 pass, 5 open (pending); release 1.8"
+release-9,9e882a6,release sign-off,15,68132,10963,26.6,0.0,10.0,,0,"make PRODUCT=lae1g signoff --release SIGNOFF_JOBS=5 in the same clone; lae1g SIGNOFF PASS 29 checks at clk 1.0 ns; own scripts 17 pass, 2 open (pending); release 1.8"
+ci-21,3adf623,CI,15,65649,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side) beside release-9: pass in about 22 minutes

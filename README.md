@@ -12,21 +12,21 @@ synthesis and 1,275 spare cells in its base layers. The same RTL gives two
 more products, the derivative `lae24` with 24 SAD engines and the speed
 grade `lae1g`, the base's function closed at 1 GHz.
 
-The last signed-off release is 1.7 at commit a3193c7 (runs signoff-15 and
-release-8), and the targets table gives its figures. Release 1.8 mends four
-faults at the ports and in the constraints: a 128th unanswered write burst
-that could end a pass early, read data of one ID waiting behind another's
-at N = 24, accumulating propagate passes over two cycles a block, and the
-scan lockup window that no constraint held. Its run signoff-16 (commit
-df10ad5) gave SIGNOFF PASS for `lae24` and `lae1g` and failed the base's
-`lae-frozen` and `lae-eco` on one slew limit, which commit b321a7e mends
-without a new sign-off yet; its figures are in the section Release 1.8
-below. Run records are in [runs/](runs/), and the history of each release
-is in [doc/release_notes.rst](doc/release_notes.rst).
+The last signed-off release is 1.8 at commit 9e882a6 (runs signoff-17 and
+release-9). It mends four faults at the ports and in the constraints of
+release 1.7: a 128th unanswered write burst that could end a pass early,
+read data of one ID waiting behind another's at N = 24, accumulating
+propagate passes over two cycles a block, and the scan lockup window that
+no constraint held. All four products gave SIGNOFF PASS; nine goals of the
+own scripts and `lae24`'s spare share of the specification are missed, as
+the section Release 1.8 below lists. Run records are in [runs/](runs/),
+and the history of each release is in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ![Placed layout](doc/images/lae_placed.png)
 
-The placed base of run signoff-16 (`make picture`) has the coarse and
+The placed base of run signoff-16 (`make picture`; the placed DEF of run
+signoff-17 is the same byte for byte) has the coarse and
 current memories on the west edge, the window memories either side of the
 SAD array, which is fenced into the foot of its column (the shaded box)
 with the window beat buffer above it, the band memories as two facing pairs
@@ -45,28 +45,43 @@ Each configuration has its locked limits beside it (`lae.limits.toml`,
 `lae24.limits.toml`, `lae1g.limits.toml`). The two newer products pin their
 outlines and have no ECO variant.
 
-## Release 1.8 (run signoff-16, commit df10ad5)
+## Release 1.8 (runs signoff-17 and release-9, commit 9e882a6)
+
+The figures are those of run signoff-17 (commit 4b73d23, the same RTL and
+layouts), equal in run release-9, unless a row names another run. Rows
+that this table does not give keep release 1.7's figures in the table
+after it, which were not restated; the checks behind them passed in run
+release-9.
 
 | Target | Specification | Frozen | ECO | lae24 | lae1g |
 |---|---|---|---|---|---|
-| SIGNOFF verdict, record run | PASS | FAIL: electrical, `scan_out[14]` slew 325.1 ps at SS (limit 320) | FAIL: electrical, 7 pins, 348.6 ps | PASS, 28 checks | PASS, 28 checks |
-| Write bursts unanswered (`make bench-write-limit`) | at most 127 | 127 (137 on release 1.7's RTL) | same RTL | 127 | 127 |
-| `block_cycles` at `L` = 200, ID 0 / ID 1 / oldest first (`make bench-read-order`) | `T`, no block inside a row waiting | 128.00, no wait | same RTL | 80.00, no wait (84.09 and 85.50 before) | 128.00, no wait |
+| SIGNOFF verdict, release-9 (record signoff-17) | PASS | PASS, 29 checks (28) | PASS, 30 (29) | PASS, 29 (28) | PASS, 29 (28) |
+| Write bursts unanswered (`make bench-write-limit`, run limit-1) | at most 127 | 127 (137 on release 1.7's RTL) | same RTL | 127 | 127 |
+| `block_cycles` at `L` = 200, ID 0 / ID 1 / oldest first (`make bench-read-order`, run order-1) | `T`, no block inside a row waiting | 128.00, no wait | same RTL | 80.00, no wait (84.09 and 85.50 before) | 128.00, no wait |
 | Same with latencies drawn from 10 to 200 | no block inside a row waiting | none in 4 + 18 runs | same RTL | oldest first none in 4; other orders 3 of 18 runs wait (2, 39, 1 cycles) | none |
-| Accumulating propagate 240 x 135 at `L` = 200 (`make bench-propagate-rate`) | at most 2.0 cycles a block | 1.94 (1.91 by difference; 2.21 before) | same RTL | 1.94 | 1.94 |
-| Lockup latch to chain 15's first `clk` flop, shift, SS | 4 ns window: +1 ns / -1 ns with latencies | setup +1,049 ps, hold +821 ps | | +1,084 / +783 ps | +1,066 / +806 ps |
-| Setup at SS, func; hold | 0 or better | +70.6 ps; +10.0 ps | | +61.7; +12.1 ps | +22.0; +9.6 ps |
+| Accumulating propagate 240 x 135 at `L` = 200 (`make bench-propagate-rate`, run accum-1) | at most 2.0 cycles a block | 1.94 (1.91 by difference; 2.21 before) | same RTL | 1.94 | 1.94 |
+| Lockup latch to chain 15's first `clk` flop, shift, SS | 4 ns window: +1 ns / -1 ns with latencies | setup +1,048.7 ps, hold +821.7 ps | | +1,085.8 / +781.4 ps | +1,068.9 / +803.8 ps |
+| Setup at SS, func / shift | 0 or better | +69.6 / +1,048.7 ps | +61.3 / +1,054.8 ps | +70.6 / +1,059.8 ps | +26.6 / +808.8 ps |
+| Hold, both modes (worst, FF) | 0 or better | +11.1 ps | +11.0 ps | +10.3 ps | +10.0 ps |
+| Setup at SS, func, frozen database | at least +50 ps | +69.6 ps | | | |
+| Standard cells from synthesis | about 50,000 (ceiling 100,000) | 65,649 | | 72,379 | 68,132 |
 | Starting utilization | the outline's (locked) | 59.16% | same | 58.73% | 59.23% |
-| Own scripts | pass | check-targets on the old 52% item, report-hold-buffers (2,507), report-power (leakage 87.4 uW, goal 84.8) | eco-check-targets, the same; eco-report-power (leakage 96.6 uW) | check-targets (port registers 56.9 ps), check-view-sdc (2.43 ps), report-power (leakage 104.0 uW) | check-targets (34.8 ps), report-hold-buffers (3,413), rtl-forms-check (120 s) |
-| Clock groups at TT | at most 4.72 (base), 5.21 (lae24), 6.16 mW (lae1g) | 4.364 mW | | 4.935 mW | 5.286 mW |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same | | 27 of 30, 19 of 20 |
+| Spare cells | 1 to 2% of the standard-cell area | 1.08% | 1.08% | **0.999%** (143.25 of 14,336.85 um2; 1.001% in signoff-16) | 1.06% |
+| Hold cells | at most 2,184, lae24 2,400 | **2,500** | **2,502** | **2,758** | **3,307** |
+| Standard-cell leakage at TT | at most 84.8 uW, lae24 93, lae1g 150 | **87.5 uW** | **96.1 uW** | **96.6 uW** | 97.0 uW |
+| Port registers from the mean arrival (own check within 30 ps) | within 5% of the period | 19.8 ps (own check passes) | 20.6 ps (passes) | **57.2 ps** (own check, SS; sign-off 61.4) | **35.2 ps** (own check; sign-off 34.8) |
+| View SDC standing alone | within 2 ps of sign-off | pass | pass | **func TT 3.41 ps** | pass |
+| Power of the workload | at most 42.5 mW (base) | 39.28 mW | 39.40 mW | 42.82 mW | 48.43 mW |
+| Memories / standard cells at TT | at most 6.9 / 9.30 mW (base) | 4.862 / 8.414 mW | 4.868 / 8.528 mW | 6.333 / 10.489 mW | 5.568 / 10.363 mW |
+| Clock groups at TT | at most 4.72 (base), 5.21 (lae24), 6.16 mW (lae1g) | 4.368 mW | 4.405 mW | 4.934 mW | 5.293 mW |
+| Clock-pin slew | at most 60 ps; the frozen tree 58.5 ps | 51.2 ps | 53.0 ps | 43.1 ps | 44.9 ps |
+| Static IR drop | at most 3% a rail | 0.69% | 0.69% | 0.77% | 0.86% |
+| Coverage | 90% of lines and branches | 100%, 99.56% | same | 99.83%, 99.38% | 100%, 99.56% |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | same | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 
-Each miss stands in [signoff/pending](signoff/pending) and in the run
-record. The base's own scripts after `eco-report-power` had not finished
-when the record was written, and are not reported. Commit b321a7e repairs design rules on the routes with a 15%
-margin, and on the base rebuilt at that commit sign-off's electrical check
-passes on both databases; the full sign-off of that commit and the release
-run are still to come.
+A bold figure misses its goal. Each miss stands in
+[signoff/pending](signoff/pending), in run signoff-17 and in the release
+notes with its traced cause (runs ends-1 and hold-7).
 
 ## Targets and results (release 1.7)
 
@@ -149,29 +164,38 @@ block's own power times 160 ns in the base, 100 ns in `lae24`, 128 ns in
 ## Status
 
 Closed at release 1.8 (runs limit-1, order-1, accum-1, lockup-1,
-signoff-16): the write limit of 127 unanswered bursts holds in every
-product; at N = 24 no block inside a row waits at `L` = 200 with ID 0's,
-ID 1's or the oldest due beat first, or with drawn latencies oldest first;
-the accumulating propagate pass takes 1.94 cycles a block; the shift
-constraints hold the 4 ns lockup window with about 1 ns to spare;
-`lae24` and `lae1g` gave SIGNOFF PASS. The documents bound the status
-handshake and state the propagate and QP rates by row width (run rates-1).
+signoff-17, release-9): the write limit of 127 unanswered bursts holds in
+every product; at N = 24 no block inside a row waits at `L` = 200 with ID
+0's, ID 1's or the oldest due beat first, or with drawn latencies oldest
+first; the accumulating propagate pass takes 1.94 cycles a block; the
+shift constraints hold the 4 ns lockup window with about 1 ns to spare;
+`lae-frozen`, `lae-eco`, `lae24` and `lae1g` gave SIGNOFF PASS, the base's
+electrical miss of run signoff-16 (`scan_out[14]`'s net slew) mended by
+design rule repair on the routes. The documents bound the status handshake
+and state the propagate and QP rates by row width (run rates-1).
 
 Open at release 1.8:
 
-- `lae-frozen` and `lae-eco` failed sign-off's electrical check on the
-  slew of `scan_out[14]`'s net (325.1 and 348.6 ps at SS against 320). The
-  margin of commit b321a7e clears it on both rebuilt databases (electrical
-  check only); the four products are to be signed off again at that commit,
-  and the release run has not been run.
-- Own scripts in [signoff/pending](signoff/pending): port registers 56.9 ps
-  (`lae24`) and 34.8 ps (`lae1g`) from the mean against the 30 ps window;
-  `lae24`'s view SDC 2.43 ps from sign-off; hold cells 2,507 in the
-  frozen base and 3,413 in `lae1g` (goal 2,184; 1,182 on `lae1g`'s memory
-  inputs); leakage 87.4 uW in the frozen base and 96.6 uW in its ECO (goal 84.8) and 104.0 uW in
-  `lae24` (goal 93); `lae1g`'s RTL-form proofs ran out of 120 s beside three sign-off
-  runs (600 s from commit 5e1b1cf); the utilization items of the targets
-  checks, mended in b321a7e.
+- `lae24`'s spare share is 0.999% of the standard-cell area against the
+  specification's 1 to 2%: the routes' design rule repair added 28 um2 of
+  cells to a layout at 1.001%.
+- Port registers off the mean arrival beyond the own check's 30 ps:
+  57.2 ps in `lae24` and 35.2 ps in `lae1g`, each a scan chain end in the
+  SAD array. Scan reorder's `end_window` clears the check in all three
+  products but cost `lae1g` its setup margin in one trial build, and is off
+  (run ends-1).
+- Hold cells over their goals: 2,500 in the frozen base (761 on the read
+  data, whose slot registers the window buffer draws 77 um from their
+  pins), 2,758 in `lae24` and 3,307 in `lae1g` (1,143 on memory inputs,
+  whose tree level no longer leads the registers). Two trials were not
+  adopted (run hold-7).
+- Standard-cell leakage at TT over its goals: 87.5 uW in the frozen base
+  and 96.1 uW in its ECO (84.8) and 96.6 uW in `lae24` (93), with the added
+  flops at the first threshold.
+- `lae24`'s view SDC reads the frozen func TT setup 3.41 ps from
+  sign-off's (bound 2 ps). The worst path at TT runs from the input port
+  `m_axi_rvalid` to `u_fetch.reads_out[7]`, so the difference lies in the
+  view's input budget; not traced further.
 - Drawn latencies under other orders than the oldest first let one block
   inside a row wait in three of 18 runs at N = 24 (`make PRODUCT=lae24
   bench-read-order-drawn`, outside CI), and the window beat buffer's 22
@@ -186,7 +210,8 @@ Open at release 1.8:
   The status handshake bounds of the interface are derived, not tested. A
   spread of `block_cycles` with the arrays' placement was not reproduced
   (run placement-1). Data mutant 28 (the existing read's valid reset) is
-  argued equivalent, with no test.
+  argued equivalent, with no test, and data mutant 20 (the record writer's
+  `drain_state[0]`) is not analysed.
 - The gate proof of release 1.7 holds at a3193c7 and is no longer run.
 
 Closed at release 1.7: release-8 gave SIGNOFF PASS for `lae-frozen`, `lae-eco`, `lae24`
@@ -320,7 +345,7 @@ propagate rate tests.
 
 | Release | Commit | Runs | Products |
 |---|---|---|---|
-| 1.8 (not signed off) | df10ad5 | record signoff-16 | `lae24`, `lae1g` PASS; `lae-frozen`, `lae-eco` FAIL electrical |
+| 1.8 | 9e882a6 | release-9, record signoff-17 at 4b73d23 | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.7 | a3193c7 | release-8, record signoff-15 at 10b3fa7 | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.6 | 4adff23 | release-7, record signoff-14 at c55ec7c | `lae-frozen`, `lae-eco`, `lae24`, `lae1g` |
 | 1.5 | cec1b1b | release-6, record signoff-13 at ea22374 | `lae-frozen`, `lae-eco`, `lae24` |
