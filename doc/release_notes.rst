@@ -56,9 +56,9 @@ Scan lockup window (run lockup-1, R57). The shift constraints bound chain
 15's lockup latch to ``clk`` at 1 ns and -1 ns with the latencies counted,
 which is the stated 4 ns between the clocks' edges; the allow reason and
 the stitch comment state 4 ns, and the speed grade's constraints say scan at
-50% of its period. In run signoff-16 the latch's path has +1,049 ps of
-setup and +821 ps of hold at SS in the base (+1,084 / +783 in ``lae24``,
-+1,066 / +806 in ``lae1g``).
+50% of its period. In run signoff-17 the latch's path has +1,048.7 ps of
+setup and +821.7 ps of hold at SS in the base (+1,085.8 / +781.4 in
+``lae24``, +1,068.9 / +803.8 in ``lae1g``), from sign-off's timing tables.
 
 Layout (run floor-1, R61). The added cells fill the locked outlines to
 59.2% (58.7% in ``lae24``), and without a fence the window buffer took the
