@@ -25,9 +25,10 @@ lae24      12        check-targets (57.2 ps), check-view-sdc (3.41 ps at
                      TT), report-hold-buffers (2,758), report-power
                      (leakage 96.6 uW), report-spares (0.999%)
 lae1g      17        check-targets (35.2 ps), report-hold-buffers (3,307)
-base       running   the base's own scripts were running when this record
-                     was written; run signoff-17 ran them up to
-                     eco-report-power
+base       12        report-hold-buffers (2,500), report-power (leakage
+                     87.5 uW), eco-report-power (96.1 uW); the scripts
+                     from report-power-test on were still running when
+                     this record was written and are not reported
 =========  ========  ====================================================
 
-None of ``lae24``'s or ``lae1g``'s failed outside the pending list.
+None that finished failed outside the pending list.
