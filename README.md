@@ -81,7 +81,12 @@ release-9.
 
 A bold figure misses its goal. Each miss stands in
 [signoff/pending](signoff/pending), in run signoff-17 and in the release
-notes with its traced cause (runs ends-1 and hold-7).
+notes with its traced cause (runs ends-1 and hold-7). In run release-9 the
+base's own scripts after `eco-report-power` (the power test, spare and
+clock-tree reports, `gate-use` and the three new tests) had not finished
+when this README was written, and are not reported there; the spare
+figures above are from `make report-spares` and `eco-report-spares` on the
+same layouts, and `gate-use` and the three tests passed in CI (run ci-21).
 
 ## Targets and results (release 1.7)
 
