@@ -64,14 +64,17 @@ module lae_read_order_tb;
   lae_bench bench (.*);
 
   // The SAD array starts a block at the clk edge after a cycle with front_start high, its next_bx
-  // and next_by naming the block. Inside a row each block must start T cycles after the one
-  // before it, and any cycle beyond T is a wait.
+  // and next_by naming the block. Inside a row each block from first_inside on must start T
+  // cycles after the one before it, and any cycle beyond T is a wait. first_inside is 1 unless
+  // a plusarg sets it; 2 leaves block 1 to the row start-up, which rows of 8 and 40 blocks
+  // lengthen from N = 20 on.
 
   wire          block_start = dut.u_sad.front_start;
   wire [7:0]    block_x = dut.u_sad.next_bx;
   wire [7:0]    block_y = dut.u_sad.next_by;
 
   int           block_cycles;
+  int           first_inside = 1;
   longint       cycle = 0;
   longint       last_start = -1;
   int           last_x;
@@ -89,6 +92,20 @@ module lae_read_order_tb;
   initial begin
     block_cycles = 8 * (1920 / dut.ENGINES / 8 - 4) + 32;
     void'($value$plusargs("block_cycles=%d", block_cycles));
+    void'($value$plusargs("first_inside=%d", first_inside));
+  end
+
+  // cycles in which the port presents a beat that the block does not take, by the beat's ID
+  longint       refused_id0 = 0;
+  longint       refused_id1 = 0;
+  longint       refused_other = 0;
+
+  always @(negedge clk) begin
+    if (m_axi_rvalid === 1'b1 && m_axi_rready !== 1'b1) begin
+      if (m_axi_rid == 4'd0) refused_id0++;
+      else if (m_axi_rid == 4'd1) refused_id1++;
+      else refused_other++;
+    end
   end
 
   always @(negedge clk) begin
@@ -101,7 +118,7 @@ module lae_read_order_tb;
       running = 1;
     end
     if (block_start) begin
-      if (last_start >= 0 && int'(block_y) == last_y && int'(block_x) == last_x + 1
+      if (last_start >= 0 && int'(block_y) == last_y && int'(block_x) == last_x + 1 && int'(block_x) >= first_inside
           && cycle - last_start > block_cycles) begin
         longint late;
         late = cycle - last_start - block_cycles;
@@ -141,6 +158,7 @@ module lae_read_order_tb;
     $display("FIGURE row_wait_blocks %0d", waiting_blocks);
     $display("FIGURE row_wait_max %0d", wait_max);
     $display("FIGURE sad_blocks %0d", blocks);
+    $display("FIGURE refused_beat_cycles id0 %0d id1 %0d other %0d", refused_id0, refused_id1, refused_other);
   end
 
 endmodule

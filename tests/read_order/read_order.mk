@@ -1,9 +1,10 @@
 READ_ORDER_DIR := $(BUILD_DIR)/read_order
 READ_ORDER_CASE := $(READ_ORDER_DIR)/cases/read_order.case
+READ_DRAWN_CASE := $(READ_ORDER_DIR)/cases/read_drawn.case
 READ_ORDER_FILES = $(BENCH_RTL) $(BENCH_MODELS) tests/read_order/lae_axi_memory.sv tb/lae_axi_checker.sv \
   tb/lae_bench.sv tests/read_order/lae_read_order_tb.sv
-READ_ORDER_SIM = $(call simulate,lae_read_order_tb,$(READ_ORDER_FILES)) +test=workload +cases=$(READ_ORDER_CASE) \
-  +b_delay=10 +period_ns=$(BENCH_PERIOD_NS)
+READ_ORDER_SIM = $(call simulate,lae_read_order_tb,$(READ_ORDER_FILES)) +test=workload +b_delay=10 \
+  +period_ns=$(BENCH_PERIOD_NS)
 
 # T of the product's engine count
 READ_ORDER_BLOCK_CYCLES := $(if $(filter 24,$(CASE_ENGINES)),80.00,128.00)
@@ -18,8 +19,15 @@ $(READ_ORDER_CASE): tests/read_order/gen_read_order.py model/gen_cases.py model/
 	@mkdir -p $(@D)
 	python3 tests/read_order/gen_read_order.py --engines $(CASE_ENGINES) --out $(@D) > $(@D)/generate.log
 
+$(READ_DRAWN_CASE): tests/read_order/gen_read_order.py model/gen_cases.py model/lae_model.py
+	@mkdir -p $(@D)
+	python3 tests/read_order/gen_read_order.py --engines $(CASE_ENGINES) --case read_drawn --out $(@D) \
+	  > $(@D)/generate_drawn.log
+
 # $(call read_order_run,NAME,PLUSARGS,BLOCK_CYCLES): one run, its figures, and FAIL lines for a failed
-# bench, a block inside a row that waited, or block_cycles other than BLOCK_CYCLES when one is given
+# bench, a block inside a row that waited, or block_cycles other than BLOCK_CYCLES when one is given.
+# PLUSARGS name the case. The cycles in which the port left a beat of ID 0, ID 1 or another ID
+# untaken are figures only.
 read_order_run = ( log=$(READ_ORDER_DIR)/$(1).log; \
   start=$$(date +%s%N); \
   $(READ_ORDER_SIM) $(2) > $$log 2>&1; \
@@ -28,6 +36,7 @@ read_order_run = ( log=$(READ_ORDER_DIR)/$(1).log; \
   block=$$(sed -n 's/^FIGURE block_cycles //p' $$log); \
   waits=$$(sed -n 's/^FIGURE row_wait_cycles //p' $$log); \
   blocks=$$(sed -n 's/^FIGURE row_wait_blocks //p' $$log); \
+  refused=$$(sed -n 's/^FIGURE refused_beat_cycles //p' $$log); \
   reasons=""; \
   if [ $$status != 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
     reasons="$$reasons|the bench failed (exit status $$status), see $$log"; \
@@ -39,8 +48,9 @@ read_order_run = ( log=$(READ_ORDER_DIR)/$(1).log; \
     reasons="$$reasons|block_cycles $${block:-none}, not $(3)"; \
   fi; \
   if [ -z "$$reasons" ]; then result=PASS; else result=FAIL; fi; \
-  printf 'read order %s: %s (%d.%03d s) block_cycles %s, row_wait_cycles %s in %s blocks\n' $(1) $$result \
-    $$((milliseconds / 1000)) $$((milliseconds % 1000)) "$${block:-none}" "$${waits:-none}" "$${blocks:-none}"; \
+  printf 'read order %s: %s (%d.%03d s) block_cycles %s, row_wait_cycles %s in %s blocks, beats refused %s\n' \
+    $(1) $$result $$((milliseconds / 1000)) $$((milliseconds % 1000)) "$${block:-none}" "$${waits:-none}" \
+    "$${blocks:-none}" "$${refused:-none}"; \
   if [ -n "$$reasons" ]; then \
     echo "$$reasons" | tr '|' '\n' | sed -n 's/^./  FAIL: &/p'; grep -m 3 '^ERROR\|BENCH FAIL' $$log | sed 's/^/  /'; \
     grep -h 'beyond T$$' $$log | head -4 | sed 's/^NOTE [0-9]*: /  /'; \
@@ -50,9 +60,9 @@ read_order_run = ( log=$(READ_ORDER_DIR)/$(1).log; \
 bench-read-order: $(READ_ORDER_CASE)
 	@mkdir -p $(READ_ORDER_DIR)
 	@failed=0; \
-	$(foreach order,$(READ_ORDER_FIXED),$(call read_order_run,$(order),+read_order=$(order) +latency=200,$(READ_ORDER_BLOCK_CYCLES)) \
+	$(foreach order,$(READ_ORDER_FIXED),$(call read_order_run,$(order),+cases=$(READ_ORDER_CASE) +read_order=$(order) +latency=200,$(READ_ORDER_BLOCK_CYCLES)) \
 	  || failed=1;) \
-	$(foreach seed,$(READ_ORDER_SEEDS),$(call read_order_run,drawn_seed$(seed),+read_order=oldest +latency=10:200 +seed=$(seed),) \
+	$(foreach seed,$(READ_ORDER_SEEDS),$(call read_order_run,drawn_seed$(seed),+cases=$(READ_ORDER_CASE) +read_order=oldest +latency=10:200 +seed=$(seed),) \
 	  || failed=1;) \
 	exit $$failed
 
@@ -62,7 +72,7 @@ READ_ORDER_SHORT := $(if $(filter 24,$(CASE_ENGINES)),79,127)
 
 bench-read-order-fault: $(READ_ORDER_CASE)
 	@mkdir -p $(READ_ORDER_DIR)
-	@if $(call read_order_run,fault_short_t,+read_order=oldest +latency=200 +block_cycles=$(READ_ORDER_SHORT),) \
+	@if $(call read_order_run,fault_short_t,+cases=$(READ_ORDER_CASE) +read_order=oldest +latency=200 +block_cycles=$(READ_ORDER_SHORT),) \
 	    > $(READ_ORDER_DIR)/fault.txt; then \
 	  echo "read order fault: passed with T at $(READ_ORDER_SHORT)"; cat $(READ_ORDER_DIR)/fault.txt; exit 1; \
 	elif grep -q '^  FAIL: 124 blocks inside a row waited 124 cycles beyond T$$' $(READ_ORDER_DIR)/fault.txt \
@@ -72,16 +82,17 @@ bench-read-order-fault: $(READ_ORDER_CASE)
 	  echo "read order fault: the run failed for another reason"; cat $(READ_ORDER_DIR)/fault.txt; exit 1; \
 	fi
 
-# Drawn latencies under the other orders: ID 0's beats first, ID 1's first and the newest due
-# beat first, seeds 1 to 6. Not part of CI or sign-off: at N = 24 one block inside a row
-# waits with ID 0 first at seed 5 (2 cycles), ID 1 first at seed 3 (39) and the newest first at
-# seed 2 (1), so the target fails there (run order-1).
+# Drawn latencies under the other orders: ID 0's beats first, ID 1's first and the youngest due
+# beat first, seeds 1 to 8, each run two sets of estimate passes of 16x2, 48x2, 8x2, 40x2 and 16x6
+# blocks, the waits counted from block 2 of a row on. Not part of CI or sign-off: at N = 24
+# blocks inside rows wait under every one of these orders, so the target fails there (run order-2).
 READ_ORDER_DRAWN_ORDERS := id0 id1 newest
-READ_ORDER_DRAWN_SEEDS := 1 2 3 4 5 6
+READ_ORDER_DRAWN_SEEDS := 1 2 3 4 5 6 7 8
 
-bench-read-order-drawn: $(READ_ORDER_CASE)
+bench-read-order-drawn: $(READ_DRAWN_CASE)
 	@mkdir -p $(READ_ORDER_DIR)
 	@failed=0; \
 	$(foreach order,$(READ_ORDER_DRAWN_ORDERS),$(foreach seed,$(READ_ORDER_DRAWN_SEEDS),\
-	  $(call read_order_run,drawn_$(order)_seed$(seed),+read_order=$(order) +latency=10:200 +seed=$(seed),) || failed=1;)) \
+	  $(call read_order_run,drawn_$(order)_seed$(seed),+cases=$(READ_DRAWN_CASE) +first_inside=2 \
+	    +read_order=$(order) +latency=10:200 +seed=$(seed),) || failed=1;)) \
 	exit $$failed
