@@ -386,10 +386,12 @@ workload_latencies = mkdir -p $(1); failed=0; \
 bench-workload-latencies:
 	@$(call workload_latencies,$(WORKLOAD_DIR),$(CASE_PREFIX)workload,$(WORKLOAD_LATENCIES),$(WORKLOAD_STARTUP_LATENCY))
 
-# The propagate and QP rates on rows of other widths, from the workload's passes of 6 and 14
-# rows at a read latency of 200. Figures only: the specification states which widths keep
-# the rates.
+# The sustained propagate and QP rates on rows of other widths, from the workload's passes of
+# 14 and 135 rows at a read latency of 200: a pass of 6 rows is read ahead almost whole at some
+# widths, so the difference to it counts the rings' filling as well. Figures only: the
+# specification states which widths keep the rates.
 RATE_WIDTHS := 1 8 17 20 24 33 64 160 240
+RATE_ROWS := 14,135
 RATE_DIR := $(BENCH_DIR)/rate_widths
 .PHONY: bench-rate-widths
 
@@ -397,7 +399,7 @@ bench-rate-widths:
 	@mkdir -p $(RATE_DIR)
 	@failed=0; \
 	for width in $(RATE_WIDTHS); do \
-	  python3 model/gen_cases.py --engines $(CASE_ENGINES) --case workload --rate-width $$width \
+	  python3 model/gen_cases.py --engines $(CASE_ENGINES) --case workload --rate-width $$width --rate-rows $(RATE_ROWS) \
 	    --out $(RATE_DIR)/w$$width > $(RATE_DIR)/w$$width.generate.log || { echo "width $$width: no case"; failed=1; continue; }; \
 	  log=$(RATE_DIR)/w$$width.log; \
 	  $(call simulate,lae_tb,$(BENCH_FILES)) +test=workload +cases=$(RATE_DIR)/w$$width/workload.case +latency=200 \

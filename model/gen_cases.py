@@ -288,6 +288,7 @@ def pan_pair(seed, width, height, shift_x, shift_y, noise=2):
 MEASURE_ROWS_WIDE_FROM = 20
 MEASURE_WIDTHS = None
 RATE_WIDTH = 64
+RATE_ROWS = (6, 14)
 
 
 def measure_widths(engines):
@@ -301,10 +302,11 @@ def build_workload(engines):
     case = Case("workload", engines, 0x00_4000_0000, [
         "sustained workload: two frames with a pan of (+5.4, -3.3) pixels, both estimates,",
         "propagate of frame 1 into frame 0 and the QP pass of frame 0, then two estimate",
-        f"passes of {narrow}x2 and {wide}x2 blocks and two propagate passes of {RATE_WIDTH}x6 and {RATE_WIDTH}x14 blocks",
+        f"passes of {narrow}x2 and {wide}x2 blocks and two propagate passes of {RATE_WIDTH}x{RATE_ROWS[0]} and "
+        f"{RATE_WIDTH}x{RATE_ROWS[1]} blocks",
         "with random vectors for the steady-state figures, an estimate of the first two block",
         "rows of frame 1, whose difference to the first pass gives the row start-up at 16",
-        f"blocks a row, and QP passes of {RATE_WIDTH}x6 and {RATE_WIDTH}x14 blocks",
+        f"blocks a row, and QP passes of {RATE_WIDTH}x{RATE_ROWS[0]} and {RATE_WIDTH}x{RATE_ROWS[1]} blocks",
     ], 0x5100)
     bw, bh = 16, 6
     frame1, frame0 = pan_pair(11, 8 * bw, 8 * bh, 86, -53)
@@ -331,21 +333,24 @@ def build_workload(engines):
 
     generator = random.Random(13)
     pbw = RATE_WIDTH
-    records = random_records(generator, pbw, 14, lambda bx, by: (generator.randint(-48, 47), generator.randint(-25, 25)))
-    source = case.records(pbw, 14, records)
-    values = case.values(pbw, 14, [generator.randint(0, 2000) for _ in range(pbw * 14)])
-    first = case.add(lae.KIND_PROPAGATE, pbw, 6, source, values, case.values(pbw, 6),
-                     note=f"propagate {pbw}x6 random vectors for the steady-state figure")
-    second = case.add(lae.KIND_PROPAGATE, pbw, 14, source, values, case.values(pbw, 14),
-                      note=f"propagate {pbw}x14 random vectors for the steady-state figure")
+    short, long = RATE_ROWS
+    records = random_records(generator, pbw, long, lambda bx, by: (generator.randint(-48, 47), generator.randint(-25, 25)))
+    source = case.records(pbw, long, records)
+    values = case.values(pbw, long, [generator.randint(0, 2000) for _ in range(pbw * long)])
+    first = case.add(lae.KIND_PROPAGATE, pbw, short, source, values, case.values(pbw, short),
+                     note=f"propagate {pbw}x{short} random vectors for the steady-state figure")
+    second = case.add(lae.KIND_PROPAGATE, pbw, long, source, values, case.values(pbw, long),
+                      note=f"propagate {pbw}x{long} random vectors for the steady-state figure")
     case.measure("propagate", first, second)
 
     # appended, so that the arrays and descriptors above keep their places
     two_rows = case.add(lae.KIND_ESTIMATE, bw, 2, address1, address0, case.records(bw, 2), stride,
                         note="estimate the first two block rows of frame 1 for the row start-up")
     case.measure("row", two_rows, full_rows)
-    first = case.add(lae.KIND_QP, pbw, 6, source, values, note=f"QP of {pbw}x6 random records for the steady-state figure")
-    second = case.add(lae.KIND_QP, pbw, 14, source, values, note=f"QP of {pbw}x14 random records for the steady-state figure")
+    first = case.add(lae.KIND_QP, pbw, short, source, values,
+                     note=f"QP of {pbw}x{short} random records for the steady-state figure")
+    second = case.add(lae.KIND_QP, pbw, long, source, values,
+                      note=f"QP of {pbw}x{long} random records for the steady-state figure")
     case.measure("qp", first, second)
     return case
 
@@ -959,6 +964,8 @@ def main():
                         help="row widths of the workload's estimate measure in place of those for ENGINES")
     parser.add_argument("--rate-width", type=int, default=RATE_WIDTH,
                         help="row width of the workload's propagate and QP measures")
+    parser.add_argument("--rate-rows", metavar="SHORT,LONG",
+                        help="rows of the workload's two propagate and two QP measure passes, 6 and 14 unless given")
     parser.add_argument("--inject", choices=("round", "target"),
                         help="a rounding fault in the model or a product that no block reaches, so that the qp case must fail")
     arguments = parser.parse_args()
@@ -968,6 +975,9 @@ def main():
         global MEASURE_WIDTHS
         MEASURE_WIDTHS = tuple(int(width) for width in arguments.estimate_widths.split(","))
     RATE_WIDTH = arguments.rate_width
+    if arguments.rate_rows:
+        global RATE_ROWS
+        RATE_ROWS = tuple(int(rows) for rows in arguments.rate_rows.split(","))
     if arguments.inject == "round":
         lae.inject_fault("round")
     elif arguments.inject == "target":
