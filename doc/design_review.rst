@@ -981,14 +981,22 @@ latch.
      - Run order-1; ``make bench-read-order``.
    * - R59
      - medium
-     - At N = 24 with each read's latency drawn from 10 to 200 and other
-       orders than the oldest first, one block inside a row waits in three
-       of 18 runs (ID 0 first seed 5: 2 cycles; ID 1 first seed 3: 39;
-       newest first seed 2: 1). The base has no wait in all 18.
-     - None: listed open. A current-beat buffer of about a pair would take
-       the window beats' wait behind a pair away, at about 6,000 more
-       flops.
-     - ``make bench-read-order-drawn``, which fails, outside CI.
+     - At N = 24 with each read's latency drawn from 10 to 200 and ID 0
+       first, ID 1 first or the youngest due beat first, blocks inside rows
+       wait in 8, 3 and 5 of 8 runs (two sets of five passes each), 54, 80
+       and 35 cycles in all. No requester reserves room for its beats: the
+       current unit holds its beats in the read data slots while it writes
+       a row (12,206 to 15,426 cycles a run with an ID 1 beat refused),
+       and the window buffer fills (1,125 to 2,806 with an ID 0 beat
+       refused), so read data of one ID waits behind the other's. The base
+       and the speed grade have no wait, but refuse beats as often.
+     - None: listed open. Room reserved for every beat in flight removes
+       the waits and the refused beats, but needs 128 window and 48
+       current beats at N = 24, about 14,400 um2 beyond the derivative's
+       outline; an unreserved current-beat buffer of 8 beats removes the
+       waits in these runs only (run order-2).
+     - ``make bench-read-order-drawn``, which fails at N = 24, outside CI;
+       run order-2.
    * - R60
      - low
      - With ID 0 first at a fixed latency under 200, block 1 of a pass's

@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Since release 1.8
+-----------------
+
+Not a release: tests and documents only, on release 1.8's RTL and layouts.
+``make bench-read-order-drawn`` now runs two sets of five estimate passes a
+run (16 x 2, 48 x 2, 8 x 2, 40 x 2 and 16 x 6 blocks) under ID 0 first, ID 1
+first and the youngest due beat first with drawn latencies, seeds 1 to 8,
+and counts the cycles in which the port leaves a beat untaken; at N = 24
+blocks inside rows wait in 8, 3 and 5 of the 8 runs of each order, and read
+data of one ID waits behind beats of the other that the block cannot take
+yet (run order-2, R59, open). ``make bench-rate-widths`` measures the
+propagate and QP rates from passes of 14 and 135 rows, and the
+specification's Throughput gives those sustained rates in place of the
+values ring's figure, which the design beats (run rates-2).
+
 Release 1.8
 -----------
 

@@ -526,10 +526,10 @@ N = 15), so ``T * N`` is at most 1,920. On rows whose width is a multiple
 of 16 blocks, as at 240, the propagate pass sustains one block every two
 cycles and the QP pass takes 1.5 cycles a block, because staging memory 1
 takes 1.5 accesses a block in it (0.75 reads and 0.75 writes) through its
-single port. Other widths are bounded by the ring of propagate-in values,
-below. Row start-up, from the last block of one row to
-the first of the next, adds a number of cycles that depends on the row
-width and on the read latency.
+single port. Other widths take longer, because a beat of propagate-in
+values then covers fewer blocks (below). Row start-up, from the last block
+of one row to the first of the next, adds a number of cycles that depends
+on the row width and on the read latency.
 
 The memory behind the AXI port is DRAM across the NoC, where a loaded read
 takes 150 to 250 ns. The design latency ``L`` is 200 cycles (250 ns) from
@@ -602,6 +602,19 @@ and is not a bound: buffers of 24 and 30 beats let one block inside a row
 wait 2 and 3 cycles in the same case, so the figure rests on the measured
 orders below, not on a derivation.
 
+No requester reserves room for the beats of a read before it issues it.
+The current unit takes a beat only while its waiting-row register is free,
+and a row leaves it only as its words go into the current memory, which the
+SAD array reads for 27 cycles of every block, so a pair's beats arriving
+together stay in the read data slots. The port's ready is set a cycle ahead
+for the worst case, so with one slot held it takes a beat every other
+cycle, and with both held none. Read data of one ID can therefore wait
+behind beats of the other ID that the block cannot take yet, in both
+directions and in every product. Room reserved for every beat in flight
+removes this under any order and latency, but at N = 24 it takes 128
+window beats and 48 current beats to keep ``T`` at ``L`` = 200, about
+14,400 um2 of registers beyond the derivative's outline (run order-2).
+
 In the propagate and QP passes each input stream is read ahead into its
 ring in the staging memories (see Cost and vector staging). A burst is
 issued only when its ring has room for it, and a beat holds its place from
@@ -619,32 +632,34 @@ Propagate-in values  12    1     11 / 208 = 0.053  1.18 (16 blocks a beat)
 ===================  ====  ====  ================  =======================
 
 The propagate pass (1.70 cycles a block at a short latency) is therefore
-not slowed by its reads at ``L`` = 200, and at ``L`` = 250 the records
-ring limits it to 1.79 cycles a block. The QP pass keeps its 1.5 cycles a
-block at ``L`` = 200. A beat of records takes two cycles to enter the ring,
-so the last beat of a burst lands 6 cycles after the first, but it was
-also issued 3 beats further ahead of its use, so the first beat of a burst
-sets the rate. A value beat covers 16 blocks only where the row is a
-multiple of 16 blocks wide, and the row's last beat covers the rest. The
-values ring keeps 11 beats in flight over 208 cycles, so both passes take
-at least 208 cycles over the fewest blocks that 11 consecutive beats of
-the frame cover. At 20 blocks a row the beats cover 16 and 4 blocks in
-turn, 11 of them at least 5 * 16 + 6 * 4 = 104, which gives 2.0 cycles a
-block. The passes of 6 and 14 rows of the workload give (``make
-bench-rate-widths``, ``L`` = 200, run rates-1):
+not slowed by its reads at ``L`` = 200, and at ``L`` = 250 the records ring
+limits it to 1.79 cycles a block. The QP pass keeps its 1.5 cycles a block
+at ``L`` = 200. A beat of records takes two cycles to enter the ring, so
+the last beat of a burst lands 6 cycles after the first, but it was also
+issued 3 beats further ahead of its use, so the first beat of a burst sets
+the rate. A value beat covers 16 blocks only where the row is a multiple of
+16 blocks wide, and the row's last beat covers the rest, so on other widths
+both passes read more beats a block. Their sustained rates, from the
+difference of passes of 14 and 135 rows with random vectors (``make
+bench-rate-widths``, ``L`` = 200, the same in every product, run rates-2):
 
-=============  ===========  ===========  ===========
-Blocks a row   Ring bound   Propagate    QP
-=============  ===========  ===========  ===========
-64, 160, 240   1.18         1.71, 1.81,  1.50
-                            1.77
-33             1.79         1.80         1.75
-24             1.63         1.63         1.60
-20             2.00         2.01         2.02
-17             2.42         2.52         2.43
-8              2.36         2.47         2.50
-1              18.91        22.62        22.62
-=============  ===========  ===========  ===========
+=============  ==================  ===========
+Blocks a row   Propagate           QP
+=============  ==================  ===========
+64, 160, 240   1.80, 1.84, 1.86    1.50
+33             1.81                1.76
+24             1.67                1.62
+20             1.98                1.93
+17             2.32                2.27
+8              2.29                2.29
+1              17.46               17.46
+=============  ==================  ===========
+
+A pass of 6 rows is read ahead almost whole at some widths, so the
+difference to it counts the rings' filling as well: passes of 6 and 14 rows
+give 2.01 and 2.02 at 20 blocks a row and 2.47 and 2.50 at 8. At one block
+a row the figure still moves with the passes' length (16.43 from passes of
+14 and 54 rows, run rates-2).
 
 The requirement's two cycles a block concerns the 2160p60 frame, whose rows
 of 240 blocks keep it.
@@ -801,20 +816,23 @@ The row start-up counts in the frame budget only at ``L`` = 200. The make
 target fails when ``block_cycles`` is over 80.00 at ``L`` = 10 or 200 or
 the row start-up is over 550 cycles at ``L`` = 200.
 
-With drawn latencies the figure moves with the starts of the two passes,
-while no block inside a row waits. At N = 24 the seeds 1 to 5 give 80.16,
-80.16, 79.77, 79.44 and 79.80, so that figure has no bar. ``make
+With drawn latencies and the bench's memory model, which answers reads in
+the order they were issued, the figure moves with the starts of the two
+passes, while no block inside a row waits. At N = 24 the seeds 1 to 5 give
+80.16, 80.16, 79.77, 79.44 and 79.80, so that figure has no bar. ``make
 bench-read-order`` holds the blocks inside a row to ``T`` in passes of
 16 x 2 and 48 x 2 blocks of the panning pair under these orders between
 IDs: with ID 0's beats first, with ID 1's first and with the oldest due
 beat first at ``L`` = 200, and with each read's latency drawn from 10 to
-200 (oldest due beat first, seeds 1 to 4). It fails when any block inside
-a row starts more than ``T`` cycles after the block before it. Drawn
-latencies under the other orders (``make bench-read-order-drawn``, ID 0
-first, ID 1 first and the newest due beat first, seeds 1 to 6) leave the
-base without a wait, but at N = 24 one block inside a row waits in three
-of the 18 runs: 2 cycles with ID 0 first (seed 5), 39 with ID 1 first
-(seed 3) and 1 with the newest first (seed 2).
+200 (oldest due beat first, seeds 1 to 4). It fails when any block inside a
+row starts more than ``T`` cycles after the block before it. Drawn
+latencies under the other orders (``make bench-read-order-drawn``: ID 0
+first, ID 1 first and the youngest due beat first, seeds 1 to 8, each run
+two sets of passes of 16 x 2, 48 x 2, 8 x 2, 40 x 2 and 16 x 6 blocks,
+waits counted from block 2 of a row) leave the base and the speed grade
+without a wait, but at N = 24 blocks inside rows wait in 8, 3 and 5 of the
+8 runs of each order, 54, 80 and 35 cycles in all and at most 11, 40 and 13
+in a run (run order-2).
 
 Frame budget
 ------------

@@ -19,9 +19,10 @@ read data of one ID waiting behind another's at N = 24, accumulating
 propagate passes over two cycles a block, and the scan lockup window that
 no constraint held. All four products gave SIGNOFF PASS; nine goals of the
 own scripts and `lae24`'s spare share of the specification are missed, as
-the section Release 1.8 below lists. Run records are in [runs/](runs/),
-and the history of each release is in
-[doc/release_notes.rst](doc/release_notes.rst).
+the section Release 1.8 below lists. Since the release only tests and
+documents changed, not the design or its layouts (section Since release
+1.8). Run records are in [runs/](runs/), and the history of each release
+is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Placed layout](doc/images/lae_placed.png)
 
@@ -58,7 +59,7 @@ release-9.
 | SIGNOFF verdict, release-9 (record signoff-17) | PASS | PASS, 29 checks (28) | PASS, 30 (29) | PASS, 29 (28) | PASS, 29 (28) |
 | Write bursts unanswered (`make bench-write-limit`, run limit-1) | at most 127 | 127 (137 on release 1.7's RTL) | same RTL | 127 | 127 |
 | `block_cycles` at `L` = 200, ID 0 / ID 1 / oldest first (`make bench-read-order`, run order-1) | `T`, no block inside a row waiting | 128.00, no wait | same RTL | 80.00, no wait (84.09 and 85.50 before) | 128.00, no wait |
-| Same with latencies drawn from 10 to 200 | no block inside a row waiting | none in 4 + 18 runs | same RTL | oldest first none in 4; other orders 3 of 18 runs wait (2, 39, 1 cycles) | none |
+| Same with latencies drawn from 10 to 200: oldest first (`make bench-read-order`); ID 0 / ID 1 / youngest first, two sets of five passes a run (`make bench-read-order-drawn`, run order-2) | no block inside a row waiting | none in 4; none in 24 | same RTL | none in 4; waits in 8 / 3 / 5 of 8 runs (54 / 80 / 35 cycles) | none in 4; none in 24 |
 | Accumulating propagate 240 x 135 at `L` = 200 (`make bench-propagate-rate`, run accum-1) | at most 2.0 cycles a block | 1.94 (1.91 by difference; 2.21 before) | same RTL | 1.94 | 1.94 |
 | Lockup latch to chain 15's first `clk` flop, shift, SS | 4 ns window: +1 ns / -1 ns with latencies | setup +1,048.7 ps, hold +821.7 ps | | +1,085.8 / +781.4 ps | +1,068.9 / +803.8 ps |
 | Setup at SS, func / shift | 0 or better | +69.6 / +1,048.7 ps | +61.3 / +1,054.8 ps | +70.6 / +1,059.8 ps | +26.6 / +808.8 ps |
@@ -179,6 +180,20 @@ electrical miss of run signoff-16 (`scan_out[14]`'s net slew) mended by
 design rule repair on the routes. The documents bound the status handshake
 and state the propagate and QP rates by row width (run rates-1).
 
+Since release 1.8 (commits 39d429b and 2467aec and the documents after
+them; the RTL, constraints and layouts are release 1.8's):
+
+- `make bench-read-order-drawn` runs two sets of five estimate passes a run
+  under ID 0 first, ID 1 first and the youngest due beat first with drawn
+  latencies, seeds 1 to 8, and reports the cycles in which the port left a
+  beat untaken (run order-2). It fails at N = 24 and stays outside CI; the
+  cause and what a mend would take are in the open item on read data below.
+- The specification's Throughput gives the sustained propagate and QP rates
+  by row width from passes of 14 and 135 rows (`make bench-rate-widths`,
+  run rates-2) and no longer states the values ring's figure as a floor,
+  which the design beats (QP 1.93 cycles a block at 20 blocks a row against
+  2.00).
+
 Open at release 1.8:
 
 - `lae24`'s spare share is 0.999% of the standard-cell area against the
@@ -201,11 +216,19 @@ Open at release 1.8:
   sign-off's (bound 2 ps). The worst path at TT runs from the input port
   `m_axi_rvalid` to `u_fetch.reads_out[7]`, so the difference lies in the
   view's input budget; not traced further.
-- Drawn latencies under other orders than the oldest first let one block
-  inside a row wait in three of 18 runs at N = 24 (`make PRODUCT=lae24
-  bench-read-order-drawn`, outside CI), and the window beat buffer's 22
-  entries are a measured size, not a bound (R58, R59). With ID 0 first at
-  a latency of 10, block 1 of a pass's first row waits 127 cycles (R60).
+- Read data of one ID can wait behind beats of the other that the block
+  cannot take yet: no requester reserves room for the beats it requests.
+  The current unit holds its beats in the two read data slots while it
+  writes a row, and the window beat buffer (22 entries, a measured size,
+  not a bound) fills. At N = 24 with drawn latencies under ID 0 first, ID 1
+  first and the youngest due beat first, blocks inside rows wait in 8, 3
+  and 5 of 8 runs (`make PRODUCT=lae24 bench-read-order-drawn`, outside
+  CI). Reserved room for every beat in flight removes it, but needs 128
+  window and 48 current beats at N = 24, about 14,400 um2 beyond the
+  derivative's outline, so it needs a larger outline, a memory for the room
+  or a window memory written while the refinement reads it (run order-2,
+  R58, R59). With ID 0 first at a latency of 10, block 1 of a pass's first
+  row waits 127 cycles (R60).
 - The window beat buffer and the existing-value register fill the locked
   outlines to 59.2% (58.7% in `lae24`), with the SAD array fenced into the
   foot of its column (run floor-1); power and leakage rose with them.
@@ -342,7 +365,7 @@ propagate rate tests.
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc`, `eco-banned-check`, `eco-moved-check`, `PRODUCT=lae24 banned-check` | the own scripts, each with a `-fault` or `-test` target |
 | `make report-hold-buffers`, `report-hold-shift`, `report-power`, `report-spares`, `memory-use` | hold cells, power, spares and memory enables, with `eco-` forms and `-test` or `-fault` targets |
 | `make gate-use`, `report-clock-tree`, `gate-proof` | each register gate's enabled cycles against its registers' loads on the workload, the routed tree by level with slew, insertion delay, memory leads and power by part (`eco-` form), and release 1.7's RTL against release 1.6's at every register (holds at a3193c7 only); each with a `-fault` target |
-| `make bench-write-limit`, `bench-read-order`, `bench-propagate-rate`, `bench-read-order-drawn`, `bench-rate-widths` | write responses held 40,000 cycles (at most 127 unanswered), estimate passes under ID 0 first, ID 1 first, oldest first and drawn latencies (no block inside a row waiting), the accumulating 240 x 135 pass (at most 2.0 cycles a block), each with a `-fault` target; the other orders with drawn latencies (fails at N = 24); the rates by row width |
+| `make bench-write-limit`, `bench-read-order`, `bench-propagate-rate`, `bench-read-order-drawn`, `bench-rate-widths` | write responses held 40,000 cycles (at most 127 unanswered), estimate passes under ID 0 first, ID 1 first, oldest first and drawn latencies (no block inside a row waiting), the accumulating 240 x 135 pass (at most 2.0 cycles a block), each with a `-fault` target; ID 0 first, ID 1 first and youngest first with drawn latencies over five passes (fails at N = 24); the rates by row width |
 | `make equivalence`, `gate-enable-proof`, `PRODUCT=lae1g rtl-forms-check`, `mutant-equivalence`, `constraints-check` | the placed netlist against the RTL, the memory gates, and the speed grade's RTL forms, mutant and constraints, all but the first with a `-fault` target (`gate-enable-fault`) |
 | `make bench`, `bench-param`, `bench-verilator`, `bench-random`, `bench-netlist`, `bench-param-all`, `bench-param-latency`, `bench-param-narrow`, `bench-workload-latencies`, `bench-reset-ahead`, `bench-reset-status` | the testbench runs, including a netlist (`NETLIST_BENCH`, `NETLIST_CASES`), N = 15, 16, 17, 18, 20 and 24, latencies drawn from 10 to 200, and STATUS during a reset of 8 `clk` cycles and 2 `pclk` periods at 1 GHz, with `-fault` targets |
 
