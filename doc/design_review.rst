@@ -984,16 +984,18 @@ latch.
      - At N = 24 with each read's latency drawn from 10 to 200 and ID 0
        first, ID 1 first or the youngest due beat first, blocks inside rows
        wait in 8, 3 and 5 of 8 runs (two sets of five passes each), 54, 80
-       and 35 cycles in all. No requester reserves room for its beats: the
-       current unit holds its beats in the read data slots while it writes
-       a row (12,206 to 15,426 cycles a run with an ID 1 beat refused),
-       and the window buffer fills (1,125 to 2,806 with an ID 0 beat
-       refused), so read data of one ID waits behind the other's. The base
-       and the speed grade have no wait, but refuse beats as often.
+       and 35 cycles in all. Neither the window unit nor the current unit
+       reserves room for its beats: the current unit holds its beats in
+       the read data slots while it writes a row (12,206 to 15,426 cycles
+       a run with an ID 1 beat refused), and the window buffer fills
+       (1,125 to 2,806 with an ID 0 beat refused), so read data of one ID
+       waits behind the other's. The base and the speed grade have no
+       wait, but refuse beats as often.
      - None: listed open. Room reserved for every beat in flight removes
        the waits and the refused beats, but needs 128 window and 48
-       current beats at N = 24, about 14,400 um2 beyond the derivative's
-       outline; an unreserved current-beat buffer of 8 beats removes the
+       current beats at N = 24, about 14,400 um2 more cells, which with
+       the present ones exceed the derivative's whole outline; an
+       unreserved current-beat buffer of 8 beats removes the
        waits in these runs only (run order-2).
      - ``make bench-read-order-drawn``, which fails at N = 24, outside CI;
        run order-2.

@@ -602,18 +602,21 @@ and is not a bound: buffers of 24 and 30 beats let one block inside a row
 wait 2 and 3 cycles in the same case, so the figure rests on the measured
 orders below, not on a derivation.
 
-No requester reserves room for the beats of a read before it issues it.
-The current unit takes a beat only while its waiting-row register is free,
-and a row leaves it only as its words go into the current memory, which the
-SAD array reads for 27 cycles of every block, so a pair's beats arriving
-together stay in the read data slots. The port's ready is set a cycle ahead
-for the worst case, so with one slot held it takes a beat every other
-cycle, and with both held none. Read data of one ID can therefore wait
-behind beats of the other ID that the block cannot take yet, in both
-directions and in every product. Room reserved for every beat in flight
-removes this under any order and latency, but at N = 24 it takes 128
-window beats and 48 current beats to keep ``T`` at ``L`` = 200, about
-14,400 um2 of registers beyond the derivative's outline (run order-2).
+In the estimate pass neither the window unit nor the current unit reserves
+room for the beats of a read before it issues it, as the rings of the other
+passes do (below). The current unit takes a beat only while its waiting-row
+register is free, which it is again only once the row ahead has written its
+last word into the current memory, and the SAD array reads that memory for
+27 cycles of every block, so a pair's beats arriving together stay in the
+read data slots. The port's ready is set a cycle ahead for the worst case,
+so with one slot held it takes a beat every other cycle, and with both held
+none. Read data of one ID can therefore wait behind beats of the other ID
+that the block cannot take yet, in both directions and in every product.
+Room reserved for every beat in flight removes this under any order and
+latency, but at N = 24 it takes 128 window beats and 48 current beats to
+keep ``T`` at ``L`` = 200, about 14,400 um2 more cells, which with the
+present cells and memories exceed the derivative's whole outline (run
+order-2).
 
 In the propagate and QP passes each input stream is read ahead into its
 ring in the staging memories (see Cost and vector staging). A burst is

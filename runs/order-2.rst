@@ -50,8 +50,9 @@ Two causes, both of one kind: a unit that issues reads without room for
 their beats.
 
 * The current unit takes a beat only while its waiting-row register is free,
-  and a row leaves that register only as its words go into the current
-  memory, which the SAD array reads for 27 cycles of every block. A pair's
+  which it is again only once the row ahead has written its last word into
+  the current memory, and the SAD array reads that memory for 27 cycles of
+  every block. A pair's
   24 beats can arrive at one a cycle, since beats of one ID come in order and
   a long latency early in the pair holds the rest back. A current beat then
   stays in a read data slot; the port's ready is computed a cycle ahead for

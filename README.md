@@ -217,18 +217,19 @@ Open at release 1.8:
   `m_axi_rvalid` to `u_fetch.reads_out[7]`, so the difference lies in the
   view's input budget; not traced further.
 - Read data of one ID can wait behind beats of the other that the block
-  cannot take yet: no requester reserves room for the beats it requests.
-  The current unit holds its beats in the two read data slots while it
-  writes a row, and the window beat buffer (22 entries, a measured size,
-  not a bound) fills. At N = 24 with drawn latencies under ID 0 first, ID 1
-  first and the youngest due beat first, blocks inside rows wait in 8, 3
-  and 5 of 8 runs (`make PRODUCT=lae24 bench-read-order-drawn`, outside
-  CI). Reserved room for every beat in flight removes it, but needs 128
-  window and 48 current beats at N = 24, about 14,400 um2 beyond the
-  derivative's outline, so it needs a larger outline, a memory for the room
-  or a window memory written while the refinement reads it (run order-2,
-  R58, R59). With ID 0 first at a latency of 10, block 1 of a pass's first
-  row waits 127 cycles (R60).
+  cannot take yet: in the estimate pass neither the window unit nor the
+  current unit reserves room for the beats it requests. The current unit
+  holds its beats in the two read data slots while it writes a row, and
+  the window beat buffer (22 entries, a measured size, not a bound) fills.
+  At N = 24 with drawn latencies under ID 0 first, ID 1 first and the
+  youngest due beat first, blocks inside rows wait in 8, 3 and 5 of 8 runs
+  (`make PRODUCT=lae24 bench-read-order-drawn`, outside CI). Reserved room
+  for every beat in flight removes it, but needs 128 window and 48 current
+  beats at N = 24, about 14,400 um2 more cells, which with the present
+  cells and memories exceed the derivative's whole outline, so it needs a
+  larger outline, a memory for the room or a window memory written while
+  the refinement reads it (run order-2, R58, R59). With ID 0 first at a
+  latency of 10, block 1 of a pass's first row waits 127 cycles (R60).
 - The window beat buffer and the existing-value register fill the locked
   outlines to 59.2% (58.7% in `lae24`), with the SAD array fenced into the
   foot of its column (run floor-1); power and leakage rose with them.
