@@ -27,14 +27,14 @@ a beat that the block does not take (``m_axi_rvalid`` high,
 Release 1.8 RTL
 ---------------
 
-===================  ====================  =================  ==========================
-Order                Runs with a wait      Waits in all       Beats refused a run
-                     (of 8, two sets each) (largest in a run) (ID 0 / ID 1 cycles)
-===================  ====================  =================  ==========================
-ID 0 first           8                     54 (11)            2,224-2,539 / 12,249-12,612
-ID 1 first           3                     80 (40)            1,125-1,468 / 14,725-15,426
-youngest first       5                     35 (13)            2,484-2,806 / 12,206-12,621
-===================  ====================  =================  ==========================
+===================  ======================  ===================  ===========================
+Order                Runs with a wait        Waits in all         Beats refused a run
+                     (of 8, two sets each)   (largest in a run)   (ID 0 / ID 1 cycles)
+===================  ======================  ===================  ===========================
+ID 0 first           8                       54 (11)              2,224-2,539 / 12,249-12,612
+ID 1 first           3                       80 (40)              1,125-1,468 / 14,725-15,426
+youngest first       5                       35 (13)              2,484-2,806 / 12,206-12,621
+===================  ======================  ===================  ===========================
 
 The base and the speed grade (N = 15) pass all 24 runs with no wait, but
 their ports refuse beats as well: ID 0 665-1,783 cycles, ID 1
@@ -52,13 +52,13 @@ their beats.
 * The current unit takes a beat only while its waiting-row register is free,
   which it is again only once the row ahead has written its last word into
   the current memory, and the SAD array reads that memory for 27 cycles of
-  every block. A pair's
-  24 beats can arrive at one a cycle, since beats of one ID come in order and
-  a long latency early in the pair holds the rest back. A current beat then
-  stays in a read data slot; the port's ready is computed a cycle ahead for
-  the worst case, so with one slot held it takes a beat only every other
-  cycle, and with both held it takes none, and window beats wait behind the
-  current beats. This is most of the refused cycles above.
+  every block. A pair's 24 beats can arrive at one a cycle, since beats of
+  one ID come in order and a long latency early in the pair holds the rest
+  back. A current beat then stays in a read data slot; the port's ready is
+  computed a cycle ahead for the worst case, so with one slot held it takes
+  a beat only every other cycle, and with both held it takes none, and
+  window beats wait behind the current beats. This is most of the refused
+  cycles above.
 * The window beat buffer (22 beats) empties only in the 56 cycles of a block
   that the refinement leaves the window memory free, so while window beats
   keep arriving it fills, both slots hold window beats and the pair's beats
