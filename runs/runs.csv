@@ -116,3 +116,4 @@ ci-21,3adf623,CI,15,65649,,,,,,,.ci/run with an empty HOME on a clean clone (thr
 order-2,39d429b,simulation,24,,,,,,,,"make PRODUCT=lae24 bench-read-order-drawn (two sets of five estimate passes, L drawn 10 to 200, seeds 1 to 8): blocks inside rows wait in 8 / 3 / 5 of 8 runs under ID 0 / ID 1 / youngest first (54 / 80 / 35 cycles), beats refused ID 0 1,125-2,806 and ID 1 12,206-15,426 cycles a run; base and lae1g no wait in 24; trials in a scratch clone: reserved room of 128 window and 48 current beats removes every wait and refusal (80.00 at L 200), smaller rooms throttle, unreserved buffers leave refusals"
 rates-2,2467aec,simulation,15,,,,,,,,"make bench-rate-widths with passes of 14 and 135 rows at L 200: propagate / QP 1.98 / 1.93 at 20 blocks a row, 2.29 / 2.29 at 8, 17.46 at 1, 1.86 / 1.50 at 240; same in lae24 and lae1g; 6 and 14 rows reproduce run rates-1"
 ci-22,5b212fb,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side): pass in about 23 minutes
+ci-23,dc44af8,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side): pass in about 22 minutes
