@@ -388,10 +388,13 @@ bench-workload-latencies:
 
 # The sustained propagate and QP rates on rows of other widths, from the workload's passes of
 # 14 and 135 rows at a read latency of 200: a pass of 6 rows is read ahead almost whole at some
-# widths, so the difference to it counts the rings' filling as well. Figures only: the
-# specification states which widths keep the rates.
+# widths, so the difference to it counts the rings' filling as well. RATE_DRAWS lists seeds of
+# other draws of the passes' records (intra log-uniform from 1 to 16,384, inter up to 1.5 intra,
+# vectors over the clamp range), each measured in place of the workload's own records.
+# Figures only: the specification states which widths keep the rates.
 RATE_WIDTHS := 1 8 17 20 24 33 64 160 240
 RATE_ROWS := 14,135
+RATE_DRAWS :=
 RATE_DIR := $(BENCH_DIR)/rate_widths
 .PHONY: bench-rate-widths
 
@@ -399,19 +402,23 @@ bench-rate-widths:
 	@mkdir -p $(RATE_DIR)
 	@failed=0; \
 	for width in $(RATE_WIDTHS); do \
+	for draw in $(or $(RATE_DRAWS),workload); do \
+	  name=w$$width$$( [ $$draw = workload ] || echo _d$$draw ); \
+	  label="width $$width$$( [ $$draw = workload ] || echo ", draw $$draw" )"; \
 	  python3 model/gen_cases.py --engines $(CASE_ENGINES) --case workload --rate-width $$width --rate-rows $(RATE_ROWS) \
-	    --out $(RATE_DIR)/w$$width > $(RATE_DIR)/w$$width.generate.log || { echo "width $$width: no case"; failed=1; continue; }; \
-	  log=$(RATE_DIR)/w$$width.log; \
-	  $(call simulate,lae_tb,$(BENCH_FILES)) +test=workload +cases=$(RATE_DIR)/w$$width/workload.case +latency=200 \
+	    $$( [ $$draw = workload ] || echo --rate-draw $$draw ) \
+	    --out $(RATE_DIR)/$$name > $(RATE_DIR)/$$name.generate.log || { echo "$$label: no case"; failed=1; continue; }; \
+	  log=$(RATE_DIR)/$$name.log; \
+	  $(call simulate,lae_tb,$(BENCH_FILES)) +test=workload +cases=$(RATE_DIR)/$$name/workload.case +latency=200 \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  propagate=$$(sed -n 's/^FIGURE propagate_cycles_per_block //p' $$log); \
 	  qp=$$(sed -n 's/^FIGURE qp_cycles_per_block //p' $$log); \
 	  if [ $$status = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ -n "$$propagate" ] && [ -n "$$qp" ]; then \
-	    echo "width $$width: propagate_cycles_per_block $$propagate, qp_cycles_per_block $$qp"; \
+	    echo "$$label: propagate_cycles_per_block $$propagate, qp_cycles_per_block $$qp"; \
 	  else \
-	    echo "width $$width: FAIL (exit status $$status), see $$log"; failed=1; \
+	    echo "$$label: FAIL (exit status $$status), see $$log"; failed=1; \
 	  fi; \
-	done; exit $$failed
+	done; done; exit $$failed
 
 # At a latency of 250 the 128 reads in flight no longer cover the derivative's rate, so its
 # own workload there must fail both the block bar and the start-up bar.

@@ -289,6 +289,22 @@ MEASURE_ROWS_WIDE_FROM = 20
 MEASURE_WIDTHS = None
 RATE_WIDTH = 64
 RATE_ROWS = (6, 14)
+# a seed for another draw of the propagate and QP measures' records, over the whole range of
+# each field, in place of the workload's own (None)
+RATE_DRAW = None
+RATE_INTRA_MAX = 16384
+
+
+# intra log-uniform from 1 to 16,384, inter uniform from 0 to 1.5 intra, vectors uniform over the
+# clamp range
+def drawn_records(generator, bw, bh):
+    records = []
+    for _ in range(bw * bh):
+        intra = min(RATE_INTRA_MAX, int(2 ** generator.uniform(0, 14)))
+        inter = generator.randint(0, intra * 3 // 2)
+        records.append((intra, inter, generator.randint(lae.MVX_MIN, lae.MVX_MAX),
+                        generator.randint(lae.MVY_MIN, lae.MVY_MAX)))
+    return records
 
 
 def measure_widths(engines):
@@ -331,10 +347,14 @@ def build_workload(engines):
                       note=f"estimate {wide}x2 blocks for the steady-state figure")
     case.measure("estimate", first, second)
 
-    generator = random.Random(13)
+    generator = random.Random(13 if RATE_DRAW is None else RATE_DRAW)
     pbw = RATE_WIDTH
     short, long = RATE_ROWS
-    records = random_records(generator, pbw, long, lambda bx, by: (generator.randint(-48, 47), generator.randint(-25, 25)))
+    if RATE_DRAW is None:
+        records = random_records(generator, pbw, long,
+                                 lambda bx, by: (generator.randint(-48, 47), generator.randint(-25, 25)))
+    else:
+        records = drawn_records(generator, pbw, long)
     source = case.records(pbw, long, records)
     values = case.values(pbw, long, [generator.randint(0, 2000) for _ in range(pbw * long)])
     first = case.add(lae.KIND_PROPAGATE, pbw, short, source, values, case.values(pbw, short),
@@ -966,6 +986,9 @@ def main():
                         help="row width of the workload's propagate and QP measures")
     parser.add_argument("--rate-rows", metavar="SHORT,LONG",
                         help="rows of the workload's two propagate and two QP measure passes, 6 and 14 unless given")
+    parser.add_argument("--rate-draw", type=int, metavar="SEED",
+                        help="another draw of the propagate and QP measures' records, intra log-uniform from 1 to "
+                             "16,384, inter up to 1.5 intra, vectors over the clamp range")
     parser.add_argument("--inject", choices=("round", "target"),
                         help="a rounding fault in the model or a product that no block reaches, so that the qp case must fail")
     arguments = parser.parse_args()
@@ -978,6 +1001,9 @@ def main():
     if arguments.rate_rows:
         global RATE_ROWS
         RATE_ROWS = tuple(int(rows) for rows in arguments.rate_rows.split(","))
+    if arguments.rate_draw is not None:
+        global RATE_DRAW
+        RATE_DRAW = arguments.rate_draw
     if arguments.inject == "round":
         lae.inject_fault("round")
     elif arguments.inject == "target":

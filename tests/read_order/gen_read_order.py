@@ -45,14 +45,54 @@ def build_read_drawn(engines):
     return case
 
 
+# One estimate pass of each given width and ROWS rows of the panning pair, each run alone, for the
+# waits inside rows by row width (make bench-read-widths).
+WIDTHS_ROWS = 4
+
+
+def parse_widths(text):
+    widths = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        widths.extend(range(int(first), int(last or first) + 1))
+    if not widths or min(widths) < 1 or max(widths) > 240:
+        raise SystemExit(f"--widths {text}: widths run from 1 to 240")
+    return widths
+
+
+def build_read_widths(engines, widths, rows):
+    case = cases.Case("read_widths", engines, 0x00_6000_0000, [
+        f"estimate passes at N = {engines} of a frame pair with a pan of (+5.4, -3.3) pixels, {rows} rows",
+        "each, of widths " + ", ".join(str(width) for width in widths) + " blocks, for the waits inside rows",
+    ], 0x5600 + engines)
+    current, reference = cases.pan_pair(12, 8 * max(widths), 8 * rows, 86, -53)
+    reference_address, stride = case.frame(reference)
+    current_address, _ = case.frame(current)
+    for bw in widths:
+        case.add(lae.KIND_ESTIMATE, bw, rows, current_address, reference_address, case.records(bw, rows), stride,
+                 note=f"estimate {bw}x{rows} blocks")
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the read order cases from the reference model")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--engines", type=int, default=lae.ENGINES_DEFAULT)
-    parser.add_argument("--case", choices=("read_order", "read_drawn"), default="read_order")
+    parser.add_argument("--case", choices=("read_order", "read_drawn", "read_widths"), default="read_order")
+    parser.add_argument("--widths", default="1-240", metavar="LIST",
+                        help="read_widths: row widths in blocks, as 1-60,64 (default 1-240)")
+    parser.add_argument("--rows", type=int, default=WIDTHS_ROWS, help="read_widths: rows of each pass")
     arguments = parser.parse_args()
     lae.search_size(arguments.engines)
-    builder = build_read_drawn if arguments.case == "read_drawn" else build_read_order
+    if arguments.case == "read_widths":
+        widths = parse_widths(arguments.widths)
+
+        def builder(engines):
+            return build_read_widths(engines, widths, arguments.rows)
+    elif arguments.case == "read_drawn":
+        builder = build_read_drawn
+    else:
+        builder = build_read_order
     cases.emit(builder, arguments.engines, arguments.out)
 
 

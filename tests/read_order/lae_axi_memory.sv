@@ -68,8 +68,10 @@ module lae_axi_memory (
   int           pause_serial;
   longint       pause_end;
 
-  // +read_order=id0, id1 or oldest: which ID's due beat goes first, with each ID's bursts in order
+  // +read_order=id0, id1, oldest, newest or roundrobin: which ID's due beat goes first, with each
+  // ID's bursts in order; roundrobin takes the IDs in turn from the one after the last beat's
   string        read_order;
+  int           last_read_id = 0;
 
   // read bursts in arrival order
   int           read_tag [$];
@@ -281,6 +283,7 @@ module lae_axi_memory (
     case (read_order)
       "id0": return read_id[index];
       "id1": return read_id[index] == 1 ? -1 : read_id[index];
+      "roundrobin": return (read_id[index] - last_read_id + 15) % 16;
       default: return 0;
     endcase
   endfunction
@@ -385,8 +388,9 @@ module lae_axi_memory (
     m_axi_bid = 0;
     m_axi_bresp = 0;
     if (!$value$plusargs("read_order=%s", read_order)) read_order = "";
-    if (read_order != "" && read_order != "id0" && read_order != "id1" && read_order != "oldest" && read_order != "newest") begin
-      $fatal(1, "+read_order=%s is not id0, id1 or oldest", read_order);
+    if (read_order != "" && read_order != "id0" && read_order != "id1" && read_order != "oldest" && read_order != "newest"
+        && read_order != "roundrobin") begin
+      $fatal(1, "+read_order=%s is not id0, id1, oldest, newest or roundrobin", read_order);
     end
   end
 
@@ -475,6 +479,7 @@ module lae_axi_memory (
           r_valid = 1;
           r_tag = read_tag[index];
           r_id = 4'(read_id[index]);
+          last_read_id = read_id[index];
           r_resp = read_resp[index];
           r_last = (read_beat[index] + 1 == read_beats[index]);
           // written out as if/else: a conditional on a missing key of a wide

@@ -86,6 +86,9 @@ module lae_read_order_tb;
   int           pass_blocks = 0;
   int           pass_waiting = 0;
   longint       pass_wait = 0;
+  longint       row_wait = 0;
+  longint       pass_row_max = 0;
+  int           pass_rows_waiting = 0;
   int           passes = 0;
   bit           running = 0;
 
@@ -115,15 +118,22 @@ module lae_read_order_tb;
       pass_blocks = 0;
       pass_waiting = 0;
       pass_wait = 0;
+      row_wait = 0;
+      pass_row_max = 0;
+      pass_rows_waiting = 0;
       running = 1;
     end
     if (block_start) begin
+      if (last_start >= 0 && int'(block_y) != last_y) row_wait = 0;
       if (last_start >= 0 && int'(block_y) == last_y && int'(block_x) == last_x + 1 && int'(block_x) >= first_inside
           && cycle - last_start > block_cycles) begin
         longint late;
         late = cycle - last_start - block_cycles;
         pass_waiting++;
         pass_wait += late;
+        if (row_wait == 0) pass_rows_waiting++;
+        row_wait += late;
+        if (row_wait > pass_row_max) pass_row_max = row_wait;
         waiting_blocks++;
         wait_cycles += late;
         if (late > wait_max) wait_max = late;
@@ -141,8 +151,8 @@ module lae_read_order_tb;
     if (running && !bench.pass_running && bench.descriptors_finished > passes) begin
       passes = bench.descriptors_finished;
       running = 0;
-      $display("FIGURE pass %0d: %0d blocks, %0d waited inside a row, %0d cycles in all", passes - 1, pass_blocks,
-               pass_waiting, pass_wait);
+      $display("FIGURE pass %0d: %0d blocks, %0d waited inside a row, %0d cycles in all, %0d rows waited, at most %0d cycles in a row",
+               passes - 1, pass_blocks, pass_waiting, pass_wait, pass_rows_waiting, pass_row_max);
     end
   end
 

@@ -96,3 +96,31 @@ bench-read-order-drawn: $(READ_DRAWN_CASE)
 	  $(call read_order_run,drawn_$(order)_seed$(seed),+cases=$(READ_DRAWN_CASE) +first_inside=2 \
 	    +read_order=$(order) +latency=10:200 +seed=$(seed),) || failed=1;)) \
 	exit $$failed
+
+# Waits inside rows by row width, from block 2 of a row on (blocks 0 and 1 are the row start-up):
+# an estimate pass of four rows at every width from 1 to 240 blocks, under each order between IDs
+# (oldest, ID 0, ID 1 or youngest due beat first, round robin and drawn choices) at a fixed
+# latency of 200 and of 10. Figures only, outside CI and sign-off:
+# it fails only when a run fails or gives no figure. READ_WIDTHS_ENGINES runs another engine count
+# than the product's, from the base (PRODUCT=lae) only. The widths are split into READ_WIDTHS_GROUPS
+# runs of passes one after another; another split changes the pass before each pass.
+READ_WIDTHS_ENGINES := $(CASE_ENGINES)
+READ_WIDTHS := 1-240
+READ_WIDTHS_ORDERS := oldest,id0,id1,newest,roundrobin,random
+READ_WIDTHS_LATENCIES := 200,10
+READ_WIDTHS_SEEDS := 1,2,3,4
+READ_WIDTHS_GROUPS := 12
+READ_WIDTHS_JOBS := 4
+READ_WIDTHS_DIR = $(READ_ORDER_DIR)/widths_n$(READ_WIDTHS_ENGINES)_g$(READ_WIDTHS_GROUPS)
+READ_WIDTHS_DEFINE := $(if $(filter-out $(CASE_ENGINES),$(READ_WIDTHS_ENGINES)),LAE_ENGINES=$(READ_WIDTHS_ENGINES))
+
+.PHONY: bench-read-widths
+
+bench-read-widths:
+	@if [ -n "$(READ_WIDTHS_DEFINE)" ] && [ "$(PRODUCT)" != lae ]; then \
+	  echo "READ_WIDTHS_ENGINES other than the product's runs from PRODUCT=lae only"; exit 1; fi
+	@mkdir -p $(READ_WIDTHS_DIR)
+	@python3 tests/read_order/read_widths.py --engines $(READ_WIDTHS_ENGINES) --out $(READ_WIDTHS_DIR) \
+	  --widths $(READ_WIDTHS) --orders $(READ_WIDTHS_ORDERS) --latencies $(READ_WIDTHS_LATENCIES) \
+	  --seeds $(READ_WIDTHS_SEEDS) --groups $(READ_WIDTHS_GROUPS) --jobs $(READ_WIDTHS_JOBS) \
+	  --simulate "$(call simulate,lae_read_order_tb,$(READ_ORDER_FILES),,$(READ_WIDTHS_DEFINE)) +test=workload +period_ns=$(BENCH_PERIOD_NS)"
