@@ -14,7 +14,17 @@ data of one ID waits behind beats of the other that the block cannot take
 yet (run order-2, R59, open). ``make bench-rate-widths`` measures the
 propagate and QP rates from passes of 14 and 135 rows, and the
 specification's Throughput gives those sustained rates in place of the
-values ring's figure, which the design beats (run rates-2).
+values ring's figure, which the design beats (run rates-2). ``make
+bench-read-widths`` (new, figures only) runs an estimate pass of four rows
+at every width from 1 to 240 blocks under six orders between IDs at fixed
+latencies of 200 and 10, and ``RATE_DRAWS`` of ``make bench-rate-widths``
+draws the rate passes' records anew (run widths-1). The specification's
+Throughput now states ``T`` inside rows only where it was measured to
+hold: at N = 24 in rows a multiple of 16 blocks wide (others wait up to 78
+cycles a row at ``L`` = 200 and 114 at 10), at N = 17 except block 3 of a
+pass's first row (up to 8 cycles), and at N = 15, 16, 18 and 20 in every
+row; and it gives the propagate rates' range over eight draws, up to 0.06
+cycles a block above the stated figures.
 
 Release 1.8
 -----------

@@ -522,8 +522,12 @@ Throughput
 ----------
 
 Within a block row the estimate pass takes ``T`` cycles a block (128 at
-N = 15), so ``T * N`` is at most 1,920. On rows whose width is a multiple
-of 16 blocks, as at 240, the propagate pass sustains one block every two
+N = 15), so ``T * N`` is at most 1,920. Under the orders between IDs and
+the fixed latencies measured below, this holds in rows of every width at
+N = 15, 16, 18 and 20; at N = 17 and 24 it holds in rows whose width is a
+multiple of 16 blocks, as at 240, and in rows of other widths a block can
+wait for read data (see the waits by row width below). On rows whose width
+is a multiple of 16 blocks, the propagate pass sustains one block every two
 cycles and the QP pass takes 1.5 cycles a block, because staging memory 1
 takes 1.5 accesses a block in it (0.75 reads and 0.75 writes) through its
 single port. Other widths take longer, because a beat of propagate-in
@@ -537,8 +541,9 @@ the read address handshake to the first beat of the response, with every
 read answered that way at full bandwidth. The figures above hold at that
 latency, and the row start-up at that latency is given below. The results
 on the result port and in memory are the same at any latency. The
-throughput figures are not. At a fixed latency of 10 every block inside a
-row also takes ``T`` cycles and only the start-ups and fixed cycles are
+throughput figures are not. At a fixed latency of 10 the blocks inside a
+row take ``T`` cycles in the same rows as at 200 (at N = 24 in rows a
+multiple of 16 blocks wide) and only the start-ups and fixed cycles are
 shorter, while a latency above 200 slows the passes. Where the latency
 varies from read to read, the first block of each pass and of each row
 waits for latencies of its own, so a figure taken as the difference of two
@@ -618,6 +623,42 @@ keep ``T`` at ``L`` = 200, about 14,400 um2 more cells, which with the
 present cells and memories exceed the derivative's whole outline (run
 order-2).
 
+The waits inside rows that this leaves, by row width, come from an
+estimate pass of four rows of the panning pair at every width from 1 to
+240 blocks, under each order below at a fixed latency of 200 and of 10,
+with the passes run one after another in 12 runs and again in 5, so that
+each pass follows another one (``make bench-read-widths``, run widths-1).
+Waits count from block 2 of a row, since blocks 0 and 1 are the row
+start-up. At N = 15 (the base and the speed grade), 16, 18 and 20 no block
+inside a row waits at any width, under any of these orders, at either
+latency. At N = 24 rows whose width is a multiple of 16 blocks, 240 among
+them, wait under none of them. Counting the rows narrower than 16 blocks
+as leaving their whole width over a multiple of 16, rows wait under one
+order or more at ``L`` = 200 where the width leaves 8 to 15 blocks, and at
+``L`` = 10 where it leaves 4 to 15, except rows of 5 blocks; rows of 1 to
+3 blocks wait at neither latency. The most cycles one row waits at N = 24
+(in brackets, over widths of 17 blocks and more):
+
+==========================================  =============  =============
+Order when beats of both IDs are due        ``L`` = 200    ``L`` = 10
+==========================================  =============  =============
+Oldest first                                10 (6)         4 (4)
+ID 0 first, or youngest first               41 (41)        114 (25)
+ID 1 first                                  78 (22)        52 (4)
+Round robin                                 4 (1)          7 (0)
+Drawn each cycle, seeds 1 to 4              50 (13)        41 (4)
+==========================================  =============  =============
+
+These are the largest of one frame pair and of the two sequences of
+passes, not bounds: under the fixed orders the two sequences differ by up
+to 3 cycles a row. The waits fall in the rows after a pass's first, and at
+``L`` = 10 under every order but the oldest first and round robin also at
+block 3, 5 or 7 of the first row. At N = 17 only block 3 of a pass's first
+row waits, at ``L`` = 200 with the oldest due beat first (up to 6 cycles),
+ID 1's first (8) or drawn choices (5), in rows that leave 6 to 15 blocks
+over a multiple of 16 (7 to 15 below 16 blocks); at ``L`` = 10, and under
+ID 0 first, the youngest first and round robin, none waits.
+
 In the propagate and QP passes each input stream is read ahead into its
 ring in the staging memories (see Cost and vector staging). A burst is
 issued only when its ring has room for it, and a beat holds its place from
@@ -644,19 +685,26 @@ the rate. A value beat covers 16 blocks only where the row is a multiple of
 16 blocks wide, and the row's last beat covers the rest, so on other widths
 both passes read more beats a block. Their sustained rates, from the
 difference of passes of 14 and 135 rows with random vectors (``make
-bench-rate-widths``, ``L`` = 200, the same in every product, run rates-2):
+bench-rate-widths``, ``L`` = 200, the same in every product, run rates-2).
+The propagate figure moves with the records drawn: eight other draws
+(intra log-uniform from 1 to 16,384, inter up to 1.5 times intra, vectors
+over the clamp range; ``RATE_DRAWS``, run widths-1) in each of the three
+products gave the range in the third column, up to 0.06 cycles a block
+above the second, while QP gave the same figures with every draw:
 
-=============  ==================  ===========
-Blocks a row   Propagate           QP
-=============  ==================  ===========
-64, 160, 240   1.80, 1.84, 1.86    1.50
-33             1.81                1.76
-24             1.67                1.62
-20             1.98                1.93
-17             2.32                2.27
-8              2.29                2.29
-1              17.46               17.46
-=============  ==================  ===========
+=============  =========  ======================  ===========
+Blocks a row   Propagate  Propagate, eight draws  QP
+=============  =========  ======================  ===========
+240            1.86       1.86 to 1.88            1.50
+160            1.84       1.85 to 1.87            1.50
+64             1.80       1.79 to 1.82            1.50
+33             1.81       1.81 to 1.87            1.76
+24             1.67       1.68 to 1.73            1.62
+20             1.98       1.98                    1.93
+17             2.32       2.31 to 2.33            2.27
+8              2.29       2.28 to 2.30            2.29
+1              17.46      17.46                   17.46
+=============  =========  ======================  ===========
 
 A pass of 6 rows is read ahead almost whole at some widths, so the
 difference to it counts the rings' filling as well: passes of 6 and 14 rows

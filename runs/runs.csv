@@ -117,3 +117,4 @@ order-2,39d429b,simulation,24,,,,,,,,"make PRODUCT=lae24 bench-read-order-drawn 
 rates-2,2467aec,simulation,15,,,,,,,,"make bench-rate-widths with passes of 14 and 135 rows at L 200: propagate / QP 1.98 / 1.93 at 20 blocks a row, 2.29 / 2.29 at 8, 17.46 at 1, 1.86 / 1.50 at 240; same in lae24 and lae1g; 6 and 14 rows reproduce run rates-1"
 ci-22,5b212fb,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side): pass in about 23 minutes
 ci-23,dc44af8,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side): pass in about 22 minutes
+widths-1,6676e54,simulation,24,,,,,,,,"make bench-read-widths (four-row estimate passes at widths 1 to 240, six orders, L 200 and 10, 12 and 5 runs): N 24 rows a multiple of 16 blocks never wait, others up to 78 cycles a row at L 200 (ID 1 first) and 114 at L 10 (ID 0 first); N 17 block 3 of the first row up to 8; N 15, 16, 18, 20 and lae1g none; bench-rate-widths RATE_DRAWS 1 to 8: propagate up to 0.06 above rates-2 (1.86-1.88 at 240), QP unchanged"

@@ -180,8 +180,8 @@ electrical miss of run signoff-16 (`scan_out[14]`'s net slew) mended by
 design rule repair on the routes. The documents bound the status handshake
 and state the propagate and QP rates by row width (run rates-1).
 
-Since release 1.8 (commits 39d429b and 2467aec and the documents after
-them; the RTL, constraints and layouts are release 1.8's):
+Since release 1.8 (commits 39d429b, 2467aec and 6676e54 and the documents
+after them; the RTL, constraints and layouts are release 1.8's):
 
 - `make bench-read-order-drawn` runs two sets of five estimate passes a run
   under ID 0 first, ID 1 first and the youngest due beat first with drawn
@@ -193,6 +193,12 @@ them; the RTL, constraints and layouts are release 1.8's):
   run rates-2) and no longer states the values ring's figure as a floor,
   which the design beats (QP 1.93 cycles a block at 20 blocks a row against
   2.00).
+- `make bench-read-widths` runs an estimate pass of four rows at every
+  width from 1 to 240 blocks under six orders between IDs at `L` = 200 and
+  10, and `make bench-rate-widths RATE_DRAWS=...` draws the rate passes'
+  records anew (run widths-1, figures only, outside CI). The specification's
+  Throughput now says in which rows `T` holds at each engine count and how
+  far the propagate rates move over draws (up to 0.06 cycles a block).
 
 Open at release 1.8:
 
@@ -228,8 +234,14 @@ Open at release 1.8:
   beats at N = 24, about 14,400 um2 more cells, which with the present
   cells and memories exceed the derivative's whole outline, so it needs a
   larger outline, a memory for the room or a window memory written while
-  the refinement reads it (run order-2, R58, R59). With ID 0 first at a
-  latency of 10, block 1 of a pass's first row waits 127 cycles (R60).
+  the refinement reads it (run order-2, R58, R59). At fixed latencies too
+  (run widths-1): at N = 24 rows whose width is not a multiple of 16 blocks
+  wait, up to 78 cycles a row at `L` = 200 (ID 1 first, 12 blocks) and 114
+  at 10 (ID 0 first, 6 blocks), while rows a multiple of 16 blocks wide,
+  240 among them, keep `T`; at N = 17
+  block 3 of a pass's first row waits up to 8 cycles; N = 15, 16, 18 and
+  20 wait nowhere. With ID 0 first at a latency of 10, block 1 of a pass's
+  first row waits 127 cycles (R60).
 - The window beat buffer and the existing-value register fill the locked
   outlines to 59.2% (58.7% in `lae24`), with the SAD array fenced into the
   foot of its column (run floor-1); power and leakage rose with them.
@@ -366,7 +378,7 @@ propagate rate tests.
 | `make scan-shift`, `fourstate`, `check-targets`, `check-abstract`, `check-floorplan`, `check-pin-order`, `check-view-sdc`, `eco-banned-check`, `eco-moved-check`, `PRODUCT=lae24 banned-check` | the own scripts, each with a `-fault` or `-test` target |
 | `make report-hold-buffers`, `report-hold-shift`, `report-power`, `report-spares`, `memory-use` | hold cells, power, spares and memory enables, with `eco-` forms and `-test` or `-fault` targets |
 | `make gate-use`, `report-clock-tree`, `gate-proof` | each register gate's enabled cycles against its registers' loads on the workload, the routed tree by level with slew, insertion delay, memory leads and power by part (`eco-` form), and release 1.7's RTL against release 1.6's at every register (holds at a3193c7 only); each with a `-fault` target |
-| `make bench-write-limit`, `bench-read-order`, `bench-propagate-rate`, `bench-read-order-drawn`, `bench-rate-widths` | write responses held 40,000 cycles (at most 127 unanswered), estimate passes under ID 0 first, ID 1 first, oldest first and drawn latencies (no block inside a row waiting), the accumulating 240 x 135 pass (at most 2.0 cycles a block), each with a `-fault` target; ID 0 first, ID 1 first and youngest first with drawn latencies over five passes (fails at N = 24); the rates by row width |
+| `make bench-write-limit`, `bench-read-order`, `bench-propagate-rate`, `bench-read-order-drawn`, `bench-rate-widths`, `bench-read-widths` | write responses held 40,000 cycles (at most 127 unanswered), estimate passes under ID 0 first, ID 1 first, oldest first and drawn latencies (no block inside a row waiting), the accumulating 240 x 135 pass (at most 2.0 cycles a block), each with a `-fault` target; ID 0 first, ID 1 first and youngest first with drawn latencies over five passes (fails at N = 24); the rates by row width (`RATE_DRAWS` for other draws); the waits inside rows at every width from 1 to 240 under six orders at `L` = 200 and 10 (figures only; `READ_WIDTHS_ENGINES` for N = 16 to 20) |
 | `make equivalence`, `gate-enable-proof`, `PRODUCT=lae1g rtl-forms-check`, `mutant-equivalence`, `constraints-check` | the placed netlist against the RTL, the memory gates, and the speed grade's RTL forms, mutant and constraints, all but the first with a `-fault` target (`gate-enable-fault`) |
 | `make bench`, `bench-param`, `bench-verilator`, `bench-random`, `bench-netlist`, `bench-param-all`, `bench-param-latency`, `bench-param-narrow`, `bench-workload-latencies`, `bench-reset-ahead`, `bench-reset-status` | the testbench runs, including a netlist (`NETLIST_BENCH`, `NETLIST_CASES`), N = 15, 16, 17, 18, 20 and 24, latencies drawn from 10 to 200, and STATUS during a reset of 8 `clk` cycles and 2 `pclk` periods at 1 GHz, with `-fault` targets |
 
