@@ -1,7 +1,10 @@
 RTL_FORMS_DIR := $(BUILD_DIR)/rtl_forms
 RTL_FORMS_MODULES := lae_qp lae_fetch_current lae_fetch_window lae_fetch lae_fetch_record lae_fetch_stream
 # The window beat buffer took the window unit's proof from 15 to 41 s on an idle machine
-# and to 114 s beside three sign-off runs, so each proof has ten minutes.
+# and to 114 s beside three sign-off runs, so each proof has ten minutes. The two solver
+# scripts (record.sby, mutant.sby) stop their own solver at 570 s, inside this bound: the
+# speed grade's mutant proof needed more than their former 120 s of wall clock beside the
+# other products' CI, with 40 s of process time.
 RTL_FORMS_TIMEOUT := 600
 
 .PHONY: rtl-forms-check rtl-forms-check-fault
