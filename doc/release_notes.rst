@@ -24,7 +24,9 @@ hold: at N = 24 in rows a multiple of 16 blocks wide (others wait up to 78
 cycles a row at ``L`` = 200 and 114 at 10), at N = 17 except block 3 of a
 pass's first row (up to 8 cycles), and at N = 15, 16, 18 and 20 in every
 row; and it gives the propagate rates' range over eight draws, up to 0.06
-cycles a block above the stated figures.
+cycles a block above the stated figures. The RTL-form proofs' solver
+scripts stop at 570 s instead of 120 s, since the speed grade's mutant proof
+ran out of the old limit in CI (run ci-24) and takes about 118 s alone.
 
 Release 1.8
 -----------

@@ -119,3 +119,4 @@ ci-22,5b212fb,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three pr
 ci-23,dc44af8,CI,15,,,,,,,,.ci/run with an empty HOME on a clean clone (three products side by side): pass in about 22 minutes
 widths-1,6676e54,simulation,24,,,,,,,,"make bench-read-widths (four-row estimate passes at widths 1 to 240, six orders, L 200 and 10, 12 and 5 runs): N 24 rows a multiple of 16 blocks never wait, others up to 78 cycles a row at L 200 (ID 1 first) and 114 at L 10 (ID 0 first); N 17 block 3 of the first row up to 8; N 15, 16, 18, 20 and lae1g none; bench-rate-widths RATE_DRAWS 1 to 8: propagate up to 0.06 above rates-2 (1.86-1.88 at 240), QP unchanged"
 ci-24,2a50cfc,CI,15,,,,,,,,".ci/run with an empty HOME on a clean clone (three products side by side): FAIL after about 26 minutes, the speed grade's mutant proof out of sby's 120 s (40 s of process time); base and lae24 passed; limit raised in 548de68"
+ci-25,39e9f8d,CI,15,,,,,,,,".ci/run with an empty HOME on a clean clone (three products side by side): pass in about 27 minutes; the speed grade's mutant proof 118.5 s (base form 118.1 s) within the new 570 s"

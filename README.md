@@ -180,8 +180,9 @@ electrical miss of run signoff-16 (`scan_out[14]`'s net slew) mended by
 design rule repair on the routes. The documents bound the status handshake
 and state the propagate and QP rates by row width (run rates-1).
 
-Since release 1.8 (commits 39d429b, 2467aec and 6676e54 and the documents
-after them; the RTL, constraints and layouts are release 1.8's):
+Since release 1.8 (commits 39d429b, 2467aec, 6676e54 and 548de68 and the
+documents after them; the RTL, constraints and layouts are release 1.8's;
+CI passed at 39e9f8d, run ci-25):
 
 - `make bench-read-order-drawn` runs two sets of five estimate passes a run
   under ID 0 first, ID 1 first and the youngest due beat first with drawn
@@ -199,6 +200,9 @@ after them; the RTL, constraints and layouts are release 1.8's):
   records anew (run widths-1, figures only, outside CI). The specification's
   Throughput now says in which rows `T` holds at each engine count and how
   far the propagate rates move over draws (up to 0.06 cycles a block).
+- The RTL-form proofs' solver scripts stop at 570 s instead of 120 s
+  (548de68): the speed grade's mutant proof ran out of the old limit in CI
+  run ci-24 and takes about 118 s even alone.
 
 Open at release 1.8:
 
